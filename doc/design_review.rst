@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and
+the revised architecture was reviewed again in the same way. Rows DR-1 to DR-11 come
+from the first review and rows R2-1 to R2-6 from the second. Every fix below is in
+the Specification, Design and Interface chapters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A last packet one edge behind its first packet sampled the queue before the first
+       packet chose its way, reported a miss and leaked the entry. The same gap let two
+       first misses one edge apart take one free way, and a first packet hit an entry
+       being released.
+     - high
+     - corrections at select include the E4 decision of the header one ahead
+     - directed cases for the three sequences, pipeline model
+   * - DR-2
+     - Two first misses of one group at adjacent slots both wrote count 4 for the same
+       worker instead of 5, a completion beside a choice lost its decrement, and writes
+       at E5 and E6 could meet on the count write port.
+     - high
+     - every slot writes once at E6, from the macro word plus every update its read missed
+     - directed cases with every count checked, assertion of one count write a cycle
+   * - DR-3
+     - A single-packet request that missed allocated an entry that nothing released, so a
+       mix of 1- and 5-packet requests emptied the table in about 24,600 cycles.
+     - high
+     - such a header takes the least-loaded worker, is counted and writes nothing, and a hit releases
+     - single-packet mix run of 30,000 cycles ending with an empty table
+   * - DR-4
+     - A correction compared by key, so a later first miss of another key in the same set
+       kept a just-allocated way free and allocated it again.
+     - medium
+     - a matching set and way override the valid bit, and the key decides only the hit
+     - directed case, pipeline model
+   * - DR-5
+     - An indirect map read never found a free cycle at full header rate, a second command
+       written while one was pending was lost, and a staging write could change a row
+       under a pending write.
+     - medium
+     - each map access takes one header slot, a command is held until done, the write
+       response is withheld while busy
+     - map access under load, back-to-back commands
+   * - DR-6
+     - A reset of one domain cleared its registers at once, so registers of the other
+       domain that sampled them could go metastable.
+     - high
+     - synchronizers assert inside, the logic and ready outputs use a registered copy,
+       cross-domain status comes from synchronously reset registers
+     - each reset alone at minimum length, crossings check, four-state run
+   * - DR-7
+     - With both resets asserted, the divider hold either waited for stopped ``cfg_clk``
+       edges or released mid-cycle with a possible runt pulse and an unknown phase.
+     - high
+     - divider held by a two-stage ``core_clk`` synchronizer of both pins, ``cfg_phase`` output
+     - joint reset runs in each order and spacing from a random start
+   * - DR-8
+     - After a core reset in mid-traffic, a completion that drained during the
+       initialization wrote a stale count back, one that waited overflowed the queue, and
+       an indirect count read returned old values.
+     - medium
+     - completions discarded during reset and initialization (those of the initialization
+       counted), count reads wait for its end
+     - completions across core reset
+   * - DR-9
+     - Unbalanced gated branches and macros clocked early for their input hold would each
+       have spent the 60 ps skew window.
+     - high
+     - one tap per clock gate balanced with the ungated taps, macros inside the flops'
+       window, delay cells for macro hold
+     - skew and insertion script at every corner and mode, hold at FF
+   * - DR-10
+     - The divider balanced into the ``core_clk`` window gave ``cfg_clk`` more than 450 ps of
+       insertion for any core insertion above about 297 ps.
+     - medium
+     - divider at the root with its hold synchronizer, left out of the ``core_clk`` skew figure
+     - insertion script for ``cfg_clk`` from the ``core_clk`` port at every corner
+   * - DR-11
+     - The AXI inside budget was stated as 689 ps instead of 669.3 ps, and a path from an
+       AXI input to an AXI output would have had -20.7 ps.
+     - low
+     - every AXI output from a register, no combinational path from input to output
+     - port budgets and slack in func mode
+   * - R2-1
+     - The registered reset copy was a single flop fed by an asynchronous assertion, so it
+       could go metastable and reach every register of its domain.
+     - high
+     - two plain flops after each synchronizer, every use taken from the second
+     - each reset at every offset in a cycle, crossings check, four-state run
+   * - R2-2
+     - A joint reset stopped ``cfg_clk`` before the control domain's synchronizer on
+       ``cfg_clk`` had been clocked, so that domain and its AXI outputs were never reset.
+     - high
+     - control reset synchronized on ``core_clk``, gating every AXI ready and valid output,
+       and held four ``core_clk`` cycles past the restart of ``cfg_clk``
+     - joint reset with AXI accesses throughout, four-state run
+   * - R2-3
+     - An 8-entry write queue that keeps seven places for headers in flight stalls at two
+       entries, so it could not be both safe from overflow and free of stalls.
+     - high
+     - 16-entry queues with seven places kept for headers in flight
+     - queue model, overflow assertion, single-way stall case, sustained workload
+   * - R2-4
+     - ``cfg_rst_n`` alone during a pending map write cleared ``CMD`` and ``STAGE`` under
+       the core, which could write a cleared or mixed row and break the handshake.
+     - medium
+     - ``CMD`` and ``STAGE`` kept while a command is pending and cleared after the answer,
+       no new command before
+     - directed case with the reset in each cycle of the command
+   * - R2-5
+     - On a hit the map was addressed with the header's group, which gives a wrong
+       destination when the pinned worker belongs to another group.
+     - high
+     - map addressed with the pinned worker's group on a hit
+     - directed case across groups
+   * - R2-6
+     - An entry released and allocated again after the sweep's read, with both writes
+       drained before the invalidation was queued, was invalidated while in use.
+     - medium
+     - invalidation dropped if any write to the set and way was queued, in flight or written
+       from the read until it is queued
+     - directed aging case, aging run, pipeline model

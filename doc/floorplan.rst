@@ -1,0 +1,280 @@
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow. Headers enter on the west edge and are hashed
+there, the set index runs east along a central band between two rows of table
+macros, each way compares its words in a channel between its two banks, and the
+select, the load unit, the map and the decision register sit in an east zone beside
+the decision pins. The control block and the clock root are on the south edge.
+The scripts find macros, pins and cells by query and compute every position below
+from the outline.
+
+Outline
+-------
+
+The outline is a rectangle 1.6 times as wide as it is high, sized for 62%
+utilization with standard cells and macros counted over the core. It is fixed at
+RTL freeze from the cell area of the frozen netlist. The sizes below use the
+estimate of 9,800 um2 of cells made before synthesis, which includes the hold
+buffers into the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 16
+     - 22,471.7
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 2
+     - 468.2
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 1
+     - 1,556.1
+   * - total
+     -
+     - 19
+     - 24,495.9
+
+The core area is (9,800 + 24,496) / 0.62 = 55,316 um2. With width W = 1.6 H this
+gives W = sqrt(1.6 x 55,316) = 297.5 um and H = 185.9 um, or about 298 x 186 um.
+The area left for cells is 55,316 - 24,496 = 30,820 um2, of which the estimate
+fills 32%.
+
+The estimate was made for write queues of 8 entries. At 16 entries the queues hold
+8 ways x 16 entries x 138 bits (9-bit set, 128-bit word and an occupied flag), which
+is 17,664 scan flops, twice what 8 entries need. The outline taken from the frozen
+netlist includes them by the same formula.
+
+Macro rows and channels
+-----------------------
+
+The 16 table macros stand in two rows, flush with the north and south core edges.
+The north row holds ways 0 to 3 and the south row ways 4 to 7, from west to east. A
+way is a pair of banks facing one channel. Bank 0 is mirrored (MY, pins east) and
+bank 1 is unrotated (R0, pins west), so both pin edges face the channel. The north
+row is also mirrored about the x axis (bank 0 in R180, bank 1 in MX), which brings
+the address, enable and clock pins of both rows to the ends of the channels nearest
+the central band. The backs
+of neighbouring ways' macros are 2 um apart, which is their halo.
+
+The central band is what the two rows leave of the height, 185.9 - 2 x 84 =
+17.9 um. It carries the set-index copies and the slice results. The macros block
+M1 to M4 only, so the buses also cross the rows on M5 to M7.
+
+Across the width, a 30 um west zone and a 45 um east zone leave
+297.5 - 30 - 45 = 222.5 um for each row. Of this, 8 x 16.72 = 133.8 um are macros,
+3 x 2 um are the halos between ways and 2 x 2 um the halos to the zones, which
+leaves (222.5 - 143.8) / 4 = 19.7 um for each channel. A channel holds its way's
+write queue, bypass match and both slices. The queue's flops alone, padded, take
+2,208 x 1.458 x 0.27 = 869 um2, which at 70% density over the 84 um macro height
+needs 14.8 um of channel. A channel must also stay wider than 14 um, because rows
+beside a macro shorter than that receive no tap cells. At RTL freeze the zone
+widths give way to the channels if the frozen netlist's ways need more.
+
+Zones
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Zone
+     - Contents
+   * - west
+     - header pins and input register, hash, set-index fan-out, and in its south part
+       the AXI slave, the control registers and the engine
+   * - central band
+     - set-index copies for the ways, slice result buses, clock trunk
+   * - channels
+     - one way each: write queue, bypass match, two slices
+   * - east
+     - select, load unit with both count macros, map macro beside the decision pins,
+       decision register, completion registers under the north-east pins
+
+The east zone holds the map macro (33.25 um wide, 37.25 um with its halos) and the
+two count macros stacked beside it, which together take 46.8 + 2 x 28 + 4 x 2 =
+110.8 um of the 185.9 um height.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
+     - 130
+     - M4, centred on the central band
+   * - east
+     - ``dec_valid``, ``dec_data``
+     - 33
+     - M4, beside the map macro and the decision register
+   * - north
+     - ``cpl_valid``, ``cpl_data``
+     - 17
+     - M5, over the east zone
+   * - south
+     - ``s_axi_*``
+     - 106
+     - M5, under the west zone and the first way
+   * - south
+     - ``core_clk``
+     - 1
+     - M7, at the channel nearest the middle of the edge
+   * - south
+     - ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
+     - 3
+     - M5, beside ``core_clk``
+   * - south
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 18
+     - M5, spread along the edge
+
+The ``core_clk`` pin is on M7 so that the net from the pin to the first buffer, a
+clock trunk net, never leaves M6 and M7. It sits on a free M7 track at the channel
+nearest the middle of the south edge, because the south row leaves no placement
+sites at the edge elsewhere.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south middle. A root buffer, the divider and the
+divider's hold synchronizer are placed at the south end of the channel nearest the
+middle. A trunk of
+placed buffers runs north on M7 to the central band, east and west along the band
+on M6, and on M7 into each channel and zone, where it ends at the sink-driving
+buffers. Their leaf nets are routed on M2 to M5.
+
+Every register and macro clock pin of ``core_clk``, apart from the divider branch
+described below, lies within a 60 ps window, and its insertion delay from the port is at most 380 ps, at every corner and in both
+modes. The macros' clock pins hang on the register tree and stay inside that
+window. Each clock gate sits at a tap of its own, and its gated net is built and
+balanced with the ungated taps, because a tree built below a placed trunk does not
+balance gated branches by itself. With 16-entry queues there are at least 136
+gates (one per queue entry and one per bypass word) besides those of the control
+registers. Registers on port paths are kept within 30 ps of the mean clock arrival,
+and clock pin slew stays within 60 ps at the typical corner.
+
+The macro inputs have 50 ps hold. They keep the flops' clock window and meet hold
+with delay cells, about one on each data, address and enable input. There are
+16 x 138 such pins on the table macros, 2 x 142 on the count macros and 264 on the
+map, 2,756 in all. The count macros' write masks are tied to all ones, so 128 of
+these need no delay cell and 2,628 do.
+
+The divider register is clocked at the root, ahead of the trunk, and is left out of
+the ``core_clk`` skew figure for that reason. Balanced into the core window, the
+``cfg_clk`` insertion would be the core insertion plus the divider's clock-to-output
+and the ``cfg_clk`` tree (about 153 ps), which passes 450 ps for any core insertion
+above about 297 ps. Its hold synchronizer is on the same early branch, so the path
+between them is short and local. ``cfg_phase`` drives a port, so its register is an
+ordinary sink of the ``core_clk`` tree, and the paths to it from the early branch
+meet hold and removal with delay cells.
+
+``cfg_clk`` is created on the buffer after the divider register and passes the test
+clock mux beside it. Its tree runs on M6 to the control block in the south-west and
+serves every ``cfg_clk`` register. Its insertion is measured from the ``core_clk``
+port to every ``cfg_clk`` sink and is at most 450 ps, and its sinks lie within a
+60 ps window.
+
+Power grid
+----------
+
+The cell rails are M1 and M2 followpins. M8 straps run east to west and M9 straps
+north to south, in VDD and VSS pairs, with via stacks down to the rails and to the
+macros' M4 power pins. Via stacks are placed between the reserved M7 tracks, never
+on one. Sign-off feeds each rail at bump points assumed one every 50 um on the M9
+straps, 6 x 4 = 24 points a rail over the outline, as stated in the Integration
+chapter.
+
+The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The macros take
+16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW, which is 45.7 mA at 0.7 V, or about 1.9 mA a
+bump point. The cells' power comes from the activity of the sustained workload. The
+strap pitch is chosen by the grid script so that both rails meet the limit with the
+densest channel, and the figure is measured on the routed layout.
+
+Manufacturability rules
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Rule
+     - How it is applied
+   * - clock trunks on M6 and M7
+     - every clock net above the sink-driving buffers gets a non-default rule of double
+       width on M6 and M7 only. With every fourth M7 track reserved, each trunk wire is
+       centred on the middle one of the three free tracks, so its extra width never
+       reaches a reserved track.
+   * - padding
+     - scan flops, clock gates and AOI or OAI cells of four or more inputs are found by
+       their Liberty pins and padded by one site (0.054 um) on each side before every
+       legalization. A padded scan flop takes 1.458 um of row instead of 1.35 um.
+   * - reserved tracks
+     - every fourth M7 track carries a routing obstruction across the block, 1,162 of
+       the 4,648 tracks at 297.5 um, and power vias avoid them.
+
+The flow applies these rules by script at build time and never edits or loosens a
+kit file. A report from the routed database shows that all clock-trunk wire is on
+M6 and M7, that every pin-dense cell is padded and that the reserved tracks are
+empty, and ``make signoff`` fails where one is not met.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the registers. The inside figure
+is what is left at SS for the path inside the block, before setup or the
+clock-to-output delay of its register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Path
+     - Outside
+     - Inside (SS)
+   * - ``hdr_data``, ``hdr_valid`` to the accept register
+     - 275 ps
+     - 689.655 - 275 - 20 = 394.7 ps, less setup
+   * - ``hdr_ready`` from its register
+     - 275 ps
+     - 394.7 ps, less clock-to-output
+   * - ``cpl_*`` to the register beside the pins
+     - 380 ps
+     - 689.655 - 380 - 20 = 289.7 ps, less setup
+   * - ``dec_*`` from the decision register
+     - 310 ps
+     - 689.655 - 310 - 20 = 359.7 ps, less clock-to-output
+   * - ``s_axi_*`` inputs and outputs
+     - 690 ps on ``cfg_clk``
+     - 1379.31 - 690 - 20 = 669.3 ps, less setup or clock-to-output
+   * - ``s_axi_*`` input to output
+     - 690 + 690 ps
+     - 1379.31 - 1380 - 20 = -20.7 ps, so no such path exists
+   * - other ports (``cfg_phase``, ``scan_*``) in func
+     - 345 ps
+     - 689.655 - 345 - 20 = 324.7 ps
+   * - macro read to slice register
+     -
+     - 689.655 - 218 x 1.1 - 20 = 429.9 ps for the bypass mux, key compare, local wire,
+       setup and skew
+
+Every AXI output comes from a register. The reset gate on the ready and valid
+outputs is a ``core_clk`` register, and a path launched by it at an edge at which
+``cfg_clk`` does not rise has one ``core_clk`` period to the next ``cfg_clk`` edge,
+689.655 - 690 - 20 = -20.3 ps. That register must therefore change only at edges at
+which ``cfg_clk`` rises, or while ``cfg_clk`` is held. Its path to the outputs is
+then timed over two ``core_clk`` cycles, and a testbench assertion checks the rule.
