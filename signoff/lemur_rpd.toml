@@ -1,0 +1,40 @@
+include = "signoff/lemur_rpd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/lemur_rpd.v"
+def = "build/final/lemur_rpd.def"
+gds = "build/final/lemur_rpd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lemur_rpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lemur_rpd_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset pins enter their own asynchronously asserted synchronizers"
