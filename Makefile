@@ -1,0 +1,100 @@
+THREADS = 8
+
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+NETLIST = $(SYNTH_DIR)/lemur_rpd.v
+LAYOUT_NETLIST = $(NETLIST)
+
+RTL = rtl/rpd_pkg.sv $(filter-out rtl/rpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC = constraints/lemur_rpd_func.sdc
+
+# an empty CORE_SIZE sizes the core from the netlist; "298 186" gives the plan's core in um
+CORE_SIZE =
+
+include tools/tools.mk
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+
+.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@scripts/content_stamp $@ -- $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$@,$(SYNTH_DIR)/lemur_rpd.cells.rpt,$(SDC_FUNC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/lemur_rpd.cells.rpt
+
+# layout stages, each from the database of the one before
+STAGE_COMMON = flow/setup.tcl $(SDC_FUNC) tools/tools.mk
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pins: $(FLOW_DIR)/2_pins.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan: $(FLOW_DIR)/4_scan.odb
+place: $(FLOW_DIR)/5_place.odb
+placed: $(FLOW_DIR)/5_place.def
+
+# run_flow_stage NAME,INPUT
+run_flow_stage = @mkdir -p $(FLOW_DIR) && \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) SDC_FILE=$(SDC_FUNC) CORE_SIZE="$(CORE_SIZE)" \
+	$(call run_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+
+$(FLOW_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
+	@scripts/content_stamp $@ "$(CORE_SIZE)" -- $(LAYOUT_NETLIST) flow/floorplan.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(call run_flow_stage,floorplan,$(LAYOUT_NETLIST))
+
+$(FLOW_DIR)/pins.stamp: $(FLOW_DIR)/floorplan.stamp FORCE
+	@scripts/content_stamp $@ -- $< flow/pins.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/pins.stamp $(FLOW_DIR)/1_floorplan.odb
+	$(call run_flow_stage,pins,$(FLOW_DIR)/1_floorplan.odb)
+
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/pins.stamp FORCE
+	@scripts/content_stamp $@ -- $< flow/pdn.tcl flow/rules.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.stamp $(FLOW_DIR)/2_pins.odb
+	$(call run_flow_stage,pdn,$(FLOW_DIR)/2_pins.odb)
+
+$(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.stamp FORCE
+	@scripts/content_stamp $@ -- $< flow/scan.tcl flow/rules.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp $(FLOW_DIR)/3_pdn.odb
+	$(call run_flow_stage,scan,$(FLOW_DIR)/3_pdn.odb)
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.stamp FORCE
+	@scripts/content_stamp $@ -- $< flow/place.tcl flow/rules.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp $(FLOW_DIR)/4_scan.odb
+	$(call run_flow_stage,place,$(FLOW_DIR)/4_scan.odb)
+
+$(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
+	@test -f $@ && touch $@
+
+# picture of the placed layout, by OpenROAD from the DEF
+picture: $(FLOW_DIR)/5_place.png
+
+$(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# floorplan and scan targets on the placed layout, and a wrong targets file that the check must refuse
+CHECK_FLOORPLAN = scripts/check_floorplan --def $(FLOW_DIR)/5_place.def --start-def $(FLOW_DIR)/1_floorplan.def
+
+check-floorplan: $(FLOW_DIR)/5_place.def
+	$(CHECK_FLOORPLAN) --targets flow/targets.toml
+	@if $(CHECK_FLOORPLAN) --targets tests/cases/targets_decisions_west.toml > $(FLOW_DIR)/check_floorplan_case.log; then \
+	  echo "check_floorplan passed tests/cases/targets_decisions_west.toml, which puts the decision pins on the wrong edge"; \
+	  exit 1; \
+	fi
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

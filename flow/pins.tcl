@@ -1,0 +1,55 @@
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+set die [$block getDieArea]
+set die_x1 [um [$die xMax]]
+set core [$block getCoreArea]
+set core_x1 [um [$core xMax]]
+
+proc ports_like {pattern} {
+  set names {}
+  foreach term [$::block getBTerms] {
+    if {[string match $pattern [$term getName]]} {
+      lappend names [$term getName]
+    }
+  }
+  return $names
+}
+
+proc macro_box {master_name} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+# core_clk at the middle of the south edge, where the trunk starts
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_x1 / 2}] 0] -force_to_die_boundary
+
+# headers on the west edge, beside the accept register and the hash
+set_io_pin_constraint -pin_names [ports_like hdr_*] -region left:*
+
+# decisions on the east edge, level with the map macro that the decision register sits beside
+set map [lindex [macro_box fakeram7_64x256] 0]
+set_io_pin_constraint -pin_names [ports_like dec_*] -region right:[um [$map yMin]]-[um [$map yMax]]
+
+# completions on the north edge over the east zone, east of the last table macro
+set row_end 0
+foreach box [macro_box fakeram_256x128] {
+  set row_end [expr {max($row_end, [um [$box xMax]])}]
+}
+set_io_pin_constraint -pin_names [ports_like cpl_*] -region top:[expr {$row_end + 2}]-$core_x1
+
+# AXI, resets, scan and cfg_phase on the south edge, around the clock pin and the control block
+set south_ports [concat [ports_like s_axi_*] [ports_like scan_*] core_rst_n cfg_rst_n cfg_phase]
+set_io_pin_constraint -pin_names $south_ports \
+  -region bottom:[expr {0.25 * $die_x1}]-[expr {0.75 * $die_x1}]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4
+
+save_stage

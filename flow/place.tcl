@@ -1,0 +1,37 @@
+source flow/setup.tcl
+source flow/rules.tcl
+
+set report_dir [file dirname $stage_output]
+
+# scan_en is left free here, unlike in the functional constraints, so that it gets a buffer tree and
+# shift paths are repaired with the rest
+unset_case_analysis [get_ports scan_en]
+# scan_en changes only in shift mode, at 5 ns, so its setup against the functional clocks is not repaired
+set_false_path -setup -from [get_ports scan_en]
+
+# port buffers; scan_mode stays under case analysis, which buffer_ports passes over
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+insert_buffer -net [get_nets -of_objects [get_ports scan_mode]] -buffer_cell BUFx4_ASAP7_75t_L \
+  -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# timing-driven global placement from scratch, the scan chains stitched
+pad_dense_cells
+global_placement -timing_driven -density 0.6
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+pad_dense_cells
+detailed_placement
+improve_placement
+check_placement
+
+# slow corner, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $report_dir/place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} > $report_dir/place_setup_paths.rpt
+report_design_area
+
+save_stage

@@ -1,0 +1,59 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256}
+set stage_input $::env(STAGE_INPUT)
+set stage_output $::env(STAGE_OUTPUT)
+
+# design
+if {[file extension $stage_input] eq ".odb"} {
+  read_db $stage_input
+} else {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+  }
+}
+
+# slow corner, LVT first
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+if {[file extension $stage_input] ne ".odb"} {
+  read_verilog $stage_input
+  link_design lemur_rpd
+}
+
+# constraints
+read_sdc $::env(SDC_FILE)
+
+# wire values; M8 and M9 carry only the grid and have none in the platform
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# signals and clocks on M2 to M7, pins on M1; M8 and M9 are the grid's
+proc set_signal_layers {} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+  set_signal_layers
+}
+
+# cells that repair may use: LVT and SLVT, and no flop without a scan twin; RVT is kept for the hold
+# buffers of a later stage
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SDFL* ICG* DHL* DLL*]
+
+proc save_stage {} {
+  write_db $::stage_output.odb
+  write_def $::stage_output.def
+}
