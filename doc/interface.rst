@@ -335,7 +335,7 @@ increment of 255 stays 255 and a subtraction below 0 gives 0. Each saturating
 update adds 1 to ``SATURATIONS``. Every update is applied exactly once, in slot
 order, whatever the group of its neighbours.
 
-Completions are kept in an 8-entry queue. Completions sampled while the core is in
+Completions are kept in a 16-entry queue. Completions sampled while the core is in
 reset or initializing are discarded. Those sampled during the initialization are
 counted in ``DISCARDED``, since the statistics themselves are held in reset before
 it. The core opens at the first edge at which ``hdr_ready`` may be high after a core

@@ -32,7 +32,8 @@ module rpd_load
   localparam int ROW_BITS = 16 * COUNT_BITS;
   localparam int HALF_BITS = 8 * COUNT_BITS;
   localparam int NUMBER_BITS = 6;
-  localparam int CPL_HIGH_LEVEL = 6;
+  localparam int CPL_QUEUE_DEPTH = 16;
+  localparam int CPL_HIGH_LEVEL = CPL_QUEUE_DEPTH - 2;
 
   typedef logic [ROW_BITS-1:0] row_t;
 
@@ -61,13 +62,13 @@ module rpd_load
   // completion queue
   logic        queue_head_valid;
   logic [15:0] queue_head;
-  logic [3:0]  queue_level;
+  logic [4:0]  queue_level;
   logic        slot_header;
   logic        slot_completion;
   logic        slot_indirect;
 
   rpd_completion_queue #(
-    .DEPTH(8),
+    .DEPTH(CPL_QUEUE_DEPTH),
     .WIDTH(16)
   ) u_queue (
     .clk(clk),
@@ -81,7 +82,7 @@ module rpd_load
   );
 
   // with hdr_ready registered, two more slots can go to first packets after the level is seen
-  assign cpl_high = queue_level >= 4'(CPL_HIGH_LEVEL);
+  assign cpl_high = queue_level >= 5'(CPL_HIGH_LEVEL);
 
   // slot choice
   logic cread_armed;
