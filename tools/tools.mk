@@ -14,3 +14,98 @@ run_stage = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(2) -exit 
 # simulation and equivalence, for the bench and sign-off targets
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
+
+# scan shift, four-state run, equivalence and SLVT share, on one layout's netlist: DFT_STAGE is place
+# (a netlist written from the placed database) until the routed netlist of the final stage is built
+DFT_STAGE = place
+DFT_DIR = $(BUILD)/dft
+DFT_THREADS = 3
+DFT_NETLIST = $(if $(filter final,$(DFT_STAGE)),$(BUILD)/final/lemur_rpd.v,$(DFT_DIR)/5_place.v)
+DFT_DEF = $(if $(filter final,$(DFT_STAGE)),$(BUILD)/final/lemur_rpd.def,$(FLOW_DIR)/5_place.def)
+SCAN_REPORT = $(FLOW_DIR)/scan.log
+
+KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS = $(sort $(wildcard sim/macros/*.sv))
+SIM_OPTIONS = --threads $(DFT_THREADS) --build-threads $(DFT_THREADS) -nospecify
+
+.PHONY: scan-sim four-state four-state-rtl four-state-netlist equiv vt-share
+
+$(DFT_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(DFT_DIR)
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(PNR_TOOL) -no_init -no_splash -threads $(DFT_THREADS) \
+	  -log $(DFT_DIR)/write_netlist.log -exit scripts/write_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(DFT_DIR)/write_netlist.log; rm -f $@; exit 1; }
+
+# the route stage writes the final netlist beside the DEF
+$(BUILD)/final/lemur_rpd.v: $(FLOW_DIR)/7_route.odb
+	@test -f $@ && touch $@
+
+# wrappers for the LVT and SLVT cells around the kit's RVT models
+$(DFT_DIR)/cells.f: $(DFT_NETLIST) scripts/cell_models $(MACRO_MODELS)
+	@mkdir -p $(DFT_DIR)
+	scripts/cell_models --netlist $(DFT_NETLIST) --models $(KIT_MODEL_DIR) \
+	  --macros $(basename $(notdir $(MACRO_MODELS))) --output $(DFT_DIR)/cells.v --files $@
+
+# check_pass LOG,LINE: the simulation's last line must be its pass line
+check_pass = tail -1 $(1) | grep -qx '$(2)' || { tail -30 $(1); echo "no '$(2)' at the end of $(1)"; exit 1; }
+
+scan-sim: $(DFT_DIR)/cells.f
+	scripts/scan_chains --netlist $(DFT_NETLIST) --report $(SCAN_REPORT) --arguments $(DFT_DIR)/chains.args
+	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(DFT_DIR)/cells.f $(MACRO_MODELS) $(DFT_NETLIST) sim/scan_shift_tb.sv \
+	  --top scan_shift_tb -f $(DFT_DIR)/chains.args > $(DFT_DIR)/scan_sim.log 2>&1 \
+	  || { tail -30 $(DFT_DIR)/scan_sim.log; exit 1; }
+	@grep '^chain ' $(DFT_DIR)/scan_sim.log
+	@$(call check_pass,$(DFT_DIR)/scan_sim.log,SCAN SHIFT PASS)
+
+# assertions are left to the bench: from an unknown start some fire before the reset is known
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl:
+	@mkdir -p $(DFT_DIR)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert $(KIT_MODELS) $(MACRO_MODELS) $(RTL) sim/four_state_tb.sv \
+	  --top four_state_tb > $(DFT_DIR)/four_state_rtl.log 2>&1 || { tail -30 $(DFT_DIR)/four_state_rtl.log; exit 1; }
+	@$(call check_pass,$(DFT_DIR)/four_state_rtl.log,FOUR STATE PASS)
+
+four-state-netlist: $(DFT_DIR)/cells.f
+	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert +define+GATES -f $(DFT_DIR)/cells.f $(MACRO_MODELS) $(DFT_NETLIST) \
+	  sim/four_state_tb.sv --top four_state_tb > $(DFT_DIR)/four_state_netlist.log 2>&1 \
+	  || { tail -30 $(DFT_DIR)/four_state_netlist.log; exit 1; }
+	@$(call check_pass,$(DFT_DIR)/four_state_netlist.log,FOUR STATE PASS)
+
+# equivalence of the layout's netlist with the RTL; the job runs in the real folder with its inputs in
+# in/, and the synthesis is repeated only for its inner stages, which guide the proof
+EQUIV_DIR = $(DFT_DIR)/equiv
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+equiv: $(DFT_NETLIST) tools/equiv.yaml tools/synth_stages.tcl
+	@test $(words $(EQUIV_LIBS)) -eq 18 || { echo "equiv: $(words $(EQUIV_LIBS)) of 18 Liberty files found"; exit 1; }
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	SYNTH_STAGES=$(EQUIV_DIR)/in/stages $(SYNTH_TOOL) tools/synth_stages.tcl $(EQUIV_DIR)/synth.v \
+	  $(EQUIV_DIR)/synth.rpt $(SDC_FUNC) $(DFT_THREADS) $(RTL) > $(EQUIV_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/synth.log; exit 1; }
+	@cmp -s $(EQUIV_DIR)/synth.v $(NETLIST) \
+	  || echo "equiv: note: the RTL now synthesizes to another netlist than $(NETLIST), which the layout was built from"
+	$(SYNTH_TOOL) ref --top lemur_rpd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --threads $(DFT_THREADS) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	scripts/drop_outputs $(DFT_NETLIST) $(EQUIV_DIR)/in/net.v --port scan_out
+	libraries=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	  sed -e "s|@LIBRARIES@|$${libraries%, }|" -e "s|@THREADS@|$(DFT_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep 'Verdict:' run.log || tail -20 run.log; \
+	  test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' run.log; }
+
+# slvt share of the layout's cells, and a netlist over the limit that the check must refuse
+VT_SHARE_CASE = tests/cases/vt_share_slvt_heavy.v
+
+vt-share: $(DFT_DEF)
+	@mkdir -p $(DFT_DIR)
+	scripts/check_vt_share --def $(DFT_DEF)
+	@if scripts/check_vt_share --netlist $(VT_SHARE_CASE) > $(DFT_DIR)/vt_share_case.log 2>&1; then \
+	  echo "check_vt_share passed $(VT_SHARE_CASE), which is over the limit"; \
+	  exit 1; \
+	fi
