@@ -64,7 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=mixed",
+      "+test=map",
+      "+test=completions",
+      "+test=resets",
+      "+test=transfer",
+      "+test=registers",
+      "+test=aging",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -42,7 +42,9 @@ module lemur_rpd
 );
 
   logic core_reset;
+  logic core_reset_port;
   logic cfg_reset;
+  logic cfg_reset_port;
   logic cfg_reset_load;
   logic cfg_sync_rst_n;
   logic divided_clk;
@@ -140,23 +142,25 @@ module lemur_rpd
   );
 
   rpd_reset_sync u_core_reset (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .load  (1'b1),
-    .reset (core_reset)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .load       (1'b1),
+    .reset      (core_reset),
+    .reset_port (core_reset_port)
   );
 
   // the cfg reset runs on core_clk, which never stops, so it masks the axi outputs during a joint reset
   rpd_reset_sync u_cfg_reset (
-    .clk   (core_clk),
-    .rst_n (cfg_sync_rst_n),
-    .load  (cfg_reset_load),
-    .reset (cfg_reset)
+    .clk        (core_clk),
+    .rst_n      (cfg_sync_rst_n),
+    .load       (cfg_reset_load),
+    .reset      (cfg_reset),
+    .reset_port (cfg_reset_port)
   );
 
-  // the constraints time cfg_reset to the axi outputs over two core cycles
+  // the constraints time both cfg reset registers to the axi outputs over two core cycles
   property cfg_reset_moves_on_cfg_edge;
-    @(posedge core_clk) (cfg_reset != $past(cfg_reset)) |-> $past(cfg_reset_load);
+    @(posedge core_clk) disable iff (!core_rst_n && !cfg_rst_n) (cfg_reset != $past(cfg_reset) || cfg_reset_port != $past(cfg_reset_port)) |-> $past(cfg_reset_load);
   endproperty
 
   assert property (cfg_reset_moves_on_cfg_edge);
@@ -165,6 +169,8 @@ module lemur_rpd
   rpd_ingress u_ingress (
     .clk           (core_clk),
     .reset         (core_reset),
+    .reset_port    (core_reset_port),
+    .scan_en       (scan_en),
     .hdr_valid     (hdr_valid),
     .hdr_ready     (hdr_ready),
     .hdr_data      (hdr_data),
@@ -318,6 +324,7 @@ module lemur_rpd
   rpd_axi_slave u_axi (
     .clk           (cfg_clk),
     .reset         (cfg_reset),
+    .reset_port    (cfg_reset_port),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

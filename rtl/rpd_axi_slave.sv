@@ -1,6 +1,7 @@
 module rpd_axi_slave (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_port,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -54,11 +55,13 @@ module rpd_axi_slave (
   logic r_valid_next;
 
   // ready and valid are masked while the cfg domain is in reset, even with cfg_clk stopped
-  assign s_axi_awready = aw_ready & ~reset;
-  assign s_axi_wready = w_ready & ~reset;
-  assign s_axi_bvalid = b_valid & ~reset;
-  assign s_axi_arready = ar_ready & ~reset;
-  assign s_axi_rvalid = r_valid & ~reset;
+  assign s_axi_awready = aw_ready & ~reset_port;
+  assign s_axi_wready = w_ready & ~reset_port;
+  assign s_axi_bvalid = b_valid & ~reset_port;
+  assign s_axi_arready = ar_ready & ~reset_port;
+  assign s_axi_rvalid = r_valid & ~reset_port;
+
+  // the ready registers rise only in the first cycle out of reset, so a transfer is never taken in a cycle the port still masks
 
   // write channels, address and data in either order
   assign aw_take = s_axi_awvalid & aw_ready;
@@ -71,9 +74,9 @@ module rpd_axi_slave (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      aw_ready <= 1'b1;
+      aw_ready <= 1'b0;
       aw_full <= 1'b0;
-      w_ready <= 1'b1;
+      w_ready <= 1'b0;
       w_full <= 1'b0;
       b_valid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
@@ -113,7 +116,7 @@ module rpd_axi_slave (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ar_ready <= 1'b1;
+      ar_ready <= 1'b0;
       ar_full <= 1'b0;
       r_valid <= 1'b0;
       read_address <= '0;

@@ -3,6 +3,8 @@ module rpd_ingress
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  reset_port,
+  input  logic                  scan_en,
 
   input  logic                  hdr_valid,
   output logic                  hdr_ready,
@@ -30,8 +32,14 @@ module rpd_ingress
   output logic                  event_stall
 );
 
+  logic ready_next;
   logic ready;
+  logic ready_port;
   logic accept;
+  logic header_clock;
+  logic offered;
+  logic taking;
+  logic refusing;
   logic init_last;
   logic open_next;
   logic map_armed;
@@ -82,39 +90,60 @@ module rpd_ingress
 
   assign map_granted = bubble_map_e0;
 
-  // ready register
+  // Ready register, with a copy of its own for the port and the header gate, which sit at the
+  // west edge while the stall inputs come from across the die.
+  assign ready_next = open_next && enable && !queue_high && !cpl_high && !map_grant;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
+      ready_port <= 1'b0;
     end else begin
-      ready <= open_next && enable && !queue_high && !cpl_high && !map_grant;
+      ready <= ready_next;
+      ready_port <= ready_next;
     end
   end
 
-  assign hdr_ready = ready && !reset;
-  assign accept = hdr_valid && hdr_ready;
+  assign hdr_ready = ready_port && !reset_port;
+  assign accept = hdr_valid && ready_port && !reset_port;
 
-  // header register
+  // The header register loads on a gated clock, so hdr_valid, which arrives late, drives one gate
+  // enable instead of the select of every header bit.
+  rpd_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    head_key_e0 <= hdr_data[KEY_BITS-1:0];
+    head_first_e0 <= hdr_data[HDR_FIRST];
+    head_last_e0 <= hdr_data[HDR_LAST];
+    head_group_e0 <= hdr_data[HDR_GROUP_LSB +: GROUP_BITS];
+    head_tag_e0 <= hdr_data[HDR_TAG_LSB +: TAG_BITS];
+  end
+
+  // hdr_valid is registered on its own beside the pins and combined after the register with the
+  // registered ready state, which gives the same header valid and stall pulses one edge later
+  always_ff @(posedge clk) begin
+    offered <= hdr_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid_e0 <= 1'b0;
-      event_stall <= 1'b0;
+      taking <= 1'b0;
+      refusing <= 1'b0;
     end else begin
-      head_valid_e0 <= accept;
-      event_stall <= hdr_valid && !ready;
+      taking <= ready && !reset_port;
+      refusing <= !ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      head_key_e0 <= hdr_data[KEY_BITS-1:0];
-      head_first_e0 <= hdr_data[HDR_FIRST];
-      head_last_e0 <= hdr_data[HDR_LAST];
-      head_group_e0 <= hdr_data[HDR_GROUP_LSB +: GROUP_BITS];
-      head_tag_e0 <= hdr_data[HDR_TAG_LSB +: TAG_BITS];
-    end
-  end
-
+  assign head_valid_e0 = offered && taking;
+  assign event_stall = offered && refusing;
   assign event_header = head_valid_e0;
+
+  ready_copies_agree: assert property (@(posedge clk) ready_port == ready);
 
 endmodule

@@ -2,12 +2,12 @@ module rpd_least_loaded
   import rpd_pkg::*;
 (
   input  logic [16*COUNT_BITS-1:0] counts,
+  output logic [15:0]              winner,
   output logic [3:0]               index
 );
 
   logic [COUNT_BITS-1:0] count [16];
   logic [15:0]           not_above [16];
-  logic [15:0]           winner;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin

@@ -123,6 +123,7 @@ module rpd_load
   logic                   write_low_e6;
   logic                   write_high_e6;
   logic [3:0]             update_index_e5;
+  logic [15:0]            update_select_e5;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -190,6 +191,7 @@ module rpd_load
   logic [NUMBER_BITS-1:0] number_e4;
   logic [NUMBER_BITS-1:0] number_e5;
   logic [3:0]             least_index;
+  logic [15:0]            least_select;
   row_t                   row_e3;
   row_t                   row_e4;
   row_t                   row_e5;
@@ -224,6 +226,7 @@ module rpd_load
     number_e4 <= number_e3;
     number_e5 <= number_e4;
     update_index_e5 <= header_e4 ? least_index : index_e4;
+    update_select_e5 <= header_e4 ? least_select : 16'(1) << index_e4;
     load_worker_e5 <= {group_e4, least_index};
     row_e3 <= row_e3_next;
     row_e4 <= row_e4_next;
@@ -271,7 +274,13 @@ module rpd_load
   logic [COUNT_BITS-1:0]  new_count;
   logic                   saturated;
 
-  assign old_count = row_e5[COUNT_BITS*update_index_e5 +: COUNT_BITS];
+  // the slot's worker is also kept one-hot, so the count it updates is picked without a decoder
+  always_comb begin
+    old_count = '0;
+    for (int i = 0; i < 16; i++) begin
+      old_count = old_count | (update_select_e5[i] ? row_e5[COUNT_BITS*i +: COUNT_BITS] : '0);
+    end
+  end
 
   always_comb begin
     if (increment_e5) begin
@@ -336,23 +345,28 @@ module rpd_load
     row_e4_next = row_e3;
     row_e5_next = row_e4;
     row_e6_next = row_e5;
-    if (update_e2) begin
-      row_e3_next[COUNT_BITS*update_index_e5 +: COUNT_BITS] = new_count;
-    end
-    if (update_e3) begin
-      row_e4_next[COUNT_BITS*update_index_e5 +: COUNT_BITS] = new_count;
-    end
-    if (update_e4) begin
-      row_e5_next[COUNT_BITS*update_index_e5 +: COUNT_BITS] = new_count;
-    end
-    if (update_e5) begin
-      row_e6_next[COUNT_BITS*update_index_e5 +: COUNT_BITS] = new_count;
+    for (int i = 0; i < 16; i++) begin
+      if (update_select_e5[i]) begin
+        if (update_e2) begin
+          row_e3_next[COUNT_BITS*i +: COUNT_BITS] = new_count;
+        end
+        if (update_e3) begin
+          row_e4_next[COUNT_BITS*i +: COUNT_BITS] = new_count;
+        end
+        if (update_e4) begin
+          row_e5_next[COUNT_BITS*i +: COUNT_BITS] = new_count;
+        end
+        if (update_e5) begin
+          row_e6_next[COUNT_BITS*i +: COUNT_BITS] = new_count;
+        end
+      end
     end
   end
 
   // least-loaded choice
   rpd_least_loaded u_least (
     .counts(row_e4),
+    .winner(least_select),
     .index(least_index)
   );
 
@@ -365,6 +379,7 @@ module rpd_load
       assert (!(write_low_e6 && write_high_e6));
       assert (!(look_count_e4 && !header_e4));
       assert (!(update_e5 && !valid_e5));
+      assert (!update_e5 || update_select_e5 == 16'(1) << update_index_e5);
     end
   end
 

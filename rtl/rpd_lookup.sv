@@ -54,6 +54,8 @@ module rpd_lookup
   logic [SET_BITS-1:0]    set_e1;
   logic [WAYS-1:0]        way_valid_e1;
   logic [SET_BITS-1:0]    way_set_e1 [WAYS];
+  logic [SET_BITS-1:0]    queue_set_e1 [WAYS];
+  logic [BANKS-1:0]       way_bank_e1 [WAYS];
   logic [KEY_BITS-1:0]    key_e1;
   logic                   first_e1;
   logic                   last_e1;
@@ -86,15 +88,19 @@ module rpd_lookup
   logic                   write_alloc_e6;
   logic [WORKER_BITS-1:0] worker_e6;
 
-  logic                   aging_read;
+  logic                   aging_on;
+  logic                   sweep_ready;
   logic [SET_BITS-1:0]    aging_set;
+  logic                   aging_step;
+  logic [SET_BITS-1:0]    way_aging_set [WAYS];
+  logic [SET_BITS-1:0]    way_set_e5 [WAYS];
+  logic                   set_copies_agree;
   logic                   aging_same_set;
   logic [WAYS-1:0]        aging_go;
   logic [WAYS-1:0]        aging_push;
   logic [WAYS-1:0]        aging_pushed;
   logic [WAYS-1:0]        aging_match;
-  logic [WAYS-1:0]        aging_valid;
-  logic [TIME_BITS-1:0]   aging_age [WAYS];
+  logic [WAYS-1:0]        aging_old;
 
   logic [WAYS-1:0]        push_valid;
   logic [SET_BITS-1:0]    push_set [WAYS];
@@ -109,16 +115,20 @@ module rpd_lookup
   logic [WAYS-1:0]        read_valid;
   logic [WORKER_BITS-1:0] read_worker [WAYS];
 
+  logic                   engine_start;
   logic                   engine_pending;
   logic                   engine_armed;
   logic [2:0]             engine_delay;
-  logic [WAY_BITS-1:0]    engine_way;
-  logic [SET_BITS-1:0]    engine_set;
+  logic                   engine_ready;
+  logic [WAYS-1:0]        engine_target;
+  logic [BANKS-1:0]       engine_bank;
+  logic [SET_BITS-BANK_BITS-1:0] engine_address;
   logic                   engine_read;
   logic [WAYS-1:0]        engine_way_read;
   logic                   engine_read_e1;
   logic [WORD_BITS-1:0]   engine_word [WAYS];
-  logic [WORD_BITS-1:0]   engine_data;
+  logic [WORD_BITS-1:0]   row_word [2];
+  logic [WORD_BITS-1:0]   row_data [2];
 
   // e1: set index
   rpd_hash u_hash (
@@ -129,7 +139,9 @@ module rpd_lookup
     .valid_e1(valid_e1),
     .set_e1(set_e1),
     .way_valid_e1(way_valid_e1),
-    .way_set_e1(way_set_e1)
+    .way_set_e1(way_set_e1),
+    .queue_set_e1(queue_set_e1),
+    .way_bank_e1(way_bank_e1)
   );
 
   always_ff @(posedge clk) begin
@@ -196,7 +208,7 @@ module rpd_lookup
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       push_valid[w] = (write_valid_e5 && write_way_e5[w]) || aging_push[w];
-      push_set[w] = aging_go[w] ? aging_set : set_e5;
+      push_set[w] = aging_go[w] ? way_aging_set[w] : way_set_e5[w];
       push_word[w] = aging_go[w] ? '0 : write_word;
       push_next[w] = (write_valid_e5 && write_way_e5[w]) || aging_go[w];
       queue_full[w] = queue_count[w] + COUNT_WIDTH'(push_next[w]) > COUNT_WIDTH'(QUEUE_LIMIT);
@@ -216,18 +228,23 @@ module rpd_lookup
       .init_address(init_address),
       .lookup_valid_e1(way_valid_e1[w]),
       .lookup_set_e1(way_set_e1[w]),
-      .key_e2(key_e2),
+      .queue_set_e1(queue_set_e1[w]),
+      .lookup_bank_e1(way_bank_e1[w]),
+      .key_e1(key_e1),
       .push_valid(push_valid[w]),
       .push_set(push_set[w]),
       .push_word(push_word[w]),
-      .aging_read(aging_read),
-      .aging_set(aging_set),
+      .sweep_ready(sweep_ready),
+      .aging_set(way_aging_set[w]),
       .aging_match(aging_match[w]),
-      .aging_valid(aging_valid[w]),
       .time_now(time_now),
-      .aging_age(aging_age[w]),
+      .age_limit(age_limit),
+      .aging_old(aging_old[w]),
+      .engine_ready(engine_ready),
+      .engine_target(engine_target[w]),
+      .engine_bank(engine_bank),
+      .engine_address(engine_address),
       .engine_read(engine_way_read[w]),
-      .engine_set(engine_set),
       .engine_word(engine_word[w]),
       .queue_empty(queue_empty[w]),
       .queue_count(queue_count[w]),
@@ -236,6 +253,33 @@ module rpd_lookup
       .read_worker(read_worker[w])
     );
   end
+
+  // Each way takes the swept set and the set of the write it pushes from copies of its own,
+  // loaded like the originals, so its queue compares do not reach across the die.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_set_e5[w] <= set_e4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (reset) begin
+        way_aging_set[w] <= '0;
+      end else if (aging_step) begin
+        way_aging_set[w] <= way_aging_set[w] + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    set_copies_agree = 1'b1;
+    for (int w = 0; w < WAYS; w++) begin
+      set_copies_agree = set_copies_agree && way_aging_set[w] == aging_set && way_set_e5[w] == set_e5;
+    end
+  end
+
+  set_copies_in_step: assert property (@(posedge clk) disable iff (reset) set_copies_agree);
 
   // e3 and e4: corrections, free ways and the decision
   assign aging_same_set = set_e2 == aging_set;
@@ -277,86 +321,101 @@ module rpd_lookup
   assign event_release = write_valid_e4 && !write_alloc_e4;
 
   // aging sweep and time
+  assign aging_on = age_limit != '0;
+
   rpd_aging u_aging (
     .clk(clk),
     .reset(reset),
     .init_active(init_active),
     .age_tick(age_tick),
-    .age_limit(age_limit),
+    .aging_on(aging_on),
     .time_now(time_now),
     .lookup_valid_e1(valid_e1),
     .lookup_bank_e1(set_e1[BANK_BITS-1:0]),
     .engine_pending(engine_pending),
-    .aging_read(aging_read),
+    .sweep_ready(sweep_ready),
     .aging_set(aging_set),
-    .entry_valid(aging_valid),
-    .entry_age(aging_age),
+    .aging_step(aging_step),
+    .entry_old(aging_old),
     .queue_match(aging_match),
     .queue_room(queue_room),
+    .set_e3(set_e3),
     .write_valid_e4(write_valid_e4),
     .write_way_e4(write_way_e4),
     .set_e4(set_e4),
     .write_valid_e5(write_valid_e5),
     .write_way_e5(write_way_e5),
-    .set_e5(set_e5),
     .aging_go(aging_go),
     .aging_push(aging_push),
     .aging_pushed(aging_pushed),
     .event_aged(event_aged)
   );
 
-  // engine table read, once the way's queue is empty and the lookup leaves the bank free
-  assign engine_read = engine_pending && engine_delay == '0 && queue_empty[engine_way] && !init_active
-    && !(valid_e1 && set_e1[BANK_BITS-1:0] == engine_set[BANK_BITS-1:0]);
-
-  always_comb begin
-    engine_way_read = '0;
-    engine_way_read[engine_way] = engine_read;
-  end
+  // Engine table read, once the way's queue is empty and the lookup leaves the bank free.
+  // The way of the entry and the end of the wait are registers, and the way itself makes the
+  // final check against its queue and its copy of the lookup set.
+  assign engine_start = tread_request && engine_armed && !engine_pending;
+  assign engine_read = |engine_way_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_pending <= 1'b0;
       engine_armed <= 1'b1;
       engine_delay <= '0;
+      engine_ready <= 1'b0;
       engine_read_e1 <= 1'b0;
       tread_done <= 1'b0;
     end else begin
-      if (tread_request && engine_armed && !engine_pending) begin
+      // the wait never counts while the read can be made, so it does not depend on the read
+      if (engine_start) begin
         engine_pending <= 1'b1;
         engine_armed <= 1'b0;
-        engine_delay <= 3'(ENGINE_DELAY);
       end else if (engine_read) begin
         engine_pending <= 1'b0;
+      end
+      if (engine_start) begin
+        engine_delay <= 3'(ENGINE_DELAY);
       end else if (engine_delay != '0) begin
         engine_delay <= engine_delay - 1'b1;
       end
       if (!tread_request && !engine_pending) begin
         engine_armed <= 1'b1;
       end
+      engine_ready <= engine_pending && !engine_read && engine_delay <= 3'd1;
       engine_read_e1 <= engine_read;
       tread_done <= engine_read_e1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tread_request && engine_armed && !engine_pending) begin
-      engine_way <= tread_index[SET_BITS +: WAY_BITS];
-      engine_set <= tread_index[SET_BITS-1:0];
+    if (engine_start) begin
+      engine_address <= tread_index[SET_BITS-1:BANK_BITS];
+      engine_bank <= BANKS'(1) << tread_index[BANK_BITS-1:0];
+      for (int w = 0; w < WAYS; w++) begin
+        engine_target[w] <= tread_index[SET_BITS +: WAY_BITS] == WAY_BITS'(w);
+      end
     end
   end
 
+  // The read word is held in one register for each row of ways, the first half of the ways
+  // in the north row and the rest in the south, so it need not cross the die after the access.
   always_comb begin
-    engine_data = '0;
+    row_word = '{default: '0};
     for (int w = 0; w < WAYS; w++) begin
-      engine_data = engine_data | engine_word[w];
+      row_word[w / (WAYS / 2)] = row_word[w / (WAYS / 2)] | engine_word[w];
     end
   end
 
   always_ff @(posedge clk) begin
     if (engine_read_e1) begin
-      tread_data <= engine_data;
+      row_data <= row_word;
     end
   end
+
+  assign tread_data = row_data[0] | row_data[1];
+
+  engine_ready_in_step: assert property (@(posedge clk) disable iff (reset)
+    engine_ready == (engine_pending && engine_delay == '0) && $onehot0(engine_way_read)
+    && (engine_way_read & ~queue_empty) == '0);
 
 endmodule

@@ -86,4 +86,66 @@ package rpd_pkg;
     96'h39ce3f8cebb1e14346b4b241
   };
 
+  // Time arithmetic in log depth. Left to itself, synthesis builds these as ripple chains,
+  // which miss the clock once the layout spreads them out.
+  typedef logic [TIME_BITS-1:0] time_t;
+
+  // carries of a + b + carry_in, from generate and propagate prefixes
+  function automatic time_t prefix_carries(input time_t generate_bits, input time_t propagate_bits, input logic carry_in);
+    time_t group_generate;
+    time_t group_propagate;
+    time_t carries;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < TIME_BITS; span = span * 2) begin
+      group_generate = group_generate | (group_propagate & (group_generate << span));
+      group_propagate = group_propagate & ((group_propagate << span) | time_t'((1 << span) - 1));
+    end
+    carries = (group_generate << 1) | ((group_propagate << 1) & {TIME_BITS{carry_in}});
+    carries[0] = carry_in;
+    return carries;
+  endfunction
+
+  function automatic time_t time_increment(input time_t value);
+    return value ^ prefix_carries('0, value, 1'b1);
+  endfunction
+
+  // value + 1 for the 32-bit statistics, with the carries from an AND prefix tree
+  function automatic logic [31:0] count_increment(input logic [31:0] value);
+    logic [31:0] all_ones;
+    all_ones = value;
+    for (int span = 1; span < 32; span = span * 2) begin
+      all_ones = all_ones & ((all_ones << span) | 32'((64'd1 << span) - 1));
+    end
+    return value ^ {all_ones[30:0], 1'b1};
+  endfunction
+
+  // a > b is the carry out of a + ~b
+  function automatic logic time_greater(input time_t a, input time_t b);
+    time_t carries;
+    carries = prefix_carries(a & ~b, a ^ ~b, 1'b0);
+    return (a[TIME_BITS-1] & ~b[TIME_BITS-1]) | ((a[TIME_BITS-1] ^ ~b[TIME_BITS-1]) & carries[TIME_BITS-1]);
+  endfunction
+
+  // (now - then) mod 2**TIME_BITS > limit, with one carry-save step and one carry tree instead
+  // of a subtraction followed by a compare. With M = 2**TIME_BITS and s = now + ~then + ~limit + 1,
+  // the age exceeds the limit exactly when s >= 2M for now >= then, and when s >= M otherwise.
+  function automatic logic time_older(input time_t now, input time_t then, input time_t limit);
+    time_t sum_bits;
+    time_t carry_bits;
+    time_t shifted;
+    time_t carries;
+    logic  carry_top;
+    logic  bit_top;
+    logic  carry_out;
+    sum_bits = now ^ then ^ limit;
+    carry_bits = (now & ~then) | (now & ~limit) | (~then & ~limit);
+    shifted = carry_bits << 1;
+    carries = prefix_carries(sum_bits & shifted, sum_bits ^ shifted, 1'b1);
+    carry_top = (sum_bits[TIME_BITS-1] & shifted[TIME_BITS-1]) | ((sum_bits[TIME_BITS-1] ^ shifted[TIME_BITS-1]) & carries[TIME_BITS-1]);
+    bit_top = carry_bits[TIME_BITS-1] ^ carry_top;
+    carry_out = carry_bits[TIME_BITS-1] & carry_top;
+    return time_greater(then, now) ? (carry_out | bit_top) : carry_out;
+  endfunction
+
 endpackage

@@ -2,7 +2,8 @@ module rpd_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic load,
-  output logic reset
+  output logic reset,
+  output logic reset_port
 );
 
   logic [1:0] sync_stage;
@@ -22,9 +23,12 @@ module rpd_reset_sync (
     settle <= ~sync_stage[1];
   end
 
+  // The port gates take a copy of the last register of their own, so the few gates at the
+  // ports are not at the end of the domain-wide reset tree.
   always_ff @(posedge clk) begin
     if (load) begin
       reset <= settle;
+      reset_port <= settle;
     end
   end
 

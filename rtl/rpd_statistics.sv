@@ -38,7 +38,7 @@ module rpd_statistics
       if (reset) begin
         statistics[i] <= '0;
       end else if (events[i]) begin
-        statistics[i] <= statistics[i] + 32'd1;
+        statistics[i] <= count_increment(statistics[i]);
       end
     end
   end

@@ -1,0 +1,1854 @@
+`timescale 1ns / 1ps
+
+module lemur_rpd_tb;
+  import rpd_tb_pkg::*;
+
+  localparam int NEVER = 32'h3fffffff;
+  localparam int RESET_CYCLES = 8;
+  localparam int COMMAND_BOUND = 6000;
+  localparam int MAP_BOUND = 200;
+
+  // clocks and sample point
+  real period_ns = 0.689655;
+  logic core_clk = 0;
+  logic sample_strobe = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.689655;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    edge_count++;
+
+  // outputs are sampled a quarter cycle before each edge, after every driver has settled
+  always @(negedge core_clk) begin
+    #(period_ns / 4.0);
+    sample_strobe = 1;
+    #(period_ns / 8.0);
+    sample_strobe = 0;
+  end
+
+  // design
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic hdr_valid = 0;
+  logic hdr_ready;
+  logic [127:0] hdr_data = 0;
+  logic dec_valid;
+  logic [31:0] dec_data;
+  logic cpl_valid = 0;
+  logic [15:0] cpl_data = 0;
+  logic cfg_phase;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic [7:0] scan_out;
+
+  lemur_rpd dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_data(hdr_data),
+    .dec_valid(dec_valid),
+    .dec_data(dec_data),
+    .cpl_valid(cpl_valid),
+    .cpl_data(cpl_data),
+    .cfg_phase(cfg_phase),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out)
+  );
+
+  rpd_axi_master axi (
+    .core_clk(core_clk),
+    .sample_strobe(sample_strobe),
+    .cfg_phase(cfg_phase),
+    .awvalid(s_axi_awvalid),
+    .awready(s_axi_awready),
+    .awaddr(s_axi_awaddr),
+    .wvalid(s_axi_wvalid),
+    .wready(s_axi_wready),
+    .wdata(s_axi_wdata),
+    .wstrb(s_axi_wstrb),
+    .bvalid(s_axi_bvalid),
+    .bready(s_axi_bready),
+    .bresp(s_axi_bresp),
+    .arvalid(s_axi_arvalid),
+    .arready(s_axi_arready),
+    .araddr(s_axi_araddr),
+    .rvalid(s_axi_rvalid),
+    .rready(s_axi_rready),
+    .rdata(s_axi_rdata),
+    .rresp(s_axi_rresp)
+  );
+
+  rpd_scoreboard scoreboard (
+    .sample_strobe(sample_strobe),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_data(hdr_data),
+    .cpl_valid(cpl_valid),
+    .cpl_data(cpl_data),
+    .dec_valid(dec_valid),
+    .dec_data(dec_data)
+  );
+
+  // resets, with the edge count at each pin change
+  int core_fall = 0;
+  int core_rise = NEVER;
+  int cfg_fall = 0;
+  int cfg_rise = NEVER;
+  bit both_low = 1;
+  int both_low_edge = 0;
+  int divider_release = NEVER;
+  int ways = 8;
+  int sets = 512;
+
+  function automatic void track_both();
+    if (!core_rst_n && !cfg_rst_n && !both_low) begin
+      both_low = 1;
+      both_low_edge = edge_count;
+    end else if ((core_rst_n || cfg_rst_n) && both_low) begin
+      both_low = 0;
+      divider_release = edge_count;
+    end
+  endfunction
+
+  function automatic void set_core_reset(input bit level);
+    core_rst_n = level;
+    if (!level) begin
+      core_fall = edge_count;
+      core_rise = NEVER;
+      scoreboard.core_reset_fall();
+    end else begin
+      core_rise = edge_count;
+      scoreboard.core_reset_rise();
+    end
+    track_both();
+  endfunction
+
+  function automatic void set_cfg_reset(input bit level);
+    cfg_rst_n = level;
+    if (!level) begin
+      cfg_fall = edge_count;
+      cfg_rise = NEVER;
+      axi.reset_fall = cfg_fall;
+      axi.reset_rise = NEVER;
+      axi.reset_generation++;
+      scoreboard.set_enable(1);
+      scoreboard.set_aging(0, 0);
+    end else begin
+      cfg_rise = edge_count;
+      axi.reset_rise = cfg_rise;
+    end
+    track_both();
+  endfunction
+
+  // reset pulses: both pins low together, then released in the given order and spacing, at a
+  // fraction of the cycle after an edge
+  typedef struct packed {
+    logic core;
+    logic cfg;
+    logic [15:0] length;
+    logic [15:0] gap;
+    logic core_first;
+    logic [15:0] fraction;
+  } pulse_t;
+  pulse_t pulse_requests [$];
+  int pulses_done = 0;
+
+  initial begin
+    pulse_t pulse;
+    #(period_ns * 0.01);
+    scoreboard.core_reset_fall();
+    #(period_ns * RESET_CYCLES + period_ns * 0.3);
+    set_cfg_reset(1);
+    set_core_reset(1);
+    pulses_done++;
+    forever begin
+      while (pulse_requests.size() == 0)
+        @(negedge core_clk);
+      pulse = pulse_requests[0];
+      @(posedge core_clk);
+      #(period_ns * real'(pulse.fraction) / 1000.0);
+      if (pulse.core)
+        set_core_reset(0);
+      if (pulse.cfg)
+        set_cfg_reset(0);
+      #(period_ns * pulse.length);
+      if (pulse.core && pulse.cfg) begin
+        if (pulse.core_first)
+          set_core_reset(1);
+        else
+          set_cfg_reset(1);
+        #(period_ns * pulse.gap);
+        if (pulse.core_first)
+          set_cfg_reset(1);
+        else
+          set_core_reset(1);
+      end else begin
+        if (pulse.core)
+          set_core_reset(1);
+        if (pulse.cfg)
+          set_cfg_reset(1);
+      end
+      void'(pulse_requests.pop_front());
+      pulses_done++;
+    end
+  end
+
+  // port checks that are not about headers and decisions
+  bit port_checks = 0;
+  int trace_edges = 0;
+  int trace_from = 0;
+  bit previous_phase = 0;
+  logic [40:0] axi_previous = 0;
+
+  always @(posedge sample_strobe) begin
+    int now;
+    logic [40:0] axi_now;
+    now = edge_count + 1;
+    axi_now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata,
+               s_axi_rresp};
+    if (!port_checks && now >= 4)
+      port_checks = 1;
+    if (trace_edges > now && now >= trace_from)
+      $display("edge %0d: resets %b%b phase %b hdr %b%b dec %b cpl %b axi aw %b w %b b %b ar %b r %b", now, core_rst_n,
+               cfg_rst_n, cfg_phase, hdr_valid, hdr_ready, dec_valid, cpl_valid, s_axi_awready, s_axi_wready,
+               s_axi_bvalid, s_axi_arready, s_axi_rvalid);
+    if (port_checks) begin
+      if (now >= cfg_fall + 5 && now <= cfg_rise + 3 &&
+          (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail("an AXI ready or valid output is high while the cfg domain is in reset");
+      if (cfg_phase && previous_phase)
+        fail("cfg_phase high at two edges in a row, so cfg_clk had a period under two core_clk cycles");
+      if (both_low && now >= both_low_edge + 4 && cfg_phase)
+        fail("cfg_phase high while both resets are asserted");
+      if (!both_low && now > divider_release + 8 && cfg_phase == previous_phase)
+        fail("cfg_phase does not alternate while cfg_clk runs");
+      if (axi_now !== axi_previous && !previous_phase && !(now > cfg_fall && now <= cfg_rise + 24))
+        fail("an AXI output changed after an edge that is not a cfg_clk edge");
+    end
+    previous_phase = cfg_phase;
+    axi_previous = axi_now;
+  end
+
+  // header source: an offered header is held until it is accepted
+  typedef struct packed {
+    logic idle;
+    logic [127:0] data;
+  } offer_t;
+  offer_t header_queue [$];
+  offer_t offer = 0;
+  bit offer_active = 0;
+  bit offer_accepted = 0;
+  bit source_direct = 0;
+
+  always @(negedge core_clk) begin
+    if (!source_direct) begin
+      if (offer_active && (offer.idle || offer_accepted))
+        offer_active = 0;
+      if (!offer_active && header_queue.size() > 0) begin
+        offer = header_queue.pop_front();
+        offer_active = 1;
+      end
+      if (offer_active && !offer.idle) begin
+        hdr_valid = 1;
+        hdr_data = offer.data;
+      end else begin
+        hdr_valid = 0;
+        hdr_data = {random32(), random32(), random32(), random32()};
+      end
+      offer_accepted = hdr_valid && hdr_ready;
+    end
+  end
+
+  // completion source
+  logic [15:0] completion_queue [$];
+  bit completion_flood = 0;
+  int completion_rate = 100;
+  int completion_spacing = 0;
+  int completion_idle = 0;
+  logic [5:0] flood_groups [$];
+
+  typedef struct packed {
+    logic [31:0] due;
+    logic [9:0] worker;
+  } later_t;
+  later_t completion_later [$];
+  bit auto_completions = 0;
+  int completion_delay = 60;
+
+  always @(negedge core_clk) begin
+    if (auto_completions) begin
+      while (scoreboard.counted_log.size() > 0) begin
+        completion_later.push_back({32'(scoreboard.counted_log[0].edge_number + completion_delay + below(120)),
+                                    scoreboard.counted_log[0].worker});
+        void'(scoreboard.counted_log.pop_front());
+      end
+      while (completion_later.size() > 0 && int'(completion_later[0].due) <= int'(edge_count)) begin
+        completion_queue.push_back({6'd1, completion_later[0].worker});
+        void'(completion_later.pop_front());
+      end
+    end
+    if (!source_direct) begin
+      if (completion_flood && chance(completion_rate)) begin
+        logic [5:0] group;
+        group = flood_groups.size() > 0 ? flood_groups[below(flood_groups.size())] : 6'(random32());
+        cpl_valid = 1;
+        cpl_data = {6'(below(4) == 0 ? random32() : below(4)), group, 4'(random32())};
+      end else if (!completion_flood && completion_queue.size() > 0 && completion_idle >= completion_spacing) begin
+        cpl_valid = 1;
+        cpl_data = completion_queue.pop_front();
+      end else begin
+        cpl_valid = 0;
+        cpl_data = 16'(random32());
+      end
+      completion_idle = cpl_valid ? 0 : completion_idle + 1;
+    end
+  end
+
+  logic [95:0] basis [10];
+
+  // request traffic: a pool of open requests, one packet an edge from a random one
+  typedef struct packed {
+    logic [95:0] key;
+    logic [5:0] group;
+    logic [7:0] remaining;
+    logic started;
+  } request_t;
+  request_t requests [$];
+  bit traffic_on = 0;
+  int traffic_pool = 32;
+  int traffic_valid_percent = 100;
+  int traffic_mode = 0;
+  int traffic_group_base = 0;
+  int traffic_groups = 64;
+  int traffic_sets [$];
+
+  logic [11:0] read_only_addresses [$] = '{STATUS, TIME, CMD_STATUS, STATISTICS, STATISTICS + 12'h14,
+                                           STATISTICS + 12'h28};
+  logic [11:0] unmapped_addresses [$] = '{12'h014, 12'h018, 12'h01c, 12'h028, 12'h03c, 12'h06c, 12'h07c,
+                                          12'h0a0, 12'h100, 12'h800, 12'hffc};
+
+  // vectors from the reference model
+  localparam int VECTOR_LIMIT = 65536;
+  logic [151:0] stimulus [VECTOR_LIMIT];
+  logic [35:0] expected_words [VECTOR_LIMIT];
+  logic [255:0] map_words [64];
+
+  int vector_length = 0;
+  int vector_index = -1;
+  bit vector_run = 0;
+
+  always @(negedge core_clk) begin
+    if (vector_run) begin
+      vector_index++;
+      if (vector_index < vector_length) begin
+        hdr_valid = stimulus[vector_index][148];
+        hdr_data = stimulus[vector_index][147:20];
+        cpl_valid = stimulus[vector_index][16];
+        cpl_data = stimulus[vector_index][15:0];
+      end else begin
+        hdr_valid = 0;
+        cpl_valid = 0;
+        vector_run = 0;
+        $display("vectors: %0d words compared", vector_length);
+      end
+    end
+  end
+
+  always @(posedge sample_strobe) begin
+    if (vector_run && vector_index >= 0 && vector_index < vector_length) begin
+      if (hdr_valid && !hdr_ready)
+        fail($sformatf("vectors: header of word %0d offered while hdr_ready is low", vector_index));
+      if (dec_valid !== expected_words[vector_index][32] ||
+          (expected_words[vector_index][32] && dec_data !== expected_words[vector_index][31:0]))
+        fail($sformatf("vectors: word %0d decision %0b 0x%08h, expected %0b 0x%08h", vector_index, dec_valid,
+                       dec_data, expected_words[vector_index][32], expected_words[vector_index][31:0]));
+    end
+  end
+
+  class rpd_bench;
+
+    int longest_command = 0;
+
+    // register access with the response checked
+    task automatic register_write(input logic [11:0] address, input logic [31:0] data,
+                                  input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hf);
+      logic [1:0] response;
+      bit ok;
+      axi.write(address, data, strobe, 0, 0, response, ok);
+      if (!ok)
+        fail($sformatf("AXI: write of 0x%03h did not complete", address));
+      else if (response !== expected)
+        fail($sformatf("AXI: write of 0x%03h gave BRESP %0d, expected %0d", address, response, expected));
+    endtask
+
+    task automatic register_read(input logic [11:0] address, output logic [31:0] data,
+                                 input logic [1:0] expected = OKAY);
+      logic [1:0] response;
+      bit ok;
+      axi.read(address, data, response, ok);
+      if (!ok)
+        fail($sformatf("AXI: read of 0x%03h did not complete", address));
+      else if (response !== expected)
+        fail($sformatf("AXI: read of 0x%03h gave RRESP %0d, expected %0d", address, response, expected));
+    endtask
+
+    task automatic register_expect(input logic [11:0] address, input logic [31:0] value,
+                                   input logic [31:0] mask = 32'hffffffff);
+      logic [31:0] data;
+      register_read(address, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("AXI: register 0x%03h read 0x%08h, expected 0x%08h (mask 0x%08h)", address, data,
+                       value, mask));
+    endtask
+
+    // A write made from a class method does not wake the design in Verilator, so the pins and
+    // the vector stimulus are driven by module processes and the class only posts requests.
+    task automatic pulse_resets(input bit core, input bit cfg, input int length, input int gap,
+                                input bit core_first, input real fraction);
+      int done;
+      done = pulses_done + pulse_requests.size() + 1;
+      pulse_requests.push_back({core, cfg, 16'(length), 16'(gap), core_first, 16'(int'(fraction * 1000.0))});
+      while (pulses_done < done)
+        @(negedge core_clk);
+    endtask
+
+    function automatic void send(input logic [95:0] key, input bit first, input bit last, input logic [5:0] group,
+                                 input logic [3:0] tag = 0);
+      header_queue.push_back({1'b0, header(key, first, last, group, tag, 20'(random32()))});
+    endfunction
+
+    function automatic void pause(input int cycles);
+      for (int i = 0; i < cycles; i++)
+        header_queue.push_back({1'b1, 128'd0});
+    endfunction
+
+    function automatic bit source_empty();
+      return header_queue.size() == 0 && !(offer_active && !offer.idle && !offer_accepted);
+    endfunction
+
+    function automatic void complete(input logic [9:0] worker, input logic [5:0] number);
+      completion_queue.push_back({number, worker});
+    endfunction
+
+    // keys of a chosen set, from one key per hash bit
+    function automatic void find_basis();
+      for (int j = 0; j < 10; j++) begin
+        logic [95:0] key;
+        int tries;
+        tries = 0;
+        do begin
+          key = random_key();
+          tries++;
+        end while (hash(key) != 10'(1 << j) && tries < 100000);
+        if (tries >= 100000)
+          fail("bench: no key found for a hash bit");
+        basis[j] = key;
+      end
+    endfunction
+
+    function automatic logic [95:0] key_in_set(input int set);
+      logic [95:0] key;
+      logic [9:0] difference;
+      key = random_key();
+      difference = (hash(key) ^ 10'(set)) & 10'(sets - 1);
+      for (int j = 0; j < 10; j++)
+        if (difference[j])
+          key ^= basis[j];
+      return key;
+    endfunction
+
+    // waiting
+    task automatic wait_edges(input int cycles);
+      repeat (cycles) @(negedge core_clk);
+    endtask
+
+    task automatic wait_sent(input int limit = 200000);
+      int waited;
+      waited = 0;
+      while (!source_empty()) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail("headers not accepted in time");
+          return;
+        end
+      end
+    endtask
+
+    task automatic quiesce();
+      int waited;
+      wait_sent();
+      waited = 0;
+      while (!scoreboard.idle() || completion_queue.size() > 0 || completion_later.size() > 0 ||
+             scoreboard.counted_log.size() > 0 || (auto_completions && completion_later.size() > 0)) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          fail("design did not become idle");
+          return;
+        end
+      end
+      wait_edges(24);
+    endtask
+
+    task automatic wait_open(input int limit = 2000);
+      int waited;
+      waited = 0;
+      while (scoreboard.core_state != scoreboard.CORE_OPEN) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail("core did not open after reset");
+          return;
+        end
+      end
+    endtask
+
+    // indirect access
+    function automatic logic [31:0] command_word(input logic [1:0] operation, input int index);
+      return {4'd0, 12'(index), 14'd0, operation};
+    endfunction
+
+    task automatic wait_command(output logic [31:0] status, input int start_edge, input int bound);
+      int polls;
+      polls = 0;
+      do begin
+        register_read(CMD_STATUS, status);
+        polls++;
+        if (status[1:0] == 2'b00)
+          fail($sformatf("CMD_STATUS 0x%0h after a command: neither busy nor done", status));
+        if (status[31:3] != 0)
+          fail($sformatf("CMD_STATUS reserved bits set: 0x%08h", status));
+      end while (status[0] && polls < 2000);
+      if (status[0])
+        fail("indirect command still busy");
+      if (int'(edge_count) - start_edge > longest_command && bound == MAP_BOUND)
+        longest_command = int'(edge_count) - start_edge;
+      if (int'(edge_count) - start_edge > bound)
+        fail($sformatf("indirect command took %0d edges, more than the bound of %0d", int'(edge_count) - start_edge,
+                       bound));
+    endtask
+
+    task automatic command(input logic [1:0] operation, input int index, input int bound = COMMAND_BOUND);
+      logic [31:0] status;
+      int start;
+      register_write(CMD, command_word(operation, index));
+      start = axi.write_edge;
+      wait_command(status, start, bound);
+      if (status[2])
+        fail($sformatf("indirect command %0d index %0d ended with error", operation, index));
+    endtask
+
+    task automatic read_stage(output logic [255:0] stage, input int words);
+      logic [31:0] word;
+      stage = 0;
+      for (int i = 0; i < words; i++) begin
+        register_read(STAGE + 12'(4 * i), word);
+        stage[32 * i +: 32] = word;
+      end
+    endtask
+
+    task automatic write_stage(input logic [255:0] stage);
+      for (int i = 0; i < 8; i++)
+        register_write(STAGE + 12'(4 * i), stage[32 * i +: 32]);
+    endtask
+
+    task automatic table_read(input int index, output logic [127:0] entry, input bit whole = 0);
+      logic [255:0] stage;
+      command(TABLE_READ, index);
+      read_stage(stage, whole ? 8 : 4);
+      if (whole && stage[255:128] != 0)
+        fail($sformatf("table read of entry %0d: STAGE[255:128] not 0", index));
+      entry = stage[127:0];
+    endtask
+
+    task automatic count_read(input logic [5:0] group, input bit exact, input bit whole = 0);
+      logic [255:0] stage;
+      scoreboard.count_watch_begin(group);
+      command(COUNT_READ, int'(group));
+      read_stage(stage, whole ? 8 : 4);
+      scoreboard.count_watch_check(stage, exact);
+    endtask
+
+    task automatic map_read(input int row, output logic [255:0] data, input int bound = MAP_BOUND);
+      logic [31:0] status;
+      register_write(CMD, command_word(MAP_READ, row));
+      wait_command(status, axi.write_edge, bound);
+      if (status[2])
+        fail($sformatf("map read of row %0d ended with error", row));
+      read_stage(data, 8);
+    endtask
+
+    task automatic map_write(input int row, input logic [255:0] data, input int bound = MAP_BOUND);
+      logic [31:0] status;
+      logic [1:0] response;
+      bit ok;
+      write_stage(data);
+      axi.write_issue(CMD, command_word(MAP_WRITE, row), 4'hf, 0, 0, ok);
+      scoreboard.map_write_begin(row, data);
+      axi.write_response(response, ok);
+      if (!ok || response != OKAY)
+        fail($sformatf("map write of row %0d: CMD write gave %0d", row, response));
+      wait_command(status, axi.write_edge, bound);
+      if (status[2])
+        fail($sformatf("map write of row %0d ended with error", row));
+      scoreboard.map_write_end(row);
+    endtask
+
+    task automatic check_map_row(input int row);
+      logic [255:0] data;
+      map_read(row, data);
+      if (scoreboard.map_known[row] && !scoreboard.map_pending[row] && data != scoreboard.map_row[row])
+        fail($sformatf("map row %0d read back 0x%064h, expected 0x%064h", row, data, scoreboard.map_row[row]));
+    endtask
+
+    function automatic logic [255:0] map_pattern(input int row, input int version);
+      logic [255:0] data;
+      for (int i = 0; i < 16; i++)
+        data[16 * i +: 16] = 16'(row * 16 + i) ^ 16'(version * 40503) ^ 16'h5a00;
+      return data;
+    endfunction
+
+    task automatic setup_map(input int first_row, input int rows, input int version = 0);
+      for (int r = first_row; r < first_row + rows; r++)
+        map_write(r, map_pattern(r, version));
+    endtask
+
+    task automatic read_set(input int set, output logic [127:0] entry [8]);
+      for (int w = 0; w < 8; w++)
+        entry[w] = 0;
+      for (int w = 0; w < ways; w++)
+        table_read(w * sets + set, entry[w]);
+    endtask
+
+    task automatic check_table_set(input int set);
+      logic [127:0] entry [8];
+      logic [31:0] time_now;
+      read_set(set, entry);
+      register_read(TIME, time_now);
+      scoreboard.check_set(set, entry, int'(time_now[20:0]));
+    endtask
+
+    task automatic read_statistics(output logic [31:0] value [STATISTIC_COUNT]);
+      for (int s = 0; s < STATISTIC_COUNT; s++)
+        register_read(STATISTICS + 12'(4 * s), value[s]);
+    endtask
+
+    task automatic check_statistics(input bit aged_free = 0);
+      logic [31:0] value [STATISTIC_COUNT];
+      read_statistics(value);
+      scoreboard.check_statistics(value, aged_free);
+    endtask
+
+    // the model may allow hdr_ready early but never demand it low early
+    task automatic set_enable(input bit value);
+      if (value)
+        scoreboard.set_enable(1);
+      register_write(CONTROL, {31'd0, value});
+      if (!value)
+        scoreboard.set_enable(0);
+    endtask
+
+    task automatic set_aging(input int tick, input int limit);
+      register_write(AGE_TICK, tick);
+      register_write(AGE_LIMIT, limit);
+      scoreboard.set_aging(tick, limit);
+    endtask
+
+    // start of every run
+    task automatic startup();
+      logic [31:0] status;
+      while (pulses_done == 0)
+        @(negedge core_clk);
+      axi.monitor_on = 1;
+      wait_open();
+      register_read(STATUS, status);
+      ways = int'(status[11:8]);
+      if (ways != 8 && ways != 4) begin
+        fail($sformatf("STATUS gives WAYS %0d", ways));
+        ways = 8;
+      end
+      sets = 4096 / ways;
+      scoreboard.set_ways(ways);
+      if (status[1:0] != 2'b10)
+        fail($sformatf("STATUS 0x%08h after initialization, expected done and out of reset", status));
+      $display("table: %0d ways of %0d sets", ways, sets);
+    endtask
+
+    task automatic finish_checks();
+      quiesce();
+      check_statistics();
+      if (scoreboard.time_zero)
+        register_expect(TIME, 0);
+    endtask
+
+    function automatic logic [7:0] request_length();
+      case (traffic_mode)
+        1: return chance(50) ? 8'd1 : 8'd5;
+        2: return 8'(3 + below(3));
+        default: return 8'(1 + below(7));
+      endcase
+    endfunction
+
+    function automatic void new_request(input int position);
+      request_t request;
+      if (traffic_sets.size() > 0)
+        request.key = key_in_set(traffic_sets[below(traffic_sets.size())]);
+      else
+        request.key = random_key();
+      request.group = 6'(traffic_group_base + below(traffic_groups));
+      request.remaining = request_length();
+      request.started = 0;
+      if (position < 0)
+        requests.push_back(request);
+      else
+        requests[position] = request;
+    endfunction
+
+    function automatic void next_packet();
+      int pick;
+      request_t request;
+      while (requests.size() < traffic_pool)
+        new_request(-1);
+      pick = below(requests.size());
+      request = requests[pick];
+      send(request.key, !request.started, request.remaining == 1, request.group, 4'(random32()));
+      request.started = 1;
+      request.remaining--;
+      requests[pick] = request;
+      if (request.remaining == 0)
+        new_request(pick);
+    endfunction
+
+    task automatic stop_traffic();
+      traffic_on = 0;
+      wait_sent();
+    endtask
+
+    // finish every open request, so that the table drains
+    task automatic close_requests();
+      foreach (requests[i])
+        if (requests[i].started)
+          send(requests[i].key, 0, 1, requests[i].group);
+      requests.delete();
+      wait_sent();
+    endtask
+
+    // sustained workload
+    task automatic test_workload();
+      int window_edges;
+      int accepted_start;
+      int stalls_start;
+      real rate;
+      setup_map(0, 64);
+      scoreboard.log_counted = 1;
+      auto_completions = 1;
+      completion_spacing = 1;
+      traffic_mode = 0;
+      traffic_pool = 48;
+      traffic_on = 1;
+      wait_edges(1500);
+      window_edges = 10000;
+      accepted_start = scoreboard.accepted_headers;
+      stalls_start = scoreboard.statistic[STALLS];
+      wait_edges(window_edges);
+      rate = real'(scoreboard.accepted_headers - accepted_start) / real'(window_edges);
+      $display("FIGURE header_rate %0.4f", rate);
+      if (scoreboard.statistic[STALLS] != stalls_start)
+        fail($sformatf("%0d stalls in the workload window, where hdr_ready must stay high",
+                       scoreboard.statistic[STALLS] - stalls_start));
+      stop_traffic();
+      close_requests();
+      quiesce();
+      for (int g = 0; g < 64; g += 9)
+        count_read(6'(g), 1);
+      $display("FIGURE cycles %0d", edge_count);
+    endtask
+
+    // directed sequences of the review findings
+    task automatic fill_set(input int set, input int entries, input logic [5:0] group,
+                            output logic [95:0] keys [$]);
+      keys.delete();
+      for (int i = 0; i < entries; i++) begin
+        logic [95:0] key;
+        key = key_in_set(set);
+        keys.push_back(key);
+        send(key, 1, 0, group);
+      end
+    endtask
+
+    task automatic release_keys(input logic [95:0] keys [$], input logic [5:0] group);
+      foreach (keys[i])
+        send(keys[i], 0, 1, group);
+    endtask
+
+    task automatic test_directed();
+      logic [95:0] keys [$];
+      logic [95:0] key;
+      logic [95:0] other;
+      int set;
+      setup_map(0, 8);
+      setup_map(60, 4);
+
+      // two packets of a new key, and a later packet of it (released entry)
+      for (int gap = 0; gap <= 8; gap++) begin
+        key = random_key();
+        send(key, 1, 0, 1);
+        pause(gap);
+        send(key, 0, 1, 1);
+        pause(3);
+        send(key, 0, 0, 1);
+      end
+      // longer request back to back
+      key = random_key();
+      send(key, 1, 0, 2);
+      send(key, 0, 0, 2);
+      send(key, 0, 0, 7);
+      send(key, 0, 0, 2);
+      send(key, 0, 1, 2);
+      send(key, 0, 0, 2);
+      quiesce();
+
+      // two first misses of different keys in a set with one free way
+      for (int gap = 0; gap <= 8; gap++) begin
+        set = 16 + gap;
+        fill_set(set, ways - 1, 3, keys);
+        pause(12);
+        key = key_in_set(set);
+        other = key_in_set(set);
+        send(key, 1, 0, 3);
+        pause(gap);
+        send(other, 1, 0, 3);
+        pause(2);
+        send(key, 0, 0, 3);
+        send(other, 0, 0, 3);
+        pause(12);
+        keys.push_back(key);
+        release_keys(keys, 3);
+        send(other, 0, 1, 3);
+      end
+      quiesce();
+
+      // a last packet, then a first packet of the same key
+      for (int gap = 0; gap <= 8; gap++) begin
+        key = random_key();
+        send(key, 1, 0, 4);
+        pause(10);
+        send(key, 0, 1, 4);
+        pause(gap);
+        send(key, 1, 0, 4);
+        send(key, 0, 0, 4);
+        pause(10);
+        send(key, 0, 1, 4);
+      end
+      quiesce();
+
+      // two first misses of one key
+      for (int gap = 0; gap <= 8; gap++) begin
+        key = random_key();
+        send(key, 1, 0, 5);
+        pause(gap);
+        send(key, 1, 0, 5);
+        send(key, 0, 1, 5);
+        pause(2);
+        send(key, 0, 0, 5);
+      end
+      quiesce();
+
+      // first misses of one group at every spacing, and completions beside them
+      for (int gap = 0; gap <= 4; gap++)
+        for (int i = 0; i < 6; i++) begin
+          send(random_key(), 1, 1, 6);
+          pause(gap);
+        end
+      wait_sent();
+      quiesce();
+      for (int offset = 0; offset < 6; offset++) begin
+        for (int i = 0; i < 16; i++)
+          complete({6'd6, 4'(i)}, 6'(1 + below(2)));
+        pause(offset);
+        for (int i = 0; i < 5; i++)
+          send(random_key(), 1, 1, 6);
+        wait_sent();
+      end
+      quiesce();
+      count_read(6, 1, 1);
+
+      // a full set: unpinned first packet, orphans after it
+      set = 40;
+      fill_set(set, ways, 7, keys);
+      key = key_in_set(set);
+      pause(10);
+      send(key, 1, 0, 7);
+      send(key, 0, 0, 7);
+      send(key, 0, 1, 7);
+      quiesce();
+      check_table_set(set);
+      release_keys(keys, 7);
+      quiesce();
+      check_table_set(set);
+
+      // a pinned key sent with another group field
+      key = random_key();
+      send(key, 1, 0, 2);
+      pause(4);
+      send(key, 0, 0, 61);
+      send(key, 1, 0, 62);
+      send(key, 0, 1, 63);
+      send(key, 1, 1, 3);
+      send(key, 1, 0, 60);
+      send(key, 1, 1, 60);
+      quiesce();
+
+      // release bursts into one way: learn the keys of one way, then release them back to back
+      begin
+        logic [95:0] burst [$];
+        logic [95:0] set_keys [$];
+        int burst_sets;
+        int way;
+        burst_sets = 40;
+        way = 3;
+        for (int b = 0; b < burst_sets; b++) begin
+          fill_set(100 + 4 * b, ways, 0, set_keys);
+        end
+        quiesce();
+        for (int b = 0; b < burst_sets; b++) begin
+          logic [127:0] word;
+          table_read(way * sets + 100 + 4 * b, word);
+          if (!word[106])
+            fail("burst setup: entry not valid");
+          burst.push_back(word[95:0]);
+        end
+        release_keys(burst, 0);
+        foreach (burst[i])
+          send(burst[i], 0, 0, 0);
+        quiesce();
+        for (int b = 0; b < 4; b++)
+          check_table_set(100 + 4 * b);
+        for (int b = 0; b < burst_sets; b++) begin
+          int s;
+          s = 100 + 4 * b;
+          for (int j = 0; j < ways; j++)
+            if (scoreboard.entry_valid[s * ways + j])
+              send(scoreboard.entry_key[s * ways + j], 0, 1, 0);
+        end
+        quiesce();
+      end
+
+      // saturation at 255, then at 0
+      key = random_key();
+      for (int i = 0; i < 16 * 255 + 40; i++)
+        send(key, 1, 1, 5);
+      quiesce();
+      count_read(5, 1);
+      for (int round = 0; round < 5; round++)
+        for (int i = 0; i < 16; i++)
+          complete({6'd5, 4'(i)}, 6'd63);
+      quiesce();
+      count_read(5, 1);
+      for (int g = 0; g < 8; g++)
+        count_read(6'(g), 1);
+      check_table_set(16);
+      check_table_set(set_of_key(keys[0]));
+    endtask
+
+    function automatic int set_of_key(input logic [95:0] key);
+      return scoreboard.set_of(key);
+    endfunction
+
+    // heavy collisions: few keys, few sets, few groups
+    task automatic test_random(input int seed);
+      logic [95:0] keys [$];
+      int key_sets [$];
+      int groups;
+      int rounds;
+      int set_count;
+      int key_count;
+      int first_percent;
+      int last_percent;
+      set_count = (seed % 2 == 1) ? 3 : 6;
+      key_count = (seed % 2 == 1) ? 40 : 36;
+      groups = (seed % 2 == 1) ? 2 : 4;
+      first_percent = (seed % 2 == 1) ? 45 : 35;
+      last_percent = (seed % 2 == 1) ? 35 : 45;
+      rounds = 8;
+      for (int s = 0; s < set_count; s++)
+        key_sets.push_back(below(sets));
+      for (int k = 0; k < key_count; k++)
+        keys.push_back(key_in_set(key_sets[k % set_count]));
+      setup_map(10, groups);
+      for (int round = 0; round < rounds; round++) begin
+        int length;
+        length = 1500;
+        for (int i = 0; i < length; i++) begin
+          if (chance(15)) begin
+            pause(1 + below(3));
+          end else begin
+            logic [95:0] key;
+            key = keys[below(keys.size())];
+            send(key, chance(first_percent), chance(last_percent), 6'(10 + below(groups)), 4'(random32()));
+          end
+          if (chance(30))
+            complete({6'(10 + below(groups)), 4'(random32())}, (chance(5)) ? 6'(random32()) : 6'(below(3)));
+        end
+        fork
+          wait_sent();
+          begin
+            // indirect reads against live traffic
+            for (int i = 0; i < 3; i++) begin
+              logic [127:0] word;
+              int set;
+              int index;
+              set = key_sets[below(set_count)];
+              index = below(ways) * sets + set;
+              scoreboard.table_watch_begin(set);
+              table_read(index, word);
+              scoreboard.table_watch_check(index, word);
+              scoreboard.table_watch_end();
+              count_read(6'(10 + below(groups)), 0);
+            end
+            if (round % 2 == 1) begin
+              logic [255:0] data;
+              int row;
+              row = 10 + below(groups);
+              map_write(row, map_pattern(row, round));
+              map_read(row, data);
+              if (data != map_pattern(row, round))
+                fail($sformatf("map row %0d read back wrong during traffic", row));
+            end
+          end
+        join
+        quiesce();
+        for (int s = 0; s < set_count; s++)
+          check_table_set(key_sets[s]);
+        for (int g = 0; g < groups; g++)
+          count_read(6'(10 + g), 1);
+        check_statistics();
+      end
+    endtask
+
+    // mixed single and five packet requests, ending with an empty table
+    task automatic test_mixed();
+      logic [31:0] value [STATISTIC_COUNT];
+      int valid_entries;
+      setup_map(0, 64);
+      scoreboard.log_counted = 1;
+      auto_completions = 1;
+      traffic_mode = 1;
+      traffic_pool = 40;
+      traffic_valid_percent = 92;
+      traffic_on = 1;
+      wait_edges(30000);
+      stop_traffic();
+      close_requests();
+      quiesce();
+      if (scoreboard.entries_valid() != 0)
+        fail("bench: the model table is not empty after every request ended");
+      read_statistics(value);
+      scoreboard.check_statistics(value, 0);
+      if (value[ALLOCATIONS] != value[RELEASES])
+        fail($sformatf("ALLOCATIONS %0d and RELEASES %0d differ after every request ended", value[ALLOCATIONS],
+                       value[RELEASES]));
+      $display("mixed: %0d headers, %0d allocations", value[HEADERS], value[ALLOCATIONS]);
+      valid_entries = 0;
+      for (int index = 0; index < 4096; index++) begin
+        logic [31:0] word;
+        command(TABLE_READ, index);
+        register_read(STAGE + 12, word);
+        if (word[10]) begin
+          valid_entries++;
+          if (valid_entries <= 4)
+            fail($sformatf("table entry %0d still valid after every request ended", index));
+        end
+      end
+      if (valid_entries != 0)
+        fail($sformatf("%0d table entries still valid after every request ended", valid_entries));
+    endtask
+
+    // map access during sustained traffic, and back-to-back commands
+    task automatic test_map();
+      logic [255:0] data;
+      logic [31:0] status;
+      logic [1:0] response;
+      bit ok;
+      int start;
+      setup_map(0, 8);
+      scoreboard.log_counted = 1;
+      auto_completions = 1;
+      traffic_mode = 2;
+      traffic_groups = 8;
+      traffic_pool = 32;
+      traffic_on = 1;
+      wait_edges(400);
+      for (int i = 0; i < 24; i++) begin
+        int row;
+        row = below(8);
+        if (i % 3 == 2) begin
+          map_write(row, map_pattern(row, i + 1));
+        end else begin
+          map_read(row, data);
+          if (data != scoreboard.map_row[row])
+            fail($sformatf("map row %0d read 0x%064h during traffic, expected 0x%064h", row, data,
+                           scoreboard.map_row[row]));
+        end
+      end
+      $display("map: longest map command %0d edges from CMD to done seen, bound %0d", longest_command, MAP_BOUND);
+      $display("map: %0d of %0d decisions accepted while their row's write was pending took the new row",
+               scoreboard.map_switch_seen, scoreboard.map_pending_seen);
+
+      // a command written while one is busy waits for it
+      write_stage(map_pattern(1, 50));
+      axi.write_issue(CMD, command_word(MAP_WRITE, 1), 4'hf, 0, 0, ok);
+      scoreboard.map_write_begin(1, map_pattern(1, 50));
+      start = axi.write_edge;
+      axi.write_response(response, ok);
+      axi.write_issue(CMD, command_word(MAP_WRITE, 2), 4'hf, 0, 0, ok);
+      scoreboard.map_write_end(1);
+      scoreboard.map_write_begin(2, map_pattern(1, 50));
+      axi.write_response(response, ok);
+      if (response != OKAY)
+        fail("second back-to-back CMD write refused");
+      wait_command(status, start, 2 * MAP_BOUND);
+      scoreboard.map_write_end(2);
+      map_read(1, data);
+      if (data != map_pattern(1, 50))
+        fail("map row 1 wrong after back-to-back writes");
+      map_read(2, data);
+      if (data != map_pattern(1, 50))
+        fail("map row 2 wrong after back-to-back writes");
+
+      // a STAGE write while busy waits, and the row keeps the staged data
+      write_stage(map_pattern(3, 60));
+      axi.write_issue(CMD, command_word(MAP_WRITE, 3), 4'hf, 0, 0, ok);
+      scoreboard.map_write_begin(3, map_pattern(3, 60));
+      axi.write_response(response, ok);
+      register_write(STAGE, 32'h0badcafe);
+      register_read(CMD_STATUS, status);
+      if (status[2:0] != 3'b010)
+        fail($sformatf("CMD_STATUS 0x%0h after a STAGE write held for a busy command", status));
+      scoreboard.map_write_end(3);
+      register_expect(STAGE, 32'h0badcafe);
+      data = map_pattern(3, 60);
+      data[31:0] = 32'h0badcafe;
+      axi.write_issue(CMD, command_word(MAP_WRITE, 4), 4'hf, 0, 0, ok);
+      scoreboard.map_write_begin(4, data);
+      axi.write_response(response, ok);
+      wait_command(status, axi.write_edge, MAP_BOUND);
+      scoreboard.map_write_end(4);
+      check_map_row(3);
+      check_map_row(4);
+
+      // two reads back to back leave the second row in STAGE
+      register_write(CMD, command_word(MAP_READ, 5));
+      register_write(CMD, command_word(MAP_READ, 6));
+      wait_command(status, axi.write_edge, MAP_BOUND);
+      read_stage(data, 8);
+      if (data != scoreboard.map_row[6])
+        fail("STAGE does not hold the second of two back-to-back map reads");
+      stop_traffic();
+      close_requests();
+      quiesce();
+      for (int r = 0; r < 8; r++)
+        check_map_row(r);
+    endtask
+
+    // completions at every edge across a core reset
+    task automatic test_completions();
+      logic [31:0] value [STATISTIC_COUNT];
+      logic [31:0] status;
+      logic [255:0] stage;
+      logic [1:0] response;
+      bit ok;
+      setup_map(0, 16);
+      for (int i = 0; i < 600; i++)
+        send(random_key(), 1, chance(50), 6'(below(16)));
+      quiesce();
+      for (int g = 0; g < 16; g++)
+        flood_groups.push_back(6'(g));
+
+      // first packets against completions at most edges: hdr_ready must leave the slots they need
+      completion_flood = 1;
+      completion_rate = 70;
+      for (int i = 0; i < 2000; i++)
+        send(random_key(), 1, 1, 6'(below(16)));
+      wait_sent();
+      completion_rate = 100;
+      for (int round = 0; round < 2; round++) begin
+        wait_edges(60 + 37 * round);
+        fork
+          pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.4 + 0.5 * round);
+          begin
+            while (core_rst_n)
+              @(negedge core_clk);
+            while (!core_rst_n)
+              @(negedge core_clk);
+            // count reads are refused while the core initializes, and the first one taken reads zeros
+            ok = 0;
+            for (int tries = 0; tries < 600 && !ok; tries++) begin
+              axi.write(CMD, command_word(COUNT_READ, 0), 4'hf, 0, 0, response, ok);
+              if (!ok)
+                fail("count read CMD write did not complete");
+              else if (response == SLVERR)
+                ok = 0;
+              else if (scoreboard.core_state != scoreboard.CORE_OPEN && response == OKAY)
+                fail("CMD write taken before the core opened");
+            end
+            wait_command(status, axi.write_edge, 2000);
+            read_stage(stage, 8);
+            if (stage != 0)
+              fail($sformatf("first count read after a core reset gave 0x%064h", stage));
+          end
+          begin
+            while (core_rst_n)
+              @(negedge core_clk);
+            while (!core_rst_n)
+              @(negedge core_clk);
+            wait_open();
+            wait_edges(40);
+            completion_flood = 0;
+          end
+        join
+        quiesce();
+        for (int g = 0; g < 64; g++)
+          count_read(6'(g), 1);
+        read_statistics(value);
+        scoreboard.check_statistics(value, 0);
+        $display("completions: DISCARDED %0d, modelled %0d to %0d", value[DISCARDED], scoreboard.discarded_low,
+                 scoreboard.discarded_high);
+        completion_flood = 1;
+      end
+      completion_rate = 40;
+      for (int i = 0; i < 1500; i++)
+        send(random_key(), 1, chance(50), 6'(below(16)));
+      wait_sent();
+      completion_flood = 0;
+      quiesce();
+      for (int g = 0; g < 16; g++)
+        count_read(6'(g), 1);
+    endtask
+
+    // traffic in the background of the reset cases
+    task automatic background_on();
+      scoreboard.log_counted = 1;
+      auto_completions = 1;
+      traffic_mode = 0;
+      traffic_groups = 8;
+      traffic_pool = 24;
+      traffic_valid_percent = 90;
+      traffic_on = 1;
+    endtask
+
+    task automatic check_cfg_reset_values();
+      register_expect(CONTROL, 32'h1);
+      register_expect(AGE_TICK, 0);
+      register_expect(AGE_LIMIT, 0);
+      for (int i = 0; i < 8; i++)
+        register_expect(STAGE + 12'(4 * i), 0);
+    endtask
+
+    task automatic dirty_cfg_registers();
+      register_write(AGE_TICK, 32'h0000_9e37);
+      register_write(AGE_LIMIT, 32'h001f_fff0);
+      scoreboard.set_aging(32'h9e37, 32'h1ffff0);
+      for (int i = 0; i < 8; i++)
+        register_write(STAGE + 12'(4 * i), random32());
+    endtask
+
+    // one reset case with traffic and an access held through it
+    task automatic reset_case(input bit core, input bit cfg, input int gap, input bit core_first, input real fraction);
+      logic [31:0] data;
+      logic [1:0] response;
+      bit ok;
+      if (cfg)
+        dirty_cfg_registers();
+      wait_edges(20 + below(40));
+      fork
+        pulse_resets(core, cfg, RESET_CYCLES, gap, core_first, fraction);
+        begin
+          if (cfg) begin
+            // held from inside the reset, so the first cycle after it ends carries it
+            while (cfg_rst_n)
+              @(negedge core_clk);
+            while (int'(edge_count) < cfg_fall + 5)
+              @(negedge core_clk);
+            axi.hold_through_reset = 1;
+            axi.read(STATUS, data, response, ok);
+            axi.hold_through_reset = 0;
+            if (!ok || response != OKAY || data[11:8] != 4'(ways))
+              fail($sformatf("STATUS read held through a reset gave 0x%08h response %0d", data, response));
+          end else begin
+            // the slave stays up: core resources answer SLVERR while the core initializes
+            while (core_rst_n == 1 || int'(edge_count) < core_fall + 2)
+              @(negedge core_clk);
+            axi.read(STATUS, data, response, ok);
+            if (ok && (response != OKAY || data[0] != 1))
+              fail($sformatf("STATUS 0x%08h response %0d during core reset", data, response));
+            while (!core_rst_n)
+              @(negedge core_clk);
+            axi.read(STATISTICS + 12'(4 * HEADERS), data, response, ok);
+            if (!ok || response != SLVERR)
+              fail($sformatf("statistics read in the first cycle after core reset gave response %0d", response));
+            axi.read(STATUS, data, response, ok);
+            if (!ok || response != OKAY || data[1:0] != 2'b00)
+              fail($sformatf("STATUS 0x%08h during initialization", data));
+          end
+        end
+      join
+      if (core)
+        wait_open();
+      if (cfg)
+        check_cfg_reset_values();
+      register_expect(STATUS, {20'd0, 4'(ways), 8'b10}, 32'hffffffff);
+    endtask
+
+    task automatic test_resets();
+      logic [1:0] response;
+      bit ok;
+      logic [31:0] data;
+      setup_map(0, 8);
+      background_on();
+      wait_edges(300);
+
+      // each reset alone in mid-traffic, at its minimum length, asserted early and late in the cycle
+      reset_case(1, 0, 0, 1, 0.3);
+      reset_case(0, 1, 0, 1, 0.3);
+      reset_case(1, 0, 0, 1, 0.97);
+      reset_case(0, 1, 0, 1, 0.97);
+
+      // both, each release order and spacing
+      for (int gap = 0; gap <= 6; gap++) begin
+        reset_case(1, 1, gap, 1, 0.5);
+        reset_case(1, 1, gap, 0, 0.5);
+      end
+      reset_case(1, 1, 9, 1, 0.2);
+      reset_case(1, 1, 9, 0, 0.8);
+
+      // a core reset just before an edge while the cfg side is busy
+      fork
+        reset_case(1, 0, 0, 1, 0.98);
+        for (int i = 0; i < 20; i++)
+          register_expect(AGE_TICK, 0);
+      join
+
+      // a pending write response when both resets fall
+      axi.ready_delay_percent = 100;
+      fork
+        axi.write(STAGE, 32'h1234_5678, 4'hf, 0, 0, response, ok);
+        begin
+          wait_edges(16);
+          pulse_resets(1, 1, RESET_CYCLES, 2, 1, 0.6);
+        end
+      join
+      axi.ready_delay_percent = 0;
+      if (ok)
+        fail("write response taken while both resets were asserted");
+      wait_open();
+      check_cfg_reset_values();
+      wait_edges(200);
+      stop_traffic();
+      close_requests();
+      quiesce();
+      for (int g = 0; g < 8; g++)
+        count_read(6'(g), 1);
+      for (int r = 0; r < 8; r++)
+        check_map_row(r);
+    endtask
+
+    // a reset in each cycle of an indirect command between the clocks
+    task automatic test_transfer();
+      logic [31:0] status;
+      logic [31:0] after;
+      logic [255:0] data;
+      logic [1:0] response;
+      bit ok;
+      int issue;
+      setup_map(0, 4);
+      for (int pass = 0; pass < 2; pass++) begin
+        bit core;
+        core = pass == 1;
+        for (int offset = 0; offset < 24; offset++) begin
+          int row;
+          logic [255:0] old_data;
+          logic [255:0] new_data;
+          row = offset % 4;
+          old_data = scoreboard.map_row[row];
+          new_data = map_pattern(row, 100 + 24 * pass + offset);
+          write_stage(new_data);
+          if (offset % 3 == 0)
+            background_on();
+          axi.write_issue(CMD, command_word(MAP_WRITE, row), 4'hf, 0, 0, ok);
+          issue = axi.write_edge;
+          scoreboard.map_write_begin(row, new_data);
+          fork
+            axi.write_response(response, ok);
+            begin
+              while (int'(edge_count) < issue + offset)
+                @(negedge core_clk);
+              if (core)
+                pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.5);
+              else
+                pulse_resets(0, 1, RESET_CYCLES, 0, 1, 0.5);
+            end
+          join
+          if (!core && offset % 2 == 0) begin
+            // a new command at once: the old command's done must not complete it
+            response = SLVERR;
+            for (int tries = 0; tries < 50 && response == SLVERR; tries++)
+              axi.write(CMD, command_word(MAP_READ, (row + 1) % 4), 4'hf, 0, 0, response, ok);
+            wait_command(after, axi.write_edge, MAP_BOUND);
+            read_stage(data, 8);
+            if (data != scoreboard.map_row[(row + 1) % 4])
+              fail($sformatf("map read issued after a cfg reset at offset %0d returned 0x%064h", offset, data));
+          end
+          stop_traffic();
+          close_requests();
+          if (core) begin
+            wait_open();
+            wait_edges(8);
+            register_read(CMD_STATUS, after);
+            if (after[0])
+              fail($sformatf("CMD_STATUS busy after a core reset (offset %0d)", offset));
+          end else if (offset % 2 == 1) begin
+            wait_edges(64);
+            register_read(CMD_STATUS, after);
+            if (after[0])
+              fail($sformatf("CMD_STATUS still busy after a cfg reset (offset %0d)", offset));
+            for (int i = 0; i < 8; i++)
+              register_expect(STAGE + 12'(4 * i), 0);
+          end
+          // the row holds the old or the new data, nothing else
+          quiesce();
+          register_write(CMD, command_word(MAP_READ, (row + 1) % 4));
+          wait_command(status, axi.write_edge, MAP_BOUND);
+          read_stage(data, 8);
+          if (data != scoreboard.map_row[(row + 1) % 4])
+            fail($sformatf("map read after a reset at offset %0d returned another row", offset));
+          map_read(row, data);
+          if (data != old_data && data != new_data)
+            fail($sformatf("map row %0d holds neither old nor new data after a reset at offset %0d", row, offset));
+          if (core && after[2:0] == 3'b010 && data != new_data)
+            fail($sformatf("map write done without error at offset %0d but the row was not written", offset));
+          scoreboard.map_set(row, data);
+        end
+      end
+      check_map_row(0);
+    endtask
+
+    // register behaviour
+    task automatic test_registers();
+      logic [31:0] data;
+      logic [1:0] response;
+      bit ok;
+      logic [31:0] value [STATISTIC_COUNT];
+      logic [31:0] time_first;
+      logic [31:0] time_second;
+      int start;
+
+      // reset values
+      register_expect(CONTROL, 1);
+      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      register_expect(AGE_TICK, 0);
+      register_expect(AGE_LIMIT, 0);
+      register_expect(TIME, 0);
+      register_expect(CMD, 0);
+      register_expect(CMD_STATUS, 0);
+      for (int s = 0; s < STATISTIC_COUNT; s++)
+        register_expect(STATISTICS + 12'(4 * s), 0);
+      for (int i = 0; i < 8; i++)
+        register_expect(STAGE + 12'(4 * i), 0);
+
+      // byte strobes
+      for (int i = 0; i < 8; i++) begin
+        logic [31:0] expected;
+        expected = 32'hffff_ffff;
+        register_write(STAGE + 12'(4 * i), expected);
+        for (int strobe = 0; strobe < 16; strobe++) begin
+          logic [31:0] written;
+          written = random32();
+          register_write(STAGE + 12'(4 * i), written, OKAY, 4'(strobe));
+          for (int b = 0; b < 4; b++)
+            if (strobe[b])
+              expected[8 * b +: 8] = written[8 * b +: 8];
+          register_expect(STAGE + 12'(4 * i), expected);
+        end
+      end
+      register_write(AGE_LIMIT, 32'h0012_3456, OKAY, 4'b0101);
+      register_expect(AGE_LIMIT, 32'h0012_0056);
+      register_write(AGE_LIMIT, 0);
+      register_write(AGE_TICK, 32'hffff_abcd, OKAY, 4'b0010);
+      register_expect(AGE_TICK, 32'h0000_ab00);
+      register_write(AGE_TICK, 0);
+      register_write(CONTROL, 0, OKAY, 4'b1110);
+      register_expect(CONTROL, 1);
+
+      // write address and data in either order, with lags
+      for (int lag = 0; lag < 4; lag++) begin
+        data = random32();
+        axi.write(STAGE + 12'(4 * lag), data, 4'hf, lag, 0, response, ok);
+        if (!ok || response != OKAY)
+          fail("write with late data refused");
+        register_expect(STAGE + 12'(4 * lag), data);
+        data = random32();
+        axi.write(STAGE + 12'(4 * lag), data, 4'hf, 0, lag + 1, response, ok);
+        if (!ok || response != OKAY)
+          fail("write with late address refused");
+        register_expect(STAGE + 12'(4 * lag), data);
+      end
+      axi.ready_delay_percent = 60;
+      for (int i = 0; i < 8; i++) begin
+        data = random32();
+        register_write(STAGE + 12'(4 * i), data);
+        register_expect(STAGE + 12'(4 * i), data);
+      end
+      axi.ready_delay_percent = 0;
+
+      // refused writes and reads
+      data = random32();
+      register_write(STAGE, data);
+      foreach (read_only_addresses[i]) begin
+        register_write(read_only_addresses[i], random32(), SLVERR);
+      end
+      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      register_expect(TIME, 0);
+      register_expect(CMD_STATUS, 0);
+      register_expect(STAGE, data);
+      foreach (unmapped_addresses[i]) begin
+        register_write(unmapped_addresses[i], random32(), SLVERR);
+        register_read(unmapped_addresses[i], data, SLVERR);
+        if (data != 0)
+          fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped_addresses[i], data));
+      end
+      register_expect(CONTROL, 1);
+      register_expect(AGE_TICK, 0);
+      register_expect(AGE_LIMIT, 0);
+      read_statistics(value);
+      scoreboard.check_statistics(value, 0);
+
+      // CMD reads back, STAGE upper half cleared by table and count reads
+      setup_map(0, 4);
+      write_stage({8{32'hdead_beef}});
+      command(TABLE_READ, 'h9a5);
+      register_expect(CMD, command_word(TABLE_READ, 'h9a5), 32'h0fff_0003);
+      for (int i = 0; i < 8; i++)
+        register_expect(STAGE + 12'(4 * i), 0, (i == 3) ? 32'hffff_fbff : 32'hffff_ffff);
+      write_stage({8{32'hdead_beef}});
+      count_read(3, 1, 1);
+      register_expect(CMD, command_word(COUNT_READ, 3), 32'h0fff_0003);
+      check_map_row(2);
+
+      // enable low holds hdr_ready low
+      set_enable(0);
+      for (int i = 0; i < 40; i++)
+        send(random_key(), 1, 0, 1);
+      wait_edges(200);
+      set_enable(1);
+      wait_sent();
+      quiesce();
+      check_statistics();
+
+      // TIME advances every AGE_TICK cycles and stops at 0
+      register_write(AGE_TICK, 5);
+      scoreboard.set_aging(5, 0);
+      register_read(TIME, time_first);
+      start = axi.read_edge;
+      wait_edges(1000);
+      register_read(TIME, time_second);
+      begin
+        int expected;
+        int measured;
+        expected = (axi.read_edge - start) / 5;
+        measured = int'(time_second) - int'(time_first);
+        if (measured < expected - 1 || measured > expected + 1)
+          fail($sformatf("TIME advanced %0d in %0d edges at AGE_TICK 5", measured, axi.read_edge - start));
+      end
+      register_write(AGE_TICK, 0);
+      register_read(TIME, time_first);
+      wait_edges(100);
+      register_expect(TIME, time_first);
+
+      // core resources during core reset and initialization
+      fork
+        pulse_resets(1, 0, 60, 0, 1, 0.5);
+        begin
+          while (core_rst_n)
+            @(negedge core_clk);
+          wait_edges(4);
+          register_read(TIME, data, SLVERR);
+          register_read(STATISTICS, data, SLVERR);
+          register_write(CMD, command_word(TABLE_READ, 0), SLVERR);
+          register_read(STATUS, data);
+          if (data[1:0] != 2'b01)
+            fail($sformatf("STATUS 0x%08h while core_rst_n is low", data));
+          register_expect(CMD_STATUS, 0, 32'h1);
+          register_write(AGE_LIMIT, 32'h77);
+          register_expect(AGE_LIMIT, 32'h77);
+          register_write(AGE_LIMIT, 0);
+          while (!core_rst_n)
+            @(negedge core_clk);
+          wait_edges(40);
+          register_read(STATUS, data);
+          if (data[1:0] != 2'b00)
+            fail($sformatf("STATUS 0x%08h during initialization", data));
+          register_read(TIME, data, SLVERR);
+          register_read(CMD, data, SLVERR);
+          register_write(CMD, command_word(COUNT_READ, 0), SLVERR);
+          register_read(STATISTICS + 4, data, SLVERR);
+        end
+      join
+      wait_open();
+      register_expect(CMD_STATUS, 0, 32'h1);
+      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      read_statistics(value);
+      scoreboard.check_statistics(value, 0);
+    endtask
+
+    // aging: expired entries disappear within a bound, a new entry in a released way survives
+    task automatic test_aging();
+      int tick;
+      int limit;
+      int age;
+      int bound;
+      int trials;
+      int old_start;
+      int trial_sets [$];
+      logic [95:0] old_keys [$];
+      logic [95:0] fresh_keys [$];
+      logic [95:0] keys [$];
+      logic [31:0] value [STATISTIC_COUNT];
+      tick = 16;
+      limit = 200;
+      age = tick * limit;
+      bound = 8 * sets;
+      trials = 96;
+      setup_map(20, 4);
+      set_aging(tick, limit);
+
+      // old entries, one per trial set
+      old_start = edge_count;
+      for (int t = 0; t < trials; t++) begin
+        int set;
+        set = 8 + t * 5;
+        trial_sets.push_back(set);
+        old_keys.push_back(key_in_set(set));
+        send(old_keys[t], 1, 0, 6'(20 + t % 4));
+      end
+      wait_sent();
+      wait_edges(2600);
+      // the other ways, filled later so that they outlive every trial
+      for (int t = 0; t < trials; t++)
+        fill_set(trial_sets[t], ways - 1, 6'(20 + t % 4), keys);
+      wait_sent();
+
+      // From the age limit on, each old entry is released and a new key allocated into the way it
+      // frees. The trials take about one sweep pass, so the sweep meets several of them between
+      // its read of a set and its invalidation.
+      while (int'(edge_count) < old_start + age)
+        @(negedge core_clk);
+      for (int t = 0; t < trials; t++) begin
+        logic [95:0] fresh;
+        fresh = key_in_set(trial_sets[t]);
+        fresh_keys.push_back(fresh);
+        send(old_keys[t], 0, 1, 6'(20 + t % 4));
+        pause(t % 7);
+        send(fresh, 1, 0, 6'(20 + t % 4));
+        pause(18);
+      end
+      wait_sent();
+
+      // the new entries must keep hitting while the sweep passes over them
+      for (int round = 0; round < 12; round++) begin
+        wait_edges(age / 14);
+        for (int t = 0; t < trials; t++)
+          send(fresh_keys[t], 0, 0, 6'(20 + t % 4));
+        wait_sent();
+      end
+
+      // after every entry has aged and the bound has passed, none is left
+      quiesce();
+      while (int'(edge_count) < scoreboard.last_accept_edge + (limit + 2) * tick + 64 + bound + 16)
+        @(negedge core_clk);
+      scoreboard.retire_aged(edge_count, bound);
+      if (scoreboard.entries_valid() != 0)
+        fail("bench: entries left in the model after aging");
+      for (int t = 0; t < trials; t += 8)
+        check_table_set(trial_sets[t]);
+      for (int t = 0; t < trials; t++)
+        send(fresh_keys[t], 0, 0, 6'(20 + t % 4));
+      quiesce();
+      read_statistics(value);
+      scoreboard.check_statistics(value, 1);
+      if (value[AGED] != value[ALLOCATIONS] - value[RELEASES])
+        fail($sformatf("AGED %0d, but %0d entries were allocated and %0d released", value[AGED],
+                       value[ALLOCATIONS], value[RELEASES]));
+      $display("aging: %0d aged, %0d released", value[AGED], value[RELEASES]);
+      scoreboard.statistic[AGED] = value[AGED];
+      for (int g = 20; g < 24; g++)
+        count_read(6'(g), 1);
+      set_aging(0, 0);
+    endtask
+
+    task automatic test_vectors();
+      int length;
+      int expect_length;
+      logic [31:0] status;
+      for (int k = 0; k < VECTOR_LIMIT; k++) begin
+        stimulus[k] = {152{1'b1}};
+        expected_words[k] = {36{1'b1}};
+      end
+      for (int r = 0; r < 64; r++)
+        map_words[r] = {256{1'b1}};
+      $readmemh("tests/cases/vectors_stim.hex", stimulus);
+      $readmemh("tests/cases/vectors_expect.hex", expected_words);
+      $readmemh("tests/cases/vectors_map.hex", map_words);
+      length = 0;
+      while (length < VECTOR_LIMIT && stimulus[length][151:149] == 0)
+        length++;
+      expect_length = 0;
+      while (expect_length < VECTOR_LIMIT && expected_words[expect_length][35:33] == 0)
+        expect_length++;
+      if (length == 0 || expect_length != length) begin
+        fail($sformatf("vectors: %0d stimulus words and %0d expected words", length, expect_length));
+        return;
+      end
+      for (int r = 0; r < 64; r++)
+        if (map_words[r] == {256{1'b1}}) begin
+          fail($sformatf("vectors: map row %0d missing", r));
+          return;
+        end
+      for (int r = 0; r < 64; r++)
+        map_write(r, map_words[r]);
+      register_read(CMD_STATUS, status);
+      if (status[0])
+        fail("vectors: engine busy before the run");
+      while (!hdr_ready)
+        @(negedge core_clk);
+      quiesce();
+      vector_length = length;
+      vector_index = -1;
+      source_direct = 1;
+      vector_run = 1;
+      while (vector_run)
+        @(negedge core_clk);
+      source_direct = 0;
+    endtask
+
+  endclass
+
+  rpd_bench bench = new();
+
+  always @(negedge core_clk) begin
+    if (traffic_on && !source_direct) begin
+      while (header_queue.size() < 3) begin
+        if (chance(traffic_valid_percent))
+          bench.next_packet();
+        else
+          bench.pause(1);
+      end
+    end
+  end
+
+  // watchdog
+  int watchdog_edges = 400000;
+
+  always @(posedge core_clk)
+    if (int'(edge_count) > watchdog_edges) begin
+      fail($sformatf("watchdog: run passed %0d edges", watchdog_edges));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  string test = "";
+  int seed = 1;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_edges=%d", trace_edges))
+      trace_edges = 0;
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = 0;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 12;
+    seed_random(seed);
+    for (int i = 0; i < 1000; i++)
+      void'(random32());
+    bench.find_basis();
+    case (test)
+      "workload": watchdog_edges = 60000;
+      "mixed": watchdog_edges = 260000;
+      "aging": watchdog_edges = 80000;
+      "completions": watchdog_edges = 60000;
+      default: watchdog_edges = 200000;
+    endcase
+    $display("test %s seed %0d period %0.6f ns", test, seed, period_ns);
+    bench.startup();
+    case (test)
+      "workload": bench.test_workload();
+      "directed": bench.test_directed();
+      "random": bench.test_random(seed);
+      "mixed": bench.test_mixed();
+      "map": bench.test_map();
+      "completions": bench.test_completions();
+      "resets": bench.test_resets();
+      "transfer": bench.test_transfer();
+      "registers": bench.test_registers();
+      "aging": bench.test_aging();
+      "vectors": bench.test_vectors();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    bench.finish_checks();
+    $display("%0d edges, %0d headers accepted, %0d decisions checked", edge_count, scoreboard.accepted_headers,
+             scoreboard.decisions_seen);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
