@@ -88,7 +88,6 @@ module rpd_way
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .clear(clear_data),
     .push_valid(push_valid),
     .push_set(push_set),
     .push_word(push_word),
@@ -127,10 +126,9 @@ module rpd_way
     end
   end
 
-  // The queue's head word, which is the banks' write data, is held at zero from the reset until
-  // the edge after the initialization sweep, by a register of the way's own, so init_active does
-  // not reach the data pins. The reset lasts longer than the one edge that clears the word, and
-  // no write can reach the queue that soon after the sweep.
+  // The write data is zero from the reset until the edge after the initialization sweep, from a
+  // register of the way's own, so init_active does not fan out to every data pin. No write can
+  // reach the queue, let alone drain, that soon after the sweep.
   always_ff @(posedge clk) begin
     if (reset) begin
       swept <= 1'b0;
@@ -148,7 +146,7 @@ module rpd_way
   // macro ports, the initialization sweep first
   assign bank_ce = bank_busy | drain_bank;
   assign bank_we = {BANKS{init_active}} | drain_bank;
-  assign bank_wdata = drain_word;
+  assign bank_wdata = clear_data ? '0 : drain_word;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -220,7 +218,7 @@ module rpd_way
   assign aging_old = aging_valid && time_older(time_read, aging_time, age_limit);
 
   initialization_data: assert property (@(posedge clk) disable iff (reset)
-    !(init_active && swept && (!clear_data || drain_word != '0)) && !(clear_data && drain_bank != '0));
+    !(init_active && swept && !clear_data) && !(clear_data && drain_bank != '0));
 
   // the sweep and the engine take a bank only where the lookup leaves it
   no_collision: assert property (@(posedge clk) disable iff (reset || init_active)

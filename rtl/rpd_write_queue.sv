@@ -9,7 +9,6 @@ module rpd_write_queue
   input  logic [SET_BITS-1:0]     push_set,
   input  logic [WORD_BITS-1:0]    push_word,
 
-  input  logic                    clear,
   input  logic [BANKS-1:0]        bank_busy,
   output logic [BANKS-1:0]        drain_bank,
   output logic [7:0]              drain_address,
@@ -119,9 +118,8 @@ module rpd_write_queue
   end
 
   // The head entry's registers load on a gated clock, so the late drain decision reaches a
-  // gate enable rather than every register's data mux. While clear is high the word is held at
-  // zero, which the initialization sweep writes to the banks.
-  assign front_load = push_to_head || drain || clear;
+  // gate enable rather than every register's data mux.
+  assign front_load = push_to_head || drain;
 
   rpd_clock_gate u_front_gate (
     .clk(clk),
@@ -132,7 +130,7 @@ module rpd_write_queue
 
   always_ff @(posedge front_clock) begin
     head_set <= front_from_push ? push_set : after_set;
-    head_word <= clear ? '0 : front_from_push ? push_word : after_word;
+    head_word <= front_from_push ? push_word : after_word;
   end
 
   assign drain_word = head_word;
