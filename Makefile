@@ -19,6 +19,7 @@ include model/model.mk
 endif
 
 .PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan clean-flow FORCE
+.PHONY: cts route final eco route-picture check-manufacturability clock-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -45,9 +46,9 @@ scan: $(FLOW_DIR)/4_scan.odb
 place: $(FLOW_DIR)/5_place.odb
 placed: $(FLOW_DIR)/5_place.def
 
-# run_flow_stage NAME,INPUT
+# run_flow_stage NAME,INPUT[,CORNERS]
 run_flow_stage = @mkdir -p $(FLOW_DIR) && \
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) SDC_FILE=$(SDC_FUNC) CORE_SIZE="$(CORE_SIZE)" \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) SDC_FILE=$(SDC_FUNC) CORE_SIZE="$(CORE_SIZE)" CORNERS="$(3)" \
 	$(call run_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 
@@ -79,6 +80,71 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp $(FLOW_DIR)/4_scan.odb
 $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
 	@test -f $@ && touch $@
 
+# clock tree, routing and the ECO round repair at the slow and the fast corner
+REPAIR_CORNERS = slow fast
+FINAL_DIR = $(BUILD)/final
+
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FINAL_DIR)/lemur_rpd.def $(FINAL_DIR)/lemur_rpd.gds
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp FORCE
+	@scripts/content_stamp $@ "$(REPAIR_CORNERS)" -- $< flow/cts.tcl flow/rules.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.stamp $(FLOW_DIR)/5_place.odb
+	$(call run_flow_stage,cts,$(FLOW_DIR)/5_place.odb,$(REPAIR_CORNERS))
+
+# the route stage also writes the final DEF and netlist
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.stamp FORCE
+	@scripts/content_stamp $@ "$(REPAIR_CORNERS)" -- $< flow/route.tcl flow/rules.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/route.stamp $(FLOW_DIR)/6_cts.odb
+	@mkdir -p $(FINAL_DIR)
+	$(call run_flow_stage,route,$(FLOW_DIR)/6_cts.odb,$(REPAIR_CORNERS))
+
+$(FINAL_DIR)/lemur_rpd.def: $(FLOW_DIR)/7_route.odb
+	@test -f $@ && touch $@
+
+# the ECO round runs only when asked (make eco), on the routed database, and writes the final DEF anew
+eco: $(FLOW_DIR)/8_eco.odb
+
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl
+	@mkdir -p $(FINAL_DIR)
+	$(call run_flow_stage,eco,$(FLOW_DIR)/7_route.odb,$(REPAIR_CORNERS))
+
+# GDS: the routed DEF merged with the cells' and macros' layouts
+$(FINAL_DIR)/lemur_rpd.gds: $(FINAL_DIR)/lemur_rpd.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# picture of the routed layout
+route-picture: $(FINAL_DIR)/lemur_rpd.png
+
+$(FINAL_DIR)/lemur_rpd.png: $(FINAL_DIR)/lemur_rpd.def scripts/routed_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
+	  -exit scripts/routed_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# manufacturability rules on the routed DEF, and a hand-written layout that breaks each rule, which the
+# check must refuse
+check-manufacturability: $(FINAL_DIR)/lemur_rpd.def
+	scripts/check_manufacturability --sdc $(SDC_FUNC) --def $(FINAL_DIR)/lemur_rpd.def
+	@if scripts/check_manufacturability --clock-root core_clk --def tests/cases/rules_broken.def > $(FINAL_DIR)/check_rules_case.log 2>&1; then \
+	  echo "check_manufacturability passed tests/cases/rules_broken.def, which breaks every rule"; \
+	  exit 1; \
+	fi
+	@for rule in clock_trunks padding reserved_tracks; do \
+	  grep -q "^miss $$rule:" $(FINAL_DIR)/check_rules_case.log || { echo "check_manufacturability missed the broken $$rule of tests/cases/rules_broken.def"; exit 1; }; \
+	done
+	@echo "check_manufacturability refused tests/cases/rules_broken.def on every rule"
+
+# insertion delay and skew on the routed layout at SS, TT and FF in both modes
+CLOCK_MODES = $(SDC_FUNC) constraints/lemur_rpd_shift.sdc
+
+clock-report: $(FINAL_DIR)/lemur_rpd.def
+	@missed=0; for sdc in $(CLOCK_MODES); do for corner in slow typical fast; do \
+	  CLOCK_SDC=$$sdc CLOCK_SDCS="$(CLOCK_MODES)" CLOCK_CORNER=$$corner CLOCK_NETLIST=$(FINAL_DIR)/lemur_rpd.v \
+	  CLOCK_SPEF=$(FINAL_DIR)/lemur_rpd.spef sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl \
+	  > $(FINAL_DIR)/clock_report_$$(basename $$sdc .sdc)_$$corner.log 2>&1 || missed=1; \
+	  grep -h -A2 "^clock_report" $(FINAL_DIR)/clock_report_$$(basename $$sdc .sdc)_$$corner.log; done; done; \
+	  exit $$missed
+
 # picture of the placed layout, by OpenROAD from the DEF
 picture: $(FLOW_DIR)/5_place.png
 
@@ -98,3 +164,5 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+include checks.mk

@@ -82,28 +82,63 @@ proc pad_dense_cells {} {
   return $masters
 }
 
-# clock trunks: the nets above the sink-driving buffers route on M6 and M7 only, at double width and
-# spacing; called by the clock stage once the tree is built
-proc route_clock_trunks {} {
-  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-  set_routing_layers -signal M2-M7 -clock M6-M7
-  set trunks 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set drives_sink 0
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK"} {
-        set master [[$term getInst] getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
-          set drives_sink 1
-          break
-        }
-      }
-    }
-    if {!$drives_sink} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunks
+# clock trunks: the nets above the sink-driving buffers route on M6 and M7 only, at double spacing. The
+# kit's width table on M6 and M7 (0.032, then 0.160 um) has no double width, and the router writes such
+# wires back at the least width without the spacing, so the rule keeps the width and doubles the
+# spacing. The nets are found by walking each clock network from its source through buffers, gates and
+# the test clock mux; a net that reaches no register or macro is a trunk net. The router's clock layer
+# range alone lets nets into clock gates leave M6 and M7, so each trunk net also gets its own range
+# where the tool has a command for it.
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set net [get_nets -quiet -of_objects $source]
+      if {$net ne ""} { lappend pending [sta::sta_to_db_net $net] }
     }
   }
-  puts "rules: $trunks clock trunk nets on M6 and M7"
+  set seen {}
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set reaches_sink 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set cell [lindex [get_lib_cells -quiet [$master getName]] 0]
+      if {[$master isBlock] || ([$master isSequential] && ![get_property $cell is_clock_gate])} {
+        set reaches_sink 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+    if {!$reaches_sink} { lappend trunks $net }
+  }
+  return $trunks
+}
+
+proc route_clock_trunks {} {
+  if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -spacing {M6:M7 *2}
+  }
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set trunks [clock_trunk_nets]
+  foreach net $trunks {
+    $net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  if {[info commands keep_net_layers] ne ""} {
+    keep_net_layers [lmap net $trunks { $net getName }] M6-M7
+  } else {
+    puts "rules: no command for the layers of single nets; trunks keep to the clock layer range alone"
+  }
+  puts "rules: [llength $trunks] clock trunk nets on M6 and M7"
+  return $trunks
 }

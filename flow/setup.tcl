@@ -5,6 +5,11 @@ set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256}
 set stage_input $::env(STAGE_INPUT)
 set stage_output $::env(STAGE_OUTPUT)
 
+# commands of the place-and-route tool's own, where the make include names them
+if {[info exists ::env(STAGE_HOOKS)] && $::env(STAGE_HOOKS) ne ""} {
+  source $::env(STAGE_HOOKS)
+}
+
 # design
 if {[file extension $stage_input] eq ".odb"} {
   read_db $stage_input
@@ -18,14 +23,27 @@ if {[file extension $stage_input] eq ".odb"} {
   }
 }
 
-# slow corner, LVT first
-foreach vt {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# corners: slow alone, or slow and fast where hold is repaired; LVT first, macros in every corner
+set corners slow
+if {[info exists ::env(CORNERS)] && [string trim $::env(CORNERS)] ne ""} {
+  set corners [string trim $::env(CORNERS)]
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+set corner_libraries {slow SS fast FF typical TT}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get $corner_libraries $corner]
+  set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      # the kit has two FF issues of some groups; the first is the one that matches SS and TT
+      read_liberty {*}$which [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$which $lib_dir/$macro.lib
+  }
 }
 
 if {[file extension $stage_input] ne ".odb"} {
@@ -52,6 +70,13 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
 # cells that repair may use: LVT and SLVT, and no flop without a scan twin; RVT is kept for the hold
 # buffers of a later stage
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SDFL* ICG* DHL* DLL*]
+
+# hold repair takes RVT buffers and the hold buffers, and no faster buffer, so that it spends little
+# setup slack; the stage's later repairs are of hold alone
+proc use_hold_cells {} {
+  unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*xp67_ASAP7_75t_*}]
+  set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L BUFx*_ASAP7_75t_SL}]
+}
 
 proc save_stage {} {
   write_db $::stage_output.odb
