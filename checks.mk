@@ -1,0 +1,60 @@
+# bench, sign-off and CI targets
+
+SIGNOFF_CONFIG = signoff/lemur_rpd.toml
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_JOBS = 8
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
+
+.PHONY: bench function early check-flow ci signoff own-checks
+
+# lock, design and bench, without layout
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+# the same with mutants, as CI runs it
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed layout
+early: $(FLOW_DIR)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+# the routed result against signoff/pending, and a hand-written bad result that must be refused
+FLOW_CASE = tests/cases/flow_case
+
+check-flow: $(FLOW_DIR)/7_route.odb
+	scripts/check_flow --setup $(FLOW_DIR)/route_setup_ends.rpt --hold $(FLOW_DIR)/route_hold_ends.rpt \
+	  --log $(FLOW_DIR)/route.log --def $(FINAL_DIR)/lemur_rpd.def --pending signoff/pending
+	@if scripts/check_flow --setup $(FLOW_CASE)/setup_ends.rpt --hold $(FLOW_CASE)/hold_ends.rpt \
+	  --log $(FLOW_CASE)/route.log --def $(FLOW_CASE)/unrouted.def --pending /dev/null > $(FLOW_DIR)/check_flow_case.log 2>&1; then \
+	  echo "check_flow passed $(FLOW_CASE), which has negative slack, router violations and an open net"; \
+	  exit 1; \
+	fi
+
+# every CI step runs, and the tally closes the log
+ci:
+	scripts/run_steps \
+	  function "$(MAKE) --no-print-directory function" \
+	  vectors "python3 model/check_vectors.py && python3 model/check_vectors.py --self-test" \
+	  route "$(MAKE) --no-print-directory route THREADS=$(THREADS)" \
+	  check-flow "$(MAKE) --no-print-directory check-flow" \
+	  early "$(MAKE) --no-print-directory early" \
+	  floorplan "$(MAKE) --no-print-directory check-floorplan" \
+	  equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final"
+
+# the whole sign-off: layout to GDS, the sign-off command, then the project's own checks
+signoff: final
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/signoff.log 2>&1; tail -40 $(SIGNOFF_OUT)/signoff.log
+	$(MAKE) --no-print-directory own-checks
+	@tail -1 $(SIGNOFF_OUT)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || { echo "sign-off did not pass or stay open"; exit 1; }
+
+own-checks:
+	scripts/run_steps \
+	  clock-report "$(MAKE) --no-print-directory clock-report" \
+	  manufacturability "$(MAKE) --no-print-directory check-manufacturability" \
+	  floorplan "$(MAKE) --no-print-directory check-floorplan" \
+	  vt-share "$(MAKE) --no-print-directory vt-share DFT_STAGE=final" \
+	  scan-sim "$(MAKE) --no-print-directory scan-sim DFT_STAGE=final" \
+	  four-state "$(MAKE) --no-print-directory four-state DFT_STAGE=final" \
+	  equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final"
