@@ -13,15 +13,16 @@ hash masks, status codes, register offsets and ``WAYS``) are in the package
    * - Module
      - Job
    * - ``rpd_ingress``
-     - header register at E0, ``hdr_ready`` register and stall logic, map slot, initialization sequencer
+     - header register at E0 behind a clock gate, ``hdr_ready`` register and stall logic, map slot,
+       initialization sequencer
    * - ``rpd_lookup``
      - hash, ways, select, write formation and aging, with the modules below
    * - ``rpd_hash``
-     - key to set index, one registered copy for each way
+     - key to set index, registered copies beside each way
    * - ``rpd_way``
      - one way: its write queue, bypass match, banks and slices
    * - ``rpd_write_queue``
-     - 16-entry write queue and its drain to the banks
+     - 16-entry write queue, its head registers and its drain to the banks
    * - ``rpd_slice``
      - compare slice beside one bank: bypass mux, key compare, E3 registers
    * - ``rpd_select``
@@ -33,7 +34,7 @@ hash masks, status codes, register offsets and ``WAYS``) are in the package
    * - ``rpd_least_loaded``
      - minimum of 16 counts, lowest index on a tie
    * - ``rpd_completion_queue``
-     - 8-entry completion queue
+     - 16-entry completion queue
    * - ``rpd_decision``
      - final worker, map access, destination select, decision register
    * - ``rpd_statistics``
@@ -45,7 +46,7 @@ hash masks, status codes, register offsets and ``WAYS``) are in the package
    * - ``rpd_registers``
      - control registers, ``STAGE``, ``CMD`` and the read mux
    * - ``rpd_reset_sync``
-     - reset synchronizer with its two plain registers
+     - reset synchronizer with its two plain registers and a port copy of the second
    * - ``rpd_clock_divider``
      - divider, joint-reset hold, ``cfg_phase`` and the ``cfg_clk`` source buffer
    * - ``rpd_clock_mux``
@@ -65,31 +66,41 @@ Ingress
 -------
 
 ``rpd_ingress`` registers the accepted header at E0 and passes its key, flags,
-group and tag on as ``head_*_e0``. A slot in which no header is accepted carries
-``head_valid_e0`` = 0. When the engine requests a map access, ingress holds
-``hdr_ready`` low for one slot and marks that slot with ``bubble_map_e0``, so that
-the map access travels down the pipeline in place of a header.
+group and tag on as ``head_*_e0``. The header register is clocked through a clock
+gate whose enable is the accept, so ``hdr_valid``, which arrives late from the
+west pins, drives one gate enable instead of the select of every header bit.
+``hdr_valid`` is also registered on its own beside the pins, and ``head_valid_e0``
+is formed after that register from it and the registered ready state. A slot in
+which no header is accepted carries ``head_valid_e0`` = 0. When the engine requests
+a map access, ingress holds ``hdr_ready`` low for one slot and marks that slot with
+``bubble_map_e0``, so that the map access travels down the pipeline in place of a
+header.
 
 After a core reset the initialization sequencer runs for 256 cycles. It gives the
 address to clear in every bank (all 256 words) and in the count macros (the first
 64 rows). ``core_open`` rises at the first edge at which ``hdr_ready`` may be high,
 and completions are accepted from that edge on.
 
-``hdr_ready`` is a register. It is loaded low for the next edge when any of the
+``hdr_ready`` is a register with a copy of its own for the port and the header
+gate, which sit at the west edge while the stall inputs come from across the die.
+The port copy is ANDed with the inverse of the core reset's port copy (see Resets
+and clocks). Both copies are loaded low for the next edge when any of the
 following holds:
 
 - the core is in reset or ``init_active`` is high,
 - ``CONTROL.enable`` is 0,
 - ``queue_high`` from the lookup, which is high when a way's write queue has fewer
   than seven free places,
-- ``cpl_high`` from the load unit, which is high when the completion queue could
-  overflow with the headers already in flight,
+- ``cpl_high`` from the load unit, which is high when the completion queue holds 14
+  or more of its 16 entries,
 - the engine's map request is granted in this slot.
 
 The seven places are the most writes that headers already accepted, or accepted
 before the registered ``hdr_ready`` takes effect, can still add to one queue. The
-queue model reports the occupancy and stall figures for this reserve under the
-sustained workload.
+two places of the completion queue cover the completions that arrive while the
+first packets accepted before ``hdr_ready`` falls take their count slots. The
+queue model's occupancy and stall figures for both reserves are given in the
+Verification chapter, section Models.
 
 Lookup
 ------
@@ -98,9 +109,11 @@ Hash
 ~~~~
 
 ``rpd_hash`` forms each hash bit as the parity of the key ANDed with its mask, and
-keeps the low ``SET_BITS`` bits. The set index is registered at E1 in one copy
-beside each way, so that the fan-out to 16 macros is cut before the address
-reaches them.
+keeps the low ``SET_BITS`` bits. The set index is registered at E1 in two copies
+beside each way, one for the bank address and one for the match against the write
+queue, together with the decoded bank that the lookup takes. The fan-out to 16
+macros is thereby cut before the address reaches them, and each way's bank
+arbitration starts from a register.
 
 Ways, queues and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,23 +121,42 @@ Ways, queues and bypass
 Each ``rpd_way`` holds ``BANKS`` table macros, its write queue and one slice per
 bank. At E2 the lookup's bank captures the macro address. In the same stage the way
 matches the set against every entry of its queue and registers the youngest
-matching word. A queue entry holds the set, the 128-bit word to write and an
-occupied flag. A release or an invalidation writes a word whose valid bit is 0.
+matching word (the bypass word) with a hit flag. A queue entry holds the set, the
+128-bit word to write, an occupied flag and a flag that marks the youngest entry of
+its set. A release or an invalidation writes an all-zero word.
 
-``rpd_write_queue`` drains an entry to its bank only at an edge at which no lookup
-reads that bank. Writes to one set reach the bank in the order in which they were
-formed. Drains come before aging reads and indirect table reads on a free bank, so
-that neither aging nor the engine can cause a stall. Every queue entry has its own
+The bypass word register is clocked through a gate that opens for every lookup
+while the queue holds a write, because the match settles too late to be the gate
+enable. The way keeps its own copy of the key and compares the key of the bypass
+word once, in two halves, for both slices. The bypass word stays a register at E2
+as planned. Three placed alternatives (a registered selection muxed after E2, four
+set copies with four compares, and a set copy of the queue's own) stayed 85 to
+226 ps short in run r03.
+
+``rpd_write_queue`` drains its head entry to its bank at an edge at which no
+lookup, sweep read or engine read takes that bank. Writes to one set reach the bank
+in the order in which they were formed. The head entry's set and word are kept in
+registers of their own, clocked through one gate per way that opens when a push
+reaches an empty queue or a drain moves the head. The drain decision, the bank
+address and the write data therefore start from registers. The word after the head
+is selected through four copies of the head pointer, each for a quarter of the
+word, so that no pointer bit drives the whole width. Every queue entry has its own
 clock gate, opened only when the entry is written.
+
+An engine read of a way waits until that way's queue is empty, so it never holds a
+drain back. A sweep read takes its bank in every way for one edge per set, and a
+drain to that bank waits for the next edge.
 
 Slices
 ~~~~~~
 
-``rpd_slice`` sits beside its macro in the channel. At E3 it replaces the read
-word by the bypass word when the bypass matched its bank and set, compares the key
-and registers hit, worker and valid. This is the longest path that starts at a
-macro, and its budget is given in the Floorplan and clocking chapter, section
-Budgets.
+``rpd_slice`` sits beside its macro in the channel. At E3 it compares the two halves
+of the read word's key with the header's key and registers each result. Where the
+bypass matched, it registers the way's compare of the bypass word instead, with the
+bypass word's valid bit and worker. The two halves meet after the register, where
+they form ``hit_e3``. The macro read to these registers is the longest path that
+starts at a macro, and its budget is given in the Floorplan and clocking chapter,
+section Budgets.
 
 Select and corrections
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -135,6 +167,12 @@ sample at E2 and not yet seen by it, up to and including the decision made at E4
 the header one ahead. A write whose set and way match the header's overrides that
 way's valid bit whatever its key. A matching key decides only whether the header
 hits in that way.
+
+The aging invalidations are among these writes. One that enters its queue at any
+edge from the header's bypass sample at E2 to its E4 makes that way invalid for the
+header, as a release does. An invalidation picked at the edge at which a header
+decides a write to the same set and way is cancelled, because that header did not
+see it, and the header's write stands.
 
 The outcome is registered at E4 as ``look_status_e4`` (hit, new, unpinned or orphan),
 ``look_worker_e4``, ``look_count_e4`` for a counted choice (new or unpinned) and
@@ -153,16 +191,22 @@ Aging
 
 ``rpd_aging`` advances ``TIME`` every ``AGE_TICK`` cycles. While ``AGE_LIMIT`` is
 not 0, the sweep pointer steps through the sets. A set is read at an edge at which
-lookups leave its bank free in every way and no drain takes it. For every valid
-entry whose age is greater than ``AGE_LIMIT`` the unit requests an invalidation in
-that way's queue.
+the lookup leaves its bank free and no engine read is waiting. Each way registers
+the allocation time of its entry with ``TIME`` as it was at the read, compares the
+age with ``AGE_LIMIT`` itself and sends one bit to the sweep. For every valid entry
+whose age is greater than ``AGE_LIMIT`` the unit then picks an invalidation for
+that way's queue, one a cycle, and it enters the queue at the next edge.
 
 From the sweep's read until the invalidation enters the queue, the unit watches its
 set and way. If a write to them was queued at the read, or is formed, drained or
 queued in that window, the invalidation is dropped. This covers a release and a new
 allocation of the same way that both reach the bank before the invalidation is
-queued. An invalidation never takes one of the seven places kept for headers in
-flight. Once queued, it is seen by lookups like every other write.
+queued. Each way compares its queue with the swept set and registers the match
+beside the queue, so the match arrives one cycle late, and the unit covers that
+cycle with the writes that it saw pushed. An invalidation is picked only for a
+queue that holds at most seven writes, so it never takes one of the seven places
+kept for headers in flight. Once queued, it is applied at select like every other
+write (see Select and corrections).
 
 Load
 ----
@@ -197,16 +241,16 @@ tie, and the result is registered as ``load_worker_e5``.
 The slot's write is formed at E6 from the row read in slot s, every update of
 earlier slots that the read did not see (slot s-1 included) and the slot's own
 update. Each slot makes exactly one write, so the write port takes at most one
-write at each edge, and a testbench assertion checks that.
+write at each edge, and an RTL assertion checks that.
 
 Completions and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Completions are registered beside the north pins and enter the 8-entry
-``rpd_completion_queue``. ``cpl_high`` stalls headers early enough that the queue
-never overflows, because completions have no backpressure. Completions sampled
-while the core is in reset or initializing are discarded, and those sampled during
-the initialization raise ``event_discarded``. During the initialization the unit
+Completions are registered beside the north pins and enter the 16-entry
+``rpd_completion_queue``. ``cpl_high`` stalls headers from a level of 14, early
+enough that the queue never overflows, because completions have no backpressure.
+Completions sampled while the core is in reset or initializing are discarded, and
+those sampled during the initialization raise ``event_discarded``. During the initialization the unit
 writes zero to every row of both count macros. An indirect count read waits until
 ``init_active`` has fallen.
 
@@ -246,39 +290,56 @@ Control
 
 ``rpd_axi_slave`` takes one read and one write at a time, and every AXI output is
 a register. The ready and valid outputs pass through an AND with the inverse of the
-control domain's reset. ``rpd_registers`` holds ``CONTROL``, ``AGE_TICK``,
+control reset's port copy. The ready registers are cleared by the reset and rise
+only in the first cycle out of it, so no transfer is taken in a cycle in which the
+port is still masked. ``rpd_registers`` holds ``CONTROL``, ``AGE_TICK``,
 ``AGE_LIMIT``, ``CMD``, ``CMD_STATUS`` and ``STAGE``, and the read mux over them, the
 statistics and ``TIME``.
 
 ``rpd_engine`` takes the command as levels (``cmd_request``, operation, index and
 ``STAGE``) and answers with ``cmd_ack``, ``cmd_error`` and a 256-bit result. It holds
-``cmd_ack`` until ``cmd_request`` falls. A table read waits for a cycle in which the
-entry's bank is free of lookups and drains. A count read waits for a free count
-slot after the initialization. A map access asks ingress for a slot. A core reset
-drops ``cmd_ack``, and a request seen during core reset or initialization is
-answered with acknowledge and error.
+``cmd_ack`` until ``cmd_request`` falls. For a table read the lookup unit registers
+the target way and bank beside each way at the start of the command. The read waits
+seven cycles, so that every header accepted before the command has queued its
+write, and is then made by the way itself as soon as its queue is empty and the
+lookup leaves the bank free. The word read is held in one register for each row of
+macros (the first half of the ways in the north row, the rest in the south), and
+the two are combined after the registers, so that the word does not cross the die
+in the cycle of the access. A count read waits for a free count slot after the
+initialization. A map access asks ingress for a slot. A core reset drops
+``cmd_ack``, and a request seen during core reset or initialization is answered
+with acknowledge and error.
 
 While a command is pending, a control reset leaves ``CMD`` and ``STAGE`` as they
 are. Both are cleared once ``cmd_ack`` has been seen, and the slave accepts no new
 command before that.
 
 ``rpd_statistics`` counts event pulses from the other units in eleven 32-bit
-registers that wrap and are cleared by the core reset.
+registers that wrap and are cleared by the core reset. Their increments, and that of
+``TIME``, take their carries from prefix trees, because ripple chains missed the
+clock once placed.
 
 Resets and clocks
 -----------------
 
 ``rpd_reset_sync`` holds a two-stage synchronizer that asserts asynchronously and
 releases on its clock, followed by two plain registers. The output ``reset`` is the
-second plain register. No logic, ready gate or status bit reads the synchronizer or
-the first plain register.
+second plain register, and ``reset_port`` is a second copy of it, loaded alike.
+``reset_port`` gates the ready and valid outputs of the domain's ports
+(``hdr_ready`` in the core domain, the AXI masks in the control domain), so that
+these few gates at the ports are not at the end of the domain-wide reset tree. No
+logic, ready gate or status bit reads the synchronizer or the first plain register.
 
 ``core_rst_n`` and ``cfg_rst_n`` each enter an ``rpd_reset_sync`` on ``core_clk``.
-The control reset is further held by the divider's hold history, so that it stays
-asserted for at least four ``core_clk`` cycles after ``cfg_clk`` restarts, and
-changes only at edges at which ``cfg_clk`` rises or while ``cfg_clk`` is held, as the
-Specification chapter, section Resets, requires. It is the synchronous reset of
-every ``cfg_clk`` register.
+The control reset's synchronizer sees ``cfg_rst_n`` held asserted until the divider
+runs, so the control reset stays asserted for at least four ``core_clk`` cycles
+after ``cfg_clk`` restarts. Its two output registers load only at edges at which
+``cfg_clk`` rises or while ``cfg_clk`` is held (``cfg_reset_load``, which is
+``cfg_phase`` or the divider not running). Their paths to the AXI outputs are
+therefore timed over two ``core_clk`` cycles, and the RTL assertion
+``cfg_reset_moves_on_cfg_edge`` checks in every simulation that neither register
+changes at another edge. The control reset is the synchronous reset of every
+``cfg_clk`` register.
 
 ``rpd_clock_divider`` feeds ``core_rst_n`` OR ``cfg_rst_n`` into a two-stage
 ``core_clk`` synchronizer. While that is asserted, the divider register and
@@ -290,7 +351,11 @@ edge after a joint reset must be announced in the same way as every other.
 ``rpd_clock_mux`` replaces it by ``core_clk`` when ``scan_mode`` is 1.
 
 ``rpd_clock_gate`` wraps the kit's integrated clock gate. Its scan enable is
-``scan_en``, so every gated register shifts in shift mode.
+``scan_en``, so every gated register shifts in shift mode. The block has 156 gates:
+one for each write-queue entry (128), one for each way's head registers and one for
+its bypass word (16), one for the header register, one for the engine's result
+register, and ten in the control domain (``CMD``, the eight ``STAGE`` words, and
+``CONTROL`` with ``AGE_TICK`` and ``AGE_LIMIT``).
 
 Memories
 --------

@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it, and
 the revised architecture was reviewed again in the same way. Rows DR-1 to DR-11 come
-from the first review and rows R2-1 to R2-6 from the second. Every fix below is in
-the Specification, Design and Interface chapters.
+from the first review and rows R2-1 to R2-6 from the second. Rows M-1 to M-3 come
+from the Murphi models of the table pipeline and of the request messages, row T-1
+from trial synthesis and row B-1 from the testbench. Every fix below is in the
+Specification, Design and Interface chapters.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,45 @@ the Specification, Design and Interface chapters.
      - invalidation dropped if any write to the set and way was queued, in flight or written
        from the read until it is queued
      - directed aging case, aging run, pipeline model
+   * - M-1
+     - An aging invalidation that entered the queue after a header's bypass sample was
+       not applied at that header's select, so the header could hit an entry that the
+       table in accept order had already invalidated, or miss a way that the invalidation
+       had freed.
+     - medium
+     - invalidations applied at select like every write formed after the bypass sample,
+       and one picked at the edge at which a header decides a write to that set and way
+       cancelled
+     - pipeline model with aging at two ways, aging run
+   * - M-2
+     - With the correction by the decision of the header one ahead taken out, a first
+       packet of a new key and its next packet one edge behind gave a decision that
+       differs from the table in accept order (pipeline model, 447 states), the case of
+       DR-1.
+     - high
+     - the correction of DR-1, kept
+     - the model variant that ``make model`` requires to fail, DR-1 directed cases
+   * - M-3
+     - A single-packet request with the key of an open request hit that request's entry
+       and released it, so the open request's last packet missed and went out as an
+       orphan (requests model with shared keys, 65 states).
+     - low
+     - none in the block, whose outcome is defined in the Interface chapter, section Where
+       requests meet. The parser must not open a request with the key of an open request.
+     - the model variant that ``make model`` requires to fail, directed case of two first
+       misses of one key
+   * - T-1
+     - The control reset register, a ``core_clk`` register, could change one ``core_clk``
+       cycle before a ``cfg_clk`` edge, which left its path through the ready gate to
+       ``s_axi_awready`` 295 ps short in trial synthesis (run r01).
+     - medium
+     - the register loads only at edges at which ``cfg_clk`` rises or while ``cfg_clk`` is
+       held, and the path is timed over two ``core_clk`` cycles
+     - assertion ``cfg_reset_moves_on_cfg_edge`` in every bench run, port budgets in
+       sign-off
+   * - B-1
+     - The AXI ready registers came out of reset already high, so the slave could take a
+       transfer in a cycle in which its port was still masked.
+     - high
+     - ready registers cleared by the reset, rising only in the first cycle out of it
+     - resets and transfer runs

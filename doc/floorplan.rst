@@ -13,10 +13,28 @@ Outline
 -------
 
 The outline is a rectangle 1.6 times as wide as it is high, sized for 62%
-utilization with standard cells and macros counted over the core. It is fixed at
-RTL freeze from the cell area of the frozen netlist. The sizes below use the
-estimate of 9,800 um2 of cells made before synthesis, which includes the hold
-buffers into the macros.
+utilization with standard cells and macros counted over the core. The floorplan
+script computes it from the netlist that it is given, as the cell and macro area
+over 0.62 at 1.6:1, rounded to whole rows and sites, and it is fixed at RTL freeze
+from the frozen netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Run
+     - Core (um)
+     - Utilization
+   * - r02, first placement
+     - 306.18 x 191.43
+     - 62.0%
+   * - r04f, last routed run
+     - 310.50 x 194.13
+     - 62.0%
+
+The sizes below use the estimate of 9,800 um2 of cells made before synthesis, which
+includes the hold buffers into the macros, and so are smaller than both outlines
+above.
 
 .. list-table::
    :header-rows: 1
@@ -153,20 +171,25 @@ Clock tree
 
 ``core_clk`` enters at the south middle. A root buffer, the divider and the
 divider's hold synchronizer are placed at the south end of the channel nearest the
-middle. A trunk of
-placed buffers runs north on M7 to the central band, east and west along the band
-on M6, and on M7 into each channel and zone, where it ends at the sink-driving
-buffers. Their leaf nets are routed on M2 to M5.
+middle. The trunk is placed by script: the root buffer beside the pin, one buffer on
+the central band above it, and one buffer for each column on the band (the west
+zone, the four channels and the east zone). Trunk nets run on M6 and M7. Each column
+buffer drives the clock gates of its regions and one buffer for the ungated
+registers of each region. Every gate and every such buffer is a tap, and a round of
+delay cells ahead of the early taps balances them, because gated branches come out
+late by the gate's own delay. Below the taps the clock stage builds the trees
+itself, halving each tap's registers along the longer side into groups of at most
+32 within 24 um, whose leaf nets are routed on M2 to M5.
 
 Every register and macro clock pin of ``core_clk``, apart from the divider branch
-described below, lies within a 60 ps window, and its insertion delay from the port is at most 380 ps, at every corner and in both
-modes. The macros' clock pins hang on the register tree and stay inside that
-window. Each clock gate sits at a tap of its own, and its gated net is built and
-balanced with the ungated taps, because a tree built below a placed trunk does not
-balance gated branches by itself. With 16-entry queues there are at least 136
-gates (one per queue entry and one per bypass word) besides those of the control
-registers. Registers on port paths are kept within 30 ps of the mean clock arrival,
-and clock pin slew stays within 60 ps at the typical corner.
+described below, must lie within a 60 ps window, and its insertion delay from the
+port must be at most 380 ps, at every corner and in both modes. The macros' clock
+pins hang on the register tree and stay inside that window. The RTL has 156 clock
+gates (see the Design chapter, section Resets and clocks). The clock stage copies a
+gate into every region that holds 16 or more of its registers, because the placement
+spreads the registers of one queue entry over several regions, which gave 342 to
+360 gates in runs r04e and r04f. Registers on port paths are kept within 30 ps of
+the mean clock arrival, and clock pin slew stays within 60 ps at the typical corner.
 
 The macro inputs have 50 ps hold. They keep the flops' clock window and meet hold
 with delay cells, about one on each data, address and enable input. There are
@@ -189,21 +212,69 @@ serves every ``cfg_clk`` register. Its insertion is measured from the ``core_clk
 port to every ``cfg_clk`` sink and is at most 450 ps, and its sinks lie within a
 60 ps window.
 
+The current figures are those of routed run r04f in functional mode, measured on
+the routed layout with extracted parasitics. ``core_clk`` misses the skew limit at
+every corner and the insertion limit at SS and TT. ``cfg_clk`` meets both limits at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Insertion / limit (ps)
+     - Skew / limit (ps)
+     - Result
+   * - ``core_clk``
+     - SS
+     - 470.3 / 380
+     - 140.1 / 60
+     - both missed
+   * - ``core_clk``
+     - TT
+     - 380.7 / 380
+     - 132.9 / 60
+     - both missed
+   * - ``core_clk``
+     - FF
+     - 331.1 / 380
+     - 139.8 / 60
+     - skew missed
+   * - ``cfg_clk``
+     - SS
+     - 439.2 / 450
+     - 57.8 / 60
+     - met
+
+At SS the earliest ``core_clk`` sink is a write-queue entry register and the latest
+a header register. The registers of a gate that fall below 16 in a region stay on
+the tree of the gate's first copy, and these subtrees keep the insertion over the
+limit and the gated branches out of balance.
+
 Power grid
 ----------
 
-The cell rails are M1 and M2 followpins. M8 straps run east to west and M9 straps
-north to south, in VDD and VSS pairs, with via stacks down to the rails and to the
-macros' M4 power pins. Via stacks are placed between the reserved M7 tracks, never
-on one. Sign-off feeds each rail at bump points assumed one every 50 um on the M9
-straps, 6 x 4 = 24 points a rail over the outline, as stated in the Integration
-chapter.
+The cell rails are M1 and M2 followpins. The plan was a mesh of M8 straps east to
+west and M9 straps north to south over the whole core. As built, M9 alone carries
+the grid over the standard cells, in VDD and VSS straps 0.96 um wide. Each net
+repeats at a 5.12 um pitch, twenty reserved-track pitches, and the two nets are
+2.56 um apart, so that every strap is centred midway between two reserved M7
+tracks. A via stack from M9 down to the rails then crosses M7 with one column of
+cuts on a free track, never on a reserved one. M8 straps 0.96 um wide at a 10.8 um
+pitch lie over the macros only, where no rail lies below to tie the M9 straps
+together, and the macros' M4 power pins join the M9 straps that cross them. M8
+straps over the standard cells were left out because the grid tool stopped on them,
+with rails under the M8 straps that it could not connect.
+
+Sign-off feeds each rail at bump points assumed one every 50 um on the M9 straps,
+6 x 4 = 24 points a rail over the outline, as stated in the Integration chapter.
 
 The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The macros take
 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW, which is 45.7 mA at 0.7 V, or about 1.9 mA a
 bump point. The cells' power comes from the activity of the sustained workload. The
-strap pitch is chosen by the grid script so that both rails meet the limit with the
-densest channel, and the figure is measured on the routed layout.
+strap pitch follows from the reserved tracks, not from the drop, and the static
+drop has not yet been measured, because sign-off has not run on a routed layout.
 
 Manufacturability rules
 -----------------------
@@ -215,22 +286,28 @@ Manufacturability rules
    * - Rule
      - How it is applied
    * - clock trunks on M6 and M7
-     - every clock net above the sink-driving buffers gets a non-default rule of double
-       width on M6 and M7 only. With every fourth M7 track reserved, each trunk wire is
-       centred on the middle one of the three free tracks, so its extra width never
-       reaches a reserved track.
+     - every clock net above the sink-driving buffers, found by walking each clock
+       network from its source, routes on M6 and M7 only, with a non-default rule of
+       least width and double spacing. The kit's width table for M6 and M7 has no
+       double width (0.032 um, then 0.160 um). Each trunk net also gets a layer range
+       of its own, because the router's clock layer range lets nets into clock gates
+       leave M6 and M7.
    * - padding
      - scan flops, clock gates and AOI or OAI cells of four or more inputs are found by
        their Liberty pins and padded by one site (0.054 um) on each side before every
        legalization. A padded scan flop takes 1.458 um of row instead of 1.35 um.
    * - reserved tracks
-     - every fourth M7 track carries a routing obstruction across the block, 1,162 of
-       the 4,648 tracks at 297.5 um, and power vias avoid them.
+     - every fourth M7 track carries a routing obstruction across the block (1,230 of
+       the 4,919 tracks in run r04f), and power vias avoid them.
 
 The flow applies these rules by script at build time and never edits or loosens a
 kit file. A report from the routed database shows that all clock-trunk wire is on
 M6 and M7, that every pin-dense cell is padded and that the reserved tracks are
-empty, and ``make signoff`` fails where one is not met.
+empty, and ``make signoff`` fails where one is not met. On routed run r04f every one
+of the 26,482 pin-dense cells was padded and the reserved tracks were empty, but
+1,704 um of trunk wire lay on M2 to M5 (against 69,574 um on M6 and M7), mostly
+where trunk nets drop from M6 to the pins of the cells that they drive, so the trunk
+rule is not yet met.
 
 Budgets
 -------
@@ -273,8 +350,10 @@ clock-to-output delay of its register.
        setup and skew
 
 Every AXI output comes from a register. The reset gate on the ready and valid
-outputs is a ``core_clk`` register, and a path launched by it at an edge at which
-``cfg_clk`` does not rise has one ``core_clk`` period to the next ``cfg_clk`` edge,
-689.655 - 690 - 20 = -20.3 ps. That register must therefore change only at edges at
-which ``cfg_clk`` rises, or while ``cfg_clk`` is held. Its path to the outputs is
-then timed over two ``core_clk`` cycles, and a testbench assertion checks the rule.
+outputs is the port copy of the control reset, a ``core_clk`` register, and a path
+launched by it at an edge at which ``cfg_clk`` does not rise has one ``core_clk``
+period to the next ``cfg_clk`` edge, 689.655 - 690 - 20 = -20.3 ps. The control
+reset and its copy therefore change only at edges at which ``cfg_clk`` rises, or
+while ``cfg_clk`` is held. Their paths to the outputs are timed over two
+``core_clk`` cycles, and the RTL assertion ``cfg_reset_moves_on_cfg_edge`` checks the
+rule in every simulation.

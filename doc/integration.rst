@@ -3,8 +3,8 @@ Integration
 
 Lemur-RPD is delivered as one hardened block, ``lemur_rpd``, placed once for each
 ingress pipeline. Its outline is fixed at RTL freeze from the frozen netlist by the
-rule of the Floorplan and clocking chapter (about 298 x 186 um with the
-estimated cell area). Signals use M1 to M7 inside the block, and M8 and M9 carry its power.
+rule of the Floorplan and clocking chapter (a core of 310.50 x 194.13 um in run
+r04f). Signals use M1 to M7 inside the block, and M8 and M9 carry its power.
 
 Views
 -----
@@ -60,10 +60,13 @@ Pins and edges
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - test
 
-The outside delays that the chip must meet are the targets of the Specification
-chapter. The pin layers and places are given in the Floorplan and clocking chapter,
-section Pins. Every fourth M7 track across the block is left empty, and chip-level
-routes may cross the block north to south on those tracks only.
+The parser must not open a request with the key of a request that is still open,
+because the block cannot tell the two apart (see the Interface chapter, section
+Where requests meet). The outside delays that the chip must meet are the targets of
+the Specification chapter. The pin layers and places are given in the Floorplan and
+clocking chapter, section Pins. Every fourth M7 track across the block is left
+empty, and chip-level routes may cross the block north to south on those tracks
+only.
 
 Clocking
 --------

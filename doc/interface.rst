@@ -389,6 +389,11 @@ Where requests meet
      - the earlier allocates, the later is unpinned
    * - two first misses of the same key
      - the earlier allocates, the later hits it
+   * - two open requests with one key
+     - the later request's packets hit the earlier request's entry and are not counted, and
+       the first last packet of either releases the entry, so the other request's later
+       packets are orphans. The parser must not open a request with the key of a request
+       that is still open.
    * - two first misses of one group at adjacent slots
      - the later does not see the earlier's choice and may take the same worker; both
        are counted
@@ -553,7 +558,11 @@ Resets
 
 Each reset pin enters a synchronizer that asserts at once and releases on a clock
 edge, followed by two plain registers. The domain's logic is reset synchronously by
-the last of them, so every register and output changes only on an edge.
+the last of them, so every register and output changes only on an edge. The ready
+and valid outputs of the domain's ports are gated by a copy of that last register.
+The control domain's reset is a ``core_clk`` register that changes only at edges at
+which ``cfg_clk`` rises or while ``cfg_clk`` is held, so every AXI output, the
+gated ones included, changes only after a rising edge of ``cfg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -579,4 +588,26 @@ the last of them, so every register and output changes only on an edge.
        restarts on a known edge, with no period shorter than two ``core_clk`` cycles.
 
 While a domain is in reset, every ready and valid output of its ports is low, so no
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` stay low for one more ``cfg_clk`` cycle after
+the control domain leaves reset, because their registers are cleared by the reset
+and rise only in the first cycle out of it. No transfer is therefore taken in a
+cycle in which the port was still masked.
+After a cfg reset, ``s_axi_bresp`` is 0 until the first write response, and
+``s_axi_rresp`` and ``s_axi_rdata`` are 0 until the first read response.
+
+Test mode
+---------
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation. While ``scan_mode`` is
+1, a test clock mux clocks the AXI4-Lite slave and the control registers from
+``core_clk`` instead of ``cfg_clk``, so the slave samples and drives its ports at
+every edge. With ``scan_en`` at 0 the block otherwise works as in functional
+operation: each step of a register access takes one ``core_clk`` cycle instead of
+one ``cfg_clk`` cycle, indirect commands and headers work as usual, and
+``cfg_phase`` keeps following the divided clock, which still runs. With ``scan_en``
+at 1 the scan chains shift.
+
+``scan_mode`` changes only while ``core_clk`` is low before an edge at which
+``cfg_clk`` rises, with the AXI4-Lite slave idle, so that the control clock has no
+short pulse.

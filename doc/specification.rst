@@ -178,7 +178,7 @@ later. The logic of a stage runs between the edge before it and the edge named.
    * - E3
      - compare
      - 16 slices, one beside each macro, replace the read word by the bypass word where it matches,
-       compare keys and register hit, worker and valid
+       compare the key in two halves and register both results, worker and valid
    * - E4
      - select
      - bank and way select, corrections by every write formed after the bypass sample (the E4
@@ -195,15 +195,15 @@ The pipeline and its model follow these rules.
 - Writes. An allocation (a first packet that misses, is not last and finds a free
   way), a release (a last packet that hits) and an aging invalidation are queued in
   the write queue of their way, 16 entries deep. A queue drains to a bank only at an
-  edge at which no lookup reads that bank. One header causes at most one write. A
-  header with both flags that misses takes the least-loaded worker, is counted and
-  writes nothing.
+  edge at which no lookup, sweep read or indirect read takes that bank. One header
+  causes at most one write. A header with both flags that misses takes the
+  least-loaded worker, is counted and writes nothing.
 - Lookups see writes. A lookup takes the youngest queued write to its set at E2.
   Every write formed after that sample, up to and including the E4 decision of the
-  header one ahead, is applied at select. A write whose set and way match overrides
-  that way's valid bit whatever its key, and the key decides only the hit. A later
-  packet that hits the allocation of the header one ahead takes that header's final
-  worker at E5.
+  header one ahead, is applied at select, aging invalidations included. A write
+  whose set and way match overrides that way's valid bit whatever its key, and the
+  key decides only the hit. A later packet that hits the allocation of the header
+  one ahead takes that header's final worker at E5.
 - Allocation way. Among the ways that are free after the corrections, the first at
   or after a rotating pointer is taken, and the pointer advances after every
   allocation.
@@ -213,19 +213,21 @@ The pipeline and its model follow these rules.
 - Orphans. A later packet that misses takes worker ``{group, key[3:0]}``. It has no
   count slot and is not counted.
 - Counts. One count slot a cycle serves either a first packet or the oldest waiting
-  completion, never both. The vector for the choice of slot s holds every update of
-  slots s-2 and earlier, and the slot's single write at E6 adds every update that its
-  read did not see, so no update is lost and the write port never takes two writes
-  at one edge. Counts saturate at 255 and 0, and each saturating update is counted.
+  completion of the 16-entry completion queue, never both. The vector for the
+  choice of slot s holds every update of slots s-2 and earlier, and the slot's
+  single write at E6 adds every update that its read did not see, so no update is
+  lost and the write port never takes two writes at one edge. Counts saturate at 255 and 0, and each saturating update is counted.
 - Aging. A sweep reads sets at edges at which lookups leave their bank free, and
   queues an invalidation for a valid entry older than ``AGE_LIMIT``. The invalidation
   is dropped if any write to that set and way was queued, in flight or written from
-  the sweep's read until the invalidation enters the queue.
+  the sweep's read until the invalidation enters the queue, and also if a header
+  decides a write to that set and way at the edge at which the invalidation is
+  picked.
 - Stalls. ``hdr_ready`` is registered. It is low during core reset and the
   256-cycle initialization, while ``CONTROL.enable`` is 0, for the one acceptance
   slot that each indirect map access takes, and whenever a write queue or the
   completion queue could overflow with the headers already in flight. Seven places
-  of each write queue are kept for those headers.
+  of each write queue and two of the completion queue are kept for those headers.
 
 The outcome of each case in which requests meet is given in the Interface chapter,
 section Where requests meet. The units that carry these rules are described in the
@@ -260,19 +262,27 @@ Resets
 ------
 
 Each reset pin enters a synchronizer whose two stages assert at once and release
-on a ``core_clk`` edge. Two plain registers follow it. Every synchronous reset of
-the domain, every ready gate and every cross-domain status bit is taken from the
-second plain register, because the first can go metastable when the synchronizer
-asserts between edges.
+on a ``core_clk`` edge. Two plain registers follow it, and the second has a copy of
+its own. Every synchronous reset of the domain and every cross-domain status bit is
+taken from the second plain register, and the ready and valid gates of the
+domain's ports (``hdr_ready`` and the AXI masks) from its copy. Neither the
+synchronizer nor the first plain register feeds any logic, because the first can go
+metastable when the synchronizer asserts between edges.
 
 Both synchronizers run on ``core_clk``, which never stops. The control domain's
 reset is therefore a ``core_clk`` register. It is asserted, and holds every AXI
 ready and valid output low, even while ``cfg_clk`` is held. It stays asserted for
 at least four ``core_clk`` cycles after ``cfg_clk`` restarts, so every ``cfg_clk``
-register takes its synchronous reset on the first edges of ``cfg_clk``. Its register
-changes only at edges at which ``cfg_clk`` rises, or while ``cfg_clk`` is held,
-because its path to the AXI outputs would otherwise have one ``core_clk`` period
-against a ``cfg_clk`` budget (see Floorplan and clocking, section Budgets).
+register takes its synchronous reset on the first edges of ``cfg_clk``. The register
+and its copy load only at edges at which ``cfg_clk`` rises, or while ``cfg_clk`` is
+held, because their paths to the AXI outputs would otherwise have one ``core_clk``
+period against a ``cfg_clk`` budget. Those paths are timed over two ``core_clk``
+cycles (see Floorplan and clocking, section Budgets), and the RTL assertion
+``cfg_reset_moves_on_cfg_edge`` checks the rule in every simulation.
+
+The AXI ready registers are cleared by the control reset and rise only in the first
+cycle out of it, so the slave never takes a transfer in a cycle in which its port
+is still masked.
 
 The clock divider runs while either reset pin is released. While both are
 asserted, a two-stage ``core_clk`` synchronizer fed by both pins holds the divider
@@ -300,7 +310,8 @@ registers from ``core_clk``.
 
 Clock gates stand behind a wrapper of the kit's integrated clock gate, with its
 scan enable driven by ``scan_en``. They gate each write-queue entry, each way's
-bypass word and the control registers.
+head registers and bypass word, the header register, the engine's result register
+and the control registers, 156 gates in all.
 
 Timing budgets
 --------------

@@ -2,10 +2,10 @@ Verification
 ============
 
 The block is verified by a self-checking top-level testbench written from the
-Specification and Interface chapters, by a cycle model in Python that comes before
-the RTL, and by two Murphi models of the table's ordering rules. The testbench,
-the cycle model and the Murphi models are being written. No run named in this
-chapter has been made yet, and the state of each item is given in its table.
+Specification and Interface chapters, by a cycle model in Python that came before
+the RTL, by a queue model of the stall reserves, by two Murphi models of the table's
+ordering rules, and by the project's own checks of the placed and routed netlists.
+Each figure below names the run that gave it.
 
 Testbench
 ---------
@@ -17,205 +17,310 @@ leaves, the counts and table entries through indirect reads, and every statistic
 counter at the end of a run. The block runs with ``WAYS`` as set in the package,
 and the checker takes the same value.
 
-The assertions below run in every bench run. Each is seen to fail once on a bad
-input before it is trusted.
+The testbench has twelve runs, each selected by its plusargs and run by the
+sign-off command's bench check (``make bench``). All twelve pass in the bench run of
+commit 75161b0, in about 7 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Checks
+     - Result
+   * - ``workload``
+     - ``hdr_valid`` held high with requests of 1 to 7 packets (four on average), keys
+       spread by the hash, completions returned and no map access. Over a window of
+       10,000 edges it prints ``header_rate`` and fails on any stall.
+     - pass, ``header_rate`` 1.0000
+   * - ``directed``
+     - the directed cases below
+     - pass
+   * - ``random``, seed 1 and seed 2
+     - heavy collisions of few keys in few sets and groups, with completions, full sets,
+       orphans, and indirect table, count and map accesses during traffic
+     - pass, both seeds
+   * - ``mixed``
+     - 1- and 5-packet requests mixed, then every entry read back as free and
+       ``ALLOCATIONS`` equal to ``RELEASES`` (DR-3)
+     - pass
+   * - ``map``
+     - map reads and writes during traffic, each within the bound of the Specification
+       chapter, section Control, back-to-back commands and a ``STAGE`` write under a
+       busy command (DR-5)
+     - pass
+   * - ``completions``
+     - completions at most edges against first packets, then a completion at every edge
+       through two core resets, the first count read after each reset returning zeros,
+       every count and ``DISCARDED`` checked afterwards (DR-8)
+     - pass
+   * - ``resets``
+     - each reset alone in mid-traffic at its minimum length, asserted early and late in
+       the cycle, both resets in each release order at spacings of 0 to 6 and 9 cycles,
+       an access held through each reset and one in the first cycle after it, and a
+       pending write response across a joint reset (DR-6, DR-7, R2-1, R2-2)
+     - pass
+   * - ``transfer``
+     - each reset asserted at each of 24 offsets in a pending map write, with a new
+       command at once after a control reset (R2-4)
+     - pass
+   * - ``registers``
+     - reset values, byte strobes, write address and data in either order, refused and
+       unmapped accesses, ``CONTROL.enable``, ``TIME`` against ``AGE_TICK``, core
+       resources during core reset and initialization
+     - pass
+   * - ``aging``
+     - entries aged out under traffic while old entries are released and their ways
+       allocated anew around the sweep, no entry left after the bound (R2-6, M-1)
+     - pass
+   * - ``vectors``
+     - the cycle model's port vectors replayed edge by edge
+     - pass
+
+The workload run does not yet write the activity for the power figures.
+
+Checks in every run
+-------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Assertion
+   * - Check
      - Source
-     - State
+     - Where
    * - ``dec_valid`` is high exactly 7 edges after each acceptance and at no other edge
      - Interface, Decision
-     - planned
+     - testbench
    * - at most one count write at each edge
      - DR-2
-     - planned
+     - RTL assertion
    * - no write queue and no completion queue overflows
      - R2-3
-     - planned
-   * - ``hdr_ready`` and every AXI ready and valid output are low while the domain behind them is in reset
+     - RTL assertions
+   * - ``hdr_ready`` and every AXI ready and valid output are low while the domain behind them is in
+       reset, and ``hdr_ready`` is low through the initialization
      - DR-6, R2-2
-     - planned
-   * - ``cfg_clk`` has no period shorter than two ``core_clk`` cycles, and ``cfg_phase`` matches its rising edges
+     - testbench
+   * - ``cfg_clk`` has no period shorter than two ``core_clk`` cycles, and ``cfg_phase`` matches its
+       rising edges
      - DR-7
-     - planned
-   * - the control domain's reset register changes only at an edge at which ``cfg_clk`` rises, or while
-       ``cfg_clk`` is held, which the two-cycle timing of its path to the AXI outputs rests on
-     - Floorplan and clocking, Budgets
-     - planned
-
-Bench runs
-----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
-
-   * - Run
-     - Checks
-     - State
-   * - sustained workload
-     - ``hdr_valid`` held high, requests of three or more packets on average, keys spread by the hash,
-       no map access. Prints ``header_rate``, whose bound is 1.0, and writes the activity for power.
-     - being written
-   * - random traffic
-     - mixed request lengths, groups and completions against the checker, with full sets,
-       orphans and saturating counts
-     - being written
-   * - single-packet mix
-     - 1- and 5-packet requests mixed (three on average) for at least 30,000 cycles, then every entry
-       read back as free (DR-3)
-     - planned
-   * - each reset alone
-     - ``core_rst_n`` and ``cfg_rst_n`` each at its minimum length of 8 ``core_clk`` cycles in mid-traffic,
-       with an access on each port in the first cycle after the reset ends
-     - planned
-   * - joint reset
-     - both resets at the minimum length, in each release order and spacing, from a random start state,
-       checking the control domain's reset values, ``cfg_clk`` and ``cfg_phase`` (DR-7, R2-2)
-     - planned
-   * - resets across transfers
-     - each reset asserted in each cycle of an AXI transfer and of the command handshake between the
-       domains, from a random start state
-     - planned
-   * - completions across core reset
-     - a completion at every edge through a core reset, then every count read as 0 and ``DISCARDED``
-       checked (DR-8)
-     - planned
-   * - map access under load
-     - map reads and writes during the sustained workload, each finished within the bound of the
-       Specification chapter, section Control, and back-to-back commands (DR-5)
-     - planned
-   * - aging
-     - entries aged out under traffic, with releases and new allocations of the same ways around the
-       sweep (R2-6)
-     - planned
+     - testbench
+   * - the AXI outputs change only after rising edges of ``cfg_clk``
+     - Interface, Resets
+     - testbench
+   * - the control reset and its port copy change only at an edge at which ``cfg_clk`` rises, or while
+       ``cfg_clk`` is held (``cfg_reset_moves_on_cfg_edge``)
+     - T-1
+     - RTL assertion
 
 Directed cases
 --------------
 
-Each case is a short sequence with a fixed expected outcome. The rows of the
-review are listed in the Design review chapter.
+Each case is a short sequence with a fixed expected outcome, run at every spacing
+listed. The rows of the review are listed in the Design review chapter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 55 35
+   :widths: 10 50 25 15
 
    * - Row
      - Sequence
      - Expected
+     - Run
    * - DR-1
-     - first packet of a new key at edge 0, its last packet at edge 1
-     - last packet hits, takes the first packet's worker and releases the entry
-   * - DR-1
-     - first misses of two keys of one set one edge apart, one free way
+     - first packet of a new key, its last packet 0 to 8 edges later, then a later
+       packet
+     - last packet hits, takes the first packet's worker and releases the entry, the
+       later packet is an orphan
+     - ``directed``
+   * - DR-1, DR-4
+     - first misses of two keys of one set 0 to 8 edges apart, one free way
      - the earlier allocates, the later is unpinned
+     - ``directed``
    * - DR-1
-     - last packet, then a first packet of the same key one edge later
+     - last packet, then a first packet of the same key 0 to 8 edges later
      - the first packet misses and allocates anew
+     - ``directed``
    * - DR-2
-     - first misses of one group at adjacent slots taking the same worker
-     - both counted, count raised by 2
-   * - DR-2
-     - a completion in the slot just before a choice for the same worker
-     - both applied in slot order
-   * - DR-4
-     - set with one free way, first misses of keys K1 and K2 two edges apart
-     - K1 allocates, K2 is unpinned, K1's next packet hits
+     - first misses of one group at spacings of 0 to 4, completions beside choices
+     - every update applied once, in slot order
+     - ``directed``
    * - DR-5
-     - ``CMD`` written again while a command is pending, and a ``STAGE`` write under a pending map write
-     - responses withheld until done, no command lost, the staged row written
-   * - DR-6
-     - each reset alone asserted in each cycle of a header acceptance and of an AXI transfer
-     - no transfer accepted while the logic behind the port is in reset
-   * - DR-7
-     - both resets, released in each order and at spacings of 0 to 8 ``core_clk`` cycles
-     - control domain reset, ``cfg_clk`` periods of at least two cycles, ``cfg_phase`` correct
+     - ``CMD`` written again while a command is pending, and a ``STAGE`` write under a
+       pending command
+     - responses withheld until done, no command lost
+     - ``map``
+   * - DR-6, DR-7
+     - each reset alone and both together, released in each order
+     - no transfer accepted in reset, control domain reset, ``cfg_clk`` periods of at
+       least two cycles, ``cfg_phase`` correct
+     - ``resets``
    * - DR-8
      - indirect count read issued during the initialization
-     - answered after the initialization with all counts 0
-   * - R2-1
-     - each reset pin falling at every offset within a ``core_clk`` cycle, from a random start
-     - every reset use asserted together, on one edge
-   * - R2-2
-     - joint reset with ``cfg_clk`` held, AXI accesses attempted throughout
-     - every AXI ready and valid output low, control registers at reset values at the first access
+     - refused with SLVERR until the core opens, and the first read taken returns all
+       counts 0
+     - ``completions``
    * - R2-3
-     - writes aimed at one way until it stalls
-     - ``hdr_ready`` falls with seven places free, no queue overflows
+     - releases aimed at one way back to back
+     - no queue overflows
+     - ``directed``
    * - R2-4
      - ``cfg_rst_n`` asserted in each cycle of a pending map write
-     - the staged row is written, ``CMD`` and ``STAGE`` cleared after the answer, no command accepted before
+     - the staged row is written, no command accepted before the answer
+     - ``transfer``
    * - R2-5
-     - a packet of group G hitting an entry whose worker belongs to another group
+     - a pinned key sent with the group fields of other groups
      - destination taken from the map row of the worker's group
-   * - R2-6
-     - sweep reads an old entry, which is then released and re-allocated before the invalidation is queued
-     - invalidation dropped, the new entry stays valid
+     - ``directed``
+   * - M-3
+     - two first misses of one key 0 to 8 edges apart
+     - the earlier allocates, the later hits it
+     - ``directed``
+   * - B-1
+     - an AXI access held through each reset and one in the first cycle after it
+     - no transfer taken while the port is masked
+     - ``resets``, ``transfer``
 
-Every counterexample of the Murphi models becomes a further directed case.
+The counterexample of row M-1 is covered by the pipeline model and by the aging
+run, but not yet by a directed case that repeats its trace.
 
 Mutants and coverage
 --------------------
 
-Mutation runs start from the first revision whose testbench passes. A mutant that
-survives gets a better test. The design and the layout are never changed to remove
-one. Coverage is collected from RTL freeze on. Both are planned.
-
-Netlist runs
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
-
-   * - Run
-     - Checks
-     - State
-   * - gate simulation
-     - the testbench on the synthesized and the routed netlists, with the macros' own models
-     - planned
-   * - scan shift
-     - in shift mode at 200 MHz on the stitched netlist, a pattern shifted through each of the 8 chains,
-       checking its length and its data at ``scan_out``
-     - planned
-   * - four-state run
-     - a short run from an all-unknown start, in which no control output (``hdr_ready``, ``dec_valid``,
-       ``cfg_phase`` and the AXI ready and valid outputs) is unknown after reset, and ``cfg_clk`` is known
-       from power-up
-     - planned
+The sign-off function run drew 30 mutants over all modules, and the testbench
+caught 23 of them against a bar of 26, so that check fails and stands as an open
+item. The draw in control logic passed its bar. The survivors get sharper directed
+tests. The design and the draw are never changed to remove one. Coverage is
+collected from RTL freeze on and has not been run.
 
 Models
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 22 53 25
 
    * - Model
      - Scope
-     - State
+     - Result
    * - cycle model (Python)
-     - the pipeline of the Specification chapter edge by edge, with table, queues, counts and map,
-       predicting every decision and count
-     - being written
+     - the pipeline of the Specification chapter edge by edge, with table, queues, counts
+       and map, for a header stream that never stalls. It writes the port vectors that the
+       ``vectors`` run replays, and its checker rejects a changed worker, a late decision,
+       a bad digit and a changed map.
+     - 7,209 edges of vectors, replayed without a miss in the bench run of commit 75161b0
    * - queue model (Python)
-     - write-queue and completion-queue occupancy and stall cycles under the sustained workload, with
-       16-entry queues and seven places kept for headers in flight. It reports the figures for that reserve.
-     - being rerun
-   * - message model (Murphi)
-     - request messages at the smallest size at which requests collide, where a message that a state
-       does not expect is an error, checking ownership, data, order and deadlock
-     - being written
+     - write-queue and completion-queue occupancy and stall cycles with ``hdr_valid`` held
+       high for 200,000 cycles, 16-entry write queues with 7 places reserved and a
+       16-entry completion queue with 2 reserved
+     - see the table below
+   * - requests model (Murphi)
+     - two requests of one group of two workers against one set of one way, where a
+       message that a state does not expect is an error
+     - 509 states, no error
    * - pipeline model (Murphi)
-     - the table pipeline cycle by cycle with its tables, queues, bypass and corrections and only the
-       stalls that the Specification chapter states
-     - being written
+     - the table pipeline of one set, cycle by cycle, with its queues, bypass, corrections
+       and an aging sweep, at two ways and at one
+     - 1,128,038 states in 104 s and 112,884 states in 8 s, no error
 
-The Murphi models run with ``make model``, outside CI. A model that runs past five
-minutes is cut down, and this chapter will then say what it leaves out. What the
-models find, and what had to be decided to write them, goes into the Specification
-chapter and into the Design review chapter as new rows.
+The queue model's run with seed 1 gave the figures below. No queue overflowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 18 18 18
+
+   * - Ways
+     - Traffic
+     - Stalled cycles
+     - Write queue peak
+     - Completion queue peak
+   * - 8
+     - 3 packets a request
+     - 0
+     - 4
+     - 8
+   * - 8
+     - 1 or 5 packets a request
+     - 0
+     - 3
+     - 9
+   * - 8
+     - 3 packets, every key in one bank
+     - 7.7%, all by write queues
+     - 12
+     - 7
+   * - 8
+     - 3 packets, a completion at every edge
+     - 99.99%, none by write queues
+     - 1
+     - 15
+   * - 4
+     - 3 packets a request
+     - 0
+     - 5
+     - 8
+   * - 4
+     - 1 or 5 packets a request
+     - 0
+     - 3
+     - 9
+   * - 4
+     - 3 packets, every key in one bank
+     - 14.4%, all by write queues
+     - 12
+     - 6
+   * - 4
+     - 3 packets, a completion at every edge
+     - 99.99%, none by write queues
+     - 2
+     - 15
+
+The Murphi figures come from ``make model``, which runs outside CI, on commit
+2d3770b. Each model also has a variant with a known fault that ``make model`` requires to
+fail: the requests model with a key shared by two open requests (65 states) and the
+pipeline model without the correction by the header one ahead (447 states). The
+models leave out indirect accesses, the map and resets, and hold one set and at
+most two ways. What they found is in the Design review chapter, rows M-1 to M-3.
+
+Netlist checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Check
+     - Run
+     - Result
+   * - scan shift (``make scan-sim``)
+     - a pattern shifted at 200 MHz through each of the 8 chains of the placed and the
+       routed netlist, checking its length and its data at ``scan_out``
+     - pass on both: six chains of 3,505 flops, one of 3,503 and one of 417, each
+       inverting
+   * - four-state run (``make four-state``)
+     - a short run from an all-unknown start, in which ``cfg_clk`` must be known and no
+       control output (``hdr_ready``, ``dec_valid``, ``cfg_phase``, the AXI ready and
+       valid outputs and ``scan_out``) may be unknown after reset
+     - pass on the RTL, fail on the placed and routed netlists, because ``scan_out`` is
+       unknown in functional mode on 7 of 8 chains, whose last flop has no reset
+   * - equivalence (``make equiv``)
+     - the placed and the routed netlist against the RTL, ``scan_en`` held at 0 and
+       ``scan_out`` left out
+     - proved equivalent for both
+   * - SLVT share (``make vt-share``)
+     - SLVT cells as a share of all cells, without tap, fill and decap cells
+     - 6.4% placed, 7.4% routed, against at most 25%
+
+These runs were made on netlists of the RTL as it stood before commit 4b86dc7, with
+the placement and routing of that time, and have not yet been repeated on the
+current RTL or on the layout of run r04f. The four-state failure stands as an open
+item.
+
+Not run
+-------
+
+The testbench has not yet run on the synthesized or the routed netlist, and
+coverage has not been collected. The sign-off command's timing, electrical, power
+grid, static IR drop, DRC and LVS checks have not run on a routed layout, because
+the clock tree of run r04f still misses its limits.

@@ -1,0 +1,2 @@
+project = "Lemur-RPD"
+master_doc = "index"
