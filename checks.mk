@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG = signoff/lemur_rpd.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 8
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: bench function early check-flow ci signoff own-checks
+.PHONY: bench function early check-flow ci signoff own-checks power-sources
 
 # lock, design and bench, without layout
 bench:
@@ -58,3 +58,7 @@ own-checks:
 	  scan-sim "$(MAKE) --no-print-directory scan-sim DFT_STAGE=final" \
 	  four-state "$(MAKE) --no-print-directory four-state DFT_STAGE=final" \
 	  equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final"
+
+# assumed bump points for the sign-off's IR drop, from the routed DEF; the file is committed
+power-sources: $(FINAL_DIR)/lemur_rpd.def
+	scripts/bump_points --def $< --out signoff/power_sources.toml

@@ -425,7 +425,8 @@ The slave has a 12-bit byte address, 32-bit data and honours ``s_axi_wstrb``. It
 takes one read and one write at a time, and the write address and data may come
 in either order. A write to an unmapped or read-only address, or an access to a
 core resource while the core is in reset or initializing, returns SLVERR (2) and
-has no effect. A read of an unmapped address returns SLVERR and 0.
+has no effect. A read of an unmapped address returns SLVERR and 0. An address that
+is not a multiple of 4 is unmapped.
 
 .. list-table::
    :header-rows: 1

@@ -2,10 +2,13 @@ include = "signoff/lemur_rpd.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/lemur_rpd.v"
-def = "build/final/lemur_rpd.def"
-gds = "build/final/lemur_rpd.gds"
+synth = "$build/synth/lemur_rpd.v"
+def = "$build/final/lemur_rpd.def"
+gds = "$build/final/lemur_rpd.gds"
 
 [[mode]]
 name = "func"

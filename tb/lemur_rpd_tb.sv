@@ -61,6 +61,8 @@ module lemur_rpd_tb;
   logic s_axi_rready;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
+  logic scan_mode = 0;
+  logic scan_en = 0;
   logic [7:0] scan_out;
 
   lemur_rpd dut (
@@ -92,8 +94,8 @@ module lemur_rpd_tb;
     .s_axi_rready(s_axi_rready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .scan_in(8'd0),
     .scan_out(scan_out)
   );
@@ -236,12 +238,29 @@ module lemur_rpd_tb;
     end
   end
 
+  // scan_mode changes while core_clk is low before a cfg_clk edge, so the control clock has no
+  // short pulse, and the AXI master follows the clock that the slave then runs on
+  int scan_request = -1;
+  int scan_change_edge = -100;
+
+  always @(negedge core_clk) begin
+    if (scan_request >= 0 && cfg_phase) begin
+      scan_mode = scan_request[0];
+      axi.every_edge = scan_request[0];
+      scan_change_edge = edge_count;
+      scan_request = -1;
+    end
+  end
+
   // port checks that are not about headers and decisions
   bit port_checks = 0;
   int trace_edges = 0;
   int trace_from = 0;
   bit previous_phase = 0;
   logic [40:0] axi_previous = 0;
+  bit slave_up = 0;
+  bit write_answered = 0;
+  bit read_answered = 0;
 
   always @(posedge sample_strobe) begin
     int now;
@@ -265,8 +284,30 @@ module lemur_rpd_tb;
         fail("cfg_phase high while both resets are asserted");
       if (!both_low && now > divider_release + 8 && cfg_phase == previous_phase)
         fail("cfg_phase does not alternate while cfg_clk runs");
-      if (axi_now !== axi_previous && !previous_phase && !(now > cfg_fall && now <= cfg_rise + 24))
+      if (axi_now !== axi_previous && !previous_phase && !(now > cfg_fall && now <= cfg_rise + 24) &&
+          !scan_mode && now > scan_change_edge + 3)
         fail("an AXI output changed after an edge that is not a cfg_clk edge");
+
+      // response outputs hold their reset values from the first ready after a cfg reset until the
+      // first response of their channel
+      if (now > cfg_fall && now <= cfg_rise) begin
+        slave_up = 0;
+        write_answered = 0;
+        read_answered = 0;
+      end else if (!slave_up && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        slave_up = 1;
+      end
+      if (slave_up) begin
+        if (s_axi_bvalid)
+          write_answered = 1;
+        if (s_axi_rvalid)
+          read_answered = 1;
+        if (!write_answered && s_axi_bresp !== 2'b00)
+          fail($sformatf("s_axi_bresp is %0d after a cfg reset, before any write response", s_axi_bresp));
+        if (!read_answered && (s_axi_rresp !== 2'b00 || s_axi_rdata !== 32'd0))
+          fail($sformatf("s_axi_rresp %0d s_axi_rdata 0x%08h after a cfg reset, before any read response",
+                         s_axi_rresp, s_axi_rdata));
+      end
     end
     previous_phase = cfg_phase;
     axi_previous = axi_now;
@@ -365,10 +406,14 @@ module lemur_rpd_tb;
   int traffic_groups = 64;
   int traffic_sets [$];
 
+  // lookups of bank 0 at every edge, which hold the aging sweep at a set of that bank
+  bit pressure_on = 0;
+  int pressure_group = 20;
+
   logic [11:0] read_only_addresses [$] = '{STATUS, TIME, CMD_STATUS, STATISTICS, STATISTICS + 12'h14,
                                            STATISTICS + 12'h28};
   logic [11:0] unmapped_addresses [$] = '{12'h014, 12'h018, 12'h01c, 12'h028, 12'h03c, 12'h06c, 12'h07c,
-                                          12'h0a0, 12'h100, 12'h800, 12'hffc};
+                                          12'h0a0, 12'h100, 12'h800, 12'hffc, 12'h001, 12'h00a, 12'h047, 12'h083};
 
   // vectors from the reference model
   localparam int VECTOR_LIMIT = 65536;
@@ -468,6 +513,19 @@ module lemur_rpd_tb;
     function automatic bit source_empty();
       return header_queue.size() == 0 && !(offer_active && !offer.idle && !offer_accepted);
     endfunction
+
+    // an orphan packet of a fresh key in a set of bank 0, so that its lookup reads that bank
+    function automatic void press(input logic [5:0] group);
+      int step;
+      step = 16 / ways;
+      send(key_in_set(step * below(sets / step)), 0, 0, group, 4'(random32()));
+    endfunction
+
+    task automatic set_scan_mode(input bit value);
+      scan_request = value;
+      while (scan_request >= 0)
+        @(negedge core_clk);
+    endtask
 
     function automatic void complete(input logic [9:0] worker, input logic [5:0] number);
       completion_queue.push_back({number, worker});
@@ -978,6 +1036,9 @@ module lemur_rpd_tb;
         quiesce();
       end
 
+      queued_pairs();
+      allocation_ways();
+
       // saturation at 255, then at 0
       key = random_key();
       for (int i = 0; i < 16 * 255 + 40; i++)
@@ -993,6 +1054,153 @@ module lemur_rpd_tb;
         count_read(6'(g), 1);
       check_table_set(16);
       check_table_set(set_of_key(keys[0]));
+    endtask
+
+    // Two and three writes to one set and way wait in the queue behind lookups of their bank: an
+    // allocation and its release, then a new allocation into the way it frees. Every header reads
+    // bank 0, so no queue of that bank drains until the pause, and each round moves every queue
+    // by three places.
+    task automatic queued_pairs();
+      int step;
+      logic [95:0] kept [$];
+      step = 16 / ways;
+      for (int round = 0; round < 16; round++) begin
+        logic [95:0] first_keys [$];
+        logic [95:0] second_keys [$];
+        for (int i = 0; i < ways; i++) begin
+          int set;
+          set = step * (64 + round * ways + i);
+          if (scoreboard.valid_in_set(set) != 0)
+            fail($sformatf("bench: set %0d is not empty for the queued pairs", set));
+          first_keys.push_back(key_in_set(set));
+          second_keys.push_back(key_in_set(set));
+        end
+        foreach (first_keys[i])
+          send(first_keys[i], 1, 0, 2, 4'(i));
+        for (int i = 0; i < 4; i++)
+          press(2);
+        foreach (first_keys[i])
+          send(first_keys[i], 0, 1, 2, 4'(i));
+        for (int i = 0; i < 4; i++)
+          press(2);
+        foreach (first_keys[i])
+          send(first_keys[i], 1, 1, 2, 4'(i));
+        foreach (second_keys[i])
+          send(second_keys[i], 1, 0, 2, 4'(i));
+        for (int i = 0; i < 4; i++)
+          press(2);
+        foreach (second_keys[i])
+          send(second_keys[i], 0, 0, 2, 4'(i));
+        pause(24);
+        foreach (second_keys[i])
+          kept.push_back(second_keys[i]);
+      end
+      wait_sent();
+      release_keys(kept, 2);
+      quiesce();
+    endtask
+
+    // The way of each allocation is read back: the first free way at or after a pointer that
+    // moves by one after every allocation. The pointer is found from the first allocation into
+    // an empty set, and moved between trials by allocations in a second set.
+    task automatic allocation_ways();
+      logic [95:0] resident [8];
+      bit occupied [8];
+      logic [127:0] entry;
+      logic [95:0] key;
+      int set;
+      int spare;
+      int pointer;
+      int free_ways;
+      set = 8 * (16 / ways) + 1;
+      spare = set + 2;
+      if (scoreboard.valid_in_set(set) != 0 || scoreboard.valid_in_set(spare) != 0)
+        fail("bench: sets for the allocation ways are not empty");
+      for (int w = 0; w < 8; w++)
+        occupied[w] = 0;
+
+      key = key_in_set(set);
+      send(key, 1, 0, 2);
+      quiesce();
+      pointer = -1;
+      for (int w = 0; w < ways && pointer < 0; w++) begin
+        table_read(w * sets + set, entry);
+        if (entry[106]) begin
+          if (entry[95:0] != key)
+            fail($sformatf("allocation ways: entry %0d holds another key", w * sets + set));
+          resident[w] = key;
+          occupied[w] = 1;
+          pointer = (w + 1) % ways;
+        end
+      end
+      if (pointer < 0) begin
+        fail($sformatf("allocation ways: the key allocated into set %0d is in no way", set));
+        return;
+      end
+
+      for (int trial = 0; trial < 24; trial++) begin
+        int wanted;
+        int moves;
+        int way;
+        // free one to three ways, then fill again up to a few free ways
+        wanted = 1 + below(3);
+        free_ways = 0;
+        for (int w = 0; w < ways; w++)
+          free_ways += !occupied[w];
+        while (free_ways > wanted) begin
+          key = key_in_set(set);
+          send(key, 1, 0, 2);
+          for (int j = 0; j < ways; j++)
+            if (!occupied[(pointer + j) % ways]) begin
+              resident[(pointer + j) % ways] = key;
+              occupied[(pointer + j) % ways] = 1;
+              break;
+            end
+          pointer = (pointer + 1) % ways;
+          free_ways--;
+        end
+        while (free_ways < wanted) begin
+          way = below(ways);
+          if (occupied[way]) begin
+            send(resident[way], 0, 1, 2);
+            occupied[way] = 0;
+            free_ways++;
+          end
+        end
+        moves = below(ways);
+        for (int m = 0; m < moves; m++) begin
+          key = key_in_set(spare);
+          send(key, 1, 0, 2);
+          send(key, 0, 1, 2);
+          pointer = (pointer + 1) % ways;
+        end
+
+        key = key_in_set(set);
+        send(key, 1, 0, 2);
+        way = -1;
+        for (int j = 0; j < ways && way < 0; j++)
+          if (!occupied[(pointer + j) % ways])
+            way = (pointer + j) % ways;
+        quiesce();
+        table_read(way * sets + set, entry);
+        if (!entry[106] || entry[95:0] != key)
+          fail($sformatf("allocation into set %0d with pointer %0d did not take way %0d, the first free one", set,
+                         pointer, way));
+        resident[way] = key;
+        occupied[way] = 1;
+        pointer = (pointer + 1) % ways;
+      end
+
+      // every way holds its predicted key
+      for (int w = 0; w < ways; w++) begin
+        table_read(w * sets + set, entry);
+        if (entry[106] != occupied[w] || (occupied[w] && entry[95:0] != resident[w]))
+          fail($sformatf("allocation ways: way %0d of set %0d is not as predicted", w, set));
+      end
+      for (int w = 0; w < ways; w++)
+        if (occupied[w])
+          send(resident[w], 0, 1, 2);
+      quiesce();
     endtask
 
     function automatic int set_of_key(input logic [95:0] key);
@@ -1479,6 +1687,9 @@ module lemur_rpd_tb;
 
     // register behaviour
     task automatic test_registers();
+      logic [31:0] staged;
+      int functional_edges;
+      int test_edges;
       logic [31:0] data;
       logic [1:0] response;
       bit ok;
@@ -1555,12 +1766,14 @@ module lemur_rpd_tb;
       register_expect(TIME, 0);
       register_expect(CMD_STATUS, 0);
       register_expect(STAGE, data);
+      staged = data;
       foreach (unmapped_addresses[i]) begin
         register_write(unmapped_addresses[i], random32(), SLVERR);
         register_read(unmapped_addresses[i], data, SLVERR);
         if (data != 0)
           fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped_addresses[i], data));
       end
+      register_expect(STAGE, staged);
       register_expect(CONTROL, 1);
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
@@ -1643,6 +1856,56 @@ module lemur_rpd_tb;
       register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
       read_statistics(value);
       scoreboard.check_statistics(value, 0);
+
+      // test mode without shift: the slave and the control registers run on core_clk, so the same
+      // accesses take fewer edges than on cfg_clk
+      control_accesses(functional_edges);
+      set_scan_mode(1);
+      axi.timeout_edges = 64;
+      control_accesses(test_edges);
+      begin
+        logic [95:0] keys [$];
+        map_write(3, map_pattern(3, 77));
+        check_map_row(3);
+        for (int i = 0; i < 24; i++) begin
+          keys.push_back(random_key());
+          send(keys[i], 1, i % 3 == 0, 1);
+        end
+        quiesce();
+        check_table_set(set_of_key(keys[1]));
+        count_read(1, 1);
+        release_keys(keys, 1);
+        quiesce();
+        check_statistics();
+      end
+      $display("registers: the same accesses took %0d edges in test mode and %0d in functional mode", test_edges,
+               functional_edges);
+      if (4 * test_edges > 3 * functional_edges)
+        fail($sformatf("register accesses in test mode took %0d edges, against %0d on cfg_clk", test_edges,
+                       functional_edges));
+      axi.timeout_edges = 6000;
+      set_scan_mode(0);
+      register_write(STAGE, 32'h600d_f00d);
+      register_expect(STAGE, 32'h600d_f00d);
+    endtask
+
+    task automatic control_accesses(output int edges);
+      logic [31:0] data;
+      int start;
+      start = edge_count;
+      for (int i = 0; i < 8; i++) begin
+        data = random32();
+        register_write(STAGE + 12'(4 * i), data);
+        register_expect(STAGE + 12'(4 * i), data);
+      end
+      register_write(AGE_LIMIT, 32'h0001_2345);
+      register_expect(AGE_LIMIT, 32'h0001_2345);
+      register_write(AGE_LIMIT, 0);
+      register_expect(AGE_LIMIT, 0);
+      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      register_write(STATUS, 0, SLVERR);
+      register_read(12'h014, data, SLVERR);
+      edges = int'(edge_count) - start;
     endtask
 
     // aging: expired entries disappear within a bound, a new entry in a released way survives
@@ -1664,6 +1927,7 @@ module lemur_rpd_tb;
       bound = 8 * sets;
       trials = 96;
       setup_map(20, 4);
+      sweep_race(bound);
       set_aging(tick, limit);
 
       // old entries, one per trial set
@@ -1730,6 +1994,130 @@ module lemur_rpd_tb;
       set_aging(0, 0);
     endtask
 
+    // Writes to the set that the sweep is on. Lookups of bank 0 at every edge hold the sweep at the
+    // next set of that bank, and each run of idle slots lets it take exactly that set, so its place
+    // is known once it has removed a marker entry. Each target set is then full of old entries
+    // while one of them is released and a new key allocated, at a spread of distances from the
+    // sweep's read, so that the invalidations of the set meet both writes.
+    task automatic sweep_race(input int bound);
+      localparam int BLOCKS = 4;
+      localparam int TARGETS = 12;
+      int step;
+      int limit;
+      int found;
+      int old_edge;
+      int released;
+      logic [31:0] aged;
+      logic [31:0] aged_now;
+      logic [95:0] markers [BLOCKS];
+      int marker_sets [BLOCKS];
+      logic [95:0] old_keys [BLOCKS][TARGETS];
+      logic [95:0] fresh_keys [$];
+      logic [95:0] keys [$];
+      logic [31:0] value [STATISTIC_COUNT];
+      step = 16 / ways;
+      limit = 1500;
+      pressure_group = 20;
+      set_aging(1, limit);
+
+      // a marker, then the target sets after it, in each quarter of the table
+      for (int b = 0; b < BLOCKS; b++) begin
+        marker_sets[b] = b * (sets / BLOCKS) + 8 * step;
+        markers[b] = key_in_set(marker_sets[b]);
+        send(markers[b], 1, 0, 20);
+        for (int k = 0; k < TARGETS; k++) begin
+          fill_set(marker_sets[b] + step * (k + 1), ways, 21, keys);
+          old_keys[b][k] = keys[0];
+          pause(8);
+        end
+      end
+      wait_sent();
+      old_edge = edge_count;
+      wait_edges(40);
+      pressure_on = 1;
+      while (int'(edge_count) < old_edge + limit + 40)
+        @(negedge core_clk);
+
+      // step the sweep one set of bank 0 at a time until it has removed a marker
+      register_read(STATISTICS + 12'(4 * AGED), aged);
+      found = -1;
+      for (int n = 0; n < sets / step / BLOCKS + 16 && found < 0; n++) begin
+        pause(6);
+        wait_edges(30);
+        register_read(STATISTICS + 12'(4 * AGED), aged_now);
+        if (aged_now == aged + 1) begin
+          for (int b = 0; b < BLOCKS; b++)
+            if (scoreboard.holds_key(markers[b]))
+              send(markers[b], 0, 0, 20);
+          wait_edges(24);
+          for (int b = 0; b < BLOCKS; b++)
+            if (!scoreboard.holds_key(markers[b]) && marker_sets[b] >= 0) begin
+              found = b;
+              marker_sets[b] = -1 - marker_sets[b];
+            end
+        end
+        aged = aged_now;
+      end
+      if (found < 0) begin
+        fail("aging race: the sweep removed no marker entry");
+        pressure_on = 0;
+        return;
+      end
+      marker_sets[found] = -1 - marker_sets[found];
+      released = scoreboard.statistic[RELEASES];
+
+      // one target per step, the release and the allocation from three slots before the sweep's
+      // read to eight after it; each new key is looked up again in the next step
+      for (int k = 0; k < TARGETS; k++) begin
+        int codes [$];
+        int set;
+        set = marker_sets[found] + step * (k + 1);
+        fresh_keys.push_back(key_in_set(set));
+        codes = '{0, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0};
+        codes.insert(k, 3);
+        codes.insert(k, 2);
+        if (k > 0)
+          codes[0] = 4;
+        foreach (codes[i])
+          case (codes[i])
+            0: press(20);
+            1: pause(1);
+            2: send(old_keys[found][k], 0, 1, 21);
+            3: send(fresh_keys[k], 1, 0, 21);
+            default: send(fresh_keys[k - 1], 0, 0, 21);
+          endcase
+        wait_edges(codes.size() + 16);
+      end
+      press(20);
+      send(fresh_keys[TARGETS - 1], 0, 0, 21);
+      pressure_on = 0;
+      quiesce();
+      $display("aging race: %0d of %0d old entries released before their invalidation",
+               scoreboard.statistic[RELEASES] - released, TARGETS);
+      check_table_set(marker_sets[found] + step);
+      check_table_set(marker_sets[found] + step * TARGETS);
+      release_keys(fresh_keys, 21);
+      quiesce();
+
+      // every other entry ages out, and each one is either released or aged, never both
+      old_edge = edge_count;
+      while (int'(edge_count) < old_edge + bound + 16)
+        @(negedge core_clk);
+      scoreboard.retire_aged(edge_count, bound);
+      if (scoreboard.entries_valid() != 0)
+        fail("bench: entries left in the model after the aging race");
+      read_statistics(value);
+      scoreboard.check_statistics(value, 1);
+      if (value[AGED] != value[ALLOCATIONS] - value[RELEASES])
+        fail($sformatf("aging race: AGED %0d, but %0d entries were allocated and %0d released", value[AGED],
+                       value[ALLOCATIONS], value[RELEASES]));
+      $display("aging race: sweep held behind the marker of block %0d, %0d aged, %0d released", found, value[AGED],
+               value[RELEASES]);
+      scoreboard.statistic[AGED] = value[AGED];
+      set_aging(0, 0);
+      wait_edges(64);
+    endtask
+
     task automatic test_vectors();
       int length;
       int expect_length;
@@ -1788,6 +2176,9 @@ module lemur_rpd_tb;
           bench.pause(1);
       end
     end
+    if (pressure_on && !source_direct)
+      while (header_queue.size() < 3)
+        bench.press(6'(pressure_group));
   end
 
   // watchdog

@@ -31,6 +31,9 @@ module rpd_axi_master (
   int ready_delay_percent = 0;
   int timeout_edges = 6000;
 
+  // set by the bench while scan_mode clocks the slave from core_clk, so every edge is a slave edge
+  bit every_edge = 0;
+
   // edges of the last cfg_rst_n pin change, so that the monitor rests while the reset acts
   int reset_fall = 0;
   int reset_rise = 32'h3fffffff;
@@ -71,7 +74,7 @@ module rpd_axi_master (
         aborted = 1;
         return;
       end
-    end while (!cfg_phase);
+    end while (!cfg_phase && !every_edge);
   endtask
 
   task automatic drop_write();
@@ -324,7 +327,7 @@ module rpd_axi_master (
       read_responses = 0;
       response_held = 0;
       read_held = 0;
-    end else if (monitor_on && cfg_phase) begin
+    end else if (monitor_on && (cfg_phase || every_edge)) begin
       if (bvalid) begin
         if (((addresses < datas) ? addresses : datas) <= responses)
           fail("AXI: BVALID without an accepted write");
