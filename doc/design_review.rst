@@ -24,7 +24,8 @@ Specification, Design and Interface chapters.
        being released.
      - high
      - corrections at select include the E4 decision of the header one ahead
-     - directed cases for the three sequences, pipeline model
+     - directed cases for the three sequences and for later packets at 1, 2 and 3 edges
+       behind a first packet, pipeline model
    * - DR-2
      - Two first misses of one group at adjacent slots both wrote count 4 for the same
        worker instead of 5, a completion beside a choice lost its decrement, and writes
@@ -43,7 +44,7 @@ Specification, Design and Interface chapters.
        kept a just-allocated way free and allocated it again.
      - medium
      - a matching set and way override the valid bit, and the key decides only the hit
-     - directed case, pipeline model
+     - directed cases with two free ways and with one, pipeline model
    * - DR-5
      - An indirect map read never found a free cycle at full header rate, a second command
        written while one was pending was lost, and a staging write could change a row
@@ -110,7 +111,8 @@ Specification, Design and Interface chapters.
        entries, so it could not be both safe from overflow and free of stalls.
      - high
      - 16-entry queues with seven places kept for headers in flight
-     - queue model, overflow assertion, single-way stall case, sustained workload
+     - queue model, overflow assertion, single-way stall case, directed case of six writes
+       in eight headers into two ways, sustained workload
    * - R2-4
      - ``cfg_rst_n`` alone during a pending map write cleared ``CMD`` and ``STAGE`` under
        the core, which could write a cleared or mixed row and break the handshake.
@@ -130,7 +132,8 @@ Specification, Design and Interface chapters.
      - medium
      - invalidation dropped if any write to the set and way was queued, in flight or written
        from the read until it is queued
-     - directed aging case, aging run, pipeline model
+     - aging run with releases around the sweep's read and the case of a release queued
+       at the read, pipeline model
    * - M-1
      - An aging invalidation that entered the queue after a header's bypass sample was
        not applied at that header's select, so the header could hit an entry that the
@@ -140,7 +143,8 @@ Specification, Design and Interface chapters.
      - invalidations applied at select like every write formed after the bypass sample,
        and one picked at the edge at which a header decides a write to that set and way
        cancelled
-     - pipeline model with aging at two ways, aging run
+     - pipeline model with aging at two ways, the aging run's case of a last packet 0 to
+       5 edges after the sweep's read of its old entry
    * - M-2
      - With the correction by the decision of the header one ahead taken out, a first
        packet of a new key and its next packet one edge behind gave a decision that
@@ -148,7 +152,8 @@ Specification, Design and Interface chapters.
        DR-1.
      - high
      - the correction of DR-1, kept
-     - the model variant that ``make model`` requires to fail, DR-1 directed cases
+     - the model variant that ``make model`` requires to fail, DR-1 directed cases with
+       a later packet one edge behind a first packet
    * - M-3
      - A single-packet request with the key of an open request hit that request's entry
        and released it, so the open request's last packet missed and went out as an
@@ -156,8 +161,8 @@ Specification, Design and Interface chapters.
      - low
      - none in the block, whose outcome is defined in the Interface chapter, section Where
        requests meet. The parser must not open a request with the key of an open request.
-     - the model variant that ``make model`` requires to fail, directed case of two first
-       misses of one key
+     - the model variant that ``make model`` requires to fail, directed cases of two first
+       misses of one key and of a single-packet request with the key of an open request
    * - T-1
      - The control reset register, a ``core_clk`` register, could change one ``core_clk``
        cycle before a ``cfg_clk`` edge, which left its path through the ready gate to

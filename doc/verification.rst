@@ -18,8 +18,8 @@ counter at the end of a run. The block runs with ``WAYS`` as set in the package,
 and the checker takes the same value.
 
 The testbench has twelve runs, each selected by its plusargs and run by the
-sign-off command's bench check (``make bench``). All twelve pass in the bench run of
-commit 75161b0, in about 7 s together.
+sign-off command's bench check (``make bench``). All twelve pass, in about 5.4 s of
+simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,8 @@ commit 75161b0, in about 7 s together.
      - pass
    * - ``aging``
      - entries aged out under traffic while old entries are released and their ways
-       allocated anew around the sweep, no entry left after the bound (R2-6, M-1)
+       allocated anew around the sweep, no entry left after the bound, a release queued
+       at the sweep's read, and the trace of M-1 (R2-6, M-1)
      - pass
    * - ``vectors``
      - the cycle model's port vectors replayed edge by edge
@@ -181,18 +182,129 @@ listed. The rows of the review are listed in the Design review chapter.
      - an AXI access held through each reset and one in the first cycle after it
      - no transfer taken while the port is masked
      - ``resets``, ``transfer``
+   * - DR-1, M-2
+     - first packet of a new key at edge 0, a later packet at 1 and the last packet at 2,
+       then another packet of the key
+     - both hit with the first packet's worker, the last releases the entry, and the
+       packet after it is an orphan
+     - ``directed``
+   * - DR-1, M-2
+     - first packet of a new key at edge 0 and a later packet at 2, or at 3
+     - the later packet hits with the first packet's worker
+     - ``directed``
+   * - pipeline model
+     - first packet at edge 0, last packet at 1, then later packets of the key at 2 to 9,
+       every lookup in one bank so that neither write drains
+     - new, hit that releases, then orphans, because each lookup takes the release, the
+       youngest queued write of its set
+     - ``directed``
+   * - DR-4
+     - two free ways: first misses of K1 at edge 0 and K0 at 1, last packet of K0 at 2
+       and a new first packet of K0 at 3, then later packets of both
+     - K0 allocates again without taking the way of K1, whose later packet hits with its
+       own worker
+     - ``directed``
+   * - DR-4
+     - one free way: first packet of K1 at edge 0, its next packet at 1, a first miss of
+       K0 at 2
+     - K1 allocates and hits, K0 is unpinned
+     - ``directed``
+   * - R2-3
+     - first, last and first packets of K1 at edges 0 to 2, the same for K0 at 3 to 5,
+       later packets of both at 6 and 7, in one set with two free ways, 40 times in a row
+     - ``hdr_ready`` falls before any queue overflows, no write is lost, and every
+       decision and the set's entries are as predicted
+     - ``directed``
+   * - M-3
+     - first packet of a two-packet request at edge 0, a single-packet request with the
+       same key at 1, the last packet of the first request at 2
+     - new, then a hit that releases and is not counted, then an orphan with worker
+       ``{G, K[3:0]}``
+     - ``directed``
+   * - requests model
+     - a full set in which K1 is pinned to one worker, a first miss of K0 (unpinned to
+       another worker) and its last packet, then a completion naming the unpinned worker
+     - the unpinned choice is counted and the orphan is not, so the worker's count read
+       after the completion equals its count before the choice
+     - ``directed``
+   * - R2-6
+     - ``AGE_TICK`` 1 and ``AGE_LIMIT`` 1: first packet at edge 0, last packet at 1,
+       later packets at 2 and 3, then the sweep reads the set after the allocation has
+       drained and while the release still waits in the queue, in rounds that step the
+       held sweep over every set of the bank at both phases
+     - no invalidation, as many releases as allocations, and ``AGED`` plus ``RELEASES``
+       equal to ``ALLOCATIONS`` once the traffic has drained
+     - ``aging``
+   * - M-1
+     - a set holding one old entry, on which lookups of its bank hold the sweep until an
+       idle slot lets it read the set, then the entry's last packet 0 to 5 edges after the
+       read, a first packet of the key and a later one
+     - one order of the release and the invalidation, never both: at 0 the last packet
+       releases and no entry is aged, at 1 to 5 it is an orphan and the entry is aged,
+       and the new first packet allocates and the later packet hits it
+     - ``aging``
 
-The counterexample of row M-1 is covered by the pipeline model and by the aging
-run, but not yet by a directed case that repeats its trace.
+The sweep's position cannot be forced from the ports, so the aging cases hold it with
+lookups of one bank, and the M-1 case finds it from a marker entry that the sweep
+removes, as the rest of the aging run does. Each case above was seen to fail on a copy
+of the RTL with the fault that it is meant to find, as listed below. The copies are
+built outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Fault in the copy
+     - Result
+   * - later packets at 1 and 2
+     - no correction by the decision of the header one ahead
+     - packet at 1 an orphan
+   * - later packet at 2
+     - no correction by the write of the header two ahead
+     - packet at 2 an orphan
+   * - later packet at 3
+     - no correction by the write of the header three ahead
+     - packet at 3 an orphan
+   * - later packets behind a queued release
+     - a queued write keeps the newest mark of its set, so the bypass takes the oldest
+     - packets at 6 to 9 hit the allocation
+   * - two free ways, one free way
+     - corrections by the headers one to three ahead only where the key matches
+     - K1 an orphan and missing from its set, K0 new instead of unpinned
+   * - six writes in eight headers
+     - 1 place kept for headers in flight instead of 7
+     - overflow assertion
+   * - key of two open requests
+     - a hit on the allocation of the header one ahead counted
+     - counts one too high
+   * - completion of an unpinned worker
+     - unpinned choice not counted
+     - count one below its earlier value
+   * - release queued at the sweep's read
+     - queued writes left out of the drop rule
+     - one invalidation, ``AGED`` plus ``RELEASES`` one above ``ALLOCATIONS``
+   * - trace of M-1
+     - the sweep's invalidation left out of the corrections at select
+     - at 1 to 3 edges the last packet releases the entry that is also aged
 
 Mutants and coverage
 --------------------
 
-The sign-off function run drew 30 mutants over all modules, and the testbench
-caught 23 of them against a bar of 26, so that check fails and stands as an open
-item. The draw in control logic passed its bar. The survivors get sharper directed
-tests. The design and the draw are never changed to remove one. Coverage is
-collected from RTL freeze on and has not been run.
+The sign-off function run drew 30 mutants over all modules and 20 more in control
+logic. The testbench caught 26 of the 30 (bar 26) and 18 of the 20 (bar 14). The
+survivors of the first draw are mutants 3 (``pushed_same`` of the aging sweep stuck
+at 0), 17 (the header register's load enable stuck at 1), 23 (the map macro's chip
+enable stuck at 1) and 24 (one bit of the way priority stuck at 1). Each of them
+changes no output, or only ``dec_data`` while ``dec_valid`` is low. The command's
+prover cannot model the design, so none of them was proved equivalent. The design
+and the draw are never changed to remove a survivor.
+
+All runs together cover every line of the RTL (915 of 915) and 322 of its 323
+branches. The branch that is never taken is the fall-through of the control register
+block in ``rpd_registers``, after its test of a write to ``AGE_LIMIT``. That block is
+clocked through a gate that opens only in reset or for an accepted write of
+``CONTROL``, ``AGE_TICK`` or ``AGE_LIMIT``, so one of its branches is always taken.
 
 Models
 ------
@@ -320,7 +432,6 @@ item.
 Not run
 -------
 
-The testbench has not yet run on the synthesized or the routed netlist, and
-coverage has not been collected. The sign-off command's timing, electrical, power
-grid, static IR drop, DRC and LVS checks have not run on a routed layout, because
-the clock tree of run r04f still misses its limits.
+The testbench has not yet run on the synthesized or the routed netlist. The sign-off
+command's timing, electrical, power grid, static IR drop, DRC and LVS checks have not
+run on a routed layout, because the clock tree of run r04f still misses its limits.

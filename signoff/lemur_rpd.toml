@@ -30,6 +30,11 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[108]", "hdr_data[109]", "hdr_data[110]", "hdr_data[111]", "hdr_data[112]", "hdr_data[113]", "hdr_data[114]", "hdr_data[115]", "hdr_data[116]", "hdr_data[117]", "hdr_data[118]", "hdr_data[119]", "hdr_data[120]", "hdr_data[121]", "hdr_data[122]", "hdr_data[123]", "hdr_data[124]", "hdr_data[125]", "hdr_data[126]", "hdr_data[127]"]
+reason = "header bits 127 to 108 are reserved and ignored by the specification"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

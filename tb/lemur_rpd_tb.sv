@@ -1054,6 +1054,238 @@ module lemur_rpd_tb;
         count_read(6'(g), 1);
       check_table_set(16);
       check_table_set(set_of_key(keys[0]));
+
+      ahead_corrections();
+      youngest_bypass();
+      way_corrections();
+      stall_reserve();
+      shared_key();
+      unpinned_completion();
+    endtask
+
+    // each case ends idle, so that every decision of it has been compared
+    task automatic case_end(input string name, input int errors_before);
+      quiesce();
+      if (errors == errors_before)
+        $display("case %s: pass", name);
+      else
+        $display("case %s: %0d errors", name, errors - errors_before);
+    endtask
+
+    function automatic int empty_set(input int from, input int step);
+      for (int set = from; set < from + sets * step; set += step)
+        if (scoreboard.valid_in_set(set % sets) == 0)
+          return set % sets;
+      fail("bench: no empty set left for a directed case");
+      return from % sets;
+    endfunction
+
+    task automatic count_snapshot(input logic [5:0] group, output logic [255:0] stage);
+      scoreboard.count_watch_begin(group);
+      command(COUNT_READ, int'(group));
+      read_stage(stage, 4);
+      scoreboard.count_watch_check(stage, 1);
+    endtask
+
+    // The packets behind a new key's first packet at distances 1, 2 and 3 take its worker from
+    // the corrections at select, since none of them can see its write in the queue.
+    task automatic ahead_corrections();
+      logic [95:0] key;
+      int start_errors;
+      start_errors = errors;
+      for (int round = 0; round < 4; round++) begin
+        key = random_key();
+        send(key, 1, 0, 6'(1 + round));
+        send(key, 0, 0, 6'(1 + round));
+        send(key, 0, 1, 6'(1 + round));
+        pause(3);
+        send(key, 0, 0, 6'(1 + round));
+        pause(8);
+      end
+      case_end("one ahead, first middle last", start_errors);
+
+      for (int gap = 1; gap <= 2; gap++) begin
+        start_errors = errors;
+        for (int round = 0; round < 4; round++) begin
+          key = random_key();
+          send(key, 1, 0, 6'(1 + round));
+          pause(gap);
+          send(key, 0, 0, 6'(1 + round));
+          pause(6);
+          send(key, 0, 1, 6'(1 + round));
+          pause(8);
+        end
+        case_end(gap == 1 ? "two ahead, middle at 2" : "three ahead, middle at 3", start_errors);
+      end
+    endtask
+
+    // A release queued behind its allocation in one way, with lookups of that bank at every edge,
+    // so that neither drains: each later packet must take the release, the youngest write.
+    task automatic youngest_bypass();
+      logic [95:0] key;
+      int step;
+      int start_errors;
+      start_errors = errors;
+      step = 16 / ways;
+      for (int round = 0; round < 4; round++) begin
+        key = key_in_set(empty_set(step * (200 + 7 * round), step));
+        send(key, 1, 0, 3);
+        send(key, 0, 1, 3);
+        for (int i = 0; i < 8; i++)
+          send(key, 0, 0, 3);
+        pause(12);
+      end
+      case_end("youngest bypass word", start_errors);
+    endtask
+
+    // Corrections go by set and way. With two free ways, a key that releases and allocates again
+    // behind another key's allocation must not take that way; with one free way, the second
+    // first miss is unpinned.
+    task automatic way_corrections();
+      logic [95:0] keys [$];
+      logic [95:0] taken;
+      logic [95:0] other;
+      int set;
+      int start_errors;
+      start_errors = errors;
+      for (int trial = 0; trial < 4; trial++) begin
+        set = empty_set(300 + 3 * trial, 1);
+        fill_set(set, ways - 2, 4, keys);
+        pause(12);
+        taken = key_in_set(set);
+        other = key_in_set(set);
+        send(taken, 1, 0, 4);
+        send(other, 1, 0, 4);
+        send(other, 0, 1, 4);
+        send(other, 1, 0, 4);
+        pause(6);
+        send(taken, 0, 0, 4);
+        send(other, 0, 0, 4);
+        quiesce();
+        check_table_set(set);
+        keys.push_back(taken);
+        keys.push_back(other);
+        release_keys(keys, 4);
+        quiesce();
+      end
+      case_end("corrections by way, two free ways", start_errors);
+
+      start_errors = errors;
+      for (int trial = 0; trial < 4; trial++) begin
+        set = empty_set(320 + 3 * trial, 1);
+        fill_set(set, ways - 1, 4, keys);
+        pause(12);
+        taken = key_in_set(set);
+        other = key_in_set(set);
+        send(taken, 1, 0, 4);
+        send(taken, 0, 0, 4);
+        send(other, 1, 0, 4);
+        pause(6);
+        send(other, 0, 1, 4);
+        keys.push_back(taken);
+        release_keys(keys, 4);
+        quiesce();
+        check_table_set(set);
+      end
+      case_end("corrections by way, one free way", start_errors);
+    endtask
+
+    // Six writes in eight headers, all to two ways of one set, with a lookup of that bank at every
+    // edge: the queues fill until hdr_ready falls, and no write is lost.
+    task automatic stall_reserve();
+      logic [95:0] keys [$];
+      logic [95:0] near_key;
+      logic [95:0] far_key;
+      int set;
+      int stalls;
+      int start_errors;
+      start_errors = errors;
+      set = empty_set(340, 1);
+      fill_set(set, ways - 2, 2, keys);
+      pause(12);
+      wait_sent();
+      near_key = key_in_set(set);
+      far_key = key_in_set(set);
+      stalls = scoreboard.statistic[STALLS];
+      for (int round = 0; round < 40; round++) begin
+        send(near_key, 1, 0, 2);
+        send(near_key, 0, 1, 2);
+        send(near_key, 1, 0, 2);
+        send(far_key, 1, 0, 2);
+        send(far_key, 0, 1, 2);
+        send(far_key, 1, 0, 2);
+        send(near_key, 0, 0, 2);
+        send(far_key, 0, 0, 2);
+      end
+      wait_sent();
+      if (scoreboard.statistic[STALLS] == stalls)
+        fail("stall case: hdr_ready never fell while the write queues filled");
+      quiesce();
+      check_table_set(set);
+      keys.push_back(near_key);
+      keys.push_back(far_key);
+      release_keys(keys, 2);
+      quiesce();
+      check_table_set(set);
+      case_end("queues full with headers in flight", start_errors);
+    endtask
+
+    // A single-packet request with the key of an open request hits its entry in flight and
+    // releases it without a count, so the open request's last packet is an orphan.
+    task automatic shared_key();
+      logic [95:0] key;
+      int start_errors;
+      start_errors = errors;
+      for (int round = 0; round < 4; round++) begin
+        key = random_key();
+        send(key, 1, 0, 6);
+        send(key, 1, 1, 6);
+        send(key, 0, 1, 6);
+        pause(8);
+      end
+      quiesce();
+      count_read(6, 1);
+      case_end("key of two open requests", start_errors);
+    endtask
+
+    // The unpinned choice of a full set is counted, and a completion naming that worker brings
+    // its count back. Every count of the group is raised first, so that a lost update shows.
+    task automatic unpinned_completion();
+      logic [95:0] keys [$];
+      logic [95:0] key;
+      logic [255:0] earlier;
+      logic [255:0] later;
+      logic [9:0] pinned;
+      logic [9:0] chosen;
+      int set;
+      int start_errors;
+      start_errors = errors;
+      for (int i = 0; i < 32; i++) begin
+        send(random_key(), 1, 1, 3);
+        pause(1);
+      end
+      set = empty_set(360, 1);
+      fill_set(set, ways, 3, keys);
+      quiesce();
+      pinned = scoreboard.worker_of_key(keys[0]);
+      count_snapshot(3, earlier);
+      chosen = scoreboard.least_loaded(3);
+      if (chosen == pinned)
+        fail("bench: the unpinned choice is the pinned worker");
+      key = key_in_set(set);
+      send(key, 1, 0, 3);
+      send(key, 0, 1, 3);
+      quiesce();
+      complete(chosen, 1);
+      quiesce();
+      count_snapshot(3, later);
+      if (later[8 * chosen[3:0] +: 8] != earlier[8 * chosen[3:0] +: 8])
+        fail($sformatf("unpinned worker %0d has count %0d after its completion, %0d before its choice", chosen,
+                       later[8 * chosen[3:0] +: 8], earlier[8 * chosen[3:0] +: 8]));
+      if (later != earlier)
+        fail("counts of the group changed over an unpinned choice and its completion");
+      release_keys(keys, 3);
+      case_end("completion of an unpinned worker", start_errors);
     endtask
 
     // Two and three writes to one set and way wait in the queue behind lookups of their bank: an
@@ -1928,6 +2160,7 @@ module lemur_rpd_tb;
       trials = 96;
       setup_map(20, 4);
       sweep_race(bound);
+      queued_release_sweep();
       set_aging(tick, limit);
 
       // old entries, one per trial set
@@ -2002,6 +2235,7 @@ module lemur_rpd_tb;
     task automatic sweep_race(input int bound);
       localparam int BLOCKS = 4;
       localparam int TARGETS = 12;
+      localparam int TRACES = 6;
       int step;
       int limit;
       int found;
@@ -2012,6 +2246,8 @@ module lemur_rpd_tb;
       logic [95:0] markers [BLOCKS];
       int marker_sets [BLOCKS];
       logic [95:0] old_keys [BLOCKS][TARGETS];
+      logic [95:0] lone_keys [BLOCKS][TRACES];
+      logic [95:0] renewed_keys [$];
       logic [95:0] fresh_keys [$];
       logic [95:0] keys [$];
       logic [31:0] value [STATISTIC_COUNT];
@@ -2029,6 +2265,11 @@ module lemur_rpd_tb;
           fill_set(marker_sets[b] + step * (k + 1), ways, 21, keys);
           old_keys[b][k] = keys[0];
           pause(8);
+        end
+        for (int j = 0; j < TRACES; j++) begin
+          lone_keys[b][j] = key_in_set(marker_sets[b] + step * (TARGETS + 1 + j));
+          send(lone_keys[b][j], 1, 0, 22);
+          pause(2);
         end
       end
       wait_sent();
@@ -2088,6 +2329,45 @@ module lemur_rpd_tb;
           endcase
         wait_edges(codes.size() + 16);
       end
+
+      // A set with one old entry: its last packet at 0 to 5 edges after the sweep's read, then a
+      // first and a later packet of the same key. The invalidation enters the queue after the
+      // bypass sample of the packets at 1 to 3 and must be applied at their select. Either order
+      // is allowed, but exactly one of the release and the invalidation may take effect.
+      for (int j = 0; j < TRACES; j++) begin
+        int codes [$];
+        int releases;
+        logic [31:0] aged_before;
+        logic [31:0] aged_after;
+        logic [95:0] lone;
+        lone = lone_keys[found][j];
+        renewed_keys.push_back(lone);
+        register_read(STATISTICS + 12'(4 * AGED), aged_before);
+        releases = scoreboard.statistic[RELEASES];
+        codes = '{0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0};
+        codes[3 + j] = 2;
+        codes[4 + j] = 3;
+        codes[5 + j] = 4;
+        foreach (codes[i])
+          case (codes[i])
+            0: press(20);
+            1: pause(1);
+            2: send(lone, 0, 1, 22);
+            3: send(lone, 1, 0, 22);
+            default: send(lone, 0, 0, 22);
+          endcase
+        wait_edges(codes.size() + 16);
+        register_read(STATISTICS + 12'(4 * AGED), aged_after);
+        releases = scoreboard.statistic[RELEASES] - releases;
+        if (releases + int'(aged_after - aged_before) != 1)
+          fail($sformatf("aging race: last packet %0d edges after the read gave %0d releases and %0d invalidations",
+                         j, releases, aged_after - aged_before));
+        if (releases == 1)
+          $display("aging race: last packet %0d edges after the read released the entry", j);
+        else
+          $display("aging race: last packet %0d edges after the read was an orphan", j);
+      end
+
       press(20);
       send(fresh_keys[TARGETS - 1], 0, 0, 21);
       pressure_on = 0;
@@ -2097,6 +2377,7 @@ module lemur_rpd_tb;
       check_table_set(marker_sets[found] + step);
       check_table_set(marker_sets[found] + step * TARGETS);
       release_keys(fresh_keys, 21);
+      release_keys(renewed_keys, 22);
       quiesce();
 
       // every other entry ages out, and each one is either released or aged, never both
@@ -2114,6 +2395,63 @@ module lemur_rpd_tb;
       $display("aging race: sweep held behind the marker of block %0d, %0d aged, %0d released", found, value[AGED],
                value[RELEASES]);
       scoreboard.statistic[AGED] = value[AGED];
+      set_aging(0, 0);
+      wait_edges(64);
+    endtask
+
+    // A set whose entry has drained while its release still waits in the queue is read by the
+    // sweep: the invalidation must be dropped. Lookups of bank 0 hold the sweep at a set of that
+    // bank, and each round lets it read two such sets, the second while the release waits. The
+    // rounds step the sweep over every set, at both phases, so one of them reads the target.
+    task automatic queued_release_sweep();
+      int step;
+      int hold;
+      int rounds;
+      logic [95:0] key;
+      logic [31:0] start [STATISTIC_COUNT];
+      logic [31:0] value [STATISTIC_COUNT];
+      step = 16 / ways;
+      hold = 4 * step;
+      rounds = sets / (2 * step);
+      set_aging(1, 1);
+      read_statistics(start);
+      key = key_in_set(step * 40);
+      for (int i = 0; i < 24; i++)
+        press(20);
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int round = 0; round < rounds; round++) begin
+          send(key, 1, 0, 6'(20 + round % 4));
+          send(key, 0, 1, 6'(20 + round % 4));
+          send(key, 0, 0, 6'(20 + round % 4));
+          send(key, 0, 0, 6'(20 + round % 4));
+          // the sweep reads one set, then the allocation drains
+          pause(2);
+          for (int i = 0; i < hold; i++)
+            press(20);
+          // the sweep reads the next set of the bank while the release waits, which drains later
+          pause(1);
+          for (int i = 0; i < 3; i++)
+            press(20);
+          pause(1);
+          for (int i = 0; i < hold - 5; i++)
+            press(20);
+        end
+        pause(1);
+        for (int i = 0; i < hold + 4; i++)
+          press(20);
+      end
+      quiesce();
+      read_statistics(value);
+      if (value[AGED] != start[AGED])
+        fail($sformatf("queued release: %0d invalidations of an entry whose release was queued",
+                       value[AGED] - start[AGED]));
+      if (value[RELEASES] - start[RELEASES] != 2 * rounds || value[ALLOCATIONS] - start[ALLOCATIONS] != 2 * rounds)
+        fail($sformatf("queued release: %0d allocations and %0d releases, expected %0d each",
+                       value[ALLOCATIONS] - start[ALLOCATIONS], value[RELEASES] - start[RELEASES], 2 * rounds));
+      if (value[AGED] + value[RELEASES] != value[ALLOCATIONS])
+        fail($sformatf("queued release: AGED %0d and RELEASES %0d, but %0d entries allocated", value[AGED],
+                       value[RELEASES], value[ALLOCATIONS]));
+      $display("queued release: %0d rounds, %0d invalidations", 2 * rounds, value[AGED] - start[AGED]);
       set_aging(0, 0);
       wait_edges(64);
     endtask
