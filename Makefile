@@ -53,7 +53,7 @@ run_flow_stage = @mkdir -p $(FLOW_DIR) && \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 
 $(FLOW_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
-	@scripts/content_stamp $@ "$(CORE_SIZE)" -- $(LAYOUT_NETLIST) flow/floorplan.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ "$(CORE_SIZE)" -- $(LAYOUT_NETLIST) flow/floorplan.tcl flow/regions.tcl $(STAGE_COMMON)
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_flow_stage,floorplan,$(LAYOUT_NETLIST))
 
@@ -68,12 +68,12 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.stamp $(FLOW_DIR)/2_pins.odb
 	$(call run_flow_stage,pdn,$(FLOW_DIR)/2_pins.odb)
 
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.stamp FORCE
-	@scripts/content_stamp $@ -- $< flow/scan.tcl flow/rules.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ -- $< flow/scan.tcl flow/rules.tcl flow/regions.tcl $(STAGE_COMMON)
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp $(FLOW_DIR)/3_pdn.odb
 	$(call run_flow_stage,scan,$(FLOW_DIR)/3_pdn.odb)
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.stamp FORCE
-	@scripts/content_stamp $@ -- $< flow/place.tcl flow/rules.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ -- $< flow/place.tcl flow/rules.tcl flow/regions.tcl $(STAGE_COMMON)
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp $(FLOW_DIR)/4_scan.odb
 	$(call run_flow_stage,place,$(FLOW_DIR)/4_scan.odb)
 

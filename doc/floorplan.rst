@@ -5,7 +5,8 @@ The floorplan follows the data flow. Headers enter on the west edge and are hash
 there, the set index runs east along a central band between two rows of table
 macros, each way compares its words in a channel between its two banks, and the
 select, the load unit, the map and the decision register sit in an east zone beside
-the decision pins. The control block and the clock root are on the south edge.
+the decision pins. The control block sits in the south of the east zone, and the
+clock root on the south edge.
 The scripts find macros, pins and cells by query and compute every position below
 from the outline.
 
@@ -28,8 +29,11 @@ from the frozen netlist.
    * - r02, first placement
      - 306.18 x 191.43
      - 62.0%
-   * - r04f, last routed run
+   * - r04f, routed
      - 310.50 x 194.13
+     - 62.0%
+   * - r05, last routed run
+     - 310.66 x 194.13
      - 62.0%
 
 The sizes below use the estimate of 9,800 um2 of cells made before synthesis, which
@@ -107,19 +111,30 @@ Zones
    * - Zone
      - Contents
    * - west
-     - header pins and input register, hash, set-index fan-out, and in its south part
-       the AXI slave, the control registers and the engine
+     - header pins and input register, hash, set-index fan-out
    * - central band
      - set-index copies for the ways, slice result buses, clock trunk
    * - channels
      - one way each: write queue, bypass match, two slices
    * - east
      - select, load unit with both count macros, map macro beside the decision pins,
-       decision register, completion registers under the north-east pins
+       decision register, completion registers under the north-east pins, and below
+       the count macros the AXI slave and the control registers
 
 The east zone holds the map macro (33.25 um wide, 37.25 um with its halos) and the
 two count macros stacked beside it, which together take 46.8 + 2 x 28 + 4 x 2 =
 110.8 um of the 185.9 um height.
+
+The floorplan script labels every cell with its zone: registers by their instance
+path, and the synthesized logic by the cells on its nets of up to 24 pins, where
+four fifths of them must agree. The zones then take the width that their logic
+needs at a density of 0.4 over the core height, at least 14 um of rows, and the
+four channels share the rest. Global placement keeps each way's cells in a fence
+over its channel and the outer third of the central band on its side, and the
+control block in a fence below the count macros. The west and east zones and the
+middle third of the band are open, so logic that serves several ways is placed
+between them by its wires. The fences are removed after global placement, so that
+repair and the clock tree move cells only locally.
 
 Pins
 ----
@@ -147,7 +162,7 @@ Pins
    * - south
      - ``s_axi_*``
      - 106
-     - M5, under the west zone and the first way
+     - M5, under the east zone, beside the control block
    * - south
      - ``core_clk``
      - 1
@@ -186,10 +201,10 @@ described below, must lie within a 60 ps window, and its insertion delay from th
 port must be at most 380 ps, at every corner and in both modes. The macros' clock
 pins hang on the register tree and stay inside that window. The RTL has 156 clock
 gates (see the Design chapter, section Resets and clocks). The clock stage copies a
-gate into every region that holds 16 or more of its registers, because the placement
-spreads the registers of one queue entry over several regions, which gave 342 to
-360 gates in runs r04e and r04f. Registers on port paths are kept within 30 ps of
-the mean clock arrival, and clock pin slew stays within 60 ps at the typical corner.
+gate into every region that holds 16 or more of its registers, which gave 342 to
+360 copies while the placement spread the registers of one queue entry over several
+regions (runs r04e and r04f), and 74 once each way was kept in its channel (run
+r05). Registers on port paths are kept within 30 ps of the mean clock arrival, and clock pin slew stays within 60 ps at the typical corner.
 
 The macro inputs have 50 ps hold. They keep the flops' clock window and meet hold
 with delay cells, about one on each data, address and enable input. There are
@@ -207,15 +222,15 @@ ordinary sink of the ``core_clk`` tree, and the paths to it from the early branc
 meet hold and removal with delay cells.
 
 ``cfg_clk`` is created on the buffer after the divider register and passes the test
-clock mux beside it. Its tree runs on M6 to the control block in the south-west and
+clock mux beside it. Its tree runs on M6 to the control block in the south-east and
 serves every ``cfg_clk`` register. Its insertion is measured from the ``core_clk``
 port to every ``cfg_clk`` sink and is at most 450 ps, and its sinks lie within a
 60 ps window.
 
-The current figures are those of routed run r04f in functional mode, measured on
-the routed layout with extracted parasitics. ``core_clk`` misses the skew limit at
-every corner and the insertion limit at SS and TT. ``cfg_clk`` meets both limits at
-every corner.
+The current figures are those of routed run r05 in functional mode, measured on the
+routed layout with extracted parasitics. Both clocks meet both limits at every
+corner, in shift mode too, where ``core_clk`` reads within 1 ps of the functional
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -228,29 +243,29 @@ every corner.
      - Result
    * - ``core_clk``
      - SS
-     - 470.3 / 380
-     - 140.1 / 60
-     - both missed
+     - 350.2 / 380
+     - 56.1 / 60
+     - met
    * - ``core_clk``
      - TT
-     - 380.7 / 380
-     - 132.9 / 60
-     - both missed
+     - 264.9 / 380
+     - 51.1 / 60
+     - met
    * - ``core_clk``
      - FF
-     - 331.1 / 380
-     - 139.8 / 60
-     - skew missed
+     - 218.1 / 380
+     - 51.2 / 60
+     - met
    * - ``cfg_clk``
      - SS
-     - 439.2 / 450
-     - 57.8 / 60
+     - 367.8 / 450
+     - 33.6 / 60
      - met
 
-At SS the earliest ``core_clk`` sink is a write-queue entry register and the latest
-a header register. The registers of a gate that fall below 16 in a region stay on
-the tree of the gate's first copy, and these subtrees keep the insertion over the
-limit and the gated branches out of balance.
+The skew is set by the gated taps of the north-west way, the farthest from the root,
+against ungated registers near it. Because global placement keeps each way's
+registers in its channel, only 74 gates need a copy in a second region, and the trees
+below the taps take one or two levels.
 
 Power grid
 ----------
@@ -297,17 +312,19 @@ Manufacturability rules
        their Liberty pins and padded by one site (0.054 um) on each side before every
        legalization. A padded scan flop takes 1.458 um of row instead of 1.35 um.
    * - reserved tracks
-     - every fourth M7 track carries a routing obstruction across the block (1,230 of
-       the 4,919 tracks in run r04f), and power vias avoid them.
+     - every fourth M7 track carries a routing obstruction across the block (1,231 of
+       the 4,922 tracks in run r05), and power vias avoid them.
 
 The flow applies these rules by script at build time and never edits or loosens a
 kit file. A report from the routed database shows that all clock-trunk wire is on
 M6 and M7, that every pin-dense cell is padded and that the reserved tracks are
-empty, and ``make signoff`` fails where one is not met. On routed run r04f every one
-of the 26,482 pin-dense cells was padded and the reserved tracks were empty, but
-1,704 um of trunk wire lay on M2 to M5 (against 69,574 um on M6 and M7), mostly
-where trunk nets drop from M6 to the pins of the cells that they drive, so the trunk
-rule is not yet met.
+empty, and ``make signoff`` fails where one is not met. The report counts apart the
+via-stack landings, trunk wire below M6 within 0.1 um of the outline of a cell on
+the net, where the stack from M6 lands on that cell's pin. On routed run r05 every
+one of the 26,224 pin-dense cells was padded and the reserved tracks were empty,
+but 918 um of trunk wire lay on M2 to M5 outside the landings (against 18,969 um on
+M6 and M7, and 170 um of landings), nearly all of it vertical M5 runs along the
+channels that the router did not keep on M7, so the trunk rule is not yet met.
 
 Budgets
 -------

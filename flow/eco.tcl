@@ -22,27 +22,48 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# only new and resized cells move: the rest is locked around legalization
+# new cells are legalized among the rest, which moves only their near neighbours: locking the rest
+# left new cells against padded ones, which breaks the padding rule
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+
+# shift mode first: the test clock reaches the cfg registers through the mux, a path that the functional
+# constraints do not time, so its hold is repaired under the shift constraints
+read_sdc constraints/lemur_rpd_shift.sdc
+set_propagated_clock [all_clocks]
 use_hold_cells
 repair_timing -hold -hold_margin 5
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# each scan_out gets a port buffer, which buffer_ports left out behind the gate that is held at 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports scan_out*] {
+  set driver [[[sta::sta_to_db_port $port] getNet] getFirstOutput]
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set box [[lindex [[sta::sta_to_db_port $port] getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMin] / double($dbu) + 1}]]
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name scan_out_buffer -net_name scan_out_port
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE"} { $inst setPlacementStatus PLACED }
-}
+
+# scan_mode is held at 0 by case analysis, which repair passes over, yet its net reaches the test clock
+# mux and the gate at every scan_out: it is repaired with the case analysis lifted
+unset_case_analysis [get_ports scan_mode]
+set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*xp67_ASAP7_75t_*}]
+unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
+# sign-off's extraction read a completion input 3.5 ps later than this one, so setup keeps a margin
+repair_timing -setup -setup_margin 5
+use_hold_cells
+repair_timing -hold -hold_margin 5
 pad_dense_cells
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+detailed_placement -max_displacement 10
 check_placement
 global_route -end_incremental
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/regions.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,17 +89,31 @@ set count_width [um [$count_master getWidth]]
 set count_height [um [$count_master getHeight]]
 
 # columns from west to east: the west zone, four ways of two banks around a channel, and the east zone
-# with the count and map macros at the east edge; the free width is shared out by weight, and the east
-# logic, which holds the select, load and decision stages, gets half as much again
+# with the count and map macros at the east edge. The zones take the width that their logic needs at a
+# density of 0.4 over the core height, for the repair and clock cells still to come, and the channels
+# share the rest, since each way's queue, bypass and slices must stay in its channel and band.
 set halo 1.08
 set least_row 14.0
+set zone_density 0.4
+set logic_area {}
+dict for {name label} [zone_labels] {
+  set master [[$block findInst $name] getMaster]
+  dict set logic_area $label [expr {([dict exists $logic_area $label] ? [dict get $logic_area $label] : 0.0) + \
+    [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set way_area [tcl::mathfunc::max {*}[lmap {label area} $logic_area { expr {[string match way_* $label] ? $area : 0} }]]
+set west_area [dict get $logic_area west]
+set east_area [expr {[dict get $logic_area east] + [dict get $logic_area control]}]
+set core_height [expr {$core_y1 - $core_y0}]
 set east_macros [expr {max($map_width, $count_width) + $halo}]
 set free_width [expr {($core_x1 - $core_x0) - 8 * $bank_width - 3 * $halo - $east_macros}]
-set weights {west 1.0 channel 1.0 east 1.5}
-set weight_sum [expr {[dict get $weights west] + 4 * [dict get $weights channel] + [dict get $weights east]}]
-set west_width [expr {$free_width * [dict get $weights west] / $weight_sum}]
-set channel_width [expr {$free_width * [dict get $weights channel] / $weight_sum}]
-set east_width [expr {$free_width * [dict get $weights east] / $weight_sum}]
+set west_width [expr {max($least_row + $halo, $west_area / $core_height / $zone_density) + $halo}]
+set east_width [expr {max($least_row + $halo, $east_area / $core_height / $zone_density) + 2 * $halo}]
+set channel_width [expr {($free_width - $west_width - $east_width) / 4}]
+set band_third [expr {($core_height - 2 * $bank_height) / 3}]
+set way_room [expr {($channel_width - 2 * $halo) * $bank_height + (2 * $bank_width + $channel_width + $halo) * $band_third}]
+puts [format "logic: way %.0f um2 (%.0f%% of its channel and band), west %.0f, east and control %.0f um2" \
+  $way_area [expr {100 * $way_area / $way_room}] $west_area $east_area]
 foreach {zone width} [list west [expr {$west_width - $halo}] channel [expr {$channel_width - 2 * $halo}] \
     east [expr {$east_width - 2 * $halo}] band [expr {($core_y1 - $core_y0) - 2 * $bank_height - 2 * $halo}]] {
   if {$width < $least_row} {

@@ -45,8 +45,10 @@ foreach box [macro_box fakeram_256x128] {
 }
 set_io_pin_constraint -pin_names [ports_like cpl_*] -region top:[expr {$row_end + 2}]-$core_x1
 
-# AXI, resets, scan and cfg_phase on the south edge, around the clock pin and the control block
-set south_ports [concat [ports_like s_axi_*] [ports_like scan_*] core_rst_n cfg_rst_n cfg_phase]
+# AXI on the south edge under the east zone, where the control block sits; resets, scan and cfg_phase
+# around the clock pin
+set_io_pin_constraint -pin_names [ports_like s_axi_*] -region bottom:[expr {$row_end + 2}]-$core_x1
+set south_ports [concat [ports_like scan_*] core_rst_n cfg_rst_n cfg_phase]
 set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {0.25 * $die_x1}]-[expr {0.75 * $die_x1}]
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/rules.tcl
+source flow/regions.tcl
 
 set report_dir [file dirname $stage_output]
 
@@ -14,13 +15,16 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -net [get_nets -of_objects [get_ports scan_mode]] -buffer_cell BUFx4_ASAP7_75t_L \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
-# timing-driven global placement from scratch, the scan chains stitched
+# timing-driven global placement from scratch, the scan chains stitched; the placer's own repair is
+# left out, because the buffers that it adds would belong to no region, and a region is closed to them
 pad_dense_cells
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
+release_regions
 
-# electrical repair and legalization
+# electrical repair, setup repair in the placer's stead, and legalization
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0
 pad_dense_cells
 detailed_placement
 improve_placement

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/rules.tcl
+source flow/regions.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,6 +54,8 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $swapped] flops swapped for scan flops"
 global_connect
 
+create_placement_regions
+
 # a first placement gives the flops their places for stitching
 pad_dense_cells
 global_placement -density 0.6
@@ -73,8 +76,11 @@ foreach name $swapped {
   dict lappend domains $domain [list $inst $x $y]
 }
 
-# each domain is cut into vertical strips of equal flop count, one a chain, and each strip is walked
-# as a snake over columns about 10 um wide, so that each flop feeds a near neighbour
+# flops are taken in bins of one region and one clock gate (or none), since the clock stage gives each
+# gate and each region's ungated flops a tap of their own; neighbours in a bin then share a tap and need
+# no hold buffer on their scan input. Regions run west to east, bins within a region south to north,
+# and each bin is walked as a snake over columns about 10 um wide. The walk is cut into chains of equal
+# length, so only the steps between bins cross taps.
 proc snake {flops} {
   set column_width [expr {10 * $::dbu}]
   set columns {}
@@ -92,20 +98,60 @@ proc snake {flops} {
   return $order
 }
 
-proc strips {flops count} {
-  set sorted [lsort -integer -index 1 $flops]
-  set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [get_property [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0] is_clock_gate]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc mean_of {flops index} {
+  set sum 0.0
+  foreach flop $flops { set sum [expr {$sum + [lindex $flop $index]}] }
+  expr {$sum / [llength $flops]}
+}
+
+proc walk {flops} {
+  set bins {}
+  set regions {}
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    set group [$inst getGroup]
+    set region [expr {$group eq "NULL" ? "" : [$group getName]}]
+    dict lappend bins [list $region [clock_gate_of $inst]] $flop
+    dict lappend regions $region $flop
+  }
+  set region_order [lmap {region members} $regions { list $region [mean_of $members 1] }]
+  set order {}
+  foreach entry [lsort -real -index 1 $region_order] {
+    set bin_order {}
+    dict for {key members} $bins {
+      if {[lindex $key 0] eq [lindex $entry 0]} { lappend bin_order [list $key [mean_of $members 2]] }
+    }
+    foreach bin [lsort -real -index 1 $bin_order] {
+      lappend order {*}[snake [dict get $bins [lindex $bin 0]]]
+    }
+  }
+  return $order
+}
+
+proc chains_of {flops count} {
+  set order [walk $flops]
+  set size [expr {int(ceil(double([llength $order]) / $count))}]
   set result {}
   for {set i 0} {$i < $count} {incr i} {
-    lappend result [lrange $sorted [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    lappend result [lrange $order [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
   }
   return $result
 }
 
-set chains [concat [strips [dict get $domains core_clk] 7] [list [dict get $domains cfg_clk]]]
+set chains [concat [chains_of [dict get $domains core_clk] 7] [chains_of [dict get $domains cfg_clk] 1]]
 
 # stitch: scan_in[i] to the first SI, each QN to the next SI, the last QN to scan_out[i]; every SE on scan_en
 set enable [[$block findBTerm scan_en] getNet]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 set chain_index 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
@@ -119,7 +165,7 @@ foreach chain $chains {
     $scan_in connect $previous
   }
   set length 0
-  foreach flop [snake $chain] {
+  foreach flop $chain {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     [$inst findITerm SE] connect $enable
@@ -132,10 +178,18 @@ foreach chain $chains {
     incr length
   }
 
-  # the port was tied low until now; its tie cell goes if nothing else reads it
+  # scan_out is the last flop's output gated by scan_mode, so that it is low in functional mode even
+  # where that flop has no reset
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set gated [odb::dbNet_create $block "scan_out_$chain_index"]
+  $scan_out connect $gated
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain_index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm Y] connect $gated
+
+  # the port was tied low until now; its tie cell goes if nothing else reads it
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set readers 0
     foreach term [$tied getITerms] {
@@ -151,5 +205,6 @@ foreach chain $chains {
   puts "scan: chain $chain_index holds $length flops"
   incr chain_index
 }
+global_connect
 
 save_stage

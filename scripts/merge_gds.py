@@ -48,10 +48,13 @@ def main():
     if top is None:
         sys.exit(f"merge_gds: the DEF has no top cell {args.top}")
 
-    # every cell that the top places, filled from the kit's layouts
+    # every cell that the top places, filled from the kit's layouts; the reader draws each via as a
+    # cell of its own (VIA_name), which is complete as read
     placed = set()
     for instance in top.each_inst():
-        placed.add(layout.cell(instance.cell_index).name)
+        name = layout.cell(instance.cell_index).name
+        if not name.startswith("VIA_"):
+            placed.add(name)
     filled = set()
     for gds in sorted(glob.glob(os.path.join(platform, "gds", "*.gds"))):
         library = db.Layout()
