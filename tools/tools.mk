@@ -38,7 +38,7 @@ $(DFT_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb scripts/write_netlist.tcl
 	  || { tail -20 $(DFT_DIR)/write_netlist.log; rm -f $@; exit 1; }
 
 # the route stage writes the final netlist beside the DEF
-$(BUILD)/final/lemur_rpd.v: $(FLOW_DIR)/7_route.odb
+$(BUILD)/final/lemur_rpd.v: $(LAST_ECO)
 	@test -f $@ && touch $@
 
 # wrappers for the LVT and SLVT cells around the kit's RVT models
