@@ -12,6 +12,11 @@ SDC_FUNC = constraints/lemur_rpd_func.sdc
 # an empty CORE_SIZE sizes the core from the netlist; "298 186" gives the plan's core in um
 CORE_SIZE =
 
+# scripted ECO rounds after routing, each from the database of the one before
+ECO_ROUNDS = 3
+ECO_STAGES = $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(FLOW_DIR)/8_eco$(round).odb)
+LAST_ECO = $(lastword $(ECO_STAGES))
+
 include tools/tools.mk
 
 ifneq ($(wildcard model/model.mk),)
@@ -19,7 +24,7 @@ include model/model.mk
 endif
 
 .PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan clean-flow FORCE
-.PHONY: cts route final eco route-picture check-manufacturability clock-report
+.PHONY: cts route routed final eco route-picture check-manufacturability clock-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,15 +105,29 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/route.stamp $(FLOW_DIR)/6_cts.odb
 	@mkdir -p $(FINAL_DIR)
 	$(call run_flow_stage,route,$(FLOW_DIR)/6_cts.odb,$(REPAIR_CORNERS))
 
-$(FINAL_DIR)/lemur_rpd.def: $(FLOW_DIR)/7_route.odb
+# scripted ECO rounds on the routed database repair the last violations, each from the one before;
+# the last round writes the final DEF, netlist and parasitics
+
+eco: $(LAST_ECO)
+routed: $(LAST_ECO)
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp FORCE
+	@scripts/content_stamp $@ "$(REPAIR_CORNERS) $(ECO_ROUNDS)" -- $< flow/eco.tcl flow/rules.tcl $(STAGE_COMMON)
+
+# eco_round N,INPUT: one round, logged as eco_N.log
+define eco_round
+$$(FLOW_DIR)/8_eco$(1).odb: $$(FLOW_DIR)/eco.stamp $(2)
+	@mkdir -p $$(FINAL_DIR) $$(FLOW_DIR)
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$(basename $$@) SDC_FILE=$$(SDC_FUNC) CORNERS="$$(REPAIR_CORNERS)" \
+	$$(call run_stage,flow/eco.tcl,$$(FLOW_DIR)/eco_$(1).log) > /dev/null 2>&1 \
+	  || { tail -30 $$(FLOW_DIR)/eco_$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_round,1,$(FLOW_DIR)/7_route.odb))
+$(foreach round,$(wordlist 2,$(ECO_ROUNDS),$(shell seq 1 $(ECO_ROUNDS))),$(eval $(call eco_round,$(round),$(FLOW_DIR)/8_eco$(shell expr $(round) - 1).odb)))
+
+$(FINAL_DIR)/lemur_rpd.def: $(LAST_ECO)
 	@test -f $@ && touch $@
-
-# the ECO round runs only when asked (make eco), on the routed database, and writes the final DEF anew
-eco: $(FLOW_DIR)/8_eco.odb
-
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb flow/eco.tcl
-	@mkdir -p $(FINAL_DIR)
-	$(call run_flow_stage,eco,$(FLOW_DIR)/7_route.odb,$(REPAIR_CORNERS))
 
 # GDS: the routed DEF merged with the cells' and macros' layouts
 $(FINAL_DIR)/lemur_rpd.gds: $(FINAL_DIR)/lemur_rpd.def scripts/merge_gds.py

@@ -22,9 +22,9 @@ early: $(FLOW_DIR)/5_place.def
 # the routed result against signoff/pending, and a hand-written bad result that must be refused
 FLOW_CASE = tests/cases/flow_case
 
-check-flow: $(FLOW_DIR)/7_route.odb
-	scripts/check_flow --setup $(FLOW_DIR)/route_setup_ends.rpt --hold $(FLOW_DIR)/route_hold_ends.rpt \
-	  --log $(FLOW_DIR)/route.log --def $(FINAL_DIR)/lemur_rpd.def --pending signoff/pending
+check-flow: $(LAST_ECO)
+	scripts/check_flow --setup $(FLOW_DIR)/eco_setup_ends.rpt --hold $(FLOW_DIR)/eco_hold_ends.rpt \
+	  --log $(FLOW_DIR)/eco_$(ECO_ROUNDS).log --def $(FINAL_DIR)/lemur_rpd.def --pending signoff/pending
 	@if scripts/check_flow --setup $(FLOW_CASE)/setup_ends.rpt --hold $(FLOW_CASE)/hold_ends.rpt \
 	  --log $(FLOW_CASE)/route.log --def $(FLOW_CASE)/unrouted.def --pending /dev/null > $(FLOW_DIR)/check_flow_case.log 2>&1; then \
 	  echo "check_flow passed $(FLOW_CASE), which has negative slack, router violations and an open net"; \
@@ -36,7 +36,7 @@ ci:
 	scripts/run_steps \
 	  function "$(MAKE) --no-print-directory function" \
 	  vectors "python3 model/check_vectors.py && python3 model/check_vectors.py --self-test" \
-	  route "$(MAKE) --no-print-directory route THREADS=$(THREADS)" \
+	  route "$(MAKE) --no-print-directory routed THREADS=$(THREADS)" \
 	  check-flow "$(MAKE) --no-print-directory check-flow" \
 	  early "$(MAKE) --no-print-directory early" \
 	  floorplan "$(MAKE) --no-print-directory check-floorplan" \
