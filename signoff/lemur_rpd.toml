@@ -1,4 +1,4 @@
-include = "signoff/lemur_rpd.limits.toml"
+include = ["signoff/lemur_rpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
