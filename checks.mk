@@ -5,7 +5,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 8
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: bench function early check-flow ci signoff own-checks power-sources
+.PHONY: bench function early check-flow ci signoff own-checks power-sources readme-picture
 
 # lock, design and bench, without layout
 bench:
@@ -62,3 +62,9 @@ own-checks:
 # assumed bump points for the sign-off's IR drop, from the routed DEF; the file is committed
 power-sources: $(FINAL_DIR)/lemur_rpd.def
 	scripts/bump_points --def $< --out signoff/power_sources.toml
+
+# the README's small picture of the routed layout, committed
+readme-picture: $(FINAL_DIR)/lemur_rpd.def scripts/routed_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PICTURE=doc/layout.png PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/routed_picture.tcl > $(FINAL_DIR)/readme_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/readme_picture.log; exit 1; }

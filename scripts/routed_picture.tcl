@@ -13,4 +13,8 @@ set options {}
 foreach control {Layers/M8 Layers/M9 Layers/V8 Layers/V7} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(LAYOUT_PICTURE)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(LAYOUT_PICTURE)
