@@ -3,8 +3,8 @@ Integration
 
 Lemur-RPD is delivered as one hardened block, ``lemur_rpd``, placed once for each
 ingress pipeline. Its outline is fixed at RTL freeze from the frozen netlist by the
-rule of the Floorplan and clocking chapter (a core of 310.50 x 194.13 um in run
-r04f). Signals use M1 to M7 inside the block, and M8 and M9 carry its power.
+rule of the Floorplan and clocking chapter (a core of 310.66 x 194.13 um in run
+r05d). Signals use M1 to M7 inside the block, and M8 and M9 carry its power.
 
 Views
 -----

@@ -419,19 +419,21 @@ Netlist checks
    * - equivalence (``make equiv``)
      - the placed and the routed netlist against the RTL, ``scan_en`` held at 0 and
        ``scan_out`` left out
-     - proved equivalent for both
+     - placed netlist proved equal; routed netlist of run r05d undecided
    * - SLVT share (``make vt-share``)
      - SLVT cells as a share of all cells, without tap, fill and decap cells
      - 6.4% placed, 7.4% routed, against at most 25%
 
-These runs were made on netlists of the RTL as it stood before commit 4b86dc7, with
-the placement and routing of that time, and have not yet been repeated on the
-current RTL or on the layout of run r04f. The four-state failure stands as an open
-item.
+The first runs were made on netlists of the RTL as it stood before commit 4b86dc7. On the layout
+of run r05d, with scan_out gated by scan_mode, the scan shift simulation of all eight chains and
+the four-state run pass on the routed netlist. The equivalence run proves the placed netlist of that
+flow equal to the RTL, and ends undecided on the routed netlist (an open item); the sign-off's own
+equiv check proves the routed netlist equal to the synthesized one.
 
-Not run
--------
+Sign-off runs
+-------------
 
-The testbench has not yet run on the synthesized or the routed netlist. The sign-off
-command's timing, electrical, power grid, static IR drop, DRC and LVS checks have not
-run on a routed layout, because the clock tree of run r04f still misses its limits.
+The whole sign-off (run r05s) ran on the routed layout of r05d: the testbench on the synthesized
+and routed netlists from random starts (gatesim), timing in both modes at every corner,
+electrical, grid, DRC and LVS pass, and static IR drop fails. The RTL comparison has not yet run
+on a layout of the current RTL.

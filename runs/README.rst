@@ -80,3 +80,27 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,375
+   * - r05d
+     - placement regions
+     - ECO, three rounds
+     - +5.0 / 0
+     - +9.5
+     - 0
+     - 0
+     - 16,403
+   * - r05s
+     - whole sign-off
+     - sign-off on r05d
+     - +5.1 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 16,150
+   * - r06
+     - power grid trial
+     - route (own build)
+     - -11.8 (before ECO)
+     -
+     - 0
+     - 661 markers on supply shapes
+     -

@@ -9,29 +9,40 @@ an AXI4-Lite control port at half the core clock.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL, testbench, models and flow are complete at full size and the
-block routes with no router violation, but setup, hold and the core_clk tree miss their targets.
-The open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL, testbench, models and flow are complete at full size. On the
+routed layout of run r05d the sign-off command passes 26 checks, timing, DRC and LVS among them,
+and fails three: static IR drop (the power grid is too weak for the assumed bump points), the RTL
+comparison (its reader could not read the RTL of that layout, mended since in the RTL) and the
+record of figures (no recorded run yet). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
+Figures are from run r05d (routed, RTL of commit 75161b0 with the flow of 54fdfe5) and its whole
+sign-off run r05s, unless the row names another run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | 689.655 ps, WNS >= 0 | -42.0 ps | r04f |
-| hold at FF | WNS >= 0 | -2.7 ps | r04f |
-| cfg_clk | 1379.31 ps | met in r04f | r04f |
-| core_clk insertion / skew | 380 / 60 ps | 470 / 140 ps at SS | r04f, clock_report |
-| cfg_clk insertion / skew | 450 / 60 ps | 439 / 58 ps at SS | r04f, clock_report |
-| header rate, sustained workload | 1.0 | 1.0000 | bench, 75161b0 |
-| decision latency | at most 8 cycles | 6 cycles | bench, every run |
-| SLVT share | at most 25% | 7.4% | r04f, vt-share |
-| router violations | 0 | 0 | r04f |
-| cells (synthesized) | about 80,000 | 72,940 | r03c |
-| starting utilization | 62% | 62.0% (core 306.18 x 191.43 um) | r02 |
-| static IR drop | 3% per rail | not yet run | |
-| mutants caught | 26 of 30 | 23 of 30 | sign-off function run |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +5.1 ps | r05s |
+| hold at FF (and SS, TT) | WNS >= 0 | +9.6 ps | r05s |
+| cfg_clk (725 MHz, divided) | 1379.31 ps | met | r05s |
+| core_clk insertion / skew | 380 / 60 ps | 350.2 / 56.1 ps at SS, 218.1 / 51.2 at FF | r05d, clock_report |
+| cfg_clk insertion / skew | 450 / 60 ps | 367.8 / 33.6 ps at SS | r05d, clock_report |
+| port budgets, slew, capacitance, fanout | specification's | met | r05s (clocks, electrical, sdc) |
+| header rate, sustained workload | at least 1.0 | 1.0000 | bench |
+| decision latency | at most 8 cycles | 6 cycles | bench |
+| SLVT share | at most 25% | 7.4% | vt-share, r04f |
+| router violations, DRC, LVS | 0, clean | 0, pass, pass | r05s |
+| static IR drop | 3% per rail | 37.0% VDD, 26.2% VSS | r05s (fail) |
+| clock trunks on M6 and M7 only | all trunk wire | 918 um below M6 on 585 nets | r05d, check_manufacturability (fail) |
+| pin-dense cells padded, every fourth M7 track empty | clean | clean | r05d, check_manufacturability |
+| cells (synthesized) | about 80,000 | 72,921 | r05s |
+| starting utilization | 62% at 1.6:1 | 62.0%, core 310.66 x 194.13 um | r05d |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r05s |
+| line and branch coverage | 90% | 100%, 99.7% | r05s |
 
-Figures come from the run records in `runs/`, each naming its commit.
+Every run is in `runs/README.rst`, with a record of each run that decided something. The design is
+flat, so flat timing across a hierarchy has nothing to join. The figures rest on the typical-only
+views of the SRAM macros, and so are estimates where those views carry them.
 
 ## Using it
 
