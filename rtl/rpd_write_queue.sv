@@ -35,11 +35,10 @@ module rpd_write_queue
 
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [QUEUE_DEPTH-1:0] entry_newest;
-  // one driver per element, each on the gated clock of its entry; packed, so that no reader
-  // takes the entries for a memory with sixteen write clocks
+  // one driver per element, each on the gated clock of its entry
   // verilator lint_off MULTIDRIVEN
-  logic [QUEUE_DEPTH-1:0][SET_BITS-1:0]  entry_set;
-  logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] entry_word;
+  logic [SET_BITS-1:0]    entry_set [QUEUE_DEPTH];
+  logic [WORD_BITS-1:0]   entry_word [QUEUE_DEPTH];
   // verilator lint_on MULTIDRIVEN
   logic [QUEUE_DEPTH-1:0] entry_load;
   logic [QUEUE_DEPTH-1:0] entry_clock;

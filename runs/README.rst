@@ -104,3 +104,11 @@ out the macros (24,496 um2).
      - 0
      - 661 markers on supply shapes
      -
+   * - r07
+     - packed entries
+     - ECO, three rounds
+     - -24.6 / -149.4
+     - +8.8
+     - 0
+     - 0
+     -
