@@ -112,3 +112,11 @@ out the macros (24,496 um2).
      - 0
      - 0
      -
+   * - r08
+     - clean rebuild and sign-off
+     - sign-off on a clean rebuild
+     - +1.7 (sign-off)
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 16,150

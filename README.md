@@ -10,29 +10,31 @@ an AXI4-Lite control port at half the core clock.
 ![routed layout](doc/layout.png)
 
 **Status: not signed off.** The RTL, testbench, models and flow are complete at full size. On the
-routed layout of run r05d the sign-off command passes 26 checks, timing, DRC and LVS among them,
-and fails three: static IR drop (the power grid is too weak for the assumed bump points), the RTL
-comparison (its reader cannot map the write-queue entries, a limit of the check, with the
-equivalence runs standing in) and the record of figures (no recorded run yet). The open items stand in `signoff/pending`.
+routed layout that `make routed` rebuilds from a clean checkout (run r08), the sign-off command
+passes 26 checks, timing, DRC and LVS among them, and leaves two open: static IR drop (the power
+grid is too weak for the assumed bump points) and the RTL comparison (its reader cannot map the
+write-queue entries, a limit of the check, with the equivalence runs standing in). With those
+listed the verdict is SIGNOFF OPEN. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run r05d (routed, RTL of commit 75161b0 with the flow of 54fdfe5) and its whole
-sign-off run r05s, unless the row names another run.
+Figures are from run r08, the whole sign-off of the layout rebuilt from a clean checkout of commit
+b47ff2a (recorded in `runs/signoff.csv`), unless the row names another run. Run r05d is the
+hand-closed layout before it, with its sign-off r05s.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +5.1 ps | r05s |
-| hold at FF (and SS, TT) | WNS >= 0 | +9.6 ps | r05s |
-| cfg_clk (725 MHz, divided) | 1379.31 ps | met | r05s |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +1.7 ps | r08 |
+| hold at FF (and SS, TT) | WNS >= 0 | +9.6 ps | r08 |
+| cfg_clk (725 MHz, divided) | 1379.31 ps | met | r08 |
 | core_clk insertion / skew | 380 / 60 ps | 350.2 / 56.1 ps at SS, 218.1 / 51.2 at FF | r05d, clock_report |
 | cfg_clk insertion / skew | 450 / 60 ps | 367.8 / 33.6 ps at SS | r05d, clock_report |
-| port budgets, slew, capacitance, fanout | specification's | met | r05s (clocks, electrical, sdc) |
+| port budgets, slew, capacitance, fanout | specification's | met | r08 (clocks, electrical, sdc) |
 | header rate, sustained workload | at least 1.0 | 1.0000 | bench |
 | decision latency | at most 8 cycles | 6 cycles | bench |
 | SLVT share | at most 25% | 7.4% | vt-share, r04f |
-| router violations, DRC, LVS | 0, clean | 0, pass, pass | r05s |
-| static IR drop | 3% per rail | 37.0% VDD, 26.2% VSS | r05s (fail) |
+| router violations, DRC, LVS | 0, clean | 0, pass, pass | r08 |
+| static IR drop | 3% per rail | 37.1% VDD, 26.2% VSS | r08 (open) |
 | clock trunks on M6 and M7 only | all trunk wire | 918 um below M6 on 585 nets | r05d, check_manufacturability (fail) |
 | pin-dense cells padded, every fourth M7 track empty | clean | clean | r05d, check_manufacturability |
 | cells (synthesized) | about 80,000 | 72,921 | r05s |
@@ -57,7 +59,6 @@ Open, with figures and reasons in `signoff/pending`:
 - clock-trunk wire below M6, 918 um on 585 nets
 - the sign-off's RTL comparison, which cannot read the write-queue entries
 - the equivalence run on the routed netlist, which ends undecided
-- the record of figures, since no run has passed
 
 The outline is computed by script from the netlist (core 310.66 x 194.13 um at 62.0%). RTL freeze
 is not declared yet, because the RTL comparison and the equivalence run may still call for RTL
