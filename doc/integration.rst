@@ -114,7 +114,7 @@ Sign-off of the block feeds each rail at assumed bump points, one per rail every
 50 um on the block's M9 straps, which is 24 points a rail at the estimated outline.
 The chip's grid must reach the block's straps at those points or closer. The
 block's static drop is held to 3% per rail at TT from those points, with the
-statement of work's macro powers (1.8 mW per table macro, 0.6 mW per count macro,
+specification's macro powers (1.8 mW per table macro, 0.6 mW per count macro,
 2.0 mW for the map) and the cells' power at the sustained workload's activity.
 
 The IR-drop limit is shared between the levels, because the chip's drop from the

@@ -40,6 +40,6 @@ its register sees. The gate needs its own tap balanced with the pin registers.
 The drop was judged with every M9 strap as a feed, so real bump points will make it worse. The
 sign-off's power report gives 150.3 mW in all, of which 116.8 mW are the macros: 84.8 mW from
 the kit's placeholder Liberty of the fakeram views (about 4.0 mW for each 256x128), and 32.0 mW
-from the statement of work's macro powers, which the sign-off adds on top. The grid must be made
+from the specification's macro powers, which the sign-off adds on top. The grid must be made
 stronger where the small count macros sit at the east edge, since the M8 straps run only over the
 macros and the count macros lie between them.

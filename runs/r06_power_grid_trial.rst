@@ -38,10 +38,10 @@ It was left out for three reasons. The router's check left 661 markers on the ne
 spacing markers where stacks of two connects overlap, 3 M8 spacing markers). VDD still missed at
 the count macros. And the layout that met timing had been built on the committed grid.
 
-The sign-off adds the statement of work's macro powers to the kit's placeholder Liberty power of
+The sign-off adds the specification's macro powers to the kit's placeholder Liberty power of
 the fakeram views, so each count macro draws 8.5 mW (7.9 from Liberty, 0.6 from the statement of
 work) through an 8.36 x 28 um footprint, and the macros draw 116.8 mW of the 150.3 mW in all. With
-the statement of work's macro powers alone an intermediate mesh estimated about 1.1% and 1.6%.
+the specification's macro powers alone an intermediate mesh estimated about 1.1% and 1.6%.
 
 The next grid should extend the count macros' M8 beyond their footprint, trim the partial stacks
 at the channel row starts, and be judged in OpenROAD from the DEF, as the sign-off reads it.
