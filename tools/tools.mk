@@ -74,14 +74,26 @@ four-state-netlist: $(DFT_DIR)/cells.f
 	  || { tail -30 $(DFT_DIR)/four_state_netlist.log; exit 1; }
 	@$(call check_pass,$(DFT_DIR)/four_state_netlist.log,FOUR STATE PASS)
 
-# equivalence of the layout's netlist with the RTL; the job runs in the real folder with its inputs in
+# equivalence of the layout's netlist with the RTL; each job runs in the real folder with its inputs in
 # in/, and the synthesis is repeated only for its inner stages, which guide the proof
 EQUIV_DIR = $(DFT_DIR)/equiv
+EQUIV_PLACED = $(DFT_DIR)/5_place.v
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-equiv: $(DFT_NETLIST) tools/equiv.yaml tools/synth_stages.tcl
+# equiv_job TEMPLATE,DIR writes DIR/job.yaml and runs it; only exit 0 with the verdict EQUIVALENT passes
+define equiv_job
+libraries=$$(printf "'%s', " $(EQUIV_LIBS)); \
+  sed -e "s|@LIBRARIES@|$${libraries%, }|" -e "s|@THREADS@|$(DFT_THREADS)|" $(1) > $(2)/job.yaml
+cd "$$(realpath $(2))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep 'Verdict:' run.log || tail -20 run.log; \
+  test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' run.log; }
+endef
+
+# the RTL is proved against the placed netlist, and the routed netlist against that one register by
+# register, since a job against the RTL cannot pair the clock gates that the clock stage copies
+equiv: $(EQUIV_PLACED) $(DFT_NETLIST) tools/equiv.yaml tools/equiv_routed.yaml tools/synth_stages.tcl
 	@test $(words $(EQUIV_LIBS)) -eq 18 || { echo "equiv: $(words $(EQUIV_LIBS)) of 18 Liberty files found"; exit 1; }
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	SYNTH_STAGES=$(EQUIV_DIR)/in/stages $(SYNTH_TOOL) tools/synth_stages.tcl $(EQUIV_DIR)/synth.v \
@@ -92,12 +104,14 @@ equiv: $(DFT_NETLIST) tools/equiv.yaml tools/synth_stages.tcl
 	$(SYNTH_TOOL) ref --top lemur_rpd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --threads $(DFT_THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	scripts/drop_outputs $(DFT_NETLIST) $(EQUIV_DIR)/in/net.v --port scan_out
-	libraries=$$(printf "'%s', " $(EQUIV_LIBS)); \
-	  sed -e "s|@LIBRARIES@|$${libraries%, }|" -e "s|@THREADS@|$(DFT_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep 'Verdict:' run.log || tail -20 run.log; \
-	  test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' run.log; }
+	scripts/drop_outputs $(EQUIV_PLACED) $(EQUIV_DIR)/in/net.v --port scan_out
+	$(call equiv_job,tools/equiv.yaml,$(EQUIV_DIR))
+ifeq ($(DFT_STAGE),final)
+	mkdir -p $(EQUIV_DIR)/routed/in
+	cp $(EQUIV_PLACED) $(EQUIV_DIR)/routed/in/placed.v
+	cp $(DFT_NETLIST) $(EQUIV_DIR)/routed/in/net.v
+	$(call equiv_job,tools/equiv_routed.yaml,$(EQUIV_DIR)/routed)
+endif
 
 # slvt share of the layout's cells, and a netlist over the limit that the check must refuse
 VT_SHARE_CASE = tests/cases/vt_share_slvt_heavy.v
