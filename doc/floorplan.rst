@@ -270,26 +270,43 @@ below the taps take one or two levels.
 Power grid
 ----------
 
-The cell rails are M1 and M2 followpins. The plan was a mesh of M8 straps east to
-west and M9 straps north to south over the whole core. As built, M9 alone carries
-the grid over the standard cells, in VDD and VSS straps 0.96 um wide. Each net
-repeats at a 5.12 um pitch, twenty reserved-track pitches, and the two nets are
-2.56 um apart, so that every strap is centred midway between two reserved M7
-tracks. A via stack from M9 down to the rails then crosses M7 with one column of
-cuts on a free track, never on a reserved one. M8 straps 0.96 um wide at a 10.8 um
-pitch lie over the macros only, where no rail lies below to tie the M9 straps
-together, and the macros' M4 power pins join the M9 straps that cross them. M8
-straps over the standard cells were left out because the grid tool stopped on them,
-with rails under the M8 straps that it could not connect.
+The cell rails are M1 and M2 followpins. M9 straps run north to south over the whole
+core, 2.3 um wide, with VDD and VSS in turn every 13 reserved-track pitches
+(3.328 um). That leaves the 1.0 um that the kit asks beside metal over 1 um wide, and
+centres every strap midway between two reserved M7 tracks, so that the via stack from
+M9 down to each rail crosses M7 with one column of cuts on a free track.
 
-Sign-off feeds each rail at bump points assumed one every 50 um on the M9 straps,
-6 x 4 = 24 points a rail over the outline, as stated in the Integration chapter.
+M8 straps 0.2 um wide run east to west over every rail across the whole core, VDD
+over the VDD rails and VSS over the VSS rails, 0.07 um apart. They join the M9 straps
+through the V8 cuts of the rail stacks and carry current between M9 straps that have
+no bump. The grid tool stops (PDN-0179) when M8 shares a grid with the rails, so the
+flow draws these straps after the grid tool has run, and leaves out any stretch that
+would come near a shape of the other net.
 
-The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The macros take
-16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW, which is 45.7 mA at 0.7 V, or about 1.9 mA a
-bump point. The cells' power comes from the activity of the sustained workload. The
-strap pitch follows from the reserved tracks, not from the drop, and the static
-drop has not yet been measured, because sign-off has not run on a routed layout.
+Over each macro the grid tool draws the same M8 pattern, continuing the straps over
+the rows beside it, and joins it to the M9 straps with cut arrays. M7 straps of least
+width on the middle tracks between reserved tracks take the macro's M4 pins up to M8,
+with the cuts of M5 and M6 on their routing tracks. Over the table and map macros
+they stand on every sixteenth middle track (8.2 um apart for each net), because each
+via stack from a pin takes an M5 and an M6 track from the routes that cross the
+macros. The count macros draw the most current for their size and get one on every
+second middle track. No strap comes within 2 um of a macro's edge, which keeps the
+signal pins on the channel side free. Where an M9 strap crosses a macro's edge, the
+single V8 cuts of the rail stacks beside the macro's cut arrays are taken out,
+because the kit's cut spacing does not allow both. The runs that set these choices
+are r09 and r10.
+
+Sign-off feeds each rail at assumed bumps, one per rail every 50 um with VSS offset
+by 25 um in both directions, as stated in the Integration chapter. Each bump's pad is
+16 um square and lands on every M9 strap of its rail under it, so the sign-off
+configuration lists a feed point every 4 um along each such strap
+(``scripts/bump_points``, from the routed DEF).
+
+The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The specification's
+macro powers are 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW. Sign-off adds them to the power
+that the kit's Liberty views of the macros give, so it counts about 117 mW in the
+macros and 30 mW in the cells at the sustained workload's activity, and the grid is
+sized for that figure. A count macro then draws 8.5 mW through 8.36 x 28 um.
 
 Manufacturability rules
 -----------------------

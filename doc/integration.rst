@@ -110,9 +110,11 @@ in reset.
 Power
 -----
 
-Sign-off of the block feeds each rail at assumed bump points, one per rail every
-50 um on the block's M9 straps, which is 24 points a rail at the estimated outline.
-The chip's grid must reach the block's straps at those points or closer. The
+Sign-off of the block feeds each rail at assumed bumps, one per rail every 50 um,
+with the VSS bumps offset from the VDD bumps by 25 um in both directions (28 VDD and
+24 VSS bumps over the block). Each bump's pad is taken as 16 um square, landing on
+every M9 strap of its rail that it covers. The chip's bumps, or its grid above the
+block, must reach the block's straps at those places or closer. The
 block's static drop is held to 3% per rail at TT from those points, with the
 specification's macro powers (1.8 mW per table macro, 0.6 mW per count macro,
 2.0 mW for the map) and the cells' power at the sustained workload's activity.

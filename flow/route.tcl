@@ -15,6 +15,18 @@ set_propagated_clock [all_clocks]
 # grid stage
 route_clock_trunks
 
+# the via stacks from the macros' pins take M5 and M6 tracks over the macros that the global router
+# counts as free, and the detailed router then left shorts on M6 there
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  set_global_routing_region_adjustment $area -layer M5 -adjustment 0.2
+  set_global_routing_region_adjustment $area -layer M6 -adjustment 0.2
+}
+
 # global route: an overflow stops the stage here
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
