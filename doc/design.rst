@@ -197,6 +197,12 @@ age with ``AGE_LIMIT`` itself and sends one bit to the sweep. For every valid en
 whose age is greater than ``AGE_LIMIT`` the unit then picks an invalidation for
 that way's queue, one a cycle, and it enters the queue at the next edge.
 
+The sweep and the ways read ``AGE_LIMIT`` through a copy in ``core_clk`` registers,
+so a new limit takes effect one core cycle after the register write. The register
+itself is on ``cfg_clk``, whose tree ends about 90 ps after the ``core_clk`` tree,
+and the path from it through the sweep's enable into the queues was the worst
+setup path of run r10.
+
 From the sweep's read until the invalidation enters the queue, the unit watches its
 set and way. If a write to them was queued at the read, or is formed, drained or
 queued in that window, the invalidation is dropped. This covers a release and a new

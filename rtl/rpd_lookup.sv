@@ -88,6 +88,7 @@ module rpd_lookup
   logic                   write_alloc_e6;
   logic [WORKER_BITS-1:0] worker_e6;
 
+  logic [TIME_BITS-1:0]   age_limit_core;
   logic                   aging_on;
   logic                   sweep_ready;
   logic [SET_BITS-1:0]    aging_set;
@@ -238,7 +239,7 @@ module rpd_lookup
       .aging_set(way_aging_set[w]),
       .aging_match(aging_match[w]),
       .time_now(time_now),
-      .age_limit(age_limit),
+      .age_limit(age_limit_core),
       .aging_old(aging_old[w]),
       .engine_ready(engine_ready),
       .engine_target(engine_target[w]),
@@ -320,8 +321,12 @@ module rpd_lookup
   assign event_allocation = write_valid_e4 && write_alloc_e4;
   assign event_release = write_valid_e4 && !write_alloc_e4;
 
-  // aging sweep and time
-  assign aging_on = age_limit != '0;
+  // aging sweep and time; the cfg_clk tree ends about 90 ps after the core_clk tree, so the
+  // sweep and the way compares read AGE_LIMIT through core_clk registers, one core cycle later
+  always_ff @(posedge clk) begin
+    age_limit_core <= age_limit;
+    aging_on <= age_limit != '0;
+  end
 
   rpd_aging u_aging (
     .clk(clk),
