@@ -9,15 +9,15 @@ CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 # lock, design and bench, without layout
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
 # the same with mutants, as CI runs it
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed layout
 early: $(FLOW_DIR)/5_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # the routed result against signoff/pending, and a hand-written bad result that must be refused
 FLOW_CASE = tests/cases/flow_case
@@ -45,7 +45,7 @@ ci:
 # the whole sign-off: layout to GDS, the sign-off command, then the project's own checks
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/signoff.log 2>&1; tail -40 $(SIGNOFF_OUT)/signoff.log
+	-signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/signoff.log 2>&1; tail -40 $(SIGNOFF_OUT)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 	@tail -1 $(SIGNOFF_OUT)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || { echo "sign-off did not pass or stay open"; exit 1; }
 
