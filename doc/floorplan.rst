@@ -296,6 +296,13 @@ single V8 cuts of the rail stacks beside the macro's cut arrays are taken out,
 because the kit's cut spacing does not allow both. The runs that set these choices
 are r09 and r10.
 
+The plan took the macro pins straight up to the M9 straps. One column of cuts under
+each M9 strap, which is all that the reserved M7 tracks leave, reaches too few pins of
+a count macro (6.83% estimated drop in run r09), so the M7 straps over the macros are
+a deviation from the plan. They stand only inside the macro outlines, where no row
+lies below and the reserved tracks stay free, and the floorplan targets allow supply
+straps on M7 there and nowhere else.
+
 Sign-off feeds each rail at assumed bumps, one per rail every 50 um with VSS offset
 by 25 um in both directions, as stated in the Integration chapter. Each bump's pad is
 16 um square and lands on every M9 strap of its rail under it, so the sign-off
@@ -323,7 +330,11 @@ Manufacturability rules
        least width and double spacing. The kit's width table for M6 and M7 has no
        double width (0.032 um, then 0.160 um). Each trunk net also gets a layer range
        of its own, because the router's clock layer range lets nets into clock gates
-       leave M6 and M7.
+       leave M6 and M7. The router keeps a net with a non-default rule to its own
+       layers only loosely, so the trunks are detailed-routed first and alone, with
+       M6 and M7 as the only routing layers and every other net held, and the other
+       nets then around them, in the route stage and in each ECO round. Leaf nets
+       keep to M2 to M5.
    * - padding
      - scan flops, clock gates and AOI or OAI cells of four or more inputs are found by
        their Liberty pins and padded by one site (0.054 um) on each side before every
@@ -337,11 +348,12 @@ kit file. A report from the routed database shows that all clock-trunk wire is o
 M6 and M7, that every pin-dense cell is padded and that the reserved tracks are
 empty, and ``make signoff`` fails where one is not met. The report counts apart the
 via-stack landings, trunk wire below M6 within 0.1 um of the outline of a cell on
-the net, where the stack from M6 lands on that cell's pin. On routed run r05 every
-one of the 26,224 pin-dense cells was padded and the reserved tracks were empty,
-but 918 um of trunk wire lay on M2 to M5 outside the landings (against 18,969 um on
-M6 and M7, and 170 um of landings), nearly all of it vertical M5 runs along the
-channels that the router did not keep on M7, so the trunk rule is not yet met.
+the net, where the stack from M6 lands on that cell's pin. On routed run r05, 918 um
+of trunk wire lay on M2 to M5 outside the landings, nearly all of it vertical M5 runs
+along the channels. With the trunks routed first (run r12), 0.9 um is left on four
+nets: short pin-access pieces on M5 beside three trunk cells and 0.068 um of the
+``core_clk`` port's own M5 pin, against 21,561 um on M6 and M7. Every pin-dense cell
+is padded and the reserved tracks are empty.
 
 Budgets
 -------

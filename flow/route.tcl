@@ -56,7 +56,8 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -group_path_count 10 -format end > $report_dir/groute_setup_ends.rpt
 
-# detailed route, antennas and fill
+# detailed route, trunks first, then antennas and fill
+route_trunks_first
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/route_antenna.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -86,10 +86,10 @@ proc pad_dense_cells {} {
 # kit's width table on M6 and M7 (0.032, then 0.160 um) has no double width, and the router writes such
 # wires back at the least width without the spacing, so the rule keeps the width and doubles the
 # spacing. The nets are found by walking each clock network from its source through buffers, gates and
-# the test clock mux; a net that reaches no register or macro is a trunk net. The router's clock layer
-# range alone lets nets into clock gates leave M6 and M7, so each trunk net also gets its own range
-# where the tool has a command for it.
-proc clock_trunk_nets {} {
+# the test clock mux; a net that reaches no register or macro is a trunk net, and one that does is a
+# leaf net. The router's clock layer range alone lets nets into clock gates leave M6 and M7, so each
+# trunk net also gets its own range where the tool has a command for it, and each leaf net M2 to M5.
+proc clock_network_nets {} {
   set block [ord::get_db_block]
   set pending {}
   foreach clock [all_clocks] {
@@ -100,6 +100,7 @@ proc clock_trunk_nets {} {
   }
   set seen {}
   set trunks {}
+  set leaves {}
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -119,9 +120,17 @@ proc clock_trunk_nets {} {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       }
     }
-    if {!$reaches_sink} { lappend trunks $net }
+    if {$reaches_sink} {
+      lappend leaves $net
+    } else {
+      lappend trunks $net
+    }
   }
-  return $trunks
+  dict create trunks $trunks leaves $leaves
+}
+
+proc clock_trunk_nets {} {
+  dict get [clock_network_nets] trunks
 }
 
 proc route_clock_trunks {} {
@@ -129,16 +138,49 @@ proc route_clock_trunks {} {
     create_ndr -name clock_trunk -spacing {M6:M7 *2}
   }
   set_routing_layers -signal M2-M7 -clock M6-M7
-  set trunks [clock_trunk_nets]
+  set clock_nets [clock_network_nets]
+  set trunks [dict get $clock_nets trunks]
+  set leaves [dict get $clock_nets leaves]
   foreach net $trunks {
     $net setSigType CLOCK
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
   if {[info commands keep_net_layers] ne ""} {
     keep_net_layers [lmap net $trunks { $net getName }] M6-M7
+    keep_net_layers [lmap net $leaves { $net getName }] M2-M5
   } else {
     puts "rules: no command for the layers of single nets; trunks keep to the clock layer range alone"
   }
-  puts "rules: [llength $trunks] clock trunk nets on M6 and M7"
+  puts "rules: [llength $trunks] clock trunk nets on M6 and M7, [llength $leaves] leaf nets on M2 to M5"
   return $trunks
+}
+
+# detailed routing holds a net with a non-default rule to its own layers only loosely: routed with the
+# rest, trunks ran on M5 and M3 for about 900 um, mostly along the channels. A trunk at double spacing
+# fits only the middle track between two reserved M7 tracks, and the supply stacks take some of those.
+# So the trunks are routed first and alone, with M6 and M7 as the only routing layers, while the other
+# nets are held as special nets, which the routers pass over; those are then routed around the trunks.
+proc route_trunks_first {} {
+  set block [ord::get_db_block]
+  set trunks [route_clock_trunks]
+  set trunk_names {}
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk_names [$net getName]]} continue
+    $net setSpecial
+    lappend held $net
+  }
+  set_routing_layers -signal M6-M7 -clock M6-M7
+  global_route
+  detailed_route
+
+  foreach net $held {
+    $net clearSpecial
+  }
+  route_clock_trunks
+  global_route
+  puts "rules: [llength $trunks] clock trunk nets routed ahead of [llength $held] other nets"
 }
