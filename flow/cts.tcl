@@ -558,6 +558,16 @@ proc mean_latency {pins} {
   }
   expr {$sum / [llength $pins]}
 }
+proc window_centre {pins} {
+  set earliest inf
+  set latest -inf
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  expr {($earliest + $latest) / 2}
+}
 # taps as {driver, input pin, output net}: a gate's clock pin and gated net, or a leaf buffer's input and net;
 # delay cells are picked by their slow-corner delay at a light load, and the target is fixed in the
 # first round so that a cell that overshoots does not pull the others after it
@@ -623,7 +633,9 @@ foreach cell $delay_cells {
 }
 
 # shift: the test clock reaches the cfg registers through the mux, so its input is delayed until
-# they fall in the core_clk window; the mux's functional delay stands in for its test delay
+# the middle of their window meets the middle of the core_clk window, since the skew in shift spans
+# both; the mux's functional delay stands in for its test delay. Aimed at the core_clk mean, the
+# cfg registers came out 0.4 ps early of the window after routing (run r12)
 proc sinks_of {clock} {
   set pins {}
   foreach tap $::taps {
@@ -631,16 +643,16 @@ proc sinks_of {clock} {
   }
   return $pins
 }
-set core_mean [mean_latency [sinks_of core_clk]]
-set cfg_mean [mean_latency [sinks_of cfg_clk]]
+set core_middle [window_centre [sinks_of core_clk]]
+set cfg_middle [window_centre [sinks_of cfg_clk]]
 set mux_name [$mux getName]
 set mux_input [get_pins -of_objects [get_nets -of_objects $cfg_source] -filter "direction == input"]
-set behind_mux [expr {$cfg_mean - [get_property $mux_input arrival_max_rise]}]
+set behind_mux [expr {$cfg_middle - [get_property $mux_input arrival_max_rise]}]
 set test_pin [get_pins $mux_name/[[$mux_test_term getMTerm] getName]]
 for {set round 1} {$round <= 12} {incr round} {
-  set shift_mean [expr {[get_property $test_pin arrival_max_rise] + $behind_mux}]
-  set short [expr {$core_mean - $shift_mean}]
-  puts [format "clock: shift estimate, cfg registers %.1f against the core_clk mean %.1f" $shift_mean $core_mean]
+  set shift_middle [expr {[get_property $test_pin arrival_max_rise] + $behind_mux}]
+  set short [expr {$core_middle - $shift_middle}]
+  puts [format "clock: shift estimate, middle of the cfg registers %.1f against the middle of core_clk %.1f" $shift_middle $core_middle]
   set cell [delay_cell $short]
   if {$short < $tolerance || $cell eq ""} break
   lassign $root_location x y
