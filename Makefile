@@ -180,6 +180,10 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 	  echo "check_floorplan passed tests/cases/targets_decisions_west.toml, which puts the decision pins on the wrong edge"; \
 	  exit 1; \
 	fi
+	@if $(CHECK_FLOORPLAN) --targets tests/cases/targets_no_macro_straps.toml > $(FLOW_DIR)/check_floorplan_straps_case.log; then \
+	  echo "check_floorplan passed tests/cases/targets_no_macro_straps.toml, which allows no supply strap on M7"; \
+	  exit 1; \
+	fi
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     -pitch [expr {2 * $groups * $reserved_pitch}] -offset $m7_offset
   add_pdn_stripe -grid $grid -layer M8 -width 0.2 -spacing 0.07 -pitch 0.54 -offset $m8_offset
   add_pdn_connect -grid $grid -layers {M4 M7} -cut_pitch 0.078 -ongrid {M5 M6}
-  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078 -max_rows 1
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 

@@ -43,6 +43,10 @@ its wires taken off, the powers of r08's sign-off power run and the bump points 
    * - the same, one M7 strap a net a macro
      - not run
      - stopped: 66 markers
+   * - no M7 straps: M9 straps down to the macro pins as the plan has it, M8 as above but cut
+       around the macro stacks
+     - 6.83% / 8.49%
+     - not laid out
    * - every sixteenth track, on the tracks, 2 um clear, M5 and M6 over the macros at 80% for
        the global router
      - 1.66% / 2.39% (routed)
@@ -67,3 +71,11 @@ detailed router left shorts on M6 beside the macro pins and over the south macro
 and keeping them 2 um from the macro edges did not clear them, nor did fewer straps. The global
 router counted the tracks over the macros as free; with 20% of M5 and M6 over each macro taken off
 its capacity (``set_global_routing_region_adjustment``), detailed routing ended with no marker.
+
+The plan takes the macro pins straight up to the M9 straps. That was tried last: with one column
+of cuts on the middle track under each M9 strap and 2 um kept clear of the macro edges, a count
+macro (8.5 mW through 8.36 x 28 um) reaches only one or two M9 straps, and the estimate read
+6.83% and 8.49% at ``u_load.u_count_high``. A wider via array under an M9 strap would cross the
+reserved M7 tracks. So the macros keep their M7 straps, which stand only over the macros, where no
+row lies below and the reserved tracks stay free, and the floorplan targets allow supply straps on
+M7 there and nowhere else.
