@@ -3,9 +3,11 @@
 SIGNOFF_CONFIG = signoff/lemur_rpd.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 8
+# --record writes the run's figures to runs/signoff.csv, for a run that sets the record
+SIGNOFF_FLAGS =
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
-.PHONY: bench function early check-flow ci signoff own-checks power-sources readme-picture
+.PHONY: bench function early check-flow ci signoff own-checks power-sources ir-estimate readme-picture
 
 # lock, design and bench, without layout
 bench:
@@ -45,7 +47,7 @@ ci:
 # the whole sign-off: layout to GDS, the sign-off command, then the project's own checks
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/signoff.log 2>&1; tail -40 $(SIGNOFF_OUT)/signoff.log
+	-signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/signoff.log 2>&1; tail -40 $(SIGNOFF_OUT)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 	@tail -1 $(SIGNOFF_OUT)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)" || { echo "sign-off did not pass or stay open"; exit 1; }
 
@@ -62,6 +64,17 @@ own-checks:
 # assumed bump points for the sign-off's IR drop, from the routed DEF; the file is committed
 power-sources: $(FINAL_DIR)/lemur_rpd.def
 	scripts/bump_points --def $< --out signoff/power_sources.toml
+
+# the grid tool's own drop analysis with the cell powers of the last whole sign-off, to judge a grid
+# in minutes; the sign-off's ir check stays the verdict
+IR_DIR = $(BUILD)/ir
+ir-estimate: $(FINAL_DIR)/lemur_rpd.def
+	@test -f $(SIGNOFF_OUT)/whole/power/instances.tsv || { echo "ir-estimate: no power run in $(SIGNOFF_OUT)/whole"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	scripts/bump_points --def $< --out $(IR_DIR)/sources.toml
+	IR_DB=$(LAST_ECO) IR_POWER=$(SIGNOFF_OUT)/whole/power/instances.tsv IR_SOURCES=$(IR_DIR)/sources.toml \
+	  IR_OUT=$(IR_DIR) IR_BUMP_UM=0.5 $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(IR_DIR)/ir.log \
+	  -exit scripts/ir_estimate.tcl > /dev/null 2>&1; status=$$?; grep '^ir_estimate' $(IR_DIR)/ir.log; exit $$status
 
 # the README's small picture of the routed layout, committed
 readme-picture: $(FINAL_DIR)/lemur_rpd.def scripts/routed_picture.tcl
