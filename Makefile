@@ -9,8 +9,9 @@ LAYOUT_NETLIST = $(NETLIST)
 RTL = rtl/rpd_pkg.sv $(filter-out rtl/rpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/lemur_rpd_func.sdc
 
-# an empty CORE_SIZE sizes the core from the netlist; "298 186" gives the plan's core in um
-CORE_SIZE =
+# core in um, fixed at RTL freeze: the outline that the floorplan stage computed from the frozen
+# netlist for 62% starting utilization at 1.6:1 (run r10); an empty CORE_SIZE computes it again
+CORE_SIZE = 310.932 194.4
 
 # scripted ECO rounds after routing, each from the database of the one before
 ECO_ROUNDS = 3

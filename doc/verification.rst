@@ -417,18 +417,26 @@ Netlist checks
      - pass on the RTL, fail on the placed and routed netlists, because ``scan_out`` is
        unknown in functional mode on 7 of 8 chains, whose last flop has no reset
    * - equivalence (``make equiv``)
-     - the placed and the routed netlist against the RTL, ``scan_en`` held at 0 and
-       ``scan_out`` left out
-     - placed netlist proved equal; routed netlist of run r05d undecided
+     - the placed netlist against the RTL (``scan_en`` held at 0, ``scan_out`` left
+       out), then the routed netlist against the placed one, register by register,
+       with the scan paths
+     - both proved equal on the layout of run r11
    * - SLVT share (``make vt-share``)
      - SLVT cells as a share of all cells, without tap, fill and decap cells
      - 6.4% placed, 7.4% routed, against at most 25%
 
 The first runs were made on netlists of the RTL as it stood before commit 4b86dc7. On the layout
 of run r05d, with scan_out gated by scan_mode, the scan shift simulation of all eight chains and
-the four-state run pass on the routed netlist. The equivalence run proves the placed netlist of that
-flow equal to the RTL, and ends undecided on the routed netlist (an open item); the sign-off's own
-equiv check proves the routed netlist equal to the synthesized one.
+the four-state run pass on the routed netlist.
+
+A single proof of the routed netlist against the RTL ends undecided. The clock stage copies 75
+clock gates into further regions, and a proof from the RTL cannot pair the latches of the copies,
+so it finds no relation between the registers. The proof therefore runs in two steps through the
+placed netlist. The second step pairs registers by name and assumes that copies of a gate power
+up alike, which holds because the gate's latch follows its enable while the clock is low. Two
+mutated routed netlists (an output buffer turned into an inverter, and a copied gate fed from
+another entry's enable) were refused by that step. The sign-off's own equiv check proves the
+routed netlist equal to the synthesized one as well.
 
 Sign-off runs
 -------------
