@@ -62,6 +62,14 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 5
 use_hold_cells
 repair_timing -hold -hold_margin 5
+
+# hold cells are slow: one drove its load 3 ps over its slew limit at sign-off (run r12b), so slews
+# within 10% of a limit are repaired once more after the hold repair, and hold after that
+set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*xp67_ASAP7_75t_*}]
+unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
+repair_design -slew_margin 10
+use_hold_cells
+repair_timing -hold -hold_margin 5
 pad_dense_cells
 detailed_placement -max_displacement 10
 check_placement
