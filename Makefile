@@ -24,7 +24,7 @@ ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
 
-.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report
 .DELETE_ON_ERROR:
 
@@ -185,6 +185,30 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 	  echo "check_floorplan passed tests/cases/targets_no_macro_straps.toml, which allows no supply strap on M7"; \
 	  exit 1; \
 	fi
+
+# hand-off views from the routed database: abstract, a timing model for each corner, constraints.
+# The models are written without the input driving cells, which would else count into every arc
+VIEWS_DIR = $(FINAL_DIR)/views
+VIEW_CORNERS = slow typical fast
+
+views: $(VIEWS_DIR)/lemur_rpd.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lemur_rpd_$(corner).lib)
+	cp $(SDC_FUNC) constraints/lemur_rpd_shift.sdc $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+$(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/lemur_rpd_%.lib: $(FINAL_DIR)/lemur_rpd.def $(VIEWS_DIR)/model.sdc flow/views.tcl
+	STAGE_INPUT=$(LAST_ECO) STAGE_OUTPUT=$(VIEWS_DIR)/scratch SDC_FILE=$(VIEWS_DIR)/model.sdc CORNERS=$* \
+	  VIEW_CORNER=$* VIEW_SPEF=$(FINAL_DIR)/lemur_rpd.spef VIEW_LIB=$@ \
+	  VIEW_LEF=$(if $(filter slow,$*),$(VIEWS_DIR)/abstract.lef) \
+	  $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$*.log) > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+# the abstract writer obstructs all of M7, and the chip routes on the reserved tracks
+$(VIEWS_DIR)/lemur_rpd.lef: $(VIEWS_DIR)/lemur_rpd_slow.lib scripts/open_reserved_tracks
+	scripts/open_reserved_tracks --lef $(VIEWS_DIR)/abstract.lef --def $(FINAL_DIR)/lemur_rpd.def --out $@
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -3,8 +3,8 @@ Integration
 
 Lemur-RPD is delivered as one hardened block, ``lemur_rpd``, placed once for each
 ingress pipeline. Its outline is fixed at RTL freeze from the frozen netlist by the
-rule of the Floorplan and clocking chapter (a core of 310.66 x 194.13 um in run
-r05d). Signals use M1 to M7 inside the block, and M8 and M9 carry its power.
+rule of the Floorplan and clocking chapter, a core of 310.932 x 194.400 um (die
+315.252 x 198.720 um) from run r10. Signals use M1 to M7 inside the block, and M8 and M9 carry its power.
 
 Views
 -----
@@ -28,8 +28,14 @@ Views
    * - SDC
      - the block's constraints for func and shift
 
-``make`` builds all six from the routed database. Figures in the Liberty views
-that rest on the macros' typical-only timing are estimates.
+``make final`` builds the GDS, the netlist and the SPEF, and ``make views`` the
+abstract, the three timing models (one corner a session, from the functional SDC
+without its input driving cells, which would else count into every arc) and copies of
+the two SDC files, all from the routed database. The abstract writer obstructs the
+whole of M7, so ``scripts/open_reserved_tracks`` then opens every fourth track for the
+chip's routes. The timing models leave out the path exceptions with ``-through`` or
+``-to``, and so may be too tight there. Figures in the Liberty views that rest on the
+macros' typical-only timing are estimates.
 
 Pins and edges
 --------------
