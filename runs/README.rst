@@ -120,3 +120,35 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,150
+   * - r09
+     - power mesh
+     - ECO, three rounds (own builds)
+     - -126.0 (first mesh), -13.7 (last)
+     - +9.8 (last)
+     - none on the tracks (1,443 over the capacity cut over the macros, last mesh)
+     - 0 (first and last), 43 to 66 markers in between
+     -
+   * - r10
+     - age limit path
+     - ECO, three rounds
+     - +6.9 / 0
+     - +9.2
+     - none on the tracks (733 over the cut capacity)
+     - 0
+     -
+   * - r11
+     - sign-off of r10
+     - sign-off
+     - +7.8 (sign-off)
+     - +7.8 (sign-off)
+     - as r10
+     - 0, 10 V7.M7.EN.1 markers of the deck
+     - 16,214
+   * - r12
+     - trunks, shift skew
+     - ECO, three rounds (r12a, r12b)
+     - +12.1 (r12a), +6.6 / 0 (r12b)
+     - +7.8 (r12a), +9.4 (r12b)
+     - none on the tracks (707 over the cut capacity, r12b)
+     - 0
+     -

@@ -79,3 +79,7 @@ macro (8.5 mW through 8.36 x 28 um) reaches only one or two M9 straps, and the e
 reserved M7 tracks. So the macros keep their M7 straps, which stand only over the macros, where no
 row lies below and the reserved tracks stay free, and the floorplan targets allow supply straps on
 M7 there and nowhere else.
+
+With that adjustment the global router's final report counts overflow against the reduced
+capacity (1,443 tracks on M6 over the macros in this run) while no gcell edge is short of real
+tracks (``0 edges short of tracks``), and detailed routing starts from there.
