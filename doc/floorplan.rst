@@ -32,8 +32,11 @@ from the frozen netlist.
    * - r04f, routed
      - 310.50 x 194.13
      - 62.0%
-   * - r05, last routed run
+   * - r05, last routed run before the freeze
      - 310.66 x 194.13
+     - 62.0%
+   * - r10, frozen RTL, fixed from then on
+     - 310.932 x 194.400
      - 62.0%
 
 The sizes below use the estimate of 9,800 um2 of cells made before synthesis, which
@@ -227,10 +230,9 @@ serves every ``cfg_clk`` register. Its insertion is measured from the ``core_clk
 port to every ``cfg_clk`` sink and is at most 450 ps, and its sinks lie within a
 60 ps window.
 
-The current figures are those of routed run r05 in functional mode, measured on the
-routed layout with extracted parasitics. Both clocks meet both limits at every
-corner, in shift mode too, where ``core_clk`` reads within 1 ps of the functional
-figures.
+The current figures are those of run r13 in functional mode, measured on the routed
+layout with extracted parasitics. Both clocks meet both limits at every corner, in
+shift mode too, where ``core_clk`` reads the same as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -243,27 +245,27 @@ figures.
      - Result
    * - ``core_clk``
      - SS
-     - 350.2 / 380
-     - 56.1 / 60
+     - 360.2 / 380
+     - 56.0 / 60
      - met
    * - ``core_clk``
      - TT
-     - 264.9 / 380
-     - 51.1 / 60
+     - 267.4 / 380
+     - 43.9 / 60
      - met
    * - ``core_clk``
      - FF
-     - 218.1 / 380
-     - 51.2 / 60
+     - 219.6 / 380
+     - 44.5 / 60
      - met
    * - ``cfg_clk``
      - SS
-     - 367.8 / 450
-     - 33.6 / 60
+     - 380.6 / 450
+     - 36.8 / 60
      - met
 
-The skew is set by the gated taps of the north-west way, the farthest from the root,
-against ungated registers near it. Because global placement keeps each way's
+The latest sinks are the clock pins of the table macros (way 1, bank 1 in run r13),
+and the earliest are write-queue registers of the ways. Because global placement keeps each way's
 registers in its channel, only 74 gates need a copy in a second region, and the trees
 below the taps take one or two levels.
 
@@ -293,8 +295,11 @@ macros. The count macros draw the most current for their size and get one on eve
 second middle track. No strap comes within 2 um of a macro's edge, which keeps the
 signal pins on the channel side free. Where an M9 strap crosses a macro's edge, the
 single V8 cuts of the rail stacks beside the macro's cut arrays are taken out,
-because the kit's cut spacing does not allow both. The runs that set these choices
-are r09 and r10.
+because the kit's cut spacing does not allow both. One V7 cut joins an M7 strap to
+each M8 strap that it crosses, since with three the strap ends kept too little M7
+past the last cut (run r11). The stacks over the macros take tracks that the global
+router would count as free, so it sees 20% less M5 and M6 over each macro. The runs
+that set these choices are r09 to r11.
 
 The plan took the macro pins straight up to the M9 straps. One column of cuts under
 each M9 strap, which is all that the reserved M7 tracks leave, reaches too few pins of
@@ -313,7 +318,8 @@ The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The specification'
 macro powers are 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW. Sign-off adds them to the power
 that the kit's Liberty views of the macros give, so it counts about 117 mW in the
 macros and 30 mW in the cells at the sustained workload's activity, and the grid is
-sized for that figure. A count macro then draws 8.5 mW through 8.36 x 28 um.
+sized for that figure. A count macro then draws 8.5 mW through 8.36 x 28 um. Run r13
+read 1.76% on VDD and 1.72% on VSS, both at the north count macro.
 
 Manufacturability rules
 -----------------------

@@ -408,26 +408,26 @@ Netlist checks
    * - scan shift (``make scan-sim``)
      - a pattern shifted at 200 MHz through each of the 8 chains of the placed and the
        routed netlist, checking its length and its data at ``scan_out``
-     - pass on both: six chains of 3,505 flops, one of 3,503 and one of 417, each
-       inverting
+     - pass on the routed netlist of run r13: seven chains of 3,629 core flops and one
+       of 417 cfg flops, each inverting
    * - four-state run (``make four-state``)
      - a short run from an all-unknown start, in which ``cfg_clk`` must be known and no
        control output (``hdr_ready``, ``dec_valid``, ``cfg_phase``, the AXI ready and
        valid outputs and ``scan_out``) may be unknown after reset
-     - pass on the RTL, fail on the placed and routed netlists, because ``scan_out`` is
-       unknown in functional mode on 7 of 8 chains, whose last flop has no reset
+     - pass on the RTL and on the routed netlist of run r13 (``scan_out`` is gated by
+       ``scan_mode``)
    * - equivalence (``make equiv``)
      - the placed netlist against the RTL (``scan_en`` held at 0, ``scan_out`` left
        out), then the routed netlist against the placed one, register by register,
        with the scan paths
-     - both proved equal on the layout of run r11
+     - both proved equal on the layout of run r13
    * - SLVT share (``make vt-share``)
      - SLVT cells as a share of all cells, without tap, fill and decap cells
-     - 6.4% placed, 7.4% routed, against at most 25%
+     - 6.4% routed (run r13), against at most 25%
 
-The first runs were made on netlists of the RTL as it stood before commit 4b86dc7. On the layout
-of run r05d, with scan_out gated by scan_mode, the scan shift simulation of all eight chains and
-the four-state run pass on the routed netlist.
+The four-state run first failed on the netlists, because ``scan_out`` was unknown in functional
+mode on 7 of 8 chains, whose last flop has no reset; since ``scan_out`` is gated by ``scan_mode``
+(layout r05d on), it passes.
 
 A single proof of the routed netlist against the RTL ends undecided. The clock stage copies 75
 clock gates into further regions, and a proof from the RTL cannot pair the latches of the copies,
@@ -441,7 +441,10 @@ routed netlist equal to the synthesized one as well.
 Sign-off runs
 -------------
 
-The whole sign-off (run r05s) ran on the routed layout of r05d: the testbench on the synthesized
-and routed netlists from random starts (gatesim), timing in both modes at every corner,
-electrical, grid, DRC and LVS pass, and static IR drop fails. The RTL comparison has not yet run
-on a layout of the current RTL.
+The whole sign-off (run r05s) first ran on the routed layout of r05d, and static IR drop failed
+there. On the frozen RTL, ``make signoff`` ran end to end from a clean checkout (run r13): 27
+checks pass, among them the testbench on the synthesized and routed netlists from random starts
+(gatesim), timing in both modes at every corner, electrical, grid, static IR drop, DRC and LVS,
+and the RTL comparison stays open as a limit of its reader (``signoff/pending``). The project's
+own checks in that run pass but the manufacturability report, which finds 0.86 um of clock-trunk
+wire below M6.

@@ -152,3 +152,11 @@ out the macros (24,496 um2).
      - none on the tracks (707 over the cut capacity, r12b)
      - 0
      -
+   * - r13
+     - make signoff
+     - make signoff from a clean checkout
+     - +9.9 (sign-off)
+     - +8.8 (sign-off)
+     - none on the tracks (707 over the cut capacity)
+     - 0
+     - 16,255

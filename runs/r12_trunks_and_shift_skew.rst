@@ -52,5 +52,14 @@ The trunk wire left below M6 is four pieces of M5 under 0.32 um each: pin access
 ``clock_test_delay38374``, ``clock_leaf_east_south_1_3`` and ``clock_column_channel_2``, and
 0.068 um inside the ``core_clk`` port's own M5 pin. They stay listed in ``signoff/pending``.
 
+A whole sign-off of r12b passed everything but the electrical check, where one hold cell's output
+was 3 ps over its Liberty slew limit::
+
+    fail slew/func/SS: 1 pins over; worst hold46083/Y 0.3232 ns (at most 0.32)
+
+Each ECO round now repairs slews within 10% of a limit after the hold repair, and hold once more.
+That rebuild (r12c) kept setup at +6.6 ps and hold at +9.4 ps after the rounds, and its electrical
+check passed.
+
 The RTL is frozen at this run. The floorplan stage computed the outline from the frozen netlist,
 core 310.932 x 194.400 um for 62.0% starting utilization at 1.6:1, and the Makefile now fixes it.

@@ -9,60 +9,66 @@ an AXI4-Lite control port at half the core clock.
 
 ![routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL, testbench, models and flow are complete at full size. On the
-routed layout that `make routed` rebuilds from a clean checkout (run r08), the sign-off command
-passes 26 checks, timing, DRC and LVS among them, and leaves two open: static IR drop (the power
-grid is too weak for the assumed bump points) and the RTL comparison (its reader cannot map the
-write-queue entries, a limit of the check, with the equivalence runs standing in). With those
-listed the verdict is SIGNOFF OPEN. The open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen and the outline fixed (core 310.932 x 194.400 um,
+62.0% starting utilization at 1.6:1). `make signoff` ran end to end from a clean checkout (run
+r13): the sign-off command passes 27 checks, timing in both modes at SS, TT and FF, static IR
+drop, DRC and LVS among them, and leaves one open, the RTL comparison, whose reader cannot map the
+write-queue entries (a limit of the check, with the equivalence run standing in). The verdict is
+SIGNOFF OPEN. Of the project's own checks, all pass but the trunk rule, which leaves 0.86 um of
+trunk wire below M6. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run r08, the whole sign-off of the layout rebuilt from a clean checkout of commit
-b47ff2a (recorded in `runs/signoff.csv`), unless the row names another run. Run r05d is the
-hand-closed layout before it, with its sign-off r05s.
+Figures are from run r13: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout (the flow
+built from commit 1b2b328, the sign-off and the project's own checks from commit 2829e44, whose
+flow files are the same). The figures are recorded in `runs/signoff.csv`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +1.7 ps | r08 |
-| hold at FF (and SS, TT) | WNS >= 0 | +9.6 ps | r08 |
-| cfg_clk (725 MHz, divided) | 1379.31 ps | met | r08 |
-| core_clk insertion / skew | 380 / 60 ps | 350.2 / 56.1 ps at SS, 218.1 / 51.2 at FF | r05d, clock_report |
-| cfg_clk insertion / skew | 450 / 60 ps | 367.8 / 33.6 ps at SS | r05d, clock_report |
-| port budgets, slew, capacitance, fanout | specification's | met | r08 (clocks, electrical, sdc) |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +9.9 ps | sign-off slack |
+| hold at FF (and SS, TT) | WNS >= 0 | +8.8 ps | sign-off slack |
+| cfg_clk (725 MHz, divided) | 1379.31 ps | met | sign-off slack |
+| core_clk insertion / skew, both modes | 380 / 60 ps | 360.2 / 56.0 ps at SS, 219.6 / 44.5 at FF | clock_report |
+| cfg_clk insertion / skew | 450 / 60 ps | 380.6 / 36.8 ps at SS | clock_report |
+| port budgets, slew, capacitance, fanout | specification's | met | sign-off clocks, electrical, sdc |
 | header rate, sustained workload | at least 1.0 | 1.0000 | bench |
 | decision latency | at most 8 cycles | 6 cycles | bench |
-| SLVT share | at most 25% | 7.4% | vt-share, r04f |
-| router violations, DRC, LVS | 0, clean | 0, pass, pass | r08 |
-| static IR drop | 3% per rail | 37.1% VDD, 26.2% VSS | r08 (open) |
-| clock trunks on M6 and M7 only | all trunk wire | 918 um below M6 on 585 nets | r05d, check_manufacturability (fail) |
-| pin-dense cells padded, every fourth M7 track empty | clean | clean | r05d, check_manufacturability |
-| cells (synthesized) | about 80,000 | 72,921 | r05s |
-| starting utilization | 62% at 1.6:1 | 62.0%, core 310.66 x 194.13 um | r05d |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | r05s |
-| line and branch coverage | 90% | 100%, 99.7% | r05s |
+| static IR drop | 3% per rail | 1.76% VDD, 1.72% VSS | sign-off ir |
+| router violations, DRC, LVS | 0, clean | 0, pass, pass | sign-off routing, drc, lvs |
+| clock trunks on M6 and M7 only | all trunk wire | 0.86 um below M6 on 4 nets, 21,561 um on M6 and M7 | check_manufacturability (fail) |
+| pin-dense cells padded, every fourth M7 track empty | clean | clean | check_manufacturability |
+| SLVT share | at most 25% | 6.4% | vt-share |
+| cells (synthesized) | about 80,000 | 73,576 | sign-off size |
+| starting utilization | 62% at 1.6:1 | 62.0%, core 310.932 x 194.400 um | floorplan, check_floorplan |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
+| line and branch coverage | 90% | 100%, 99.7% | sign-off coverage |
+| power at the workload | | 147.1 mW (117 mW in the macros) | sign-off power |
 
 Every run is in `runs/README.rst`, with a record of each run that decided something. The design is
 flat, so flat timing across a hierarchy has nothing to join. The figures rest on the typical-only
-views of the SRAM macros, and so are estimates where those views carry them.
+views of the SRAM macros, and so are estimates where those views carry them. The sign-off's DRC
+deck runs on 128 of the die's 640 windows; a second draw (`--seed 2`) on the same layout
+passed as well.
 
 ## Closed and open
 
 Closed: function (bench, mutants, coverage, gate simulation), equivalence of the routed netlist with
-the synthesized one, crossings, setup and hold in both modes at SS, TT and FF, clock insertion and
-skew, port budgets, electrical limits, placement, grid connectivity, routing, DRC, LVS, and the
-padding and reserved-track rules. A clean rebuild of the flow meets timing again (`check_flow`).
+the RTL (two proofs, through the placed netlist) and with the synthesized netlist, crossings, setup
+and hold in both modes at SS, TT and FF, clock insertion and skew, port budgets, electrical limits,
+placement, grid connectivity, static IR drop, routing, DRC, LVS, the scan shift through all eight
+chains and the four-state run on the routed netlist, the floorplan targets, and the padding and
+reserved-track rules.
 
 Open, with figures and reasons in `signoff/pending`:
 
-- static IR drop, 37.0% and 26.2% against 3%: the grid needs the M8 mesh over the cells
-- clock-trunk wire below M6, 918 um on 585 nets
-- the sign-off's RTL comparison, which cannot read the write-queue entries
-- the equivalence run on the routed netlist, which ends undecided
+- the sign-off's RTL comparison, which cannot read the write-queue entries (a limit of the check;
+  packed entries, which it reads, gave layouts that missed setup)
+- clock-trunk wire below M6: 0.86 um on four nets, pin-access pieces of M5 beside three trunk cells
+  and a piece inside the `core_clk` port's own M5 pin
 
-The outline is computed by script from the netlist (core 310.66 x 194.13 um at 62.0%). RTL freeze
-is not declared yet, because the RTL comparison and the equivalence run may still call for RTL
-changes.
+The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
+macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
+macro (run r09). The floorplan targets allow supply straps on M7 inside the macro outlines only.
 
 ## Using it
 
@@ -79,10 +85,12 @@ closes with a line `N passed, N failed`.
 |---|---|
 | `make synth` | synthesis of the RTL |
 | `make place`, `make route`, `make final` | layout to placement, detailed routing, GDS |
+| `make views` | hand-off views: abstract, timing models at SS, TT and FF, SDC |
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
 | `make clock-report`, `make check-manufacturability` | insertion and skew at every corner and mode, and the yield rules |
+| `make ir-estimate` | the grid tool's own drop estimate, with the powers of the last whole sign-off |
 | `make scan-sim`, `make four-state`, `make equiv`, `make vt-share` | scan shift, four-state run, equivalence, SLVT share |
 
 The project needs the installed tools named in `tools/README.rst` and the machine's `signoff`
