@@ -92,3 +92,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_header_rate"   # accepted headers per cycle in the sustained workload
 min = 1.0
+
+# outline fixed at RTL freeze: core 310.932 x 194.400 um at 62% starting utilization and 1.6:1,
+# die 315.252 x 198.720 um (62,646.9 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 62647.0
