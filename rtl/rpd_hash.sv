@@ -19,7 +19,7 @@ module rpd_hash
   // parity of the key under each mask
   always_comb begin
     for (int j = 0; j < SET_BITS; j++) begin
-      set_index[j] = ^(head_key_e0 & HASH_MASK[j]);
+      set_index[j] = ^(head_key_e0 & hash_mask(j));
     end
   end
 

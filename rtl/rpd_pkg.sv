@@ -72,19 +72,22 @@ package rpd_pkg;
   // initialization sweep
   parameter int INIT_CYCLES = 256;
 
-  // hash masks, bit j of the hash is the parity of key & HASH_MASK[j]
-  parameter logic [KEY_BITS-1:0] HASH_MASK [10] = '{
-    96'h9585321a748d78f4722edf05,
-    96'h5e1b2949936be3fbf332aafc,
-    96'hbc07653b8473f0a9ab821d08,
-    96'h9e1a0e6bcb975b32e0b8f904,
-    96'ha2f1f00e6f8b49f63d72e2e5,
-    96'h4f839995eb2c1e603489de5c,
-    96'h7a01e2d22c9cdae082055b55,
-    96'h567699f9427b24a37ef69a2a,
-    96'he889eeef4bd4bd9e9115b365,
-    96'h39ce3f8cebb1e14346b4b241
-  };
+  // hash masks, bit j of the hash is the parity of key & hash_mask(j)
+  function automatic logic [KEY_BITS-1:0] hash_mask(input int bit_index);
+    case (bit_index)
+      0: hash_mask = 96'h9585321a748d78f4722edf05;
+      1: hash_mask = 96'h5e1b2949936be3fbf332aafc;
+      2: hash_mask = 96'hbc07653b8473f0a9ab821d08;
+      3: hash_mask = 96'h9e1a0e6bcb975b32e0b8f904;
+      4: hash_mask = 96'ha2f1f00e6f8b49f63d72e2e5;
+      5: hash_mask = 96'h4f839995eb2c1e603489de5c;
+      6: hash_mask = 96'h7a01e2d22c9cdae082055b55;
+      7: hash_mask = 96'h567699f9427b24a37ef69a2a;
+      8: hash_mask = 96'he889eeef4bd4bd9e9115b365;
+      9: hash_mask = 96'h39ce3f8cebb1e14346b4b241;
+      default: hash_mask = '0;
+    endcase
+  endfunction
 
   // Time arithmetic in log depth. Left to itself, synthesis builds these as ripple chains,
   // which miss the clock once the layout spreads them out.

@@ -35,11 +35,8 @@ module rpd_write_queue
 
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [QUEUE_DEPTH-1:0] entry_newest;
-  // one driver per element, each on the gated clock of its entry
-  // verilator lint_off MULTIDRIVEN
-  logic [SET_BITS-1:0]    entry_set [QUEUE_DEPTH];
-  logic [WORD_BITS-1:0]   entry_word [QUEUE_DEPTH];
-  // verilator lint_on MULTIDRIVEN
+  logic [QUEUE_DEPTH-1:0][SET_BITS-1:0]  entry_set;
+  logic [QUEUE_DEPTH-1:0][WORD_BITS-1:0] entry_word;
   logic [QUEUE_DEPTH-1:0] entry_load;
   logic [QUEUE_DEPTH-1:0] entry_clock;
   logic [QUEUE_DEPTH-1:0] head;
@@ -66,7 +63,11 @@ module rpd_write_queue
   // entry storage
   assign entry_load = push_valid ? tail : '0;
 
+  // each entry's registers are declared in its own block, on its own gated clock
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic [SET_BITS-1:0]  stored_set;
+    logic [WORD_BITS-1:0] stored_word;
+
     rpd_clock_gate u_gate (
       .clk(clk),
       .enable(entry_load[i]),
@@ -75,9 +76,12 @@ module rpd_write_queue
     );
 
     always_ff @(posedge entry_clock[i]) begin
-      entry_set[i] <= push_set;
-      entry_word[i] <= push_word;
+      stored_set <= push_set;
+      stored_word <= push_word;
     end
+
+    assign entry_set[i] = stored_set;
+    assign entry_word[i] = stored_word;
   end
 
   // The head entry's set and word are kept in registers of their own, so the drain decision,
