@@ -31,8 +31,21 @@ proc macro_box {master_name} {
 # core_clk at the middle of the south edge, where the trunk starts
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_x1 / 2}] 0] -force_to_die_boundary
 
-# headers on the west edge, beside the accept register and the hash
-set_io_pin_constraint -pin_names [ports_like hdr_*] -region left:*
+# headers on the west edge, one group in bit order across the central band, where the accept
+# register and the hash sit. Left to the pin placer, the upper header bits went to the corners of
+# the edge, 90 um from their registers, in an order that followed the netlist's names
+set middle_y [expr {[um [$die yMax]] / 2}]
+set band_y0 0
+set band_y1 [um [$die yMax]]
+foreach box [macro_box fakeram_256x128] {
+  if {[um [$box yMin]] > $middle_y} {
+    set band_y1 [expr {min($band_y1, [um [$box yMin]])}]
+  } else {
+    set band_y0 [expr {max($band_y0, [um [$box yMax]])}]
+  }
+}
+set header_pins [concat hdr_valid hdr_ready [lsort -dictionary [ports_like hdr_data*]]]
+set_io_pin_constraint -group -order -pin_names $header_pins -region left:$band_y0-$band_y1
 
 # decisions on the east edge, level with the map macro that the decision register sits beside
 set map [lindex [macro_box fakeram7_64x256] 0]

@@ -59,6 +59,32 @@ proc region_boxes {} {
     dict set regions way_$way [list $channel $band]
   }
 
+  # table-read rows: each row's read register in the middle of the free strip, on its row's side,
+  # so that no way's word crosses more than half the row. Placed freely, the register went to the
+  # east end of its row while the gate that joined the ways stayed at the west end, and the word of
+  # the east way crossed the row twice. The box holds the 128 padded scan flops at about half density
+  set row_x0 [dict create 0 $core_x1 1 $core_x1]
+  set row_x1 [dict create 0 $core_x0 1 $core_x0]
+  dict for {way boxes} $banks {
+    foreach box $boxes {
+      set row [expr {[$box yMin] > $middle_y ? 0 : 1}]
+      dict set row_x0 $row [expr {min([dict get $row_x0 $row], [$box xMin])}]
+      dict set row_x1 $row [expr {max([dict get $row_x1 $row], [$box xMax])}]
+    }
+  }
+  set strip_middle [expr {$core_y0 + round(double(($strip_y0 + $strip_y1) / 2 - $core_y0) / $row_height) * $row_height}]
+  set read_width [expr {round(24.0 * [$block getDbUnitsPerMicron])}]
+  foreach row {0 1} {
+    set centre [expr {([dict get $row_x0 $row] + [dict get $row_x1 $row]) / 2}]
+    set x0 [expr {$centre - $read_width / 2}]
+    set x1 [expr {$centre + $read_width / 2}]
+    if {$row == 0} {
+      dict set regions read_row_0 [list [list $x0 $strip_middle $x1 $strip_y1]]
+    } else {
+      dict set regions read_row_1 [list [list $x0 $strip_y0 $x1 $strip_middle]]
+    }
+  }
+
   # control: the east zone below the lowest east macro
   set control_y1 $core_y1
   foreach inst [$block getInsts] {
@@ -76,6 +102,7 @@ proc region_boxes {} {
 # follow their loads.
 proc zone_of_instance {name} {
   if {[regexp {^u_lookup\.g_way\\?\[([0-9]+)\\?\]\.} $name -> way]} { return way_$way }
+  if {[regexp {^u_lookup\.row_data\\?\[([0-9]+)\\?\]} $name -> row]} { return read_row_$row }
   if {[regexp {^(u_lookup\.u_hash\.(way|queue)_|u_ingress\.init_)} $name]} { return "" }
   if {[regexp {^(u_ingress|u_lookup\.u_hash)\.} $name]} { return west }
   if {[regexp {^(u_axi|u_registers)\.} $name]} { return control }
@@ -156,6 +183,7 @@ proc create_placement_regions {} {
     $region setRegionType EXCLUSIVE
     foreach box $region_boxes {
       odb::dbBox_create $region {*}$box
+      puts [format "regions: box %s %.3f %.3f %.3f %.3f" $name {*}[lmap value $box { expr {double($value) / $dbu} }]]
     }
     odb::dbGroup_create $region $name
   }

@@ -160,3 +160,19 @@ out the macros (24,496 um2).
      - none on the tracks (707 over the cut capacity)
      - 0
      - 16,255
+   * - r14a
+     - closure by placement
+     - ECO rounds
+     - -0.3 / -0.3
+     - +7.9
+     - none on the tracks (1,011 over the cut capacity)
+     - 0
+     - 16,486
+   * - r14b
+     - closure by placement
+     - ECO rounds, sign-off timing
+     - +6.2 (sign-off)
+     - +9.4 (sign-off)
+     - none on the tracks (330 over the cut capacity)
+     - 0
+     - 16,398
