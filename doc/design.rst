@@ -199,9 +199,10 @@ that way's queue, one a cycle, and it enters the queue at the next edge.
 
 The sweep and the ways read ``AGE_LIMIT`` through a copy in ``core_clk`` registers,
 so a new limit takes effect one core cycle after the register write. The register
-itself is on ``cfg_clk``, whose tree ends about 90 ps after the ``core_clk`` tree,
-and the path from it through the sweep's enable into the queues was the worst
-setup path of run r10.
+itself is on ``cfg_clk``, whose registers are clocked later than the ``core_clk``
+registers (about 90 ps on the failing path of run r09), and read directly, its path
+through the sweep's enable into the queues missed setup by 13.7 ps in run r09. The
+copy came in run r10.
 
 From the sweep's read until the invalidation enters the queue, the unit watches its
 set and way. If a write to them was queued at the read, or is formed, drained or

@@ -13,11 +13,47 @@ from the outline.
 Outline
 -------
 
-The outline is a rectangle 1.6 times as wide as it is high, sized for 62%
-utilization with standard cells and macros counted over the core. The floorplan
-script computes it from the netlist that it is given, as the cell and macro area
-over 0.62 at 1.6:1, rounded to whole rows and sites, and it is fixed at RTL freeze
-from the frozen netlist.
+The outline is a rectangle 1.6 times as wide as it is high, sized for 62% starting
+utilization with the standard cells and the macros counted over the core. The halos
+are not counted, and come out of the free area. The floorplan script computes the
+outline from the netlist that it is given, rounded to whole rows and sites, and since
+RTL freeze the Makefile fixes the outline that it computed from the frozen netlist
+(``CORE_SIZE``, run r10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Step
+     - Figure
+     - Run
+   * - standard cells of the frozen netlist
+     - 73,576 cells, 12,964.3 um2
+     - r10, r13
+   * - macros (table below)
+     - 19 macros, 24,495.9 um2
+     -
+   * - core area at 62%
+     - (12,964.3 + 24,495.9) / 0.62 = 60,419.7 um2
+     -
+   * - height at 1.6:1
+     - sqrt(60,419.7 / 1.6) = 194.33 um, rounded to 720 rows of 0.27 um: 194.400 um
+     -
+   * - width
+     - 1.6 x 194.33 = 310.92 um, rounded to 5,758 sites of 0.054 um: 310.932 um
+     -
+   * - core
+     - 310.932 x 194.400 um = 60,445.2 um2, 62.0% utilization
+     - r10 on
+   * - die
+     - the core and 2.16 um on each side for the pins: 315.252 x 198.720 um
+     - r10 on
+
+The cell area is that of the synthesized netlist, before the scan flops, the padding,
+the clock tree, the hold cells and repair. The final layout of run r13 has 88,769
+standard cells (without tap and fill cells) of 16,255 um2, so cells and macros fill
+(16,255 + 24,496) / 60,445 = 67.4% of the core. The outline grew with the netlist
+until the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -38,10 +74,6 @@ from the frozen netlist.
    * - r10, frozen RTL, fixed from then on
      - 310.932 x 194.400
      - 62.0%
-
-The sizes below use the estimate of 9,800 um2 of cells made before synthesis, which
-includes the hold buffers into the macros, and so are smaller than both outlines
-above.
 
 .. list-table::
    :header-rows: 1
@@ -68,16 +100,6 @@ above.
      - 19
      - 24,495.9
 
-The core area is (9,800 + 24,496) / 0.62 = 55,316 um2. With width W = 1.6 H this
-gives W = sqrt(1.6 x 55,316) = 297.5 um and H = 185.9 um, or about 298 x 186 um.
-The area left for cells is 55,316 - 24,496 = 30,820 um2, of which the estimate
-fills 32%.
-
-The estimate was made for write queues of 8 entries. At 16 entries the queues hold
-8 ways x 16 entries x 138 bits (9-bit set, 128-bit word and an occupied flag), which
-is 17,664 scan flops, twice what 8 entries need. The outline taken from the frozen
-netlist includes them by the same formula.
-
 Macro rows and channels
 -----------------------
 
@@ -87,22 +109,54 @@ way is a pair of banks facing one channel. Bank 0 is mirrored (MY, pins east) an
 bank 1 is unrotated (R0, pins west), so both pin edges face the channel. The north
 row is also mirrored about the x axis (bank 0 in R180, bank 1 in MX), which brings
 the address, enable and clock pins of both rows to the ends of the channels nearest
-the central band. The backs
-of neighbouring ways' macros are 2 um apart, which is their halo.
+the central band. Every macro has a halo of 1.08 um, in which rows are cut, and the
+backs of neighbouring ways' macros are one halo apart.
 
-The central band is what the two rows leave of the height, 185.9 - 2 x 84 =
-17.9 um. It carries the set-index copies and the slice results. The macros block
-M1 to M4 only, so the buses also cross the rows on M5 to M7.
+The central band is what the two rows leave of the height, 194.40 - 2 x 84 =
+26.40 um, of which 24.24 um carry rows between the halos. It carries the set-index
+copies, the slice results and the clock trunk. The macros block M1 to M4 only, so the
+buses also cross the rows on M5 to M7.
 
-Across the width, a 30 um west zone and a 45 um east zone leave
-297.5 - 30 - 45 = 222.5 um for each row. Of this, 8 x 16.72 = 133.8 um are macros,
-3 x 2 um are the halos between ways and 2 x 2 um the halos to the zones, which
-leaves (222.5 - 143.8) / 4 = 19.7 um for each channel. A channel holds its way's
-write queue, bypass match and both slices. The queue's flops alone, padded, take
-2,208 x 1.458 x 0.27 = 869 um2, which at 70% density over the 84 um macro height
-needs 14.8 um of channel. A channel must also stay wider than 14 um, because rows
-beside a macro shorter than that receive no tap cells. At RTL freeze the zone
-widths give way to the channels if the frozen netlist's ways need more.
+Across the width, the west zone, the eight table macros of a row, the halos between
+ways, the four channels, the east zone and the column of the map and count macros
+share the core. The zones take the width that their logic needs at a density of 0.4
+over the core height, and at least 14 um of rows, because rows beside a macro shorter
+than that receive no tap cells. The channels share the rest. The figures are those of
+the floorplan stage on the frozen netlist (run r13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Column
+     - Width (um)
+     - Derivation
+   * - west zone
+     - 16.16
+     - 14 um of rows and two halos, since its 259 um2 of logic needs only 3.3 um
+   * - table macros
+     - 133.76
+     - 8 x 16.72
+   * - halos between ways
+     - 3.24
+     - 3 x 1.08
+   * - channels
+     - 99.58
+     - 4 x 24.895, each with 22.735 um of rows inside the halos of its two banks
+   * - east zone
+     - 23.86
+     - 1,688 um2 of east and control logic at 0.4 over 194.4 um (21.71 um) and two halos
+   * - map and count macros
+     - 34.33
+     - the map's 33.25 um and a halo
+   * - core width
+     - 310.93
+     -
+
+A channel holds its way's write queue, bypass match and both slices. The largest way's
+synthesized logic, 1,361 um2, fills 56% of its channel and the outer third of the
+central band on its side (run r13), which leaves room for the scan flops, the padding
+and the hold cells that come after the floorplan.
 
 Zones
 -----
@@ -124,15 +178,15 @@ Zones
        decision register, completion registers under the north-east pins, and below
        the count macros the AXI slave and the control registers
 
-The east zone holds the map macro (33.25 um wide, 37.25 um with its halos) and the
-two count macros stacked beside it, which together take 46.8 + 2 x 28 + 4 x 2 =
-110.8 um of the 185.9 um height.
+The east column holds the map macro (33.25 um wide) at the east edge, beside the
+decision pins, and the two count macros above and below it, one halo apart. Together
+they take 46.8 + 2 x 28 + 2 x 1.08 = 104.96 um of the 194.4 um height (y 46.896 to
+151.840 um in run r13).
 
 The floorplan script labels every cell with its zone: registers by their instance
 path, and the synthesized logic by the cells on its nets of up to 24 pins, where
-four fifths of them must agree. The zones then take the width that their logic
-needs at a density of 0.4 over the core height, at least 14 um of rows, and the
-four channels share the rest. Global placement keeps each way's cells in a fence
+four fifths of them must agree, and the widths above follow from the labelled
+logic. Global placement keeps each way's cells in a fence
 over its channel and the outer third of the central band on its side, and the
 control block in a fence below the count macros. The west and east zones and the
 middle third of the band are open, so logic that serves several ways is placed
@@ -153,11 +207,11 @@ Pins
    * - west
      - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
      - 130
-     - M4, centred on the central band
+     - M4, anywhere on the edge, placed by wire length
    * - east
      - ``dec_valid``, ``dec_data``
      - 33
-     - M4, beside the map macro and the decision register
+     - M4, within the height of the map macro, beside the decision register
    * - north
      - ``cpl_valid``, ``cpl_data``
      - 17
@@ -169,20 +223,27 @@ Pins
    * - south
      - ``core_clk``
      - 1
-     - M7, at the channel nearest the middle of the edge
+     - M5 at the middle of the edge (run r13), M7 from the next layout
    * - south
      - ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
      - 3
-     - M5, beside ``core_clk``
+     - M5, in the middle half of the edge
    * - south
      - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 18
-     - M5, spread along the edge
+     - M5, in the middle half of the edge
 
-The ``core_clk`` pin is on M7 so that the net from the pin to the first buffer, a
-clock trunk net, never leaves M6 and M7. It sits on a free M7 track at the channel
-nearest the middle of the south edge, because the south row leaves no placement
-sites at the edge elsewhere.
+The pin placer places every pin but ``core_clk`` within its edge's range by wire
+length. In run r13 the key bits and the header handshake lie beside the central band,
+and the flag, group, tag and reserved bits of the header at the west edge's corners.
+The positions are listed in the Integration chapter, section Pins.
+
+``core_clk`` sits at the middle of the south edge (x 157.644 um), at the south end of
+the third channel from the west, because the south row leaves no room for the root
+buffer at the edge elsewhere. In run r13 its pin is on M5, and the 0.068 um of trunk
+wire inside that pin counts against the trunk rule (section Manufacturability rules).
+The next layout puts the pin on M7, on a track that is not reserved, so that the net
+from the pin to the root buffer stays on M6 and M7.
 
 Clock tree
 ----------
@@ -206,8 +267,10 @@ pins hang on the register tree and stay inside that window. The RTL has 156 cloc
 gates (see the Design chapter, section Resets and clocks). The clock stage copies a
 gate into every region that holds 16 or more of its registers, which gave 342 to
 360 copies while the placement spread the registers of one queue entry over several
-regions (runs r04e and r04f), and 74 once each way was kept in its channel (run
-r05). Registers on port paths are kept within 30 ps of the mean clock arrival, and clock pin slew stays within 60 ps at the typical corner.
+regions (runs r04e and r04f), 74 once each way was kept in its channel (run r05)
+and 67 in run r13. Registers on port paths are kept within 30 ps of the mean clock
+arrival (26.0 ps at SS in run r13), and clock pin slew stays within 60 ps at the
+typical corner (51.0 ps in run r13).
 
 The macro inputs have 50 ps hold. They keep the flops' clock window and meet hold
 with delay cells, about one on each data, address and enable input. There are
@@ -218,11 +281,11 @@ these need no delay cell and 2,628 do.
 The divider register is clocked at the root, ahead of the trunk, and is left out of
 the ``core_clk`` skew figure for that reason. Balanced into the core window, the
 ``cfg_clk`` insertion would be the core insertion plus the divider's clock-to-output
-and the ``cfg_clk`` tree (about 153 ps), which passes 450 ps for any core insertion
-above about 297 ps. Its hold synchronizer is on the same early branch, so the path
-between them is short and local. ``cfg_phase`` drives a port, so its register is an
-ordinary sink of the ``core_clk`` tree, and the paths to it from the early branch
-meet hold and removal with delay cells.
+and the ``cfg_clk`` tree (about 153 ps, estimated before layout), which passes 450 ps
+for any core insertion above about 297 ps. Its hold synchronizer is on the same
+early branch, so the path between them is short and local. ``cfg_phase`` drives a
+port, so its register is an ordinary sink of the ``core_clk`` tree, and the paths to
+it from the early branch meet hold and removal with delay cells.
 
 ``cfg_clk`` is created on the buffer after the divider register and passes the test
 clock mux beside it. Its tree runs on M6 to the control block in the south-east and
@@ -263,11 +326,24 @@ shift mode too, where ``core_clk`` reads the same as in functional mode.
      - 380.6 / 450
      - 36.8 / 60
      - met
+   * - ``cfg_clk``
+     - TT
+     - 273.5 / 450
+     - 23.5 / 60
+     - met
+   * - ``cfg_clk``
+     - FF
+     - 213.0 / 450
+     - 16.9 / 60
+     - met
 
-The latest sinks are the clock pins of the table macros (way 1, bank 1 in run r13),
-and the earliest are write-queue registers of the ways. Because global placement keeps each way's
-registers in its channel, only 74 gates need a copy in a second region, and the trees
-below the taps take one or two levels.
+At SS the latest sink is a table macro's clock pin (way 1, bank 1) and the earliest a
+write-queue register, and at TT and FF the latest is a way's key register. The macros'
+clock pins rest on the typical-only macro views, so the SS figure is an estimate. The
+divider branch is at 61.3 to 61.5 ps at SS. Because global placement keeps each way's
+registers in its channel, the trees below the taps take one level for 211 taps, two
+for 27 and three and four for one each (run r13). The insertion delays that the chip
+balances against are listed in the Integration chapter, section Clocking.
 
 Power grid
 ----------
@@ -317,9 +393,12 @@ configuration lists a feed point every 4 um along each such strap
 The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The specification's
 macro powers are 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW. Sign-off adds them to the power
 that the kit's Liberty views of the macros give, so it counts about 117 mW in the
-macros and 30 mW in the cells at the sustained workload's activity, and the grid is
-sized for that figure. A count macro then draws 8.5 mW through 8.36 x 28 um. Run r13
-read 1.76% on VDD and 1.72% on VSS, both at the north count macro.
+macros and 30 mW in the cells at the sustained workload's activity (116.8 and
+30.2 mW in run r13), and the grid is sized for that figure. A count macro then draws
+8.5 mW through 8.36 x 28 um (run r06). The macro powers rest on the typical-only macro
+views, so the drop is an estimate. Run r13 read 1.76% on VDD and 1.72% on VSS, both
+at the north count macro. The 3% is the block's share of the chip's drop (Integration
+chapter, section Power).
 
 Manufacturability rules
 -----------------------
@@ -346,8 +425,9 @@ Manufacturability rules
        their Liberty pins and padded by one site (0.054 um) on each side before every
        legalization. A padded scan flop takes 1.458 um of row instead of 1.35 um.
    * - reserved tracks
-     - every fourth M7 track carries a routing obstruction across the block (1,231 of
-       the 4,922 tracks in run r05), and power vias avoid them.
+     - every fourth M7 track from the first carries a routing obstruction across the
+       block (1,232 of the 4,926 tracks in run r13), and supply shapes near them are
+       taken out.
 
 The flow applies these rules by script at build time and never edits or loosens a
 kit file. A report from the routed database shows that all clock-trunk wire is on
@@ -356,10 +436,10 @@ empty, and ``make signoff`` fails where one is not met. The report counts apart 
 via-stack landings, trunk wire below M6 within 0.1 um of the outline of a cell on
 the net, where the stack from M6 lands on that cell's pin. On routed run r05, 918 um
 of trunk wire lay on M2 to M5 outside the landings, nearly all of it vertical M5 runs
-along the channels. With the trunks routed first (run r12), 0.9 um is left on four
-nets: short pin-access pieces on M5 beside three trunk cells and 0.068 um of the
-``core_clk`` port's own M5 pin, against 21,561 um on M6 and M7. Every pin-dense cell
-is padded and the reserved tracks are empty.
+along the channels. With the trunks routed first (runs r12b and r13), 0.86 um is left
+on four nets: short pin-access pieces on M5 beside three trunk cells and 0.068 um of
+the ``core_clk`` port's own M5 pin, against 21,561 um on M6 and M7. Every pin-dense
+cell is padded and the reserved tracks are empty (run r13).
 
 Budgets
 -------

@@ -2,9 +2,11 @@ Integration
 ===========
 
 Lemur-RPD is delivered as one hardened block, ``lemur_rpd``, placed once for each
-ingress pipeline. Its outline is fixed at RTL freeze from the frozen netlist by the
-rule of the Floorplan and clocking chapter, a core of 310.932 x 194.400 um (die
-315.252 x 198.720 um) from run r10. Signals use M1 to M7 inside the block, and M8 and M9 carry its power.
+ingress pipeline. Its outline was fixed at RTL freeze from the frozen netlist by the
+rule of the Floorplan and clocking chapter, section Outline: die 315.252 x 198.720 um
+with a core of 310.932 x 194.400 um (run r10). Signals use M1 to M7 inside the block,
+and M8 and M9 carry its power. The figures below are from run r13, the last whole
+sign-off, unless another run is named.
 
 Views
 -----
@@ -18,122 +20,365 @@ Views
    * - GDS
      - the routed block, with the kit's cells and the macros merged
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 except the reserved M7 tracks, and the M8 and M9 straps
+     - abstract with pins, obstructions on M1 to M7 except the reserved M7 tracks, and the M8
+       and M9 straps
    * - Liberty
-     - timing model of the block at SS, TT and FF
+     - timing model of the block, one file each for SS, TT and FF
    * - netlist
      - routed Verilog netlist
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - the block's constraints for func and shift
+     - the block's constraints for the functional and the shift mode
 
 ``make final`` builds the GDS, the netlist and the SPEF, and ``make views`` the
-abstract, the three timing models (one corner a session, from the functional SDC
-without its input driving cells, which would else count into every arc) and copies of
-the two SDC files, all from the routed database. The abstract writer obstructs the
-whole of M7, so ``scripts/open_reserved_tracks`` then opens every fourth track for the
-chip's routes. The timing models leave out the path exceptions with ``-through`` or
-``-to``, and so may be too tight there. Figures in the Liberty views that rest on the
-macros' typical-only timing are estimates.
+abstract, the three timing models and copies of the two SDC files, all from the
+routed database. The abstract writer obstructs the whole of M7, so
+``scripts/open_reserved_tracks`` then opens the reserved tracks in it again.
 
-Pins and edges
---------------
+Timing models
+~~~~~~~~~~~~~
+
+The timing models differ from the block's sign-off in three ways, and the chip must
+allow for each:
+
+- Each corner's model is written in a session with that corner alone. With several
+  corners loaded, the fast model took the slow corner's clock-to-output. The models are
+  of the functional mode only, and the shift mode is timed from its SDC.
+- The models are written from the functional SDC with its ``set_driving_cell`` lines
+  removed, because the driving cell's delay would otherwise count into every input
+  arc. The chip's own drivers and wires must be timed at the chip.
+- Path exceptions with ``-through`` or ``-to`` are left out of the models, which are
+  therefore too tight on those paths. The one that matters at the boundary is the
+  multicycle from the control reset registers (``u_cfg_reset.reset*``, on
+  ``core_clk``) to the AXI outputs, timed over two ``core_clk`` cycles in the block
+  (see Floorplan and clocking, section Budgets), where the reset gates the ready and
+  valid outputs. The chip must give those arcs two ``core_clk`` cycles for setup, with
+  hold at the launching edge, as it gives every AXI path (section ``cfg_phase`` and the
+  AXI port).
+
+Pins
+----
+
+Positions are pin centres in um from the die's south-west corner, read from run r13's
+routed DEF. West and east pins are M4 shapes 0.084 um deep and 0.024 um wide at
+x = 0.042 and x = 315.210, and north and south pins are M5 shapes of the same size at
+y = 198.678 and y = 0.042. The bits of one range are not in bit order, and the abstract
+gives each pin's own shape. The pin rules are in the Floorplan and clocking chapter,
+section Pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 48
+   :widths: 42 10 8 40
 
-   * - Edge
-     - Ports
-     - Notes
-   * - west
-     - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
-     - from the parser, on ``core_clk``, ``hdr_ready`` from a register
-   * - east
-     - ``dec_valid``, ``dec_data``
-     - to the traffic manager, on ``core_clk``, from the decision register, no backpressure
-   * - north
-     - ``cpl_valid``, ``cpl_data``
-     - completions from across the die, on ``core_clk``, no backpressure, registered beside the pins
-   * - south
-     - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
-     - clock, resets and phase
-   * - south
-     - ``s_axi_*``
-     - AXI4-Lite slave on ``cfg_clk``
-   * - south
-     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - test
+   * - Ports
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``hdr_data[95:0]`` (key)
+     - west
+     - M4
+     - y 85.644 to 95.820
+   * - ``hdr_valid``, ``hdr_ready``
+     - west
+     - M4
+     - y 100.044, 100.524
+   * - ``hdr_data[97]``
+     - west
+     - M4
+     - y 105.708
+   * - ``hdr_data[96]``, ``hdr_data[98]``, ``hdr_data[106:104]``
+     - west
+     - M4
+     - y 194.220 to 194.604
+   * - ``hdr_data[103:99]``, ``hdr_data[127:107]``
+     - west
+     - M4
+     - y 4.044 to 6.444
+   * - ``dec_valid``, ``dec_data[25:0]``, ``dec_data[31:29]``
+     - east
+     - M4
+     - y 76.044 to 96.588 (``dec_valid`` 76.140)
+   * - ``dec_data[28:26]``
+     - east
+     - M4
+     - y 122.508 to 122.700
+   * - ``cpl_valid``, ``cpl_data[15:0]``
+     - north
+     - M5
+     - x 272.364 to 274.188 (``cpl_valid`` 272.364)
+   * - ``s_axi_aw*`` (14 pins)
+     - south
+     - M5
+     - x 269.388 to 270.924
+   * - ``s_axi_w*`` (38 pins)
+     - south
+     - M5
+     - x 265.068 to 277.452
+   * - ``s_axi_b*`` (4 pins)
+     - south
+     - M5
+     - x 268.620 to 269.292
+   * - ``s_axi_ar*`` (14 pins)
+     - south
+     - M5
+     - x 271.788 to 275.628
+   * - ``s_axi_r*`` (36 pins)
+     - south
+     - M5
+     - x 269.100 to 276.684
+   * - ``scan_in[7:0]``
+     - south
+     - M5
+     - x 78.828 to 79.500, in bit order
+   * - ``scan_en``
+     - south
+     - M5
+     - x 85.356
+   * - ``core_clk``
+     - south
+     - M5
+     - x 157.644
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - x 187.308 to 187.980
+   * - ``scan_mode``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
+     - south
+     - M5
+     - x 236.076, 236.172, 236.268, 236.364
+   * - ``VDD``
+     - all
+     - M9
+     - 46 straps 2.3 um wide at x = 7.824 + 6.656 k, y 2.151 to 196.569
+   * - ``VSS``
+     - all
+     - M9
+     - 47 straps 2.3 um wide at x = 4.496 + 6.656 k, y 2.151 to 196.569
 
-The parser must not open a request with the key of a request that is still open,
-because the block cannot tell the two apart (see the Interface chapter, section
-Where requests meet). The outside delays that the chip must meet are the targets of
-the Specification chapter. The pin layers and places are given in the Floorplan and
-clocking chapter, section Pins. Every fourth M7 track across the block is left
-empty, and chip-level routes may cross the block north to south on those tracks
-only.
+The next layout moves the ``core_clk`` pin onto M7, a clock trunk layer, on a track of
+the south edge that is not reserved, and its row above will be updated then.
+
+``hdr_data[127:108]`` are reserved and connect to nothing inside the block. The parser
+must not open a request with the key of a request that is still open, because the
+block cannot tell the two apart (see the Interface chapter, section Where requests
+meet). The outside delays that the chip must meet are the targets of the Specification
+chapter.
+
+Reserved M7 tracks
+------------------
+
+M7 runs north to south. Its tracks in the block are at x = 0.016 + 0.064 i um
+(i = 0 to 4,925). Every fourth track from the first is reserved for the chip, at
+x = 0.016 + 0.256 k um (k = 0 to 1,231), which is 1,232 tracks at a pitch of 0.256 um.
+The chip must place the block so that these positions fall on its own M7 tracks.
+
+The block keeps them empty by a routing obstruction of M7's width (0.032 um) along
+each reserved track from the south to the north edge of the die, which is drawn before
+the power grid and held through routing and every ECO round. Supply shapes that would
+come within spacing of a reserved track are taken out (11,232 in run r13), and the M7
+supply straps over the macros stand only on the middle tracks between reserved tracks.
+The manufacturability report finds every reserved track empty on the routed layout.
+In the abstract each reserved track is opened 0.048 um to either side of its centre,
+so chip-level routes of least width can cross the block north to south on those
+tracks and on no others.
 
 Clocking
 --------
 
-``core_clk`` is the only clock input. Its insertion delay inside the block is at
-most 380 ps, to balance with the parser and the traffic manager, and the block's
-registers lie within a 60 ps window of each other. ``cfg_clk`` is divided from
-``core_clk`` inside the block and reaches its registers at most 450 ps after the
-``core_clk`` port.
+``core_clk`` is the only clock input. ``cfg_clk`` is made inside the block by a divider
+register at the root of the ``core_clk`` tree, and reaches its own 417 registers through
+a tree of its own. The chip must balance its clocks against the insertion delays below,
+measured from the ``core_clk`` port on the routed layout with extracted parasitics in
+the functional mode. Earliest and latest are the first and last sink of each clock
+(registers, and for ``core_clk`` the macros' clock pins) from the clock reports, and the
+mean is the sign-off's mean arrival at the registers, from which the port budgets
+count.
 
-``cfg_phase`` is a ``core_clk`` output. It is high at edge n exactly when
-``cfg_clk`` rises at edge n, so the edges at which a receiver samples ``cfg_phase``
-high are the rising edges of ``cfg_clk``. During a joint reset it is held low and
-``cfg_clk`` does not run.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18 20
 
-The AXI master must be aligned to ``cfg_clk``. It can run on ``core_clk`` and change
-and sample its AXI signals only at edges at which it samples ``cfg_phase`` high, or
-run on a divided clock whose rising edges are those edges. Either way every AXI
-input of the block must be stable within 690 ps after such an edge, and every AXI
-output is valid 690 ps before the next one. After a joint reset ``cfg_phase`` is
-first high at the first rising edge of ``cfg_clk``, and the block's AXI ready and
-valid outputs stay low until the control domain's reset ends.
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 304.2
+     - 332.0
+     - 360.2
+     - 56.0
+   * - ``core_clk``
+     - TT
+     - 223.5
+     - 245.4
+     - 267.4
+     - 43.9
+   * - ``core_clk``
+     - FF
+     - 175.1
+     - 197.3
+     - 219.6
+     - 44.5
+   * - ``cfg_clk``
+     - SS
+     - 343.8
+     - 361.4
+     - 380.6
+     - 36.8
+   * - ``cfg_clk``
+     - TT
+     - 250.0
+     - 262.9
+     - 273.5
+     - 23.5
+   * - ``cfg_clk``
+     - FF
+     - 196.1
+     - 206.6
+     - 213.0
+     - 16.9
+
+The limits are 380 ps insertion on ``core_clk``, 450 ps on ``cfg_clk`` and 60 ps of skew
+on each. In the shift mode the ``cfg_clk`` registers take ``core_clk`` through the test
+clock mux and join its tree, and ``core_clk`` reads the same earliest and latest figures
+as above at every corner. The four registers of the divider and its hold synchronizer
+are clocked ahead of the trunk (61.3 to 61.5 ps at SS) and drive no port. The registers
+on port paths lie within 26.0 ps of the ``core_clk`` mean and 18.9 ps of the ``cfg_clk``
+mean at SS.
+
+``cfg_phase`` and the AXI port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_clk`` is not a port. The block gives its phase on ``cfg_phase``, an output of an
+ordinary ``core_clk`` register of the tree, timed like the other ``core_clk`` outputs
+with 345 ps left outside. ``cfg_phase`` is high at edge n exactly when ``cfg_clk`` rises
+at edge n (Interface chapter, section Ports), so the edges at which a receiver
+samples it high are the rising edges of ``cfg_clk``.
+
+The AXI master must be aligned to ``cfg_clk`` in one of two ways:
+
+- on ``core_clk``, changing and sampling its AXI signals only at edges at which it
+  samples ``cfg_phase`` high, or
+- on a divided clock of its own whose rising edges are those edges.
+
+Either way every AXI input of the block must be stable within 690 ps after such an
+edge, and every AXI output is valid 690 ps before the next one, counted from the mean
+``cfg_clk`` arrival in the table above. A master on ``core_clk`` has its AXI paths timed
+at the chip over two ``core_clk`` cycles for setup, with hold at the launching edge.
+Note that the ``cfg_clk`` mean arrives later than the ``core_clk`` mean (29.4 ps at SS,
+17.5 ps at TT, 9.3 ps at FF), because ``cfg_clk`` starts after the divider register.
+
+During a joint reset ``cfg_phase`` is held low and ``cfg_clk`` does not run. After it,
+``cfg_phase`` is first high at the first rising edge of ``cfg_clk``, and the AXI ready
+and valid outputs stay low until the control domain's reset ends. In test mode
+(``scan_mode`` at 1) the AXI slave runs on ``core_clk`` at every edge while ``cfg_phase``
+keeps following the divider (Interface chapter, section Test mode).
 
 Resets
 ------
 
-Both reset pins are active low and asynchronous. They may be asserted at any time
-and in either order, and each may be asserted alone. ``core_clk`` must run while
-either is asserted, since both are synchronized on it. Each reset must be held low
-for at least 8 ``core_clk`` cycles, alone or together with the other. The effect of
-each is given in the Interface chapter, section Resets.
-
-After ``core_rst_n`` is released, the core initializes its table and counts for 256
-cycles before ``hdr_ready`` can rise. Completions sent before then are discarded.
-After a joint reset, ``cfg_clk`` restarts when either pin is released, and the
-control domain stays in reset for at least four ``core_clk`` cycles after that. The
-parser, the traffic manager and the AXI master need no reset order of their own
-against the block, because no port accepts a transfer while the logic behind it is
-in reset.
+Both reset pins are active low and asynchronous, and both are synchronized on
+``core_clk``, which must run while either is asserted. Their minimum lengths and
+effects are given once, in the Interface chapter, section Resets. They may be asserted
+and released at any time and in either order, alone or together. The parser, the
+traffic manager and the AXI master need no reset order of their own against the block,
+because no port accepts a transfer while the logic behind it is in reset, and
+``hdr_ready`` stays low through the core's initialization after ``core_rst_n`` is
+released (Interface chapter, section Flow control). Inside the block the wire from each
+reset pin to its synchronizer is bounded to one ``core_clk`` period, and the chip's
+reset tree needs no timing to ``core_clk``.
 
 Power
 -----
 
-Sign-off of the block feeds each rail at assumed bumps, one per rail every 50 um,
-with the VSS bumps offset from the VDD bumps by 25 um in both directions (28 VDD and
-24 VSS bumps over the block). Each bump's pad is taken as 16 um square, landing on
-every M9 strap of its rail that it covers. The chip's bumps, or its grid above the
-block, must reach the block's straps at those places or closer. The
-block's static drop is held to 3% per rail at TT from those points, with the
-specification's macro powers (1.8 mW per table macro, 0.6 mW per count macro,
-2.0 mW for the map) and the cells' power at the sustained workload's activity.
+The block's grid is fed at assumed bumps, one for each rail every 50 um, with the VSS
+bumps offset from the VDD bumps by 25 um in both directions. Each bump's pad is taken as
+16 um square, landing on every M9 strap of its rail that it covers, at points 4 um apart
+along the strap (since run r09). ``scripts/bump_points`` writes these points from the routed
+DEF into ``signoff/power_sources.toml`` (``make power-sources``), and the sign-off's drop
+analysis takes them as ideal supplies.
 
-The IR-drop limit is shared between the levels, because the chip's drop from the
-bumps to the block's straps adds to the block's own. The chip's budget for its
-grid above the block is therefore its limit less the block's 3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 14 32
+
+   * - Rail
+     - Assumed bumps (um from the die's south-west corner)
+     - Feed points
+     - Static drop at TT (r13)
+   * - VDD
+     - 28 at (12.5 + 50 i, 12.5 + 50 j), i = 0 to 6, j = 0 to 3
+     - 208
+     - 1.76%, 12.3 mV
+   * - VSS
+     - 24 at (37.5 + 50 i, 37.5 + 50 j), i = 0 to 5, j = 0 to 3
+     - 240
+     - 1.72%, 12.1 mV
+
+The IR-drop limit of 3% per rail (21 mV at 0.7 V) is the block's share of the drop
+from the chip's bumps to the cells, because the drop of the chip's grid above the block
+and the block's own drop add. The block meets its share from the points above. The
+chip's grid must therefore reach the block's M9 straps at those places, or closer, with
+no more drop than the chip's limit for the whole path less the block's 3%. Bumps that
+differ in pitch, pad or place change the block's figure, which must then be measured
+again from the new points. The worst drop on both rails is at the north count macro
+(``u_load.u_count_high``, at 308.9, 137.8 um). The figures use the specification's
+macro powers (1.8 mW per table macro, 0.6 mW per count macro and 2.0 mW for the map)
+added to those of the macros' Liberty views, and the cells' power at the sustained
+workload's activity, 147.1 mW in all, of which 116.8 mW are in the macros.
 
 Test
 ----
 
-``scan_mode`` is static and is 0 in functional operation. In shift mode
-``core_clk`` runs at 200 MHz and clocks every register of the block, the control
-registers included. The 8 chains are stitched by location. Chains 0 to 6 hold the
-``core_clk`` registers and chain 7 the ``cfg_clk`` registers. The reset
-synchronizers and the divider are not on a chain.
+``scan_mode`` is static and is 0 in functional operation. In the shift mode
+``scan_mode`` and ``scan_en`` are 1 and ``core_clk`` runs at 200 MHz, clocking every
+scan flop, the control registers included. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]``, and ``scan_out`` is gated by ``scan_mode``, so it is 0 in functional
+operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - Chains
+     - Registers
+     - Flops each
+     - Shift clock
+   * - 0 to 6
+     - ``core_clk`` registers, stitched by location
+     - 3,629
+     - ``core_clk``
+   * - 7
+     - ``cfg_clk`` registers
+     - 417
+     - ``core_clk`` through the test clock mux
+
+The lengths are those of the scan stage in run r13, and the scan shift simulation of
+that run's routed netlist saw every chain deliver its input at ``scan_out`` after as many
+shifts as it has flops, inverted. The registers of the two reset synchronizers and of
+the clock divider (15) stay plain flops and are on no chain. ``scan_en`` drives the scan
+enable of every scan flop and the test enable of every clock gate, so every gated
+register shifts. In the shift mode every port is timed with 1,500 ps outside at
+200 MHz. Only the functional mode and the shift are constrained, so a capture cycle
+(``scan_mode`` at 1 and ``scan_en`` at 0) has not been timed. ``scan_mode`` may change
+only as the Interface chapter, section Test mode, states.
+
+Estimates
+---------
+
+The kit gives the SRAM macros a typical Liberty view only, which every corner uses with
+a 10% derate on the macros' own delays. The figures that rest on it are estimates:
+
+- setup and hold on the paths into and out of the macros, at SS and FF (the macro read
+  to the slice registers and the delay cells on the macro inputs),
+- the load of the macros' clock pins at SS and FF, and so the latest ``core_clk`` sink at
+  SS (a table macro's clock pin in run r13),
+- the macros' power (116.8 mW of 147.1 mW) and the static drop, whose worst point is a
+  count macro.
+
+Every data port is registered inside the block, so no arc of the timing models passes
+through a macro, and the models do not rest on these views.

@@ -291,18 +291,17 @@ in a four-state simulation, and it restarts on a known ``core_clk`` edge with no
 period shorter than two ``core_clk`` cycles. ``cfg_phase`` shows its phase to the
 chip.
 
-The effect of each reset and its minimum length (8 ``core_clk`` cycles for each
-reset alone and for both) are given in the Interface chapter, section Resets. The
-length covers the two plain registers that an assertion passes through, at least
+The effect of each reset and its minimum length are given in the Interface chapter,
+section Resets. The length covers the two plain registers that an assertion passes through, at least
 two ``cfg_clk`` edges of reset in the control domain whatever the phase of
 ``cfg_clk`` at assertion, and the divider's hold synchronizer in a joint reset.
 
 Scan and clock gating
 ---------------------
 
-Scan flops replace every functional register except the two stages of each reset
-synchronizer, the divider register, its hold synchronizer and any register that
-the hold clears asynchronously, because the kit's scan flops have no asynchronous
+Scan flops replace every functional register except the registers of the two reset
+synchronizers and of the clock divider, which stay plain flops (15 in run r13). Most
+of them are cleared asynchronously, and the kit's scan flops have no asynchronous
 input. There are 8 chains, stitched by location after global placement. Chains 0
 to 6 hold ``core_clk`` registers and chain 7 holds the ``cfg_clk`` registers, so no
 chain crosses a clock. In shift mode the test clock mux clocks the ``cfg_clk``
@@ -344,3 +343,7 @@ third off the cells. One sign-off run of the level fits up to about 110,000 cell
 on this kit, and only a count above that would take ``WAYS`` below 4. No logic is
 added or removed to reach a size. ``WAYS`` is set in ``rpd_pkg`` with the other
 shared constants.
+
+Trial synthesis gave 65,041 cells at 8 ways and about 44,000 at 4 (run r01), so
+``WAYS`` is 8. The frozen netlist has 73,576 cells (run r10, and the same in the
+rebuild of run r13).

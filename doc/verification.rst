@@ -18,8 +18,8 @@ counter at the end of a run. The block runs with ``WAYS`` as set in the package,
 and the checker takes the same value.
 
 The testbench has twelve runs, each selected by its plusargs and run by the
-sign-off command's bench check (``make bench``). All twelve pass, in about 5.4 s of
-simulation together.
+sign-off command's bench check (``make bench``). All twelve pass, in about 4.1 s of
+simulation together (run r13).
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,8 @@ simulation together.
      - the cycle model's port vectors replayed edge by edge
      - pass
 
-The workload run does not yet write the activity for the power figures.
+The sign-off command takes the activity for its power figures from the workload run
+(147.1 mW at TT in run r13).
 
 Checks in every run
 -------------------
@@ -291,8 +292,8 @@ built outside the repository.
 Mutants and coverage
 --------------------
 
-The sign-off function run drew 30 mutants over all modules and 20 more in control
-logic. The testbench caught 26 of the 30 (bar 26) and 18 of the 20 (bar 14). The
+The sign-off's mutant check of run r13 drew 30 mutants over all modules and 20 more
+in control logic. The testbench caught 26 of the 30 (bar 26) and 18 of the 20 (bar 14). The
 survivors of the first draw are mutants 3 (``pushed_same`` of the aging sweep stuck
 at 0), 17 (the header register's load enable stuck at 1), 23 (the map macro's chip
 enable stuck at 1) and 24 (one bit of the way priority stuck at 1). Each of them
@@ -300,8 +301,8 @@ changes no output, or only ``dec_data`` while ``dec_valid`` is low. The command'
 prover cannot model the design, so none of them was proved equivalent. The design
 and the draw are never changed to remove a survivor.
 
-All runs together cover every line of the RTL (915 of 915) and 322 of its 323
-branches. The branch that is never taken is the fall-through of the control register
+All runs together cover every line of the RTL (918 of 918) and 322 of its 323
+branches (run r13). The branch that is never taken is the fall-through of the control register
 block in ``rpd_registers``, after its test of a write to ``AGE_LIMIT``. That block is
 clocked through a gate that opens only in reset or for an accepted write of
 ``CONTROL``, ``AGE_TICK`` or ``AGE_LIMIT``, so one of its branches is always taken.
@@ -429,8 +430,8 @@ The four-state run first failed on the netlists, because ``scan_out`` was unknow
 mode on 7 of 8 chains, whose last flop has no reset; since ``scan_out`` is gated by ``scan_mode``
 (layout r05d on), it passes.
 
-A single proof of the routed netlist against the RTL ends undecided. The clock stage copies 75
-clock gates into further regions, and a proof from the RTL cannot pair the latches of the copies,
+A single proof of the routed netlist against the RTL ends undecided. The clock stage copies
+clock gates into further regions (67 copies in run r13), and a proof from the RTL cannot pair the latches of the copies,
 so it finds no relation between the registers. The proof therefore runs in two steps through the
 placed netlist. The second step pairs registers by name and assumes that copies of a gate power
 up alike, which holds because the gate's latch follows its enable while the clock is low. Two
