@@ -24,7 +24,7 @@ ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
 
-.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views clean-flow FORCE
+.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views handoff clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report
 .DELETE_ON_ERROR:
 
@@ -195,9 +195,15 @@ views: $(VIEWS_DIR)/lemur_rpd.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/
 	cp $(SDC_FUNC) constraints/lemur_rpd_shift.sdc $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 
+# The model writer drops exceptions with -to, so the cfg reset's two-cycle paths would set the late
+# AXI ready and valid arcs, 24 to 28 ps early at SS (run r15). The model cuts their setup instead,
+# which is safe because they are shorter than the cfg_clk registers' paths to the same outputs, and
+# keeps their hold, since they give those outputs' earliest arcs
 $(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
 	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_multicycle_path .*-from $$cfg_reset_register' $< > $@
+	echo 'set_false_path -setup -from $$cfg_reset_register' >> $@
+	@test $$(grep -c '^set_multicycle_path .*-from $$cfg_reset_register' $<) -eq 2 || { echo "$<: the cfg reset multicycle paths were not found"; exit 1; }
 
 $(VIEWS_DIR)/lemur_rpd_%.lib: $(FINAL_DIR)/lemur_rpd.def $(VIEWS_DIR)/model.sdc flow/views.tcl
 	STAGE_INPUT=$(LAST_ECO) STAGE_OUTPUT=$(VIEWS_DIR)/scratch SDC_FILE=$(VIEWS_DIR)/model.sdc CORNERS=$* \
@@ -209,6 +215,63 @@ $(VIEWS_DIR)/lemur_rpd_%.lib: $(FINAL_DIR)/lemur_rpd.def $(VIEWS_DIR)/model.sdc 
 # the abstract writer obstructs all of M7, and the chip routes on the reserved tracks
 $(VIEWS_DIR)/lemur_rpd.lef: $(VIEWS_DIR)/lemur_rpd_slow.lib scripts/open_reserved_tracks
 	scripts/open_reserved_tracks --lef $(VIEWS_DIR)/abstract.lef --def $(FINAL_DIR)/lemur_rpd.def --out $@
+
+# hand-off set for chip integration from the final routed database, with a manifest of sizes and the
+# commit that it was built from
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_COPIES = lemur_rpd.def lemur_rpd.gds lemur_rpd.spef
+HANDOFF_VIEWS = lemur_rpd.lef $(foreach corner,$(VIEW_CORNERS),lemur_rpd_$(corner).lib)
+HANDOFF_CONSTRAINTS = lemur_rpd_func.sdc lemur_rpd_shift.sdc
+HANDOFF_FILES = lemur_rpd.odb $(HANDOFF_COPIES) $(HANDOFF_VIEWS) lemur_rpd.v lemur_rpd_lvs.v $(HANDOFF_CONSTRAINTS)
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+$(FINAL_DIR)/lemur_rpd.spef: $(LAST_ECO)
+	@test -f $@ && touch $@
+
+$(HANDOFF_DIR)/lemur_rpd.odb: $(LAST_ECO)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CONSTRAINTS)): $(HANDOFF_DIR)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the flow's final netlist keeps fill and taps, since its -remove_cells names no master, so both
+# netlists are written again from the database: the one for timing without fill, decap and taps, the
+# one for LVS at the top with them and with their supply connections
+$(HANDOFF_DIR)/lemur_rpd.v: $(LAST_ECO) scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(VIEWS_DIR)
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ NETLIST_LOGIC_ONLY=1 \
+	  $(call run_stage,scripts/write_netlist.tcl,$(VIEWS_DIR)/netlist.log) > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
+
+$(HANDOFF_DIR)/lemur_rpd_lvs.v: $(LAST_ECO) scripts/write_netlist.tcl
+	@mkdir -p $(@D) $(VIEWS_DIR)
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ NETLIST_SUPPLIES=1 \
+	  $(call run_stage,scripts/write_netlist.tcl,$(VIEWS_DIR)/netlist_lvs.log) > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/netlist_lvs.log; exit 1; }
+
+# the manifest is written on every call, because the commit can change while the files stay
+$(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
+	@commit=$$(git rev-parse HEAD) || exit 1; \
+	  changes=$$(git status --porcelain) || exit 1; \
+	  { echo "lemur_rpd hand-off, built from commit $$commit$${changes:+ with local changes}"; \
+	    echo; \
+	    for file in $(HANDOFF_FILES); do printf '%-24s %12s bytes\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file); done; \
+	    echo; \
+	    echo "lemur_rpd.v is the netlist for timing, without fill, decap and taps. lemur_rpd_lvs.v keeps them"; \
+	    echo "with their supply connections, for LVS at the top. lemur_rpd.spef is one extraction for every corner."; \
+	  } > $@
+	@cat $@
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

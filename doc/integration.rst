@@ -20,20 +20,23 @@ Views
    * - GDS
      - the routed block, with the kit's cells and the macros merged
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 except the reserved M7 tracks, and the M8
-       and M9 straps
+     - abstract with signal pins on M4 and M5, obstructions on M1 to M8 except the reserved
+       M7 tracks, and the supply pins as the M9 straps
    * - Liberty
      - timing model of the block, one file each for SS, TT and FF
    * - netlist
-     - routed Verilog netlist
+     - routed Verilog netlist for timing, and one with the fill and tap cells and the supply
+       connections for LVS at the chip
    * - SPEF
      - parasitics of the routed block
    * - SDC
      - the block's constraints for the functional and the shift mode
 
-``make final`` builds the GDS, the netlist and the SPEF, and ``make views`` the
-abstract, the three timing models and copies of the two SDC files, all from the
-routed database. The abstract writer obstructs the whole of M7, so
+``make handoff`` collects the set in ``build/handoff`` with a manifest of the files,
+their sizes and the commit: the routed database and DEF, the GDS, the abstract, the
+three timing models, a netlist for timing (without fill and taps) and one for LVS at
+the chip (with them and their supply connections), the SPEF and both SDC files, all
+from the routed database. The abstract writer obstructs the whole of M7, so
 ``scripts/open_reserved_tracks`` then opens the reserved tracks in it again.
 
 Timing models
@@ -48,14 +51,20 @@ allow for each:
 - The models are written from the functional SDC with its ``set_driving_cell`` lines
   removed, because the driving cell's delay would otherwise count into every input
   arc. The chip's own drivers and wires must be timed at the chip.
-- Path exceptions with ``-through`` or ``-to`` are left out of the models, which are
-  therefore too tight on those paths. The one that matters at the boundary is the
-  multicycle from the control reset registers (``u_cfg_reset.reset*``, on
-  ``core_clk``) to the AXI outputs, timed over two ``core_clk`` cycles in the block
-  (see Floorplan and clocking, section Budgets), where the reset gates the ready and
-  valid outputs. The chip must give those arcs two ``core_clk`` cycles for setup, with
-  hold at the launching edge, as it gives every AXI path (section ``cfg_phase`` and the
-  AXI port).
+- Path exceptions with ``-through`` or ``-to`` are left out of the models. The one that
+  matters at the boundary is the multicycle from the control reset registers
+  (``u_cfg_reset.reset*``, on ``core_clk``) to the AXI outputs, where the reset gates the
+  ready and valid outputs. Left out, it set the late arcs of those outputs from the reset
+  path, 24 to 28 ps earlier at SS than the ``cfg_clk`` registers' paths (run r15), which
+  is optimistic. The models are therefore written with the setup of the reset paths cut
+  instead, so those arcs come from the ``cfg_clk`` registers, and the earliest arcs still
+  come from the reset.
+- The model's delay arcs carry no derate, so the chip's own derates must apply to the
+  block's instance, and the chip must time it with propagated clocks: with ideal clocks
+  the model's clock tree delay is taken off every arc (run r15).
+- The SDC files of the block source the sign-off command's ``sdc.tcl`` for the port
+  budgets' reference pins, so a chip that reads them needs that file or its own
+  reference pins.
 
 Pins
 ----

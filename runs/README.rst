@@ -176,3 +176,11 @@ out the macros (24,496 um2).
      - none on the tracks (330 over the cut capacity)
      - 0
      - 16,398
+   * - r15
+     - hand-off views
+     - views of r13
+     - as r13
+     - as r13
+     -
+     -
+     -
