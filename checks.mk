@@ -76,8 +76,7 @@ ir-estimate: $(FINAL_DIR)/lemur_rpd.def
 	  IR_OUT=$(IR_DIR) IR_BUMP_UM=0.5 $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -log $(IR_DIR)/ir.log \
 	  -exit scripts/ir_estimate.tcl > /dev/null 2>&1; status=$$?; grep '^ir_estimate' $(IR_DIR)/ir.log; exit $$status
 
-# the README's small picture of the routed layout, committed
-readme-picture: $(FINAL_DIR)/lemur_rpd.def scripts/routed_picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PICTURE=doc/layout.png PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/routed_picture.tcl > $(FINAL_DIR)/readme_picture.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/readme_picture.log; exit 1; }
+# the README's small picture of the routed floorplan, committed
+readme-picture: $(FINAL_DIR)/lemur_rpd.def scripts/floorplan_picture
+	$(PYTHON_EXE) scripts/floorplan_picture --def $< --sdc $(SDC_FUNC) --regions $(FLOW_DIR)/scan.log --out doc/layout.png \
+	  > $(FINAL_DIR)/readme_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/readme_picture.log; exit 1; }
