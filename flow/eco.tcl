@@ -75,8 +75,7 @@ detailed_placement -max_displacement 10
 check_placement
 global_route -end_incremental
 
-route_trunks_first
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+route_trunks_first $report_dir/eco_drc.rpt
 check_antennas -report_file $report_dir/eco_antenna.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect

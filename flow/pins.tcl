@@ -28,8 +28,16 @@ proc macro_box {master_name} {
   return $boxes
 }
 
-# core_clk at the middle of the south edge, where the trunk starts
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_x1 / 2}] 0] -force_to_die_boundary
+# core_clk at the middle of the south edge, where the trunk starts, on M7 so that the trunk never
+# leaves M6 and M7. A trunk at double spacing fits only the M7 track midway between two reserved
+# tracks (every fourth from the first), so the pin takes the nearest such track
+set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set clock_x [lindex $m7_tracks 2]
+for {set k 2} {$k < [llength $m7_tracks]} {incr k 4} {
+  set x [lindex $m7_tracks $k]
+  if {abs([um $x] - $die_x1 / 2) < abs([um $clock_x] - $die_x1 / 2)} { set clock_x $x }
+}
+place_pin -pin_name core_clk -layer M7 -location [list [um $clock_x] 0] -force_to_die_boundary
 
 # headers on the west edge, one group in bit order across the central band, where the accept
 # register and the hash sit. Left to the pin placer, the upper header bits went to the corners of

@@ -57,8 +57,7 @@ report_tns -min
 report_checks -path_delay max -group_path_count 10 -format end > $report_dir/groute_setup_ends.rpt
 
 # detailed route, trunks first, then antennas and fill
-route_trunks_first
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+route_trunks_first $report_dir/route_drc.rpt
 check_antennas -report_file $report_dir/route_antenna.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect

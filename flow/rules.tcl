@@ -155,12 +155,139 @@ proc route_clock_trunks {} {
   return $trunks
 }
 
+# the router takes its ways into pins below the lowest routing layer where it likes, so while the
+# trunks route alone, M5 is obstructed in the core everywhere but over the cells on trunk nets, grown
+# by the 0.1 um in which a via stack from M6 lands on a pin
+proc obstruct_m5_off_trunk_cells {trunks} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set grow [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set windows {}
+  set edges [list [$core yMin] [$core yMax]]
+  foreach net $trunks {
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      set y0 [expr {max([$core yMin], [$box yMin] - $grow)}]
+      set y1 [expr {min([$core yMax], [$box yMax] + $grow)}]
+      dict set windows [list [expr {[$box xMin] - $grow}] $y0 [expr {[$box xMax] + $grow}] $y1] 1
+      lappend edges $y0 $y1
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set obstructions {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set open {}
+    foreach window [dict keys $windows] {
+      lassign $window x0 y0 x1 y1
+      if {$y0 <= $low && $y1 >= $high} { lappend open [list $x0 $x1] }
+    }
+    set x [$core xMin]
+    foreach span [lsort -integer -index 0 $open] {
+      lassign $span x0 x1
+      if {$x0 > $x} { lappend obstructions [odb::dbObstruction_create $block $layer $x $low $x0 $high] }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$core xMax]} { lappend obstructions [odb::dbObstruction_create $block $layer $x $low [$core xMax] $high] }
+  }
+  puts "rules: M5 obstructed off [dict size $windows] trunk cells in [llength $obstructions] pieces"
+  return $obstructions
+}
+
+# the router keeps only the least spacing beside a held net, so each M6 and M7 wire of a held trunk gets
+# a thin obstruction along both sides at that spacing, which keeps other wires at the spacing of the
+# trunk rule. The strips stop one spacing short of the wire's ends. A strip that would come within the
+# spacing of any trunk metal across it, or within twice that beyond its ends, where the line-end rules
+# reach, is left out, because the router counts that as a fault
+proc obstruct_beside_trunks {trunks} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set core [$block getCoreArea]
+  set bin [$block getDbUnitsPerMicron]
+  set shape [odb::dbShape]
+  set wires {}
+  set metal {}
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set boxes {}
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        foreach box [[$shape getTechVia] getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        lappend wires [lindex $boxes 0]
+      }
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+          for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+            dict lappend metal "$layer,$i,$j" [lrange $box 1 end]
+          }
+        }
+      }
+    }
+  }
+
+  set obstructions {}
+  set skipped 0
+  foreach box $wires {
+    lassign $box layer x0 y0 x1 y1
+    if {$layer ni {M6 M7}} continue
+    set space [[$tech findLayer $layer] getSpacing]
+    if {$x1 - $x0 >= $y1 - $y0} {
+      if {$x1 - $x0 <= 2 * $space} continue
+      set strips [list [list [expr {$x0 + $space}] [expr {$y1 + $space}] [expr {$x1 - $space}] [expr {$y1 + $space + 1}]] \
+        [list [expr {$x0 + $space}] [expr {$y0 - $space - 1}] [expr {$x1 - $space}] [expr {$y0 - $space}]]]
+    } else {
+      if {$y1 - $y0 <= 2 * $space} continue
+      set strips [list [list [expr {$x1 + $space}] [expr {$y0 + $space}] [expr {$x1 + $space + 1}] [expr {$y1 - $space}]] \
+        [list [expr {$x0 - $space - 1}] [expr {$y0 + $space}] [expr {$x0 - $space}] [expr {$y1 - $space}]]]
+    }
+    set across [expr {$space - 1}]
+    set along [expr {2 * $space}]
+    lassign [expr {$x1 - $x0 >= $y1 - $y0 ? [list $along $across] : [list $across $along]}] reach_x reach_y
+    foreach strip $strips {
+      lassign $strip a0 b0 a1 b1
+      if {$a0 < [$core xMin] || $b0 < [$core yMin] || $a1 > [$core xMax] || $b1 > [$core yMax]} continue
+      set clear 1
+      for {set i [expr {($a0 - $reach_x) / $bin}]} {$clear && $i <= ($a1 + $reach_x) / $bin} {incr i} {
+        for {set j [expr {($b0 - $reach_y) / $bin}]} {$clear && $j <= ($b1 + $reach_y) / $bin} {incr j} {
+          if {![dict exists $metal "$layer,$i,$j"]} continue
+          foreach other [dict get $metal "$layer,$i,$j"] {
+            lassign $other c0 d0 c1 d1
+            if {$c0 < $a1 + $reach_x && $c1 > $a0 - $reach_x && $d0 < $b1 + $reach_y && $d1 > $b0 - $reach_y} {
+              set clear 0
+              break
+            }
+          }
+        }
+      }
+      if {$clear} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $a0 $b0 $a1 $b1]
+      } else {
+        incr skipped
+      }
+    }
+  }
+  puts "rules: [llength $obstructions] strips beside the held trunks, $skipped left out near other trunk metal"
+  return $obstructions
+}
+
 # detailed routing holds a net with a non-default rule to its own layers only loosely: routed with the
 # rest, trunks ran on M5 and M3 for about 900 um, mostly along the channels. A trunk at double spacing
 # fits only the middle track between two reserved M7 tracks, and the supply stacks take some of those.
 # So the trunks are routed first and alone, with M6 and M7 as the only routing layers, while the other
-# nets are held as special nets, which the routers pass over; those are then routed around the trunks.
-proc route_trunks_first {} {
+# nets are held as special nets, which the routers pass over. The other nets are then routed around the
+# trunks, which are held in turn: left free, the router moved the ways into their pins to make room and
+# ran 0.9 um of trunk wire on M5 beside three trunk cells (run r12b)
+proc route_trunks_first {drc_report} {
   set block [ord::get_db_block]
   set trunks [route_clock_trunks]
   set trunk_names {}
@@ -173,14 +300,41 @@ proc route_trunks_first {} {
     $net setSpecial
     lappend held $net
   }
+  # M5 is obstructed only while no trunk has wires, since in the ECO rounds the held nets' M5 wires
+  # would cross the obstructions and stop the trunk pass
+  set routed 0
+  foreach net $trunks {
+    if {[$net getWire] ne "NULL"} { incr routed }
+  }
+  set obstructions {}
+  if {$routed == 0} {
+    set obstructions [obstruct_m5_off_trunk_cells $trunks]
+  }
   set_routing_layers -signal M6-M7 -clock M6-M7
   global_route
   detailed_route
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
 
   foreach net $held {
     $net clearSpecial
   }
   route_clock_trunks
   global_route
-  puts "rules: [llength $trunks] clock trunk nets routed ahead of [llength $held] other nets"
+  foreach net $trunks {
+    $net setSpecial
+  }
+  set obstructions [obstruct_beside_trunks $trunks]
+  detailed_route -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $trunks {
+    $net clearSpecial
+  }
+  puts "rules: [llength $held] other nets routed around the trunks"
+
+  # the count that stands is that of the layout without the strips
+  detailed_route -check_only -output_drc $drc_report -verbose 1
 }

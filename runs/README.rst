@@ -184,3 +184,19 @@ out the macros (24,496 um2).
      -
      -
      -
+   * - r16a
+     - trunk rule
+     - ECO rounds
+     - +5.1 / 0
+     - +9.6
+     - none on the tracks (767 over the cut capacity)
+     - 0
+     - 16,416
+   * - r16b
+     - trunk rule
+     - ECO rounds
+     - +5.2 / 0
+     - +9.4
+     - none on the tracks (268 over the cut capacity)
+     - 0
+     - 16,377
