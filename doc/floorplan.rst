@@ -188,9 +188,14 @@ path, and the synthesized logic by the cells on its nets of up to 24 pins, where
 four fifths of them must agree, and the widths above follow from the labelled
 logic. Global placement keeps each way's cells in a fence
 over its channel and the outer third of the central band on its side, and the
-control block in a fence below the count macros. The west and east zones and the
-middle third of the band are open, so logic that serves several ways is placed
-between them by its wires. The fences are removed after global placement, so that
+control block in a fence below the count macros. Each row's table-read register
+(``row_data``), with the gates that join its row's four ways, has a fence 24 um wide
+in the middle of the band's middle third, on its row's side, so that no way's word
+crosses more than half the row. Placed freely, the register went to the east end of
+its row while the gate that joined the ways stayed at the west end, and the setup
+margin of that path followed the netlist's names (run r14). The west and east zones
+and the rest of the band's middle third are open, so logic that serves several ways
+is placed between them by its wires. The fences are removed after global placement, so that
 repair and the clock tree move cells only locally.
 
 Pins
@@ -207,7 +212,7 @@ Pins
    * - west
      - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
      - 130
-     - M4, anywhere on the edge, placed by wire length
+     - M4, one group in bit order across the central band
    * - east
      - ``dec_valid``, ``dec_data``
      - 33
@@ -223,7 +228,7 @@ Pins
    * - south
      - ``core_clk``
      - 1
-     - M5 at the middle of the edge (run r13), M7 from the next layout
+     - M7, on the midway track nearest the middle of the edge
    * - south
      - ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
      - 3
@@ -234,16 +239,19 @@ Pins
      - M5, in the middle half of the edge
 
 The pin placer places every pin but ``core_clk`` within its edge's range by wire
-length. In run r13 the key bits and the header handshake lie beside the central band,
-and the flag, group, tag and reserved bits of the header at the west edge's corners.
-The positions are listed in the Integration chapter, section Pins.
+length, except the header pins, which are one group in the order ``hdr_valid``,
+``hdr_ready``, ``hdr_data[0]`` to ``hdr_data[127]`` across the central band. Left to
+the pin placer, the flag, group, tag and reserved bits went to the west edge's
+corners, 90 um from the accept register, in an order that followed the netlist's names
+(run r14). The positions are listed in the Integration chapter, section Pins.
 
-``core_clk`` sits at the middle of the south edge (x 157.644 um), at the south end of
-the third channel from the west, because the south row leaves no room for the root
-buffer at the edge elsewhere. In run r13 its pin is on M5, and the 0.068 um of trunk
-wire inside that pin counts against the trunk rule (section Manufacturability rules).
-The next layout puts the pin on M7, on a track that is not reserved, so that the net
-from the pin to the root buffer stays on M6 and M7.
+``core_clk`` sits at the middle of the south edge, at the south end of the third
+channel from the west, because the south row leaves no room for the root buffer at the
+edge elsewhere. Its pin is on M7, so that the net from the pin to the root buffer
+stays on M6 and M7, on the track midway between two reserved tracks nearest the
+middle (x 157.584 um), the only M7 track that a trunk at double spacing can use. A
+supply stack column shares that track, so the trunk drops to M6 below the core and
+climbs on the next midway track (run r16).
 
 Clock tree
 ----------
@@ -436,10 +444,15 @@ empty, and ``make signoff`` fails where one is not met. The report counts apart 
 via-stack landings, trunk wire below M6 within 0.1 um of the outline of a cell on
 the net, where the stack from M6 lands on that cell's pin. On routed run r05, 918 um
 of trunk wire lay on M2 to M5 outside the landings, nearly all of it vertical M5 runs
-along the channels. With the trunks routed first (runs r12b and r13), 0.86 um is left
-on four nets: short pin-access pieces on M5 beside three trunk cells and 0.068 um of
-the ``core_clk`` port's own M5 pin, against 21,561 um on M6 and M7. Every pin-dense
-cell is padded and the reserved tracks are empty (run r13).
+along the channels. With the trunks routed first (runs r12b and r13), 0.86 um was
+left on four nets: the ``core_clk`` port's own M5 pin and three pieces that the router
+made when it redid the trunks' ways into their pins while it routed the other nets.
+The trunks are now routed alone with M5 obstructed off the trunk cells, and then held,
+with thin obstructions at least spacing beside their wires, while the rest is routed.
+No trunk wire is left below M6 outside the landings, against 6,480 um on M6 and
+13,439 um on M7, every pin-dense cell is padded and the reserved tracks are empty
+(run r16b). Held this way, the trunks keep their double spacing but for 9.7 um of
+other wire on the next track, mostly at wire ends (run r16a).
 
 Budgets
 -------
