@@ -29,7 +29,7 @@ RTL freeze the Makefile fixes the outline that it computed from the frozen netli
      - Run
    * - standard cells of the frozen netlist
      - 73,576 cells, 12,964.3 um2
-     - r10, r13
+     - r10, r17
    * - macros (table below)
      - 19 macros, 24,495.9 um2
      -
@@ -50,9 +50,9 @@ RTL freeze the Makefile fixes the outline that it computed from the frozen netli
      - r10 on
 
 The cell area is that of the synthesized netlist, before the scan flops, the padding,
-the clock tree, the hold cells and repair. The final layout of run r13 has 88,769
-standard cells (without tap and fill cells) of 16,255 um2, so cells and macros fill
-(16,255 + 24,496) / 60,445 = 67.4% of the core. The outline grew with the netlist
+the clock tree, the hold cells and repair. The final layout of run r17 has 87,254
+standard cells (without tap and fill cells) of 16,124 um2, so cells and macros fill
+(16,124 + 24,496) / 60,445 = 67.2% of the core. The outline grew with the netlist
 until the freeze.
 
 .. list-table::
@@ -122,7 +122,7 @@ ways, the four channels, the east zone and the column of the map and count macro
 share the core. The zones take the width that their logic needs at a density of 0.4
 over the core height, and at least 14 um of rows, because rows beside a macro shorter
 than that receive no tap cells. The channels share the rest. The figures are those of
-the floorplan stage on the frozen netlist (run r13).
+the floorplan stage on the frozen netlist (run r17).
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +141,11 @@ the floorplan stage on the frozen netlist (run r13).
      - 3.24
      - 3 x 1.08
    * - channels
-     - 99.58
-     - 4 x 24.895, each with 22.735 um of rows inside the halos of its two banks
+     - 100.94
+     - 4 x 25.234, each with 23.074 um of rows inside the halos of its two banks
    * - east zone
-     - 23.86
-     - 1,688 um2 of east and control logic at 0.4 over 194.4 um (21.71 um) and two halos
+     - 22.50
+     - 1,582 um2 of east and control logic at 0.4 over 194.4 um (20.34 um) and two halos
    * - map and count macros
      - 34.33
      - the map's 33.25 um and a halo
@@ -154,8 +154,8 @@ the floorplan stage on the frozen netlist (run r13).
      -
 
 A channel holds its way's write queue, bypass match and both slices. The largest way's
-synthesized logic, 1,361 um2, fills 56% of its channel and the outer third of the
-central band on its side (run r13), which leaves room for the scan flops, the padding
+synthesized logic, 1,349 um2, fills 55% of its channel and the outer third of the
+central band on its side (run r17), which leaves room for the scan flops, the padding
 and the hold cells that come after the floorplan.
 
 Zones
@@ -181,7 +181,7 @@ Zones
 The east column holds the map macro (33.25 um wide) at the east edge, beside the
 decision pins, and the two count macros above and below it, one halo apart. Together
 they take 46.8 + 2 x 28 + 2 x 1.08 = 104.96 um of the 194.4 um height (y 46.896 to
-151.840 um in run r13).
+151.840 um in run r17).
 
 The floorplan script labels every cell with its zone: registers by their instance
 path, and the synthesized logic by the cells on its nets of up to 24 pins, where
@@ -276,9 +276,9 @@ gates (see the Design chapter, section Resets and clocks). The clock stage copie
 gate into every region that holds 16 or more of its registers, which gave 342 to
 360 copies while the placement spread the registers of one queue entry over several
 regions (runs r04e and r04f), 74 once each way was kept in its channel (run r05)
-and 67 in run r13. Registers on port paths are kept within 30 ps of the mean clock
-arrival (26.0 ps at SS in run r13), and clock pin slew stays within 60 ps at the
-typical corner (51.0 ps in run r13).
+and 64 in run r17. Registers on port paths are kept within 30 ps of the mean clock
+arrival (17.6 ps at SS in run r17), and clock pin slew stays within 60 ps at the
+typical corner (46.5 ps in run r17).
 
 The macro inputs have 50 ps hold. They keep the flops' clock window and meet hold
 with delay cells, about one on each data, address and enable input. There are
@@ -301,7 +301,7 @@ serves every ``cfg_clk`` register. Its insertion is measured from the ``core_clk
 port to every ``cfg_clk`` sink and is at most 450 ps, and its sinks lie within a
 60 ps window.
 
-The current figures are those of run r13 in functional mode, measured on the routed
+The current figures are those of run r17 in functional mode, measured on the routed
 layout with extracted parasitics. Both clocks meet both limits at every corner, in
 shift mode too, where ``core_clk`` reads the same as in functional mode.
 
@@ -316,42 +316,42 @@ shift mode too, where ``core_clk`` reads the same as in functional mode.
      - Result
    * - ``core_clk``
      - SS
-     - 360.2 / 380
-     - 56.0 / 60
+     - 357.4 / 380
+     - 52.5 / 60
      - met
    * - ``core_clk``
      - TT
-     - 267.4 / 380
-     - 43.9 / 60
+     - 264.2 / 380
+     - 41.1 / 60
      - met
    * - ``core_clk``
      - FF
-     - 219.6 / 380
-     - 44.5 / 60
+     - 214.7 / 380
+     - 41.1 / 60
      - met
    * - ``cfg_clk``
      - SS
-     - 380.6 / 450
-     - 36.8 / 60
+     - 347.4 / 450
+     - 22.1 / 60
      - met
    * - ``cfg_clk``
      - TT
-     - 273.5 / 450
-     - 23.5 / 60
+     - 252.7 / 450
+     - 15.5 / 60
      - met
    * - ``cfg_clk``
      - FF
-     - 213.0 / 450
-     - 16.9 / 60
+     - 198.9 / 450
+     - 11.6 / 60
      - met
 
-At SS the latest sink is a table macro's clock pin (way 1, bank 1) and the earliest a
-write-queue register, and at TT and FF the latest is a way's key register. The macros'
-clock pins rest on the typical-only macro views, so the SS figure is an estimate. The
-divider branch is at 61.3 to 61.5 ps at SS. Because global placement keeps each way's
-registers in its channel, the trees below the taps take one level for 211 taps, two
-for 27 and three and four for one each (run r13). The insertion delays that the chip
-balances against are listed in the Integration chapter, section Clocking.
+At every corner the latest sink is a table macro's clock pin (bank 0 of way 3 at SS
+and TT, bank 0 of way 0 at FF) and the earliest a write-queue entry register. The
+macros' clock pins rest on the typical-only macro views, so the SS and FF figures are
+estimates. The divider branch is at 59.9 to 60.0 ps at SS. Because global placement
+keeps each way's registers in its channel, the trees below the taps take one level for
+214 taps and two for 23 (run r17). The insertion delays that the chip balances against
+are listed in the Integration chapter, section Clocking.
 
 Power grid
 ----------
@@ -401,10 +401,10 @@ configuration lists a feed point every 4 um along each such strap
 The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The specification's
 macro powers are 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW. Sign-off adds them to the power
 that the kit's Liberty views of the macros give, so it counts about 117 mW in the
-macros and 30 mW in the cells at the sustained workload's activity (116.8 and
-30.2 mW in run r13), and the grid is sized for that figure. A count macro then draws
-8.5 mW through 8.36 x 28 um (run r06). The macro powers rest on the typical-only macro
-views, so the drop is an estimate. Run r13 read 1.76% on VDD and 1.72% on VSS, both
+macros and 29 mW in the cells at the sustained workload's activity (116.7 and
+29.3 mW in run r17), and the grid is sized for that figure. A count macro then draws
+8.5 mW through 8.36 x 28 um (run r17). The macro powers rest on the typical-only macro
+views, so the drop is an estimate. Run r17 read 1.75% on VDD and 1.72% on VSS, both
 at the north count macro. The 3% is the block's share of the chip's drop (Integration
 chapter, section Power).
 
@@ -434,7 +434,7 @@ Manufacturability rules
        legalization. A padded scan flop takes 1.458 um of row instead of 1.35 um.
    * - reserved tracks
      - every fourth M7 track from the first carries a routing obstruction across the
-       block (1,232 of the 4,926 tracks in run r13), and supply shapes near them are
+       block (1,232 of the 4,926 tracks in run r17), and supply shapes near them are
        taken out.
 
 The flow applies these rules by script at build time and never edits or loosens a
@@ -451,8 +451,9 @@ The trunks are now routed alone with M5 obstructed off the trunk cells, and then
 with thin obstructions at least spacing beside their wires, while the rest is routed.
 No trunk wire is left below M6 outside the landings, against 6,480 um on M6 and
 13,439 um on M7, every pin-dense cell is padded and the reserved tracks are empty
-(run r16b). Held this way, the trunks keep their double spacing but for 9.7 um of
-other wire on the next track, mostly at wire ends (run r16a).
+(run r17). Held this way, the trunks keep their double spacing but for 5.0 um of
+other wire on the next track, beside 62 of the 562 trunk nets and nearly all of it at
+wire ends (run r17).
 
 Budgets
 -------

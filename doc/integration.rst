@@ -5,8 +5,8 @@ Lemur-RPD is delivered as one hardened block, ``lemur_rpd``, placed once for eac
 ingress pipeline. Its outline was fixed at RTL freeze from the frozen netlist by the
 rule of the Floorplan and clocking chapter, section Outline: die 315.252 x 198.720 um
 with a core of 310.932 x 194.400 um (run r10). Signals use M1 to M7 inside the block,
-and M8 and M9 carry its power. The figures below are from run r13, the last whole
-sign-off, unless another run is named.
+and M8 and M9 carry its power. The figures below are from run r17, ``make signoff`` on
+a clean checkout, unless another run is named.
 
 Views
 -----
@@ -20,8 +20,8 @@ Views
    * - GDS
      - the routed block, with the kit's cells and the macros merged
    * - LEF
-     - abstract with signal pins on M4 and M5, obstructions on M1 to M8 except the reserved
-       M7 tracks, and the supply pins as the M9 straps
+     - abstract with signal pins on M4 and M5 and the ``core_clk`` pin on M7, obstructions
+       on M1 to M8 except the reserved M7 tracks, and the supply pins as the M9 straps
    * - Liberty
      - timing model of the block, one file each for SS, TT and FF
    * - netlist
@@ -42,8 +42,12 @@ from the routed database. The abstract writer obstructs the whole of M7, so
 Timing models
 ~~~~~~~~~~~~~
 
-The timing models differ from the block's sign-off in three ways, and the chip must
-allow for each:
+On the release layout the models agree with the block's own timing at SS and FF within
+1.2 ps on every arc compared, apart from the hold of ``cpl_valid``, which the model gives
+4.3 ps tighter at SS and 3.0 ps at FF. The late AXI output arcs are 1.2 ps under the
+block's at most, and the AXI input holds up to 1.8 ps looser (run r17). The models
+differ from the block's sign-off in the following ways, and the chip must allow for
+each:
 
 - Each corner's model is written in a session with that corner alone. With several
   corners loaded, the fast model took the slow corner's clock-to-output. The models are
@@ -69,12 +73,13 @@ allow for each:
 Pins
 ----
 
-Positions are pin centres in um from the die's south-west corner, read from run r13's
+Positions are pin centres in um from the die's south-west corner, read from run r17's
 routed DEF. West and east pins are M4 shapes 0.084 um deep and 0.024 um wide at
 x = 0.042 and x = 315.210, and north and south pins are M5 shapes of the same size at
-y = 198.678 and y = 0.042. The bits of one range are not in bit order, and the abstract
-gives each pin's own shape. The pin rules are in the Floorplan and clocking chapter,
-section Pins.
+y = 198.678 and y = 0.042. The ``core_clk`` pin is an M7 shape 0.070 um deep and
+0.032 um wide at y = 0.035. The header pins are in bit order at a pitch of 0.096 um.
+The bits of the other ranges are not, and the abstract gives each pin's own shape. The
+pin rules are in the Floorplan and clocking chapter, section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -84,75 +89,67 @@ section Pins.
      - Edge
      - Layer
      - Position along the edge (um)
-   * - ``hdr_data[95:0]`` (key)
-     - west
-     - M4
-     - y 85.644 to 95.820
    * - ``hdr_valid``, ``hdr_ready``
      - west
      - M4
-     - y 100.044, 100.524
-   * - ``hdr_data[97]``
+     - y 90.252, 90.348
+   * - ``hdr_data[95:0]`` (key)
      - west
      - M4
-     - y 105.708
-   * - ``hdr_data[96]``, ``hdr_data[98]``, ``hdr_data[106:104]``
+     - y 90.444 to 99.564, in bit order
+   * - ``hdr_data[127:96]``
      - west
      - M4
-     - y 194.220 to 194.604
-   * - ``hdr_data[103:99]``, ``hdr_data[127:107]``
-     - west
-     - M4
-     - y 4.044 to 6.444
-   * - ``dec_valid``, ``dec_data[25:0]``, ``dec_data[31:29]``
+     - y 99.660 to 102.636, in bit order
+   * - ``dec_data[25:0]``
      - east
      - M4
-     - y 76.044 to 96.588 (``dec_valid`` 76.140)
-   * - ``dec_data[28:26]``
+     - y 77.580 to 86.028
+   * - ``dec_valid``, ``dec_data[31:26]``
      - east
      - M4
-     - y 122.508 to 122.700
+     - y 117.228 to 122.700 (``dec_valid`` 121.644)
    * - ``cpl_valid``, ``cpl_data[15:0]``
      - north
      - M5
-     - x 272.364 to 274.188 (``cpl_valid`` 272.364)
+     - x 281.100 to 283.596 (``cpl_valid`` 281.100)
    * - ``s_axi_aw*`` (14 pins)
      - south
      - M5
-     - x 269.388 to 270.924
+     - x 266.316 to 269.196
    * - ``s_axi_w*`` (38 pins)
      - south
      - M5
-     - x 265.068 to 277.452
+     - x 266.220 to 274.380
    * - ``s_axi_b*`` (4 pins)
      - south
      - M5
-     - x 268.620 to 269.292
+     - x 265.548 to 265.932
    * - ``s_axi_ar*`` (14 pins)
      - south
      - M5
-     - x 271.788 to 275.628
+     - x 265.836 to 273.228
    * - ``s_axi_r*`` (36 pins)
      - south
      - M5
-     - x 269.100 to 276.684
+     - x 266.028 to 276.396
    * - ``scan_in[7:0]``
      - south
      - M5
      - x 78.828 to 79.500, in bit order
-   * - ``scan_en``
-     - south
-     - M5
-     - x 85.356
    * - ``core_clk``
      - south
-     - M5
-     - x 157.644
+     - M7
+     - x 157.584
    * - ``scan_out[7:0]``
      - south
      - M5
-     - x 187.308 to 187.980
-   * - ``scan_mode``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase``
+     - x 202.092 to 202.764
+   * - ``scan_en``
+     - south
+     - M5
+     - x 218.604
+   * - ``core_rst_n``, ``cfg_rst_n``, ``scan_mode``, ``cfg_phase``
      - south
      - M5
      - x 236.076, 236.172, 236.268, 236.364
@@ -163,10 +160,11 @@ section Pins.
    * - ``VSS``
      - all
      - M9
-     - 47 straps 2.3 um wide at x = 4.496 + 6.656 k, y 2.151 to 196.569
+     - 47 straps 2.3 um wide at x = 4.496 + 6.656 k, y 2.151 to 196.569 (28 of them
+       y 2.120 to 196.600)
 
-The next layout moves the ``core_clk`` pin onto M7, a clock trunk layer, on a track of
-the south edge that is not reserved, and its row above will be updated then.
+``core_clk`` is on M7, a clock trunk layer, on the unreserved track midway between the
+two reserved tracks nearest the middle of the south edge.
 
 ``hdr_data[127:108]`` are reserved and connect to nothing inside the block. The parser
 must not open a request with the key of a request that is still open, because the
@@ -185,7 +183,7 @@ The chip must place the block so that these positions fall on its own M7 tracks.
 The block keeps them empty by a routing obstruction of M7's width (0.032 um) along
 each reserved track from the south to the north edge of the die, which is drawn before
 the power grid and held through routing and every ECO round. Supply shapes that would
-come within spacing of a reserved track are taken out (11,232 in run r13), and the M7
+come within spacing of a reserved track are taken out (3,744 in run r17), and the M7
 supply straps over the macros stand only on the middle tracks between reserved tracks.
 The manufacturability report finds every reserved track empty on the routed layout.
 In the abstract each reserved track is opened 0.048 um to either side of its centre,
@@ -216,47 +214,47 @@ count.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 304.2
-     - 332.0
-     - 360.2
-     - 56.0
+     - 304.9
+     - 330.7
+     - 357.4
+     - 52.5
    * - ``core_clk``
      - TT
-     - 223.5
-     - 245.4
-     - 267.4
-     - 43.9
+     - 223.1
+     - 243.9
+     - 264.2
+     - 41.1
    * - ``core_clk``
      - FF
-     - 175.1
-     - 197.3
-     - 219.6
-     - 44.5
+     - 173.6
+     - 195.9
+     - 214.7
+     - 41.1
    * - ``cfg_clk``
      - SS
-     - 343.8
-     - 361.4
-     - 380.6
-     - 36.8
+     - 325.3
+     - 332.1
+     - 347.4
+     - 22.1
    * - ``cfg_clk``
      - TT
-     - 250.0
-     - 262.9
-     - 273.5
-     - 23.5
+     - 237.2
+     - 243.7
+     - 252.7
+     - 15.5
    * - ``cfg_clk``
      - FF
-     - 196.1
-     - 206.6
-     - 213.0
-     - 16.9
+     - 187.3
+     - 193.4
+     - 198.9
+     - 11.6
 
 The limits are 380 ps insertion on ``core_clk``, 450 ps on ``cfg_clk`` and 60 ps of skew
 on each. In the shift mode the ``cfg_clk`` registers take ``core_clk`` through the test
 clock mux and join its tree, and ``core_clk`` reads the same earliest and latest figures
 as above at every corner. The four registers of the divider and its hold synchronizer
-are clocked ahead of the trunk (61.3 to 61.5 ps at SS) and drive no port. The registers
-on port paths lie within 26.0 ps of the ``core_clk`` mean and 18.9 ps of the ``cfg_clk``
+are clocked ahead of the trunk (59.9 to 60.0 ps at SS) and drive no port. The registers
+on port paths lie within 17.6 ps of the ``core_clk`` mean and 1.9 ps of the ``cfg_clk``
 mean at SS.
 
 ``cfg_phase`` and the AXI port
@@ -278,8 +276,8 @@ Either way every AXI input of the block must be stable within 690 ps after such 
 edge, and every AXI output is valid 690 ps before the next one, counted from the mean
 ``cfg_clk`` arrival in the table above. A master on ``core_clk`` has its AXI paths timed
 at the chip over two ``core_clk`` cycles for setup, with hold at the launching edge.
-Note that the ``cfg_clk`` mean arrives later than the ``core_clk`` mean (29.4 ps at SS,
-17.5 ps at TT, 9.3 ps at FF), because ``cfg_clk`` starts after the divider register.
+Note that the ``cfg_clk`` mean is not the ``core_clk`` mean. It arrives 1.4 ps later
+at SS, 0.2 ps earlier at TT and 2.5 ps earlier at FF.
 
 During a joint reset ``cfg_phase`` is held low and ``cfg_clk`` does not run. After it,
 ``cfg_phase`` is first high at the first rising edge of ``cfg_clk``, and the AXI ready
@@ -318,15 +316,15 @@ analysis takes them as ideal supplies.
    * - Rail
      - Assumed bumps (um from the die's south-west corner)
      - Feed points
-     - Static drop at TT (r13)
+     - Static drop at TT (r17)
    * - VDD
      - 28 at (12.5 + 50 i, 12.5 + 50 j), i = 0 to 6, j = 0 to 3
      - 208
-     - 1.76%, 12.3 mV
+     - 1.75%, 12.3 mV
    * - VSS
      - 24 at (37.5 + 50 i, 37.5 + 50 j), i = 0 to 5, j = 0 to 3
      - 240
-     - 1.72%, 12.1 mV
+     - 1.72%, 12.0 mV
 
 The IR-drop limit of 3% per rail (21 mV at 0.7 V) is the block's share of the drop
 from the chip's bumps to the cells, because the drop of the chip's grid above the block
@@ -338,7 +336,7 @@ again from the new points. The worst drop on both rails is at the north count ma
 (``u_load.u_count_high``, at 308.9, 137.8 um). The figures use the specification's
 macro powers (1.8 mW per table macro, 0.6 mW per count macro and 2.0 mW for the map)
 added to those of the macros' Liberty views, and the cells' power at the sustained
-workload's activity, 147.1 mW in all, of which 116.8 mW are in the macros.
+workload's activity, 146.0 mW in all, of which 116.7 mW are in the macros.
 
 Test
 ----
@@ -366,7 +364,7 @@ operation.
      - 417
      - ``core_clk`` through the test clock mux
 
-The lengths are those of the scan stage in run r13, and the scan shift simulation of
+The lengths are those of the scan stage in run r17, and the scan shift simulation of
 that run's routed netlist saw every chain deliver its input at ``scan_out`` after as many
 shifts as it has flops, inverted. The registers of the two reset synchronizers and of
 the clock divider (15) stay plain flops and are on no chain. ``scan_en`` drives the scan
@@ -385,8 +383,8 @@ a 10% derate on the macros' own delays. The figures that rest on it are estimate
 - setup and hold on the paths into and out of the macros, at SS and FF (the macro read
   to the slice registers and the delay cells on the macro inputs),
 - the load of the macros' clock pins at SS and FF, and so the latest ``core_clk`` sink at
-  SS (a table macro's clock pin in run r13),
-- the macros' power (116.8 mW of 147.1 mW) and the static drop, whose worst point is a
+  SS and FF (a table macro's clock pin in run r17),
+- the macros' power (116.7 mW of 146.0 mW) and the static drop, whose worst point is a
   count macro.
 
 Every data port is registered inside the block, so no arc of the timing models passes

@@ -18,8 +18,8 @@ counter at the end of a run. The block runs with ``WAYS`` as set in the package,
 and the checker takes the same value.
 
 The testbench has twelve runs, each selected by its plusargs and run by the
-sign-off command's bench check (``make bench``). All twelve pass, in about 4.1 s of
-simulation together (run r13).
+sign-off command's bench check (``make bench``). All twelve pass, in about 5.6 s of
+simulation together (run r17).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ simulation together (run r13).
      - pass
 
 The sign-off command takes the activity for its power figures from the workload run
-(147.1 mW at TT in run r13).
+(146.0 mW at TT in run r17).
 
 Checks in every run
 -------------------
@@ -292,17 +292,20 @@ built outside the repository.
 Mutants and coverage
 --------------------
 
-The sign-off's mutant check of run r13 drew 30 mutants over all modules and 20 more
-in control logic. The testbench caught 26 of the 30 (bar 26) and 18 of the 20 (bar 14). The
-survivors of the first draw are mutants 3 (``pushed_same`` of the aging sweep stuck
-at 0), 17 (the header register's load enable stuck at 1), 23 (the map macro's chip
-enable stuck at 1) and 24 (one bit of the way priority stuck at 1). Each of them
-changes no output, or only ``dec_data`` while ``dec_valid`` is low. The command's
-prover cannot model the design, so none of them was proved equivalent. The design
-and the draw are never changed to remove a survivor.
+The sign-off's mutant check of run r17 drew 30 mutants over all modules and 20 more
+in control logic. The testbench caught 27 of the 30 (bar 26) and 18 of the 20 (bar 14).
+The command's prover showed that mutant 24 (one bit of the way priority stuck at 1)
+changes no output, and drew another in its place. The survivors of the first draw are
+mutants 3 (``pushed_same`` of the aging sweep stuck at 0), 16 (the header register's
+load enable stuck at 1) and 23 (the map macro's chip enable stuck at 1). Each of them
+changes no output, or only ``dec_data`` while ``dec_valid`` is low, and the prover did
+not show any of them equivalent. The survivors of the control draw are mutants 107
+(``engine_armed`` set instead of cleared when an engine command starts) and 108
+(``valid_e3`` of the load unit reset to 1). The design and the draw are never changed
+to remove a survivor.
 
 All runs together cover every line of the RTL (918 of 918) and 322 of its 323
-branches (run r13). The branch that is never taken is the fall-through of the control register
+branches (run r17). The branch that is never taken is the fall-through of the control register
 block in ``rpd_registers``, after its test of a write to ``AGE_LIMIT``. That block is
 clocked through a gate that opens only in reset or for an accepted write of
 ``CONTROL``, ``AGE_TICK`` or ``AGE_LIMIT``, so one of its branches is always taken.
@@ -409,29 +412,29 @@ Netlist checks
    * - scan shift (``make scan-sim``)
      - a pattern shifted at 200 MHz through each of the 8 chains of the placed and the
        routed netlist, checking its length and its data at ``scan_out``
-     - pass on the routed netlist of run r13: seven chains of 3,629 core flops and one
+     - pass on the routed netlist of run r17: seven chains of 3,629 core flops and one
        of 417 cfg flops, each inverting
    * - four-state run (``make four-state``)
      - a short run from an all-unknown start, in which ``cfg_clk`` must be known and no
        control output (``hdr_ready``, ``dec_valid``, ``cfg_phase``, the AXI ready and
        valid outputs and ``scan_out``) may be unknown after reset
-     - pass on the RTL and on the routed netlist of run r13 (``scan_out`` is gated by
+     - pass on the RTL and on the routed netlist of run r17 (``scan_out`` is gated by
        ``scan_mode``)
    * - equivalence (``make equiv``)
      - the placed netlist against the RTL (``scan_en`` held at 0, ``scan_out`` left
        out), then the routed netlist against the placed one, register by register,
        with the scan paths
-     - both proved equal on the layout of run r13
+     - both proved equal on the layout of run r17
    * - SLVT share (``make vt-share``)
      - SLVT cells as a share of all cells, without tap, fill and decap cells
-     - 6.4% routed (run r13), against at most 25%
+     - 4.3% routed (run r17), against at most 25%
 
 The four-state run first failed on the netlists, because ``scan_out`` was unknown in functional
 mode on 7 of 8 chains, whose last flop has no reset; since ``scan_out`` is gated by ``scan_mode``
 (layout r05d on), it passes.
 
 A single proof of the routed netlist against the RTL ends undecided. The clock stage copies
-clock gates into further regions (67 copies in run r13), and a proof from the RTL cannot pair the latches of the copies,
+clock gates into further regions (64 copies in run r17), and a proof from the RTL cannot pair the latches of the copies,
 so it finds no relation between the registers. The proof therefore runs in two steps through the
 placed netlist. The second step pairs registers by name and assumes that copies of a gate power
 up alike, which holds because the gate's latch follows its enable while the clock is low. Two
@@ -443,9 +446,15 @@ Sign-off runs
 -------------
 
 The whole sign-off (run r05s) first ran on the routed layout of r05d, and static IR drop failed
-there. On the frozen RTL, ``make signoff`` ran end to end from a clean checkout (run r13): 27
-checks pass, among them the testbench on the synthesized and routed netlists from random starts
-(gatesim), timing in both modes at every corner, electrical, grid, static IR drop, DRC and LVS,
-and the RTL comparison stays open as a limit of its reader (``signoff/pending``). The project's
-own checks in that run pass but the manufacturability report, which finds 0.86 um of clock-trunk
-wire below M6.
+there. On the frozen RTL, ``make signoff`` ran end to end from a clean checkout (run r13), and left
+the RTL comparison open, whose reader could not map the write-queue entries, and 0.86 um of
+clock-trunk wire below M6 in the manufacturability report. With the entries declared per entry and
+the trunks held while the other nets route, ``make signoff`` from a clean checkout (run r17) gives
+SIGNOFF PASS: 28 checks pass, among them the testbench on the synthesized and routed netlists from
+random starts (gatesim), the RTL comparison, timing in both modes at every corner, electrical,
+grid, static IR drop, DRC and LVS, and six are not applicable. The RTL comparison left 161 of
+its 80,358 compare points undecided, all of them registers of the hash at E1 (the set index,
+its copies and the decoded bank), and these rest on 64 random runs of 20,000 cycles instead of a
+proof. The DRC deck ran on 128 of the die's 640 windows. All seven of the project's own checks
+pass in that run: the clock report, the manufacturability report, the floorplan targets, the SLVT
+share, the scan shift, the four-state run and equivalence.
