@@ -43,9 +43,10 @@ Timing models
 ~~~~~~~~~~~~~
 
 On the release layout the models agree with the block's own timing at SS and FF within
-1.2 ps on every arc compared, apart from the hold of ``cpl_valid``, which the model gives
-4.3 ps tighter at SS and 3.0 ps at FF. The late AXI output arcs are 1.2 ps under the
-block's at most, and the AXI input holds up to 1.8 ps looser (run r17). The models
+0.3 ps on input setup, 1.2 ps on the outputs and 1.8 ps on input hold, apart from the
+hold of ``cpl_valid``, which the model gives 4.3 ps tighter at SS and 3.0 ps at FF. The
+late AXI output arcs are up to 1.2 ps under the block's and the AXI input holds up to
+1.8 ps looser, so the chip should keep that much margin there (run r17). The models
 differ from the block's sign-off in the following ways, and the chip must allow for
 each:
 

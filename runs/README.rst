@@ -200,3 +200,11 @@ out the macros (24,496 um2).
      - none on the tracks (268 over the cut capacity)
      - 0
      - 16,377
+   * - r17
+     - release
+     - GDS, sign-off, release run, hand-off
+     - +8.4 (sign-off)
+     - +8.9 (sign-off)
+     - none on the tracks (268 over the cut capacity)
+     - 0
+     - 16,124

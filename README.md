@@ -7,64 +7,81 @@ worker, sends a first packet that misses to the least-loaded worker of its group
 decision exactly six cycles later. The block is flat on ASAP7 at 1.45 GHz, with 19 SRAM macros and
 an AXI4-Lite control port at half the core clock.
 
-![routed layout](doc/layout.png)
+![floorplan of release 1.0: table macros by way and bank, count and map macros, placement regions dashed, cells by unit, clock trunk in red](doc/layout.png)
 
-**Status: not signed off.** The RTL is frozen and the outline fixed (core 310.932 x 194.400 um,
-62.0% starting utilization at 1.6:1). `make signoff` ran end to end from a clean checkout (run
-r13): the sign-off command passes 27 checks, timing in both modes at SS, TT and FF, static IR
-drop, DRC and LVS among them, and leaves one open, the RTL comparison, whose reader cannot map the
-write-queue entries (a limit of the check, with the equivalence run standing in). The verdict is
-SIGNOFF OPEN. Of the project's own checks, all pass but the trunk rule, which leaves 0.86 um of
-trunk wire below M6. The open items stand in `signoff/pending`.
+**Release 1.0 is signed off.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+d5a1f42 (run r17) gave `SIGNOFF PASS`: all 28 checks of the sign-off command pass, timing in both
+modes at SS, TT and FF, static IR drop, DRC, LVS and the RTL comparison among them, and all seven of
+the project's own checks pass, the manufacturability report clean. `make signoff` exits 0. The
+release run of the sign-off command (`--release`) and `make handoff` ran on the same build
+(runs/r17_release.rst, RELEASE.rst). The picture shows the floorplan of that layout, drawn by
+`make readme-picture`.
 
 ## Targets and results
 
-Figures are from run r13: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout (the flow
-built from commit 1b2b328, the sign-off and the project's own checks from commit 2829e44, whose
-flow files are the same). The figures are recorded in `runs/signoff.csv`.
+Every figure is from run r17, on commit d5a1f42, and the sign-off figures are recorded in
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +9.9 ps | sign-off slack |
-| hold at FF (and SS, TT) | WNS >= 0 | +8.8 ps | sign-off slack |
-| cfg_clk (725 MHz, divided) | 1379.31 ps | met | sign-off slack |
-| core_clk insertion / skew, both modes | 380 / 60 ps | 360.2 / 56.0 ps at SS, 219.6 / 44.5 at FF | clock_report |
-| cfg_clk insertion / skew | 450 / 60 ps | 380.6 / 36.8 ps at SS | clock_report |
-| port budgets, slew, capacitance, fanout | specification's | met | sign-off clocks, electrical, sdc |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +8.4 ps (`cpl_valid` to `u_load.arrival_data[2]`) | sign-off slack |
+| hold at FF (and SS, TT) | WNS >= 0 | +8.9 ps | sign-off slack |
+| cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +3.0 ns | sign-off slack |
+| core_clk insertion / skew, both modes | 380 / 60 ps | 357.4 / 52.5 ps at SS, 214.7 / 41.1 at FF | clock_report |
+| cfg_clk insertion / skew | 450 / 60 ps | 347.4 / 22.1 ps at SS | clock_report |
+| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 17.6 ps | sign-off clocks, electrical, sdc |
 | header rate, sustained workload | at least 1.0 | 1.0000 | bench |
 | decision latency | at most 8 cycles | 6 cycles | bench |
-| static IR drop | 3% per rail | 1.76% VDD, 1.72% VSS | sign-off ir |
+| static IR drop | 3% per rail | 1.75% VDD, 1.72% VSS (estimate, typical-only SRAM views) | sign-off ir |
 | router violations, DRC, LVS | 0, clean | 0, pass, pass | sign-off routing, drc, lvs |
-| clock trunks on M6 and M7 only | all trunk wire | 0.86 um below M6 on 4 nets, 21,561 um on M6 and M7 | check_manufacturability (fail) |
-| pin-dense cells padded, every fourth M7 track empty | clean | clean | check_manufacturability |
-| SLVT share | at most 25% | 6.4% | vt-share |
+| RTL comparison, equivalence | equal | pass (161 of 80,358 points on random cycles), two proofs pass | sign-off rtl, equiv; equivalence |
+| clock trunks on M6 and M7 only | all trunk wire | 6,480 um on M6, 13,439 um on M7, none below | check_manufacturability |
+| pin-dense cells padded, every fourth M7 track empty | clean | 26,223 cells padded, 1,232 tracks empty | check_manufacturability |
+| SLVT share | at most 25% | 4.3% | vt-share |
 | cells (synthesized) | about 80,000 | 73,576 | sign-off size |
-| starting utilization | 62% at 1.6:1 | 62.0%, core 310.932 x 194.400 um | floorplan, check_floorplan |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
+| outline, starting utilization | 62% at 1.6:1, die at most 62,647 um2 | 62.0%, core 310.932 x 194.400 um, die 62,646.9 um2 | floorplan, check_floorplan, sign-off goals |
+| scan shift, four-state run | all chains, no unknown control output | 7 chains of 3,629 and one of 417, pass | scan-sim, four-state |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100%, 99.7% | sign-off coverage |
-| power at the workload | | 147.1 mW (117 mW in the macros) | sign-off power |
+| power at the workload | | 146.0 mW (116.7 mW in the macros) | sign-off power |
 
-Every run is in `runs/README.rst`, with a record of each run that decided something. The design is
-flat, so flat timing across a hierarchy has nothing to join. The figures rest on the typical-only
-views of the SRAM macros, and so are estimates where those views carry them. The sign-off's DRC
-deck runs on 128 of the die's 640 windows; a second draw (`--seed 2`) on the same layout
-passed as well.
+The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on the
+typical-only views of the SRAM macros, and so are estimates where those views carry them. The
+sign-off's DRC deck ran on 128 of the die's 640 windows; on run r13's layout a second draw
+(`--seed 2`) passed as well.
+
+## Hand-off
+
+`make handoff` builds `build/handoff/` from the final routed database: the database (ODB) and DEF,
+the GDS, the abstract LEF with every fourth M7 track open, timing models at SS, TT and FF, a netlist
+for timing and one with fill, taps and supplies for LVS at the chip, the SPEF, the SDC of both modes
+and a manifest with each file's size and the commit. The integration notes (doc/integration.rst)
+give the pins, the reserved tracks, the grid's feed points, the clock insertion the chip must
+balance against, the resets, the scan chains and the timing models' caveats. The models were
+compared with the block's own timing at SS and FF (run r15).
 
 ## Closed and open
 
-Closed: function (bench, mutants, coverage, gate simulation), equivalence of the routed netlist with
-the RTL (two proofs, through the placed netlist) and with the synthesized netlist, crossings, setup
-and hold in both modes at SS, TT and FF, clock insertion and skew, port budgets, electrical limits,
-placement, grid connectivity, static IR drop, routing, DRC, LVS, the scan shift through all eight
-chains and the four-state run on the routed netlist, the floorplan targets, and the padding and
-reserved-track rules.
+Closed: function (bench, mutants, coverage, gate simulation), the RTL comparison and the
+equivalence proofs, crossings, setup and hold in both modes at SS, TT and FF, clock insertion and
+skew, port budgets, electrical limits, placement, grid connectivity, static IR drop, routing, DRC,
+LVS, the scan shift through all eight chains and the four-state run on the routed netlist, the
+floorplan targets, and the three manufacturability rules. `signoff/pending` is empty.
 
-Open, with figures and reasons in `signoff/pending`:
+Left as they are, and written down:
 
-- the sign-off's RTL comparison, which cannot read the write-queue entries (a limit of the check;
-  packed entries, which it reads, gave layouts that missed setup)
-- clock-trunk wire below M6: 0.86 um on four nets, pin-access pieces of M5 beside three trunk cells
-  and a piece inside the `core_clk` port's own M5 pin
+- the setup margin (+8.4 ps at SS) rests on the completion inputs, whose port budget and hold cells
+  no fence governs, so a rename can still move it by a few picoseconds (run r14)
+- held trunks keep their double spacing but for 5.0 um of other wire on the next track, mostly
+  at wire ends, a rule of the project's own (runs r16, r17)
+- the timing models come within 2.1 ps of the block at the AXI outputs and must be read with
+  propagated clocks and the chip's derates; the SDC files source the sign-off command's helper
+  for the port budgets (run r15)
+- the second reader of the sign-off's RTL comparison still refuses the package (return statements,
+  imports in module headers, named properties and unpacked ports), and the first reader, which
+  takes it, decides the check
+- five mutants survive, three of the first draw and two of the control draw, each argued in
+  doc/verification.rst and none proved; a sixth was proved equivalent by the sign-off
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
@@ -91,6 +108,7 @@ closes with a line `N passed, N failed`.
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
 | `make clock-report`, `make check-manufacturability` | insertion and skew at every corner and mode, and the yield rules |
+| `make readme-picture` | the floorplan picture of this README, drawn from the final DEF |
 | `make ir-estimate` | the grid tool's own drop estimate, with the powers of the last whole sign-off |
 | `make scan-sim`, `make four-state`, `make equiv`, `make vt-share` | scan shift, four-state run, equivalence, SLVT share |
 
