@@ -47,8 +47,8 @@ Every figure is from run r17, on commit d5a1f42, and the sign-off figures are re
 
 The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on the
 typical-only views of the SRAM macros, and so are estimates where those views carry them. The
-sign-off's DRC deck ran on 128 of the die's 640 windows; on run r13's layout a second draw
-(`--seed 2`) passed as well.
+sign-off's DRC deck ran on 128 of the die's 640 windows, and a second draw (`--seed 2`) on the
+same layout passed as well.
 
 ## Hand-off
 
@@ -58,7 +58,7 @@ for timing and one with fill, taps and supplies for LVS at the chip, the SPEF, t
 and a manifest with each file's size and the commit. The integration notes (doc/integration.rst)
 give the pins, the reserved tracks, the grid's feed points, the clock insertion the chip must
 balance against, the resets, the scan chains and the timing models' caveats. The models were
-compared with the block's own timing at SS and FF (run r15).
+compared with the block's own timing at SS and FF (runs r15 and r17).
 
 ## Closed and open
 
@@ -74,12 +74,13 @@ Left as they are, and written down:
   no fence governs, so a rename can still move it by a few picoseconds (run r14)
 - held trunks keep their double spacing but for 5.0 um of other wire on the next track, mostly
   at wire ends, a rule of the project's own (runs r16, r17)
-- the timing models come within 2.1 ps of the block at the AXI outputs and must be read with
-  propagated clocks and the chip's derates; the SDC files source the sign-off command's helper
-  for the port budgets (run r15)
-- the second reader of the sign-off's RTL comparison still refuses the package (return statements,
-  imports in module headers, named properties and unpacked ports), and the first reader, which
-  takes it, decides the check
+- the timing models come within 1.2 ps of the block at the outputs and 1.8 ps at the input holds,
+  on the optimistic side at the AXI port, and must be read with propagated clocks and the chip's
+  derates; the SDC files source the sign-off command's helper for the port budgets (runs r15, r17)
+- the second reader of the sign-off's RTL comparison still refuses the RTL (return statements,
+  imports in module headers, named properties, unpacked ports and assignment patterns; a trial
+  copy with those rewritten stopped on an internal error of the reader), while the first reader
+  takes it and the check passes
 - five mutants survive, three of the first draw and two of the control draw, each argued in
   doc/verification.rst and none proved; a sixth was proved equivalent by the sign-off
 
@@ -132,3 +133,4 @@ result and is never committed.
 | `doc/` | the specification as a reference manual, with the review table |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | inputs the project wrote for its tests |
+| `RELEASE.rst` | release notes |
