@@ -138,15 +138,15 @@ ones. The cut is conservative, because the reset paths are shorter than the ``cf
 the same outputs and would have two cycles. Models written again from the same database, one corner
 a session (ps, model against the block's figures above):
 
-=====================  ========  ========  ========  ========
-Port (ps)              SS latest SS early  FF latest FF early
-=====================  ========  ========  ========  ========
-``s_axi_awready``         553.0     459.1     305.2     262.4
-``s_axi_wready``          549.3     455.4     302.7     259.6
-``s_axi_bvalid``          552.2     455.4     305.0     260.2
-``s_axi_arready``         556.5     460.0     306.1     262.6
-``s_axi_rvalid``          549.8     454.6     302.6     259.2
-=====================  ========  ========  ========  ========
+=====================  =========  ========  =========  ========
+Port (ps)              SS latest  SS early  FF latest  FF early
+=====================  =========  ========  =========  ========
+``s_axi_awready``          553.0     459.1      305.2     262.4
+``s_axi_wready``           549.3     455.4      302.7     259.6
+``s_axi_bvalid``           552.2     455.4      305.0     260.2
+``s_axi_arready``          556.5     460.0      306.1     262.6
+``s_axi_rvalid``           549.8     454.6      302.6     259.2
+=====================  =========  ========  =========  ========
 
 The latest arcs are now 0.4 to 2.1 ps under the block's, as for ``s_axi_rdata``, and the earliest
 within 0.3 ps. A first try cut the reset paths whole, which moved the earliest arcs 7 ps late at
