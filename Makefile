@@ -24,7 +24,7 @@ ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
 
-.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views handoff clean-flow FORCE
+.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views handoff abstract-trial clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report
 .DELETE_ON_ERROR:
 
@@ -212,9 +212,29 @@ $(VIEWS_DIR)/lemur_rpd_%.lib: $(FINAL_DIR)/lemur_rpd.def $(VIEWS_DIR)/model.sdc 
 	  $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$*.log) > /dev/null 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-# the abstract writer obstructs all of M7, and the chip routes on the reserved tracks
-$(VIEWS_DIR)/lemur_rpd.lef: $(VIEWS_DIR)/lemur_rpd_slow.lib scripts/open_reserved_tracks
-	scripts/open_reserved_tracks --lef $(VIEWS_DIR)/abstract.lef --def $(FINAL_DIR)/lemur_rpd.def --out $@
+# the writer's abstract covers every signal pin with its own layer's obstruction and all of M7; the
+# finished one obstructs the signal layers whole, but for the reserved tracks and each pin's way in
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+$(VIEWS_DIR)/lemur_rpd.lef: $(VIEWS_DIR)/lemur_rpd_slow.lib scripts/finish_abstract
+	scripts/finish_abstract --lef $(VIEWS_DIR)/abstract.lef --def $(FINAL_DIR)/lemur_rpd.def --tech-lef $(TECH_LEF) --out $@
+
+# trial of the abstract at the chip, outside CI: the block as a fixed macro in a wrapper a little
+# larger, each signal pin tied to a wrapper pin on its side, and four nets across the block each way,
+# routed on the block's signal layers. It reports what the router did and fails only where it stops
+TRIAL_DIR = $(BUILD)/trial
+TRIAL_LEF = $(VIEWS_DIR)/lemur_rpd.lef
+TRIAL_BLOCK_DEF = $(FINAL_DIR)/lemur_rpd.def
+TRIAL_THREADS = 3
+
+abstract-trial: private THREADS = $(TRIAL_THREADS)
+abstract-trial: $(TRIAL_LEF) scripts/wrapper_netlist flow/abstract_trial.tcl
+	@mkdir -p $(TRIAL_DIR)
+	scripts/wrapper_netlist --lef $(TRIAL_LEF) --out $(TRIAL_DIR)/wrapper.v
+	@TRIAL_LEF=$(TRIAL_LEF) TRIAL_NETLIST=$(TRIAL_DIR)/wrapper.v TRIAL_BLOCK_DEF=$(TRIAL_BLOCK_DEF) TRIAL_DIR=$(TRIAL_DIR) \
+	  $(call run_stage,flow/abstract_trial.tcl,$(TRIAL_DIR)/trial.log) > /dev/null 2>&1; status=$$?; \
+	  grep '^trial' $(TRIAL_DIR)/trial.log; \
+	  test $$status -eq 0 || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
 
 # hand-off set for chip integration from the final routed database, with a manifest of sizes and the
 # commit that it was built from

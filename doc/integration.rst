@@ -20,8 +20,9 @@ Views
    * - GDS
      - the routed block, with the kit's cells and the macros merged
    * - LEF
-     - abstract with signal pins on M4 and M5 and the ``core_clk`` pin on M7, obstructions
-       on M1 to M8 except the reserved M7 tracks, and the supply pins as the M9 straps
+     - abstract with signal pins on M4 and M5 and the ``core_clk`` pin on M7, M1 to M7
+       obstructed over the whole outline except the reserved M7 tracks and a way into each
+       signal pin, M8 obstructed, and the supply pins as the M9 straps
    * - Liberty
      - timing model of the block, one file each for SS, TT and FF
    * - netlist
@@ -36,8 +37,38 @@ Views
 their sizes and the commit: the routed database and DEF, the GDS, the abstract, the
 three timing models, a netlist for timing (without fill and taps) and one for LVS at
 the chip (with them and their supply connections), the SPEF and both SDC files, all
-from the routed database. The abstract writer obstructs the whole of M7, so
-``scripts/open_reserved_tracks`` then opens the reserved tracks in it again.
+from the routed database.
+
+Abstract
+~~~~~~~~
+
+The router's abstract writer covers the signal pins with their own layer's obstruction
+(291 of 308) and obstructs M1 to M6 only where the block has shapes, with gaps between
+them. In a trial at the chip (run r18) a router took crossing nets through those gaps on
+M2 to M6 and none over the reserved tracks. ``scripts/finish_abstract`` therefore
+obstructs M1 to M7 over the whole outline and opens the reserved M7 tracks (section
+Reserved M7 tracks) and, on each signal pin's own layer, a way in from the block's edge:
+the pin grown by 0.072 um to either side and by 0.083 um beyond its inner end. Where
+these openings merge, and beside each reserved track, every track that carries no pin is
+obstructed again by a strip of the wire's width, so that no wire of the block lies open
+beside a pin or a reserved track. The pins are as the writer gives them. The supply pins are the
+M9 straps, and M8 is one obstruction that leaves 2.16 um open along the west and east
+edges and 2.06 um along the south and north.
+
+The figures come from the kit's technology LEF. It sets ``USEMINSPACING OBS OFF``, so a
+router keeps from an obstruction the spacing that the layer's spacing table gives for
+the obstruction's own width. That is 0.072 um on M4 to M7 for the wide obstructions of
+the abstract, and the least spacing (0.024 um on M4 and M5, 0.032 um on M7) only beside
+the strips. The other 0.011 um is the metal of the kit's vias on M4, M5 and M7 beyond
+their cut, at the end of a via that lands on the pin. With the least spacing instead,
+the trial left 62 spacing violations at the pins.
+
+In run r18 every block pin was tied to a wrapper pin on its side and routed with no
+router violation, and four north-south nets crossed the block on reserved tracks. Below
+M8 no chip route can cross the block west to east, because M7 runs north to south and M8
+and M9 are the block's grid. The four west-east nets of the trial went round the block
+through the wrapper's 8.64 um margin on M4 and M6, so the chip must leave room for such
+routes beside the block. ``make abstract-trial`` repeats the trial.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -187,9 +218,12 @@ the power grid and held through routing and every ECO round. Supply shapes that 
 come within spacing of a reserved track are taken out (3,744 in run r17), and the M7
 supply straps over the macros stand only on the middle tracks between reserved tracks.
 The manufacturability report finds every reserved track empty on the routed layout.
-In the abstract each reserved track is opened 0.048 um to either side of its centre,
-so chip-level routes of least width can cross the block north to south on those
-tracks and on no others.
+In the abstract each reserved track is opened 0.088 um to either side of its centre,
+half the wire width and the 0.072 um that a router keeps from the wide M7 obstruction
+left between the tracks, and the two tracks beside it are obstructed by strips of the
+wire's width, 0.032 um from it. Chip-level routes of least width can then cross the
+block north to south on those tracks and on no others. With the opening of 0.048 um
+used before run r18, the router kept its north-south nets off the reserved tracks.
 
 Clocking
 --------

@@ -208,3 +208,11 @@ out the macros (24,496 um2).
      - none on the tracks (268 over the cut capacity)
      - 0
      - 16,124
+   * - r18
+     - abstract trial
+     - release flow rebuilt, abstract routed in a chip-level wrapper
+     - +5.2 / 0 (flow)
+     - +9.4 (flow)
+     - none in the trial (6 with the earlier abstract)
+     - 0 in the trial (2 with the earlier abstract)
+     -

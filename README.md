@@ -105,6 +105,7 @@ closes with a line `N passed, N failed`.
 | `make place`, `make route`, `make final` | layout to placement, detailed routing, GDS |
 | `make views` | hand-off views: abstract, timing models at SS, TT and FF, SDC |
 | `make handoff` | the hand-off set in `build/handoff`: routed database and DEF, GDS, abstract, timing models, netlists for timing and LVS, SPEF, SDC of both modes, and a manifest with sizes and the commit |
+| `make abstract-trial` | the abstract routed in a chip-level wrapper, with nets across the block (outside CI) |
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
