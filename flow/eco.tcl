@@ -58,10 +58,11 @@ unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 
-# sign-off's extraction read a completion input 3.5 ps later than this one, so setup keeps a margin
-repair_timing -setup -setup_margin 5
+# sign-off's extraction read a table macro's address input up to 9 ps later than this one (run r19),
+# so setup keeps a margin, which the hold repair that follows must leave standing
+repair_timing -setup -setup_margin 15
 use_hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 15
 
 # hold cells are slow: one drove its load 3 ps over its slew limit at sign-off (run r12b), so slews
 # within 10% of a limit are repaired once more after the hold repair, and hold after that
@@ -69,7 +70,7 @@ set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*xp67_ASAP7_75t_*}]
 unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
 repair_design -slew_margin 10
 use_hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 15
 pad_dense_cells
 detailed_placement -max_displacement 10
 check_placement

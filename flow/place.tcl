@@ -15,6 +15,12 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -net [get_nets -of_objects [get_ports scan_mode]] -buffer_cell BUFx4_ASAP7_75t_L \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# The completion registers load through an enable mux whose select, cpl_valid, has the least budget
+# of any input. Hold repair put its delay cells between that mux and the registers, on the enable's
+# setup path of every bit (run r19), so those nets are closed to it: each bit's hold delay then goes
+# on its own data input, and the enable's on its port, once for all bits
+set_dont_touch [get_nets -of_objects [get_pins u_load.arrival_data*/D]]
+
 # timing-driven global placement from scratch, the scan chains stitched; the placer's own repair is
 # left out, because the buffers that it adds would belong to no region, and a region is closed to them
 pad_dense_cells

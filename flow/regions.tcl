@@ -85,6 +85,23 @@ proc region_boxes {} {
     }
   }
 
+  # completion: the arrival registers under the completion pins, so that the port paths, which have
+  # the least budget of any, keep a short wire whatever the registers' names
+  set pins_x0 $core_x1
+  set pins_x1 $core_x0
+  foreach term [$block getBTerms] {
+    if {![string match cpl_* [$term getName]]} continue
+    foreach pin [$term getBPins] {
+      set pins_x0 [expr {min($pins_x0, [[$pin getBBox] xMin])}]
+      set pins_x1 [expr {max($pins_x1, [[$pin getBBox] xMax])}]
+    }
+  }
+  set completion_width [expr {max($pins_x1 - $pins_x0, round(12.0 * [$block getDbUnitsPerMicron]))}]
+  set completion_x0 [expr {max($core_x0, ($pins_x0 + $pins_x1 - $completion_width) / 2)}]
+  set completion_x1 [expr {min($core_x1, $completion_x0 + $completion_width)}]
+  set completion_y0 [expr {$core_y1 - 20 * $row_height}]
+  dict set regions completion [list [list $completion_x0 $completion_y0 $completion_x1 $core_y1]]
+
   # control: the east zone below the lowest east macro
   set control_y1 $core_y1
   foreach inst [$block getInsts] {
@@ -106,6 +123,7 @@ proc zone_of_instance {name} {
   if {[regexp {^(u_lookup\.u_hash\.(way|queue)_|u_ingress\.init_)} $name]} { return "" }
   if {[regexp {^(u_ingress|u_lookup\.u_hash)\.} $name]} { return west }
   if {[regexp {^(u_axi|u_registers)\.} $name]} { return control }
+  if {[regexp {^u_load\.(arrival_|event_discarded)} $name]} { return completion }
   if {[regexp {^(u_lookup\.u_select|u_load|u_decision|u_statistics|u_lookup\.u_aging)\.} $name]} { return east }
   return ""
 }

@@ -216,3 +216,19 @@ out the macros (24,496 um2).
      - none in the trial (6 with the earlier abstract)
      - 0 in the trial (2 with the earlier abstract)
      -
+   * - r19a
+     - completion paths
+     - ECO rounds, sign-off slack
+     - +5.7 (sign-off)
+     - +7.6 (sign-off)
+     - none on the tracks (122 over the cut capacity)
+     - 0
+     - 16,414
+   * - r19b
+     - completion paths
+     - ECO rounds, sign-off slack
+     - +13.1 (sign-off)
+     - +7.6 (sign-off)
+     - none on the tracks (122 over the cut capacity)
+     - 0
+     - 16,414
