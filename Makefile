@@ -25,7 +25,7 @@ include model/model.mk
 endif
 
 .PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views handoff abstract-trial clean-flow FORCE
-.PHONY: cts route routed final eco route-picture check-manufacturability clock-report
+.PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc
 .DELETE_ON_ERROR:
 
 all: place
@@ -261,9 +261,24 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CONSTRAINTS)): $(HANDOFF_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
+# each mode's constraints with the port budgets' reference pins chosen on the routed layout, so that
+# they read without the sign-off command's sdc.tcl. The clock arrivals are measured one corner a session,
+# because with several corners loaded the divided clock's latency mixes them
+SDC_CORNERS = slow typical fast
+ARRIVALS_DIR = $(FINAL_DIR)/arrivals
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_CONSTRAINTS)): $(HANDOFF_DIR)/lemur_rpd_%.sdc: constraints/lemur_rpd_%.sdc \
+    $(FINAL_DIR)/lemur_rpd.v $(FINAL_DIR)/lemur_rpd.spef scripts/clock_arrivals.tcl scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(ARRIVALS_DIR)
+	@for corner in $(SDC_CORNERS); do \
+	  ARRIVAL_SDC=$< ARRIVAL_CORNER=$$corner ARRIVAL_NETLIST=$(FINAL_DIR)/lemur_rpd.v ARRIVAL_SPEF=$(FINAL_DIR)/lemur_rpd.spef \
+	  ARRIVAL_TABLE=$(ARRIVALS_DIR)/$*_$$corner.txt sta -no_init -no_splash -threads $(THREADS) -exit scripts/clock_arrivals.tcl \
+	  > $(ARRIVALS_DIR)/$*_$$corner.log 2>&1 || { tail -20 $(ARRIVALS_DIR)/$*_$$corner.log; exit 1; }; \
+	  grep -h '^clock_arrivals:' $(ARRIVALS_DIR)/$*_$$corner.log; \
+	done
+	HANDOFF_SDC_SOURCE=$< HANDOFF_SDC=$@ \
+	  HANDOFF_SDC_ARRIVALS="$(foreach corner,$(SDC_CORNERS),$(corner) $(ARRIVALS_DIR)/$*_$(corner).txt)" \
+	  sta -no_init -no_splash -exit scripts/handoff_sdc.tcl
 
 # the flow's final netlist keeps fill and taps, since its -remove_cells names no master, so both
 # netlists are written again from the database: the one for timing without fill, decap and taps, the
@@ -292,6 +307,54 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
 	    echo "with their supply connections, for LVS at the top. lemur_rpd.spef is one extraction for every corner."; \
 	  } > $@
 	@cat $@
+
+# trial reading of the hand-off set as the chip reads it: the netlist, the SPEF and each mode's SDC with
+# only the kit's and the macros' Liberty, at SS and at FF, one corner a session. A warning or an error
+# fails it. The same ports are timed with the block's own constraints on the same files, and an SDC that
+# names a port the block does not have, and one that sources sdc.tcl, must be refused
+HANDOFF_TRIAL_DIR = $(BUILD)/handoff_trial
+HANDOFF_TRIAL_CORNERS = slow fast
+HANDOFF_SDC_CASE = tests/cases/handoff_unknown_port.sdc
+
+# reading MODE,CORNER,SIDE,SDC,LOG
+reading = READ_MODE=$(1) READ_CORNER=$(2) READ_SIDE=$(3) READ_SDC=$(4) READ_NETLIST=$(HANDOFF_DIR)/lemur_rpd.v \
+	READ_SPEF=$(HANDOFF_DIR)/lemur_rpd.spef sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_reading.tcl \
+	> $(5) 2>&1
+# reading_alone MODE,CORNER,SDC,LOG
+reading_alone = $(call reading,$(1),$(2),handoff,$(3),$(4)) && ! $(call reading_faults,$(4))
+# reading_faults LOG: warnings and errors after the kit's Liberty
+reading_faults = sed -n '/^reading the hand-off set$$/,$$p' $(1) | grep -E '^(Warning|Error)'
+
+handoff-sdc: $(addprefix $(HANDOFF_DIR)/,lemur_rpd.v lemur_rpd.spef $(HANDOFF_CONSTRAINTS))
+	@mkdir -p $(HANDOFF_TRIAL_DIR)
+	@failed=0; \
+	for mode in func shift; do for corner in $(HANDOFF_TRIAL_CORNERS); do \
+	  log=$(HANDOFF_TRIAL_DIR)/handoff_$${mode}_$$corner.log; \
+	  $(call reading_alone,$$mode,$$corner,$(HANDOFF_DIR)/lemur_rpd_$$mode.sdc,$$log) || { grep handoff_reading: $$log; failed=1; }; \
+	  log=$(HANDOFF_TRIAL_DIR)/block_$${mode}_$$corner.log; \
+	  $(call reading,$$mode,$$corner,block,constraints/lemur_rpd_$$mode.sdc,$$log) || { tail -5 $$log; failed=1; }; \
+	done; done; \
+	echo "warnings and errors in reading the hand-off set: $$(for log in $(HANDOFF_TRIAL_DIR)/handoff_*.log; do $(call reading_faults,$$log); done | wc -l)"; \
+	cat $(HANDOFF_TRIAL_DIR)/handoff_*.log $(HANDOFF_TRIAL_DIR)/block_*.log | awk '$$1 == "port_slack" { \
+	    key = sprintf("%-6s %-6s %-14s", $$2, $$4, $$5); \
+	    if (!(key in seen)) { seen[key] = 1; order[count++] = key }; slack[key, $$6] = $$7 } \
+	  END { printf "%-6s %-6s %-14s %9s %9s %9s\n", "mode", "check", "port", "hand-off", "block", "diff"; \
+	    for (i = 0; i < count; i++) { key = order[i]; \
+	      printf "%s %9.1f %9.1f %9.1f\n", key, slack[key, "handoff"], slack[key, "block"], slack[key, "handoff"] - slack[key, "block"] } }'; \
+	exit $$failed
+	@if $(call reading_alone,func,slow,$(HANDOFF_SDC_CASE),$(HANDOFF_TRIAL_DIR)/case_unknown_port.log) > /dev/null; then \
+	  echo "the trial reading passed $(HANDOFF_SDC_CASE), which names a port that the block does not have"; \
+	  exit 1; \
+	fi
+	@grep -q "port 'hdr_vaild' not found" $(HANDOFF_TRIAL_DIR)/case_unknown_port.log \
+	  || { echo "the trial reading refused $(HANDOFF_SDC_CASE) without finding its unknown port"; exit 1; }
+	@if $(call reading_alone,func,slow,$(SDC_FUNC),$(HANDOFF_TRIAL_DIR)/case_source.log) > /dev/null; then \
+	  echo "the trial reading passed $(SDC_FUNC), which sources the sign-off command's sdc.tcl"; \
+	  exit 1; \
+	fi
+	@grep -q "the hand-off constraints source /opt/signoff/sdc.tcl" $(HANDOFF_TRIAL_DIR)/case_source.log \
+	  || { echo "the trial reading refused $(SDC_FUNC) without finding its source line"; exit 1; }
+	@echo "the trial reading refused $(HANDOFF_SDC_CASE) and $(SDC_FUNC)"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

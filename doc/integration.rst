@@ -31,7 +31,8 @@ Views
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - the block's constraints for the functional and the shift mode
+     - the block's constraints for the functional and the shift mode, with the port
+       budgets' reference pins written out
 
 ``make handoff`` collects the set in ``build/handoff`` with a manifest of the files,
 their sizes and the commit: the routed database and DEF, the GDS, the abstract, the
@@ -98,9 +99,80 @@ each:
 - The model's delay arcs carry no derate, so the chip's own derates must apply to the
   block's instance, and the chip must time it with propagated clocks: with ideal clocks
   the model's clock tree delay is taken off every arc (run r15).
-- The SDC files of the block source the sign-off command's ``sdc.tcl`` for the port
-  budgets' reference pins, so a chip that reads them needs that file or its own
-  reference pins.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC of each mode is the mode's constraint file with the port budgets
+resolved, so it reads alone with the hand-off netlist, the SPEF and the Liberty of the
+kit and the macros. The block's own files take each clock's reference pin from the
+sign-off command's ``sdc.tcl`` while they are read. In the hand-off files every port
+delay names that pin instead (``-clock core_clk -reference_pin [get_pins {...}]``),
+and ``set_propagated_clock [all_clocks]`` stands in for the same setting in
+``sdc.tcl``. All other lines are those of the mode's constraint file, and the file's
+first line says that ``scripts/handoff_sdc.tcl`` generated it.
+
+``make handoff`` measures the clock arrival at every register clock pin on the routed
+netlist with the flow's SPEF, at SS, TT and FF in a session of its own each, because
+with several corners loaded the divided ``cfg_clk`` takes a mix of their latencies. A
+register's latency is taken midway between its early and late arrival, as the port
+budgets take it, and the divider and the macros are left out. The reference pin is the
+register whose worst distance from the corner's mean is least over the three corners.
+The distances are given in the SDC and below (ps, pin less mean), from
+``make handoff`` on the routed layout of commit 910485e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 13 13 14
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``core_clk``
+     - ``u_lookup.g_way[5].u_way.u_queue.g_entry[6].stored_word[45]$_DFF_P_/CLK``
+     - +0.12 of 328.08
+     - +0.10 of 241.15
+     - +0.03 of 193.18
+   * - func
+     - ``cfg_clk``
+     - ``u_axi.write_address[7]$_DFFE_PP_/CLK``
+     - +0.93 of 331.15
+     - -0.09 of 241.77
+     - -0.93 of 191.04
+   * - shift
+     - ``core_clk``
+     - ``u_statistics.statistics[227]$_DFFE_PP_/CLK``
+     - -0.20 of 328.01
+     - +0.05 of 241.00
+     - +0.27 of 192.98
+
+In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and
+OpenSTA then passes no rising edge through the gate, so 20,160 of the 25,854 registers
+have no clock in a timer that reads the file as it is. They count into the mean but
+cannot be the reference pin. Chain 0 begins and ends on such registers, so
+``scan_in[0]`` and ``scan_out[0]`` are timed only with ``scan_en`` let free, which the
+clock path does not depend on.
+
+``make handoff-sdc`` is a trial reading of the hand-off set outside CI. OpenSTA reads
+the hand-off netlist, the SPEF and each mode's SDC with only the kit's and the macros'
+Liberty, at SS and at FF, one corner a session, and fails on any warning or error
+after the kit's Liberty (whose own timing groups give 30 warnings at each corner), on
+a ``source`` command and on a listed port without a path. It then times the same ports
+with the block's own constraints in the same kind of session, and checks that it
+refuses ``tests/cases/handoff_unknown_port.sdc`` (a port that does not exist) and the
+block's functional SDC (which sources ``sdc.tcl``). On the layout above it read both
+files without a warning. The port slacks differ from the block's by 1.4 ps at most in
+the functional mode and 2.8 ps in the shift mode. A port delay counts from the
+reference pin's late arrival for setup and its early arrival for hold, and two pins
+with the same midpoint differ in the spread between the two (56.9 ps at SS for the
+hand-off ``core_clk`` pin and 54.3 ps for the block's own). In the shift mode
+``sdc.tcl`` in OpenSTA also takes its mean over the clocked registers only, 1.7 ps
+later at SS than the mean over all of them. The sign-off extracts its own parasitics,
+so its means can differ from those above.
 
 Pins
 ----

@@ -55,10 +55,11 @@ same layout passed as well.
 `make handoff` builds `build/handoff/` from the final routed database: the database (ODB) and DEF,
 the GDS, the abstract LEF with every fourth M7 track open, timing models at SS, TT and FF, a netlist
 for timing and one with fill, taps and supplies for LVS at the chip, the SPEF, the SDC of both modes
-and a manifest with each file's size and the commit. The integration notes (doc/integration.rst)
-give the pins, the reserved tracks, the grid's feed points, the clock insertion the chip must
-balance against, the resets, the scan chains and the timing models' caveats. The models were
-compared with the block's own timing at SS and FF (runs r15 and r17).
+(with the port budgets' reference pins written out, so that they read alone) and a manifest with each
+file's size and the commit. `make handoff-sdc` reads that set as the chip would. The integration
+notes (doc/integration.rst) give the pins, the reserved tracks, the grid's feed points, the clock
+insertion the chip must balance against, the resets, the scan chains and the timing models'
+caveats. The models were compared with the block's own timing at SS and FF (runs r15 and r17).
 
 ## Closed and open
 
@@ -76,7 +77,10 @@ Left as they are, and written down:
   at wire ends, a rule of the project's own (runs r16, r17)
 - the timing models come within 1.2 ps of the block at the outputs and 1.8 ps at the input holds,
   on the optimistic side at the AXI port, and must be read with propagated clocks and the chip's
-  derates; the SDC files source the sign-off command's helper for the port budgets (runs r15, r17)
+  derates (runs r15, r17)
+- the hand-off SDC names fixed reference pins for the port budgets, chosen on the flow's SPEF, and
+  its port slacks differ from those of the block's own constraints by up to 1.4 ps in the
+  functional mode and 2.8 ps in the shift mode (doc/integration.rst, section Constraints)
 - the second reader of the sign-off's RTL comparison still refuses the RTL (return statements,
   imports in module headers, named properties, unpacked ports and assignment patterns; a trial
   copy with those rewritten stopped on an internal error of the reader), while the first reader
@@ -106,6 +110,7 @@ closes with a line `N passed, N failed`.
 | `make views` | hand-off views: abstract, timing models at SS, TT and FF, SDC |
 | `make handoff` | the hand-off set in `build/handoff`: routed database and DEF, GDS, abstract, timing models, netlists for timing and LVS, SPEF, SDC of both modes, and a manifest with sizes and the commit |
 | `make abstract-trial` | the abstract routed in a chip-level wrapper, with nets across the block (outside CI) |
+| `make handoff-sdc` | a trial reading of the hand-off netlist, SPEF and SDC alone at SS and FF, against the block's own constraints (outside CI) |
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
