@@ -18,8 +18,8 @@ counter at the end of a run. The block runs with ``WAYS`` as set in the package,
 and the checker takes the same value.
 
 The testbench has twelve runs, each selected by its plusargs and run by the
-sign-off command's bench check (``make bench``). All twelve pass, in about 5.6 s of
-simulation together (run r17).
+sign-off command's bench check (``make bench``). All twelve pass, in about 5.7 s of
+simulation together (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,9 @@ simulation together (run r17).
    * - ``registers``
      - reset values, byte strobes, write address and data in either order, refused and
        unmapped accesses, ``CONTROL.enable``, ``TIME`` against ``AGE_TICK``, core
-       resources during core reset and initialization
+       resources during core reset and initialization, and two table reads of full sets
+       with the second ``CMD`` written 0 to 15 edges after the first, each read leaving an
+       entry of its own set in ``STAGE``
      - pass
    * - ``aging``
      - entries aged out under traffic while old entries are released and their ways
@@ -292,20 +294,66 @@ built outside the repository.
 Mutants and coverage
 --------------------
 
-The sign-off's mutant check of run r17 drew 30 mutants over all modules and 20 more
-in control logic. The testbench caught 27 of the 30 (bar 26) and 18 of the 20 (bar 14).
+The sign-off's mutant check of run r20 drew 30 mutants over all modules and 20 more
+in control logic. The testbench caught 27 of the 30 (bar 26) and 19 of the 20 (bar 14).
 The command's prover showed that mutant 24 (one bit of the way priority stuck at 1)
-changes no output, and drew another in its place. The survivors of the first draw are
-mutants 3 (``pushed_same`` of the aging sweep stuck at 0), 16 (the header register's
-load enable stuck at 1) and 23 (the map macro's chip enable stuck at 1). Each of them
-changes no output, or only ``dec_data`` while ``dec_valid`` is low, and the prover did
-not show any of them equivalent. The survivors of the control draw are mutants 107
-(``engine_armed`` set instead of cleared when an engine command starts) and 108
-(``valid_e3`` of the load unit reset to 1). The design and the draw are never changed
-to remove a survivor.
+changes no output, and drew another in its place. The design and the draw are never
+changed to remove a survivor.
+
+Mutant 107 of the control draw leaves ``engine_armed`` set when an engine command
+starts, so the lookup starts the same table read again as soon as the first read is
+done. A ``CMD`` write held under a busy table read is taken when that read ends, and
+the repeated read of the old index then completes it, so ``STAGE`` holds an entry of
+the first read's set. The ``registers`` run now writes two table reads of two full sets
+back to back, with the second ``CMD`` written 0 to 15 edges after the first, and fails
+on the mutant at spacings of 0 to 12 (``table entry 78 holds a key of set 77``).
+
+Four mutants survive. Each changes a port only where the Interface chapter leaves the
+port's value free, so no test against the specification can catch it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - What the ports show
+   * - 3
+     - ``pushed_same`` of the aging sweep stuck at 0
+     - The sweep still drops every invalidation that it must drop, because the queue
+       match reaches the pick two edges after the write is pushed. When the only old
+       entry of a set is released by a header decided at the edge of the sweep's read,
+       the sweep leaves the set one edge later and stays one edge behind until it next
+       waits for a bank. Only the edges of later invalidations can change (whether a
+       lookup at that edge sees the entry, when ``AGED`` counts it, and the queue room
+       behind ``hdr_ready``), which the Interface chapter leaves free.
+   * - 16
+     - the header register's load enable stuck at 1
+     - The header register loads at every edge, so the fields carried with an empty slot
+       change and reach ``dec_data`` while ``dec_valid`` is low.
+   * - 23
+     - the map macro's chip enable stuck at 1
+     - The map is read at every edge, so the destination of an empty slot changes
+       ``dec_data`` while ``dec_valid`` is low.
+   * - 108
+     - ``valid_e3`` of the load unit reset to 1
+     - While the core is in reset the stuck slot forwards its own row of counts, where
+       the design takes the macro's, and after the reset it walks down the load pipeline.
+       Its ``cread_done`` reaches an idle engine, which takes no command before the
+       initialization ends. The kept row changes the least-loaded choice of the empty
+       slots behind it, and so ``dec_data`` while ``dec_valid`` is low.
+
+Each of them was simulated beside the design, with the same inputs, in all twelve runs
+and in two cases built outside the testbench (run r20). Mutants 16 and 23 differed from
+the design only on ``dec_data`` while ``dec_valid`` was low. Mutant 108 did the same in
+a case of 60 core resets during traffic of one group, the group of the last ``CMD``.
+Mutant 3 changed no port, and a case that released a set's only old entry at the
+sweep's read showed its sweep one edge behind the design's. The equivalence tool
+decided neither 3 nor 108 from a reset of both pins within its budget, and from any
+start state it found the difference of 108 on ``dec_data`` while ``dec_valid`` was low.
 
 All runs together cover every line of the RTL (918 of 918) and 322 of its 323
-branches (run r17). The branch that is never taken is the fall-through of the control register
+branches (run r20). The branch that is never taken is the fall-through of the control register
 block in ``rpd_registers``, after its test of a write to ``AGE_LIMIT``. That block is
 clocked through a gate that opens only in reset or for an accepted write of
 ``CONTROL``, ``AGE_TICK`` or ``AGE_LIMIT``, so one of its branches is always taken.

@@ -232,3 +232,11 @@ out the macros (24,496 um2).
      - none on the tracks (122 over the cut capacity)
      - 0
      - 16,414
+   * - r20
+     - surviving mutants
+     - function checks (bench, coverage, mutants) on the release RTL
+     -
+     -
+     -
+     -
+     -

@@ -2023,6 +2023,7 @@ module lemur_rpd_tb;
       count_read(3, 1, 1);
       register_expect(CMD, command_word(COUNT_READ, 3), 32'h0fff_0003);
       check_map_row(2);
+      table_reads_back_to_back();
 
       // enable low holds hdr_ready low
       set_enable(0);
@@ -2119,6 +2120,41 @@ module lemur_rpd_tb;
       set_scan_mode(0);
       register_write(STAGE, 32'h600d_f00d);
       register_expect(STAGE, 32'h600d_f00d);
+    endtask
+
+    // A CMD written while a table read is busy is held, and starts its own read when that one is
+    // done. The second CMD follows the first by 0 to 15 edges, and both sets are full, so the second
+    // read must leave a valid entry of its own set in STAGE.
+    task automatic table_reads_back_to_back();
+      logic [95:0] first_keys [$];
+      logic [95:0] second_keys [$];
+      logic [255:0] data;
+      logic [31:0] status;
+      int first_set;
+      int second_set;
+      first_set = 77;
+      second_set = 78;
+      fill_set(first_set, ways, 2, first_keys);
+      fill_set(second_set, ways, 2, second_keys);
+      quiesce();
+      for (int spacing = 0; spacing < 16; spacing++) begin
+        int second_index;
+        second_index = (spacing % ways) * sets + second_set;
+        register_write(CMD, command_word(TABLE_READ, ((spacing + 3) % ways) * sets + first_set));
+        wait_edges(spacing);
+        register_write(CMD, command_word(TABLE_READ, second_index));
+        wait_command(status, axi.write_edge, COMMAND_BOUND);
+        read_stage(data, 4);
+        if (!data[106])
+          fail($sformatf("table read of entry %0d in a full set, issued %0d edges after another, gave a free entry",
+                         second_index, spacing));
+        scoreboard.table_watch_begin(second_set);
+        scoreboard.table_watch_check(second_index, data[127:0]);
+        scoreboard.table_watch_end();
+      end
+      release_keys(first_keys, 2);
+      release_keys(second_keys, 2);
+      quiesce();
     endtask
 
     task automatic control_accesses(output int edges);

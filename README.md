@@ -41,7 +41,7 @@ Every figure is from run r17, on commit d5a1f42, and the sign-off figures are re
 | cells (synthesized) | about 80,000 | 73,576 | sign-off size |
 | outline, starting utilization | 62% at 1.6:1, die at most 62,647 um2 | 62.0%, core 310.932 x 194.400 um, die 62,646.9 um2 | floorplan, check_floorplan, sign-off goals |
 | scan shift, four-state run | all chains, no unknown control output | 7 chains of 3,629 and one of 417, pass | scan-sim, four-state |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100%, 99.7% | sign-off coverage |
 | power at the workload | | 146.0 mW (116.7 mW in the macros) | sign-off power |
 
@@ -85,8 +85,9 @@ Left as they are, and written down:
   imports in module headers, named properties, unpacked ports and assignment patterns; a trial
   copy with those rewritten stopped on an internal error of the reader), while the first reader
   takes it and the check passes
-- five mutants survive, three of the first draw and two of the control draw, each argued in
-  doc/verification.rst and none proved; a sixth was proved equivalent by the sign-off
+- four mutants survive, three of the first draw and one of the control draw; each changes a port
+  only where the specification leaves its value free, as doc/verification.rst sets out (run r20),
+  and a fifth was proved equivalent by the sign-off
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
