@@ -29,7 +29,7 @@ RTL freeze the Makefile fixes the outline that it computed from the frozen netli
      - Run
    * - standard cells of the frozen netlist
      - 73,576 cells, 12,964.3 um2
-     - r10, r17
+     - r10, r21
    * - macros (table below)
      - 19 macros, 24,495.9 um2
      -
@@ -50,9 +50,9 @@ RTL freeze the Makefile fixes the outline that it computed from the frozen netli
      - r10 on
 
 The cell area is that of the synthesized netlist, before the scan flops, the padding,
-the clock tree, the hold cells and repair. The final layout of run r17 has 87,254
-standard cells (without tap and fill cells) of 16,124 um2, so cells and macros fill
-(16,124 + 24,496) / 60,445 = 67.2% of the core. The outline grew with the netlist
+the clock tree, the hold cells and repair. The final layout of run r21 has 86,851
+standard cells (without tap and fill cells) of 16,161 um2, so cells and macros fill
+(16,161 + 24,496) / 60,445 = 67.3% of the core. The outline grew with the netlist
 until the freeze.
 
 .. list-table::
@@ -122,7 +122,7 @@ ways, the four channels, the east zone and the column of the map and count macro
 share the core. The zones take the width that their logic needs at a density of 0.4
 over the core height, and at least 14 um of rows, because rows beside a macro shorter
 than that receive no tap cells. The channels share the rest. The figures are those of
-the floorplan stage on the frozen netlist (run r17).
+the floorplan stage on the frozen netlist (run r21).
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ the floorplan stage on the frozen netlist (run r17).
      - Derivation
    * - west zone
      - 16.16
-     - 14 um of rows and two halos, since its 259 um2 of logic needs only 3.3 um
+     - 14 um of rows and two halos, since its 260 um2 of logic needs only 3.3 um
    * - table macros
      - 133.76
      - 8 x 16.72
@@ -141,11 +141,11 @@ the floorplan stage on the frozen netlist (run r17).
      - 3.24
      - 3 x 1.08
    * - channels
-     - 100.94
-     - 4 x 25.234, each with 23.074 um of rows inside the halos of its two banks
+     - 101.10
+     - 4 x 25.274, each with 23.114 um of rows inside the halos of its two banks
    * - east zone
-     - 22.50
-     - 1,582 um2 of east and control logic at 0.4 over 194.4 um (20.34 um) and two halos
+     - 22.35
+     - 1,570 um2 of east and control logic at 0.4 over 194.4 um (20.19 um) and two halos
    * - map and count macros
      - 34.33
      - the map's 33.25 um and a halo
@@ -155,7 +155,7 @@ the floorplan stage on the frozen netlist (run r17).
 
 A channel holds its way's write queue, bypass match and both slices. The largest way's
 synthesized logic, 1,349 um2, fills 55% of its channel and the outer third of the
-central band on its side (run r17), which leaves room for the scan flops, the padding
+central band on its side (run r21), which leaves room for the scan flops, the padding
 and the hold cells that come after the floorplan.
 
 Zones
@@ -181,7 +181,7 @@ Zones
 The east column holds the map macro (33.25 um wide) at the east edge, beside the
 decision pins, and the two count macros above and below it, one halo apart. Together
 they take 46.8 + 2 x 28 + 2 x 1.08 = 104.96 um of the 194.4 um height (y 46.896 to
-151.840 um in run r17).
+151.840 um in run r21).
 
 The floorplan script labels every cell with its zone: registers by their instance
 path, and the synthesized logic by the cells on its nets of up to 24 pins, where
@@ -276,9 +276,9 @@ gates (see the Design chapter, section Resets and clocks). The clock stage copie
 gate into every region that holds 16 or more of its registers, which gave 342 to
 360 copies while the placement spread the registers of one queue entry over several
 regions (runs r04e and r04f), 74 once each way was kept in its channel (run r05)
-and 64 in run r17. Registers on port paths are kept within 30 ps of the mean clock
-arrival (17.6 ps at SS in run r17), and clock pin slew stays within 60 ps at the
-typical corner (46.5 ps in run r17).
+and 66 in run r21. Registers on port paths are kept within 30 ps of the mean clock
+arrival (20.4 ps at SS in run r21), and clock pin slew stays within 60 ps at the
+typical corner (47.7 ps in run r21).
 
 The macro inputs have 50 ps hold. They keep the flops' clock window and meet hold
 with delay cells, about one on each data, address and enable input. There are
@@ -301,7 +301,7 @@ serves every ``cfg_clk`` register. Its insertion is measured from the ``core_clk
 port to every ``cfg_clk`` sink and is at most 450 ps, and its sinks lie within a
 60 ps window.
 
-The current figures are those of run r17 in functional mode, measured on the routed
+The current figures are those of run r21 in functional mode, measured on the routed
 layout with extracted parasitics. Both clocks meet both limits at every corner, in
 shift mode too, where ``core_clk`` reads the same as in functional mode.
 
@@ -316,41 +316,42 @@ shift mode too, where ``core_clk`` reads the same as in functional mode.
      - Result
    * - ``core_clk``
      - SS
-     - 357.4 / 380
-     - 52.5 / 60
+     - 355.5 / 380
+     - 54.4 / 60
      - met
    * - ``core_clk``
      - TT
-     - 264.2 / 380
-     - 41.1 / 60
+     - 260.6 / 380
+     - 42.8 / 60
      - met
    * - ``core_clk``
      - FF
-     - 214.7 / 380
-     - 41.1 / 60
+     - 211.8 / 380
+     - 41.0 / 60
      - met
    * - ``cfg_clk``
      - SS
-     - 347.4 / 450
+     - 351.9 / 450
      - 22.1 / 60
      - met
    * - ``cfg_clk``
      - TT
-     - 252.7 / 450
-     - 15.5 / 60
+     - 255.7 / 450
+     - 16.8 / 60
      - met
    * - ``cfg_clk``
      - FF
-     - 198.9 / 450
-     - 11.6 / 60
+     - 201.0 / 450
+     - 13.9 / 60
      - met
 
-At every corner the latest sink is a table macro's clock pin (bank 0 of way 3 at SS
-and TT, bank 0 of way 0 at FF) and the earliest a write-queue entry register. The
-macros' clock pins rest on the typical-only macro views, so the SS and FF figures are
-estimates. The divider branch is at 59.9 to 60.0 ps at SS. Because global placement
-keeps each way's registers in its channel, the trees below the taps take one level for
-214 taps and two for 23 (run r17). The insertion delays that the chip balances against
+At SS and TT the latest sink is a table macro's clock pin (bank 0 of way 5) and the
+earliest a way's key register, and at FF the latest is a write-queue head register and
+the earliest a write-queue entry register. The macros' clock pins rest on the
+typical-only macro views, so the SS and FF figures are estimates. The divider branch
+is at 59.8 to 59.9 ps at SS. Because global placement keeps each way's registers in
+its channel, the trees below the taps take one level for 215 taps, two for 23 and four
+for one (run r21). The insertion delays that the chip balances against
 are listed in the Integration chapter, section Clocking.
 
 Power grid
@@ -401,10 +402,10 @@ configuration lists a feed point every 4 um along each such strap
 The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The specification's
 macro powers are 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW. Sign-off adds them to the power
 that the kit's Liberty views of the macros give, so it counts about 117 mW in the
-macros and 29 mW in the cells at the sustained workload's activity (116.7 and
-29.3 mW in run r17), and the grid is sized for that figure. A count macro then draws
-8.5 mW through 8.36 x 28 um (run r17). The macro powers rest on the typical-only macro
-views, so the drop is an estimate. Run r17 read 1.75% on VDD and 1.72% on VSS, both
+macros and 30 mW in the cells at the sustained workload's activity (116.7 and
+29.8 mW in run r21), and the grid is sized for that figure. A count macro then draws
+8.5 mW through 8.36 x 28 um (run r21). The macro powers rest on the typical-only macro
+views, so the drop is an estimate. Run r21 read 1.75% on VDD and 1.72% on VSS, both
 at the north count macro. The 3% is the block's share of the chip's drop (Integration
 chapter, section Power).
 
@@ -434,7 +435,7 @@ Manufacturability rules
        legalization. A padded scan flop takes 1.458 um of row instead of 1.35 um.
    * - reserved tracks
      - every fourth M7 track from the first carries a routing obstruction across the
-       block (1,232 of the 4,926 tracks in run r17), and supply shapes near them are
+       block (1,232 of the 4,926 tracks in run r21), and supply shapes near them are
        taken out.
 
 The flow applies these rules by script at build time and never edits or loosens a
@@ -449,9 +450,9 @@ left on four nets: the ``core_clk`` port's own M5 pin and three pieces that the 
 made when it redid the trunks' ways into their pins while it routed the other nets.
 The trunks are now routed alone with M5 obstructed off the trunk cells, and then held,
 with thin obstructions at least spacing beside their wires, while the rest is routed.
-No trunk wire is left below M6 outside the landings, against 6,480 um on M6 and
-13,439 um on M7, every pin-dense cell is padded and the reserved tracks are empty
-(run r17). Held this way, the trunks keep their double spacing but for 5.0 um of
+No trunk wire is left below M6 outside the landings, against 6,323 um on M6 and
+13,595 um on M7, every pin-dense cell is padded and the reserved tracks are empty
+(run r21). Held this way, the trunks keep their double spacing but for 5.0 um of
 other wire on the next track, beside 62 of the 562 trunk nets and nearly all of it at
 wire ends (run r17).
 

@@ -5,7 +5,7 @@ Lemur-RPD is delivered as one hardened block, ``lemur_rpd``, placed once for eac
 ingress pipeline. Its outline was fixed at RTL freeze from the frozen netlist by the
 rule of the Floorplan and clocking chapter, section Outline: die 315.252 x 198.720 um
 with a core of 310.932 x 194.400 um (run r10). Signals use M1 to M7 inside the block,
-and M8 and M9 carry its power. The figures below are from run r17, ``make signoff`` on
+and M8 and M9 carry its power. The figures below are from run r21, ``make signoff`` on
 a clean checkout, unless another run is named.
 
 Views
@@ -74,11 +74,12 @@ routes beside the block. ``make abstract-trial`` repeats the trial.
 Timing models
 ~~~~~~~~~~~~~
 
-On the release layout the models agree with the block's own timing at SS and FF within
-0.3 ps on input setup, 1.2 ps on the outputs and 1.8 ps on input hold, apart from the
-hold of ``cpl_valid``, which the model gives 4.3 ps tighter at SS and 3.0 ps at FF. The
-late AXI output arcs are up to 1.2 ps under the block's and the AXI input holds up to
-1.8 ps looser, so the chip should keep that much margin there (run r17). The models
+On the layout of release 1.1 the models agree with the block's own timing at SS and FF
+within 0.3 ps on input setup, 1.7 ps on the outputs and 2.3 ps on input hold, apart from
+the holds of ``cpl_valid`` and ``s_axi_awvalid``, which the model gives 5.2 and 2.5 ps
+tighter at SS (2.6 and 1.5 ps at FF). The late AXI output arcs are up to 1.7 ps under the
+block's and the other AXI input holds up to 2.3 ps looser, so the chip should keep that much
+margin there (run r21, release 1.0 in run r17 within 1.2 and 1.8 ps). The models
 differ from the block's sign-off in the following ways, and the chip must allow for
 each:
 
@@ -119,7 +120,7 @@ register's latency is taken midway between its early and late arrival, as the po
 budgets take it, and the divider and the macros are left out. The reference pin is the
 register whose worst distance from the corner's mean is least over the three corners.
 The distances are given in the SDC and below (ps, pin less mean), from
-``make handoff`` on the routed layout of commit 910485e.
+``make handoff`` on the routed layout of run r21.
 
 .. list-table::
    :header-rows: 1
@@ -133,22 +134,22 @@ The distances are given in the SDC and below (ps, pin less mean), from
      - FF
    * - func
      - ``core_clk``
-     - ``u_lookup.g_way[5].u_way.u_queue.g_entry[6].stored_word[45]$_DFF_P_/CLK``
-     - +0.12 of 328.08
-     - +0.10 of 241.15
-     - +0.03 of 193.18
+     - ``u_lookup.g_way[3].u_way.u_queue.g_entry[7].stored_word[75]$_DFF_P_/CLK``
+     - -0.14 of 329.32
+     - +0.02 of 241.66
+     - +0.10 of 193.26
    * - func
      - ``cfg_clk``
-     - ``u_axi.write_address[7]$_DFFE_PP_/CLK``
-     - +0.93 of 331.15
-     - -0.09 of 241.77
-     - -0.93 of 191.04
+     - ``u_registers.age_tick[4]$_DFFE_PP_/CLK``
+     - +1.06 of 343.47
+     - +0.23 of 248.99
+     - -0.30 of 195.20
    * - shift
      - ``core_clk``
-     - ``u_statistics.statistics[227]$_DFFE_PP_/CLK``
-     - -0.20 of 328.01
-     - +0.05 of 241.00
-     - +0.27 of 192.98
+     - ``u_decision.dec_data[13]$_DFF_P_/CLK``
+     - -0.26 of 329.28
+     - +0.25 of 241.53
+     - +0.31 of 193.06
 
 In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and
 OpenSTA then passes no rising edge through the gate, so 20,160 of the 25,854 registers
@@ -164,12 +165,12 @@ after the kit's Liberty (whose own timing groups give 30 warnings at each corner
 a ``source`` command and on a listed port without a path. It then times the same ports
 with the block's own constraints in the same kind of session, and checks that it
 refuses ``tests/cases/handoff_unknown_port.sdc`` (a port that does not exist) and the
-block's functional SDC (which sources ``sdc.tcl``). On the layout above it read both
-files without a warning. The port slacks differ from the block's by 1.4 ps at most in
-the functional mode and 2.8 ps in the shift mode. A port delay counts from the
-reference pin's late arrival for setup and its early arrival for hold, and two pins
-with the same midpoint differ in the spread between the two (56.9 ps at SS for the
-hand-off ``core_clk`` pin and 54.3 ps for the block's own). In the shift mode
+block's functional SDC (which sources ``sdc.tcl``). On the layout of run r21 it read
+both files without a warning, and the port slacks differ from the block's by 0.4 ps at
+most in the functional mode and 2.3 ps in the shift mode (1.4 and 2.8 ps on the layout
+of commit 910485e). A port delay counts from the reference pin's late arrival for setup
+and its early arrival for hold, and two pins with the same midpoint differ in the spread
+between the two. In the shift mode
 ``sdc.tcl`` in OpenSTA also takes its mean over the clocked registers only, 1.7 ps
 later at SS than the mean over all of them. The sign-off extracts its own parasitics,
 so its means can differ from those above.
@@ -177,7 +178,7 @@ so its means can differ from those above.
 Pins
 ----
 
-Positions are pin centres in um from the die's south-west corner, read from run r17's
+Positions are pin centres in um from the die's south-west corner, read from run r21's
 routed DEF. West and east pins are M4 shapes 0.084 um deep and 0.024 um wide at
 x = 0.042 and x = 315.210, and north and south pins are M5 shapes of the same size at
 y = 198.678 and y = 0.042. The ``core_clk`` pin is an M7 shape 0.070 um deep and
@@ -196,47 +197,47 @@ pin rules are in the Floorplan and clocking chapter, section Pins.
    * - ``hdr_valid``, ``hdr_ready``
      - west
      - M4
-     - y 90.252, 90.348
+     - y 88.812, 88.908
    * - ``hdr_data[95:0]`` (key)
      - west
      - M4
-     - y 90.444 to 99.564, in bit order
+     - y 89.004 to 98.124, in bit order
    * - ``hdr_data[127:96]``
      - west
      - M4
-     - y 99.660 to 102.636, in bit order
+     - y 98.220 to 101.196, in bit order
    * - ``dec_data[25:0]``
      - east
      - M4
-     - y 77.580 to 86.028
+     - y 78.540 to 87.084
    * - ``dec_valid``, ``dec_data[31:26]``
      - east
      - M4
-     - y 117.228 to 122.700 (``dec_valid`` 121.644)
+     - y 120.684 to 122.700 (``dec_valid`` 122.316)
    * - ``cpl_valid``, ``cpl_data[15:0]``
      - north
      - M5
-     - x 281.100 to 283.596 (``cpl_valid`` 281.100)
+     - x 283.884 to 285.996 (``cpl_valid`` 283.884)
    * - ``s_axi_aw*`` (14 pins)
      - south
      - M5
-     - x 266.316 to 269.196
+     - x 264.684 to 267.564
    * - ``s_axi_w*`` (38 pins)
      - south
      - M5
-     - x 266.220 to 274.380
+     - x 265.260 to 272.844
    * - ``s_axi_b*`` (4 pins)
      - south
      - M5
-     - x 265.548 to 265.932
+     - x 264.492 to 265.164
    * - ``s_axi_ar*`` (14 pins)
      - south
      - M5
-     - x 265.836 to 273.228
+     - x 268.716 to 271.308
    * - ``s_axi_r*`` (36 pins)
      - south
      - M5
-     - x 266.028 to 276.396
+     - x 268.620 to 276.108
    * - ``scan_in[7:0]``
      - south
      - M5
@@ -248,11 +249,11 @@ pin rules are in the Floorplan and clocking chapter, section Pins.
    * - ``scan_out[7:0]``
      - south
      - M5
-     - x 202.092 to 202.764
+     - x 201.420 to 202.092
    * - ``scan_en``
      - south
      - M5
-     - x 218.604
+     - x 205.932
    * - ``core_rst_n``, ``cfg_rst_n``, ``scan_mode``, ``cfg_phase``
      - south
      - M5
@@ -287,7 +288,7 @@ The chip must place the block so that these positions fall on its own M7 tracks.
 The block keeps them empty by a routing obstruction of M7's width (0.032 um) along
 each reserved track from the south to the north edge of the die, which is drawn before
 the power grid and held through routing and every ECO round. Supply shapes that would
-come within spacing of a reserved track are taken out (3,744 in run r17), and the M7
+come within spacing of a reserved track are taken out (7,488 in run r21), and the M7
 supply straps over the macros stand only on the middle tracks between reserved tracks.
 The manufacturability report finds every reserved track empty on the routed layout.
 In the abstract each reserved track is opened 0.088 um to either side of its centre,
@@ -321,47 +322,47 @@ count.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 304.9
-     - 330.7
-     - 357.4
-     - 52.5
+     - 301.1
+     - 332.5
+     - 355.5
+     - 54.4
    * - ``core_clk``
      - TT
-     - 223.1
-     - 243.9
-     - 264.2
-     - 41.1
+     - 217.8
+     - 244.8
+     - 260.6
+     - 42.8
    * - ``core_clk``
      - FF
-     - 173.6
-     - 195.9
-     - 214.7
-     - 41.1
+     - 170.8
+     - 196.3
+     - 211.8
+     - 41.0
    * - ``cfg_clk``
      - SS
-     - 325.3
-     - 332.1
-     - 347.4
+     - 329.8
+     - 341.6
+     - 351.9
      - 22.1
    * - ``cfg_clk``
      - TT
-     - 237.2
-     - 243.7
-     - 252.7
-     - 15.5
+     - 238.9
+     - 248.3
+     - 255.7
+     - 16.8
    * - ``cfg_clk``
      - FF
-     - 187.3
-     - 193.4
-     - 198.9
-     - 11.6
+     - 187.1
+     - 195.1
+     - 201.0
+     - 13.9
 
 The limits are 380 ps insertion on ``core_clk``, 450 ps on ``cfg_clk`` and 60 ps of skew
 on each. In the shift mode the ``cfg_clk`` registers take ``core_clk`` through the test
 clock mux and join its tree, and ``core_clk`` reads the same earliest and latest figures
 as above at every corner. The four registers of the divider and its hold synchronizer
-are clocked ahead of the trunk (59.9 to 60.0 ps at SS) and drive no port. The registers
-on port paths lie within 17.6 ps of the ``core_clk`` mean and 1.9 ps of the ``cfg_clk``
+are clocked ahead of the trunk (59.8 to 59.9 ps at SS) and drive no port. The registers
+on port paths lie within 20.4 ps of the ``core_clk`` mean and 12.4 ps of the ``cfg_clk``
 mean at SS.
 
 ``cfg_phase`` and the AXI port
@@ -383,8 +384,8 @@ Either way every AXI input of the block must be stable within 690 ps after such 
 edge, and every AXI output is valid 690 ps before the next one, counted from the mean
 ``cfg_clk`` arrival in the table above. A master on ``core_clk`` has its AXI paths timed
 at the chip over two ``core_clk`` cycles for setup, with hold at the launching edge.
-Note that the ``cfg_clk`` mean is not the ``core_clk`` mean. It arrives 1.4 ps later
-at SS, 0.2 ps earlier at TT and 2.5 ps earlier at FF.
+Note that the ``cfg_clk`` mean is not the ``core_clk`` mean. It arrives 9.1 ps later
+at SS, 3.5 ps later at TT and 1.2 ps earlier at FF.
 
 During a joint reset ``cfg_phase`` is held low and ``cfg_clk`` does not run. After it,
 ``cfg_phase`` is first high at the first rising edge of ``cfg_clk``, and the AXI ready
@@ -423,7 +424,7 @@ analysis takes them as ideal supplies.
    * - Rail
      - Assumed bumps (um from the die's south-west corner)
      - Feed points
-     - Static drop at TT (r17)
+     - Static drop at TT (r21)
    * - VDD
      - 28 at (12.5 + 50 i, 12.5 + 50 j), i = 0 to 6, j = 0 to 3
      - 208
@@ -443,7 +444,7 @@ again from the new points. The worst drop on both rails is at the north count ma
 (``u_load.u_count_high``, at 308.9, 137.8 um). The figures use the specification's
 macro powers (1.8 mW per table macro, 0.6 mW per count macro and 2.0 mW for the map)
 added to those of the macros' Liberty views, and the cells' power at the sustained
-workload's activity, 146.0 mW in all, of which 116.7 mW are in the macros.
+workload's activity, 146.5 mW in all, of which 116.7 mW are in the macros.
 
 Test
 ----
@@ -471,7 +472,7 @@ operation.
      - 417
      - ``core_clk`` through the test clock mux
 
-The lengths are those of the scan stage in run r17, and the scan shift simulation of
+The lengths are those of the scan stage in run r21, and the scan shift simulation of
 that run's routed netlist saw every chain deliver its input at ``scan_out`` after as many
 shifts as it has flops, inverted. The registers of the two reset synchronizers and of
 the clock divider (15) stay plain flops and are on no chain. ``scan_en`` drives the scan
@@ -490,8 +491,8 @@ a 10% derate on the macros' own delays. The figures that rest on it are estimate
 - setup and hold on the paths into and out of the macros, at SS and FF (the macro read
   to the slice registers and the delay cells on the macro inputs),
 - the load of the macros' clock pins at SS and FF, and so the latest ``core_clk`` sink at
-  SS and FF (a table macro's clock pin in run r17),
-- the macros' power (116.7 mW of 146.0 mW) and the static drop, whose worst point is a
+  SS (a table macro's clock pin in run r21),
+- the macros' power (116.7 mW of 146.5 mW) and the static drop, whose worst point is a
   count macro.
 
 Every data port is registered inside the block, so no arc of the timing models passes

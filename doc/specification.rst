@@ -300,7 +300,7 @@ Scan and clock gating
 ---------------------
 
 Scan flops replace every functional register except the registers of the two reset
-synchronizers and of the clock divider, which stay plain flops (15 in run r17). Most
+synchronizers and of the clock divider, which stay plain flops (15 in run r21). Most
 of them are cleared asynchronously, and the kit's scan flops have no asynchronous
 input. There are 8 chains, stitched by location after global placement. Chains 0
 to 6 hold ``core_clk`` registers and chain 7 holds the ``cfg_clk`` registers, so no
@@ -345,5 +345,5 @@ added or removed to reach a size. ``WAYS`` is set in ``rpd_pkg`` with the other
 shared constants.
 
 Trial synthesis gave 65,041 cells at 8 ways and about 44,000 at 4 (run r01), so
-``WAYS`` is 8. The frozen netlist has 73,576 cells (run r10, and the same in run r17,
+``WAYS`` is 8. The frozen netlist has 73,576 cells (run r10, and the same in run r21,
 whose write-queue entries are declared per entry).

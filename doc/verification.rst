@@ -81,7 +81,7 @@ simulation together (run r20).
      - pass
 
 The sign-off command takes the activity for its power figures from the workload run
-(146.0 mW at TT in run r17).
+(146.5 mW at TT in run r21).
 
 Checks in every run
 -------------------
@@ -460,29 +460,29 @@ Netlist checks
    * - scan shift (``make scan-sim``)
      - a pattern shifted at 200 MHz through each of the 8 chains of the placed and the
        routed netlist, checking its length and its data at ``scan_out``
-     - pass on the routed netlist of run r17: seven chains of 3,629 core flops and one
+     - pass on the routed netlist of run r21: seven chains of 3,629 core flops and one
        of 417 cfg flops, each inverting
    * - four-state run (``make four-state``)
      - a short run from an all-unknown start, in which ``cfg_clk`` must be known and no
        control output (``hdr_ready``, ``dec_valid``, ``cfg_phase``, the AXI ready and
        valid outputs and ``scan_out``) may be unknown after reset
-     - pass on the RTL and on the routed netlist of run r17 (``scan_out`` is gated by
+     - pass on the RTL and on the routed netlist of run r21 (``scan_out`` is gated by
        ``scan_mode``)
    * - equivalence (``make equiv``)
      - the placed netlist against the RTL (``scan_en`` held at 0, ``scan_out`` left
        out), then the routed netlist against the placed one, register by register,
        with the scan paths
-     - both proved equal on the layout of run r17
+     - both proved equal on the layout of run r21
    * - SLVT share (``make vt-share``)
      - SLVT cells as a share of all cells, without tap, fill and decap cells
-     - 4.3% routed (run r17), against at most 25%
+     - 4.3% routed (run r21), against at most 25%
 
 The four-state run first failed on the netlists, because ``scan_out`` was unknown in functional
 mode on 7 of 8 chains, whose last flop has no reset; since ``scan_out`` is gated by ``scan_mode``
 (layout r05d on), it passes.
 
 A single proof of the routed netlist against the RTL ends undecided. The clock stage copies
-clock gates into further regions (64 copies in run r17), and a proof from the RTL cannot pair the latches of the copies,
+clock gates into further regions (66 copies in run r21), and a proof from the RTL cannot pair the latches of the copies,
 so it finds no relation between the registers. The proof therefore runs in two steps through the
 placed netlist. The second step pairs registers by name and assumes that copies of a gate power
 up alike, which holds because the gate's latch follows its enable while the clock is low. Two
@@ -497,7 +497,7 @@ The whole sign-off (run r05s) first ran on the routed layout of r05d, and static
 there. On the frozen RTL, ``make signoff`` ran end to end from a clean checkout (run r13), and left
 the RTL comparison open, whose reader could not map the write-queue entries, and 0.86 um of
 clock-trunk wire below M6 in the manufacturability report. With the entries declared per entry and
-the trunks held while the other nets route, ``make signoff`` from a clean checkout (run r17) gives
+the trunks held while the other nets route, ``make signoff`` from a clean checkout (run r21) gives
 SIGNOFF PASS: 28 checks pass, among them the testbench on the synthesized and routed netlists from
 random starts (gatesim), the RTL comparison, timing in both modes at every corner, electrical,
 grid, static IR drop, DRC and LVS, and six are not applicable. The RTL comparison left 161 of

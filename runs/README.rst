@@ -240,3 +240,11 @@ out the macros (24,496 um2).
      -
      -
      -
+   * - r21
+     - release 1.1
+     - GDS, sign-off, release run, hand-off, abstract trial, hand-off SDC reading
+     - +13.1 (sign-off)
+     - +7.6 (sign-off)
+     - none on the tracks (122 over the cut capacity)
+     - 0
+     - 16,161

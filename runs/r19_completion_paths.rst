@@ -53,6 +53,11 @@ The fix
   (``flow/regions.tcl``). It holds 58 cells of 10 um2 and guides global placement, as the other
   regions do.
 
+The floorplan stage sizes its zones from the same labels, and the completion registers now count
+in no zone there. The east zone came out 0.15 um narrower (22.35 um) and each channel 0.04 um wider,
+so the table macros moved by up to 0.16 um. The grid stage then took 7,488 supply shapes off the
+reserved M7 tracks against 3,744 before, and the static drop stayed at 1.75% and 1.72% (run r21).
+
 With these two alone (r19a) the completion paths rose to +24.0 ps at sign-off, but the worst path
 became the address input of a table macro, ``u_lookup.g_way[2].u_way.g_bank[0]`` ``addr_in[0]``,
 at +5.7 ps. The flow's extraction had read that path at +14.7 ps, 9 ps better than the sign-off's.

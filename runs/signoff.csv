@@ -1,17 +1,17 @@
 name,figure,value
 lemur_rpd,bench_cycles,16911
 lemur_rpd,bench_header_rate,1
-lemur_rpd,cell_area_um2,16124.1
+lemur_rpd,cell_area_um2,16160.8
 lemur_rpd,core_area_um2,60445.2
 lemur_rpd,die_area_um2,62646.9
 lemur_rpd,excepted_endpoints,34
 lemur_rpd,exceptions,10
-lemur_rpd,hold_slack_ns,0.008872
+lemur_rpd,hold_slack_ns,0.007642
 lemur_rpd,max_delays_ns,0.689655
 lemur_rpd,multicycles,3
 lemur_rpd,period_ns,0.689655
-lemur_rpd,power_mw,146.049
-lemur_rpd,setup_slack_ns,0.008436
+lemur_rpd,power_mw,146.534
+lemur_rpd,setup_slack_ns,0.013061
 lemur_rpd,synth_cells,73576
-lemur_rpd,timed_endpoints,109176
-lemur_rpd,wire_length_um,990723
+lemur_rpd,timed_endpoints,109180
+lemur_rpd,wire_length_um,995005

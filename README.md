@@ -7,43 +7,44 @@ worker, sends a first packet that misses to the least-loaded worker of its group
 decision exactly six cycles later. The block is flat on ASAP7 at 1.45 GHz, with 19 SRAM macros and
 an AXI4-Lite control port at half the core clock.
 
-![floorplan of release 1.0: table macros by way and bank, count and map macros, placement regions dashed, cells by unit, clock trunk in red](doc/layout.png)
+![floorplan of release 1.1: table macros by way and bank, count and map macros, placement regions dashed, cells by unit, clock trunk in red](doc/layout.png)
 
-**Release 1.0 is signed off.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-d5a1f42 (run r17) gave `SIGNOFF PASS`: all 28 checks of the sign-off command pass, timing in both
+**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+a822723 (run r21) gave `SIGNOFF PASS`: all 28 checks of the sign-off command pass, timing in both
 modes at SS, TT and FF, static IR drop, DRC, LVS and the RTL comparison among them, and all seven of
 the project's own checks pass, the manufacturability report clean. `make signoff` exits 0. The
-release run of the sign-off command (`--release`) and `make handoff` ran on the same build
-(runs/r17_release.rst, RELEASE.rst). The picture shows the floorplan of that layout, drawn by
-`make readme-picture`.
+release run of the sign-off command (`--release`), `make handoff`, the abstract trial and the
+reading of the hand-off SDC ran on the same build (runs/r21_release.rst, RELEASE.rst). Release
+1.0 (run r17) stays as recorded. The picture shows the floorplan of the release 1.1 layout, drawn
+by `make readme-picture`.
 
 ## Targets and results
 
-Every figure is from run r17, on commit d5a1f42, and the sign-off figures are recorded in
+Every figure is from run r21, on commit a822723, and the sign-off figures are recorded in
 `runs/signoff.csv`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +8.4 ps (`cpl_valid` to `u_load.arrival_data[2]`) | sign-off slack |
-| hold at FF (and SS, TT) | WNS >= 0 | +8.9 ps | sign-off slack |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +13.1 ps (`u_lookup.engine_bank[0]` to a table macro's `addr_in[0]`), completion inputs +23.0 ps | sign-off slack |
+| hold at FF (and SS, TT) | WNS >= 0 | +7.6 ps | sign-off slack |
 | cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +3.0 ns | sign-off slack |
-| core_clk insertion / skew, both modes | 380 / 60 ps | 357.4 / 52.5 ps at SS, 214.7 / 41.1 at FF | clock_report |
-| cfg_clk insertion / skew | 450 / 60 ps | 347.4 / 22.1 ps at SS | clock_report |
-| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 17.6 ps | sign-off clocks, electrical, sdc |
+| core_clk insertion / skew, both modes | 380 / 60 ps | 355.5 / 54.4 ps at SS, 211.8 / 41.0 at FF | clock_report |
+| cfg_clk insertion / skew | 450 / 60 ps | 351.9 / 22.1 ps at SS | clock_report |
+| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 22.6 ps | sign-off clocks, electrical, sdc |
 | header rate, sustained workload | at least 1.0 | 1.0000 | bench |
 | decision latency | at most 8 cycles | 6 cycles | bench |
 | static IR drop | 3% per rail | 1.75% VDD, 1.72% VSS (estimate, typical-only SRAM views) | sign-off ir |
 | router violations, DRC, LVS | 0, clean | 0, pass, pass | sign-off routing, drc, lvs |
 | RTL comparison, equivalence | equal | pass (161 of 80,358 points on random cycles), two proofs pass | sign-off rtl, equiv; equivalence |
-| clock trunks on M6 and M7 only | all trunk wire | 6,480 um on M6, 13,439 um on M7, none below | check_manufacturability |
-| pin-dense cells padded, every fourth M7 track empty | clean | 26,223 cells padded, 1,232 tracks empty | check_manufacturability |
+| clock trunks on M6 and M7 only | all trunk wire | 6,323 um on M6, 13,595 um on M7, none below | check_manufacturability |
+| pin-dense cells padded, every fourth M7 track empty | clean | 26,226 cells padded, 1,232 tracks empty | check_manufacturability |
 | SLVT share | at most 25% | 4.3% | vt-share |
 | cells (synthesized) | about 80,000 | 73,576 | sign-off size |
 | outline, starting utilization | 62% at 1.6:1, die at most 62,647 um2 | 62.0%, core 310.932 x 194.400 um, die 62,646.9 um2 | floorplan, check_floorplan, sign-off goals |
 | scan shift, four-state run | all chains, no unknown control output | 7 chains of 3,629 and one of 417, pass | scan-sim, four-state |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100%, 99.7% | sign-off coverage |
-| power at the workload | | 146.0 mW (116.7 mW in the macros) | sign-off power |
+| power at the workload | | 146.5 mW (116.7 mW in the macros) | sign-off power |
 
 The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on the
 typical-only views of the SRAM macros, and so are estimates where those views carry them. The
@@ -71,20 +72,26 @@ floorplan targets, and the three manufacturability rules. `signoff/pending` is e
 
 Left as they are, and written down:
 
-- the setup margin (+8.4 ps at SS) rests on the completion inputs, whose port budget and hold cells
-  no fence governs, so a rename can still move it by a few picoseconds (run r14)
+- the completion inputs keep 75 ps of hold delay (at SS) on the `cpl_valid` port net that the
+  final layout does not need (20.5 ps of hold slack at FF), since no step of the flow removes a
+  delay cell that an earlier round added (run r19)
 - held trunks keep their double spacing but for 5.0 um of other wire on the next track, mostly
   at wire ends, a rule of the project's own (runs r16, r17)
-- the timing models come within 1.2 ps of the block at the outputs and 1.8 ps at the input holds,
+- the timing models come within 1.7 ps of the block at the outputs and 2.3 ps at the input holds,
   on the optimistic side at the AXI port, and must be read with propagated clocks and the chip's
-  derates (runs r15, r17)
+  derates (runs r15, r17 and r21)
 - the hand-off SDC names fixed reference pins for the port budgets, chosen on the flow's SPEF, and
-  its port slacks differ from those of the block's own constraints by up to 1.4 ps in the
-  functional mode and 2.8 ps in the shift mode (doc/integration.rst, section Constraints)
+  its port slacks differ from those of the block's own constraints by up to 0.4 ps in the
+  functional mode and 2.3 ps in the shift mode (run r21, doc/integration.rst, section Constraints)
 - the second reader of the sign-off's RTL comparison still refuses the RTL (return statements,
   imports in module headers, named properties, unpacked ports and assignment patterns; a trial
   copy with those rewritten stopped on an internal error of the reader), while the first reader
   takes it and the check passes
+- in the simulator the `registers` run, the only run tried there in run r20, ends with its pass
+  line, but the RTL's concurrent assertions fire on unknown values from the start and the
+  simulator exits 1. The sign-off runs the testbench in Verilator, where every run passes
+- OpenROAD's own router, tried on the abstract beside the team's, counts no capacity on the
+  reserved M7 tracks over the block and routes the crossing nets round it (run r18)
 - four mutants survive, three of the first draw and one of the control draw; each changes a port
   only where the specification leaves its value free, as doc/verification.rst sets out (run r20),
   and a fifth was proved equivalent by the sign-off
