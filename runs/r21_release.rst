@@ -206,7 +206,9 @@ Figures
 Not run
 -------
 
-The DRC deck ran on 128 of the die's 640 windows, and no second draw (``--seed``) was run on
-this layout. The abstract was tried with the team's router only, and the hand-off SDC was read
+The DRC deck ran on 128 of the die's 640 windows. A second draw on the same build
+(``signoff run signoff/lemur_rpd.toml -D build=build --only drc --seed 2``) passed as well
+(``PASS  drc  3 of 3 items passed``), so 256 windows were read in all, not every window. The
+routed DEF of CI's run on commit 32af959 is byte for byte this one. The abstract was tried with the team's router only, and the hand-off SDC was read
 in OpenSTA only. Gate simulation of the new testbench run is the sign-off's own (``gatesim``
 passed), and the testbench was not run in the simulator here.

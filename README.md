@@ -54,13 +54,16 @@ same layout passed as well.
 ## Hand-off
 
 `make handoff` builds `build/handoff/` from the final routed database: the database (ODB) and DEF,
-the GDS, the abstract LEF with every fourth M7 track open, timing models at SS, TT and FF, a netlist
-for timing and one with fill, taps and supplies for LVS at the chip, the SPEF, the SDC of both modes
-(with the port budgets' reference pins written out, so that they read alone) and a manifest with each
-file's size and the commit. `make handoff-sdc` reads that set as the chip would. The integration
-notes (doc/integration.rst) give the pins, the reserved tracks, the grid's feed points, the clock
-insertion the chip must balance against, the resets, the scan chains and the timing models'
-caveats. The models were compared with the block's own timing at SS and FF (runs r15 and r17).
+the GDS, the abstract LEF with every signal pin open to the edge and every fourth M7 track open,
+timing models at SS, TT and FF, a netlist for timing and one with fill, taps and supplies for LVS
+at the chip, the SPEF, the SDC of both modes (with the port budgets' reference pins written out,
+so that they read alone) and a manifest with each file's size and the commit.
+`make abstract-trial` routes the abstract in a wrapper die as a chip router would (no violation,
+crossing nets on the reserved tracks), and `make handoff-sdc` reads the netlist, SPEF and SDC alone
+as the chip's timer would (runs r18 and r21). The integration notes (doc/integration.rst) give the
+pins, the reserved tracks, the grid's feed points, the clock insertion the chip must balance
+against, the resets, the scan chains and the timing models' caveats. The models were compared with
+the block's own timing at SS and FF (runs r15, r17 and r21).
 
 ## Closed and open
 
