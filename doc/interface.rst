@@ -362,7 +362,8 @@ Flow control
 
 - while the core is in reset and during the initialization that follows (256
   cycles, in which every valid bit and every count is cleared),
-- while ``CONTROL.enable`` is 0,
+- while ``CONTROL.enable`` is 0, which it is from reset until software sets it
+  (changed in release 1.2, see Resets),
 - when a write queue or the completion queue could overflow with the headers
   already in flight,
 - for one acceptance slot for each indirect map read or write, which uses that
@@ -439,8 +440,8 @@ is not a multiple of 4 is unmapped.
    * - 0x000
      - CONTROL
      - RW
-     - 0x1
-     - [0] enable
+     - 0x0
+     - [0] enable; the reset value is 0 from release 1.2, and was 1 before
    * - 0x004
      - STATUS
      - RO
@@ -580,8 +581,9 @@ gated ones included, changes only after a rising edge of ``cfg_clk``.
    * - ``cfg_rst_n`` alone
      - 8 ``core_clk`` cycles
      - returns every control register to its reset value and idles the AXI slave.
-       Nothing in the core domain is aborted. A pending indirect command and its
-       STAGE contents are kept until the core has finished with it, and then
+       This clears ``CONTROL.enable`` and so stops header acceptance, as set out
+       below. Nothing in the core domain is aborted. A pending indirect command and
+       its STAGE contents are kept until the core has finished with it, and then
        cleared; no new command is accepted before that.
    * - both
      - 8 ``core_clk`` cycles
@@ -596,6 +598,26 @@ and rise only in the first cycle out of it. No transfer is therefore taken in a
 cycle in which the port was still masked.
 After a cfg reset, ``s_axi_bresp`` is 0 until the first write response, and
 ``s_axi_rresp`` and ``s_axi_rdata`` are 0 until the first read response.
+
+``CONTROL.enable`` resets to 0 (changed in release 1.2). The map macro holds
+unknown contents after power-up and a core reset keeps the map, so the block takes
+no header until software has written the map and set the bit. After both resets
+``hdr_ready`` stays low through the initialization and after it, until the
+``CONTROL`` write that sets ``enable`` has completed.
+
+A ``cfg_rst_n`` alone during traffic (changed in release 1.2) stops header
+acceptance at a known edge. In functional mode, let edge r be the first edge at
+which ``cfg_clk`` rises, counting from the second edge after ``cfg_rst_n`` falls;
+the control domain's reset asserts there. ``CONTROL.enable`` clears at edge
+r + 2, the next ``cfg_clk`` edge, and ``hdr_ready`` falls after edge r + 3. A
+header can still be accepted at edge r + 3 and none is accepted after it. Edge
+r + 3 is therefore the fifth or the sixth edge after ``cfg_rst_n`` falls, within
+the reset's minimum length. Every header accepted up to edge r + 3 is decided as usual, with its
+decision six edges after it, and the table, the counts, the map and the
+statistics are kept. Completions are sampled and counted at every edge, during the
+reset as before and after it. ``hdr_ready`` stays low until software sets
+``CONTROL.enable`` again; the map need not be written again, since a cfg reset
+does not touch it.
 
 Test mode
 ---------
