@@ -360,3 +360,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include checks.mk
+include eco.mk
