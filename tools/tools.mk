@@ -24,6 +24,9 @@ DFT_NETLIST = $(if $(filter final,$(DFT_STAGE)),$(BUILD)/final/lemur_rpd.v,$(DFT
 DFT_DEF = $(if $(filter final,$(DFT_STAGE)),$(BUILD)/final/lemur_rpd.def,$(FLOW_DIR)/5_place.def)
 SCAN_REPORT = $(FLOW_DIR)/scan.log
 
+# the RTL that the four-state run and equivalence read, which an ECO's layout gives as its own
+CHECKED_RTL = $(RTL)
+
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS = $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
 MACRO_MODELS = $(sort $(wildcard sim/macros/*.sv))
@@ -64,7 +67,7 @@ four-state: four-state-rtl four-state-netlist
 four-state-rtl:
 	@mkdir -p $(DFT_DIR)
 	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
-	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert $(KIT_MODELS) $(MACRO_MODELS) $(RTL) sim/four_state_tb.sv \
+	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert $(KIT_MODELS) $(MACRO_MODELS) $(CHECKED_RTL) sim/four_state_tb.sv \
 	  --top four_state_tb > $(DFT_DIR)/four_state_rtl.log 2>&1 || { tail -30 $(DFT_DIR)/four_state_rtl.log; exit 1; }
 	@$(call check_pass,$(DFT_DIR)/four_state_rtl.log,FOUR STATE PASS)
 
@@ -78,6 +81,7 @@ four-state-netlist: $(DFT_DIR)/cells.f
 # in/, and the synthesis is repeated only for its inner stages, which guide the proof
 EQUIV_DIR = $(DFT_DIR)/equiv
 EQUIV_PLACED = $(DFT_DIR)/5_place.v
+EQUIV_NETLIST = $(NETLIST)
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -97,12 +101,12 @@ equiv: $(EQUIV_PLACED) $(DFT_NETLIST) tools/equiv.yaml tools/equiv_routed.yaml t
 	@test $(words $(EQUIV_LIBS)) -eq 18 || { echo "equiv: $(words $(EQUIV_LIBS)) of 18 Liberty files found"; exit 1; }
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	SYNTH_STAGES=$(EQUIV_DIR)/in/stages $(SYNTH_TOOL) tools/synth_stages.tcl $(EQUIV_DIR)/synth.v \
-	  $(EQUIV_DIR)/synth.rpt $(SDC_FUNC) $(DFT_THREADS) $(RTL) > $(EQUIV_DIR)/synth.log 2>&1 \
+	  $(EQUIV_DIR)/synth.rpt $(SDC_FUNC) $(DFT_THREADS) $(CHECKED_RTL) > $(EQUIV_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/synth.log; exit 1; }
-	@cmp -s $(EQUIV_DIR)/synth.v $(NETLIST) \
-	  || echo "equiv: note: the RTL now synthesizes to another netlist than $(NETLIST), which the layout was built from"
+	@cmp -s $(EQUIV_DIR)/synth.v $(EQUIV_NETLIST) \
+	  || echo "equiv: note: the RTL now synthesizes to another netlist than $(EQUIV_NETLIST), which the layout was built from"
 	$(SYNTH_TOOL) ref --top lemur_rpd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --threads $(DFT_THREADS) \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(CHECKED_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	scripts/drop_outputs $(EQUIV_PLACED) $(EQUIV_DIR)/in/net.v --port scan_out
 	$(call equiv_job,tools/equiv.yaml,$(EQUIV_DIR))
