@@ -25,7 +25,7 @@ include model/model.mk
 endif
 
 .PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views handoff abstract-trial clean-flow FORCE
-.PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc
+.PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc handoff-compare
 .DELETE_ON_ERROR:
 
 all: place
@@ -355,6 +355,46 @@ handoff-sdc: $(addprefix $(HANDOFF_DIR)/,lemur_rpd.v lemur_rpd.spef $(HANDOFF_CO
 	@grep -q "the hand-off constraints source /opt/signoff/sdc.tcl" $(HANDOFF_TRIAL_DIR)/case_source.log \
 	  || { echo "the trial reading refused $(SDC_FUNC) without finding its source line"; exit 1; }
 	@echo "the trial reading refused $(HANDOFF_SDC_CASE) and $(SDC_FUNC)"
+
+# comparison of two hand-off sets: the abstract, the timing model of each corner and the netlist for
+# timing. ECO_CHANGES lists the netlist difference that an ECO intends, one change a line, and the
+# comparison then fails on any other. Hand-written pairs under tests/cases/handoff_compare must then
+# give exactly their differences, and a list of changes that misses one, one that has one too many and
+# an abstract that cannot be read must be refused
+OLD_HANDOFF = $(HANDOFF_DIR)
+NEW_HANDOFF = $(BUILD)/eco/handoff
+ECO_CHANGES =
+COMPARE_DIR = $(BUILD)/handoff_compare
+COMPARE_CASE = tests/cases/handoff_compare
+
+# compare_case NEW,EXPECT,LOG: the case's old set against NEW, with an optional list of changes
+compare_case = scripts/compare_handoff --old $(COMPARE_CASE)/old --new $(COMPARE_CASE)/$(1) \
+	$(if $(2),--expect $(COMPARE_CASE)/$(2)) > $(COMPARE_DIR)/$(3).log 2>&1
+
+handoff-compare:
+	@mkdir -p $(COMPARE_DIR)
+	@scripts/compare_handoff --old $(OLD_HANDOFF) --new $(NEW_HANDOFF) $(if $(ECO_CHANGES),--expect $(ECO_CHANGES)) \
+	  > $(COMPARE_DIR)/report.txt; status=$$?; cat $(COMPARE_DIR)/report.txt; exit $$status
+	@$(call compare_case,old,,case_same) && grep -q '^differences: none$$' $(COMPARE_DIR)/case_same.log \
+	  || { echo "compare_handoff found a difference between $(COMPARE_CASE)/old and itself"; exit 1; }
+	@$(call compare_case,new,,case_differences) \
+	  || { echo "compare_handoff could not compare $(COMPARE_CASE)/old and new"; exit 1; }
+	@grep '^  ' $(COMPARE_DIR)/case_differences.log | sed 's/^  //' | diff $(COMPARE_CASE)/differences.txt - \
+	  || { echo "compare_handoff did not report exactly $(COMPARE_CASE)/differences.txt"; exit 1; }
+	@$(call compare_case,new,eco_changes.txt,case_changes) \
+	  || { echo "compare_handoff refused $(COMPARE_CASE)/eco_changes.txt, which lists every change"; exit 1; }
+	@for case in incomplete:'^unexpected cell_removed _103_:' extra:'^missing net_changed _001_:'; do \
+	  changes=eco_changes_$${case%%:*}.txt; \
+	  $(call compare_case,new,$$changes,case_$${case%%:*}); status=$$?; \
+	  test $$status -eq 1 || { echo "compare_handoff gave $$status on $(COMPARE_CASE)/$$changes, not 1"; exit 1; }; \
+	  grep -q "$${case#*:}" $(COMPARE_DIR)/case_$${case%%:*}.log \
+	    || { echo "compare_handoff refused $(COMPARE_CASE)/$$changes without naming its wrong change"; exit 1; }; \
+	done
+	@$(call compare_case,unreadable,,case_unreadable); status=$$?; \
+	  test $$status -eq 2 || { echo "compare_handoff gave $$status on $(COMPARE_CASE)/unreadable, not 2"; exit 1; }; \
+	  grep -q 'unreadable/lemur_rpd.lef:17: cannot read VIA' $(COMPARE_DIR)/case_unreadable.log \
+	    || { echo "compare_handoff refused $(COMPARE_CASE)/unreadable without naming its VIA line"; exit 1; }
+	@echo "compare_handoff reported every difference of $(COMPARE_CASE) and refused its wrong lists of changes and its unreadable abstract"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -175,6 +175,54 @@ between the two. In the shift mode
 later at SS than the mean over all of them. The sign-off extracts its own parasitics,
 so its means can differ from those above.
 
+Comparing two hand-off sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` compares the hand-off set in ``OLD_HANDOFF`` (by default
+``build/handoff``) with the one in ``NEW_HANDOFF`` (by default ``build/eco/handoff``)
+with ``scripts/compare_handoff``, and prints a short report. It reads the abstract, the
+three timing models and the netlist for timing, and stops with exit status 2 on a missing
+file or on a statement that it does not read, such as a ``VIA`` in a pin's port. The DEF,
+SPEF, SDC and GDS are not compared, so a net that is routed again with the same
+connections does not appear in the report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Compared
+   * - Abstract
+     - the macro's size, origin and class, every pin's direction, use and shapes by
+       layer, and the obstruction rectangles by layer, with coordinates compared as numbers
+   * - Timing models
+     - pins and pin capacitances, and every timing arc by pin, related pin, timing type,
+       sense and condition. An arc is listed when a value of any of its tables moved by
+       more than ``--arc-tolerance-ps`` (1 ps by default), after each file's values are
+       converted from its own time unit to ps, or when its tables or their indices
+       changed
+   * - Netlist
+     - instances added, removed or with another master, every instance pin whose
+       connection changed, and the nets added, removed or with other connections.
+       Names are compared as they are written, escaped names with their backslash
+       (``\u_axi.b_valid$_DFF_P_``)
+
+``ECO_CHANGES`` names a file that lists the netlist difference that an ECO intends, one
+change a line as ``KIND NAME``, where the kind is ``cell_added``, ``cell_removed``,
+``cell_changed``, ``net_added``, ``net_removed`` or ``net_changed``. Text after ``#``
+is a comment. A net is changed when any instance pin joins or leaves it, so every net
+on a pin of an added or removed cell is listed too. The comparison exits with status 1
+and names each change that the list lacks or that the difference lacks. The netlist
+lines of the report begin with the kind and the name, so they can be checked against
+the list line by line.
+
+The target then compares the hand-written sets in ``tests/cases/handoff_compare``
+and fails unless the report gives exactly the differences in their
+``differences.txt``, the complete list of changes passes, the lists that miss one
+change or hold one too many are refused, and the abstract with a ``VIA`` is refused as
+unreadable. The release 1.1 set compared with itself reports no difference and takes
+about 14 s, most of it in reading the two netlists.
+
 Pins
 ----
 

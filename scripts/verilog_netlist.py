@@ -34,7 +34,7 @@ class Netlist:
         self.aliases = []
 
 
-def tokens(text, path):
+def tokens(text, path, keep_escapes=False):
     line = 1
     position = 0
     while position < len(text):
@@ -45,7 +45,7 @@ def tokens(text, path):
         value = match.group()
         if kind not in ("space", "comment"):
             if kind == "escaped":
-                value = value[1:]
+                value = value if keep_escapes else value[1:]
                 kind = "name"
             yield kind, value, line
         line += value.count("\n") if kind in ("space", "comment") else 0
@@ -53,9 +53,9 @@ def tokens(text, path):
 
 
 class Reader:
-    def __init__(self, path):
+    def __init__(self, path, keep_escapes=False):
         with open(path) as source:
-            self.items = list(tokens(source.read(), path))
+            self.items = list(tokens(source.read(), path, keep_escapes))
         self.path = path
         self.index = 0
 
@@ -118,9 +118,10 @@ class Reader:
         return [name]
 
 
-def read(path):
-    """Read the one module of a flat netlist; anything that is not understood is an error."""
-    reader = Reader(path)
+def read(path, keep_escapes=False):
+    """Read the one module of a flat netlist; anything that is not understood is an error. With
+    keep_escapes, escaped names keep their backslash, as they are written."""
+    reader = Reader(path, keep_escapes)
     netlist = Netlist()
     reader.take("module")
     netlist.top = reader.take()

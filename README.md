@@ -122,6 +122,7 @@ closes with a line `N passed, N failed`.
 | `make handoff` | the hand-off set in `build/handoff`: routed database and DEF, GDS, abstract, timing models, netlists for timing and LVS, SPEF, SDC of both modes, and a manifest with sizes and the commit |
 | `make abstract-trial` | the abstract routed in a chip-level wrapper, with nets across the block (outside CI) |
 | `make handoff-sdc` | a trial reading of the hand-off netlist, SPEF and SDC alone at SS and FF, against the block's own constraints (outside CI) |
+| `make handoff-compare` | the differences between two hand-off sets (`OLD_HANDOFF`, `NEW_HANDOFF`) in abstract, timing models and netlist, held to the ECO's list of changes in `ECO_CHANGES` if it is given |
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
