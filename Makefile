@@ -6,7 +6,8 @@ FLOW_DIR = $(BUILD)/flow
 NETLIST = $(SYNTH_DIR)/lemur_rpd.v
 LAYOUT_NETLIST = $(NETLIST)
 
-RTL = rtl/rpd_pkg.sv $(filter-out rtl/rpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BLOCK_RTL = rtl/rpd_pkg.sv $(filter-out rtl/rpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL = $(BLOCK_RTL)
 SDC_FUNC = constraints/lemur_rpd_func.sdc
 
 # core in um, fixed at RTL freeze: the outline that the floorplan stage computed from the frozen

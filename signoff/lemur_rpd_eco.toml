@@ -46,3 +46,12 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "reset pins enter their own asynchronously asserted synchronizers"
+
+# release 1.2 is a functional ECO on release 1.1's routed database, whose DEF is the start. Only the
+# cells of the patch and the nets whose pins it changed may differ, on M1 to M5
+[frozen]
+start = "$build/final/lemur_rpd.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+except = ["_112403_", "_112404_"]
+reason = "_112403_ and _112404_ formed the next state of CONTROL.enable for a reset value of 1, and the patch leaves them without a load"
