@@ -24,8 +24,10 @@ DFT_NETLIST = $(if $(filter final,$(DFT_STAGE)),$(BUILD)/final/lemur_rpd.v,$(DFT
 DFT_DEF = $(if $(filter final,$(DFT_STAGE)),$(BUILD)/final/lemur_rpd.def,$(FLOW_DIR)/5_place.def)
 SCAN_REPORT = $(FLOW_DIR)/scan.log
 
-# the RTL that the four-state run and equivalence read, which an ECO's layout gives as its own
+# the RTL that the four-state run and equivalence read, and the four-state run's plusargs, which an
+# ECO's layout gives as its own
 CHECKED_RTL = $(RTL)
+FOUR_STATE_PLUSARGS =
 
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS = $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
@@ -68,12 +70,12 @@ four-state-rtl:
 	@mkdir -p $(DFT_DIR)
 	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
 	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert $(KIT_MODELS) $(MACRO_MODELS) $(CHECKED_RTL) sim/four_state_tb.sv \
-	  --top four_state_tb > $(DFT_DIR)/four_state_rtl.log 2>&1 || { tail -30 $(DFT_DIR)/four_state_rtl.log; exit 1; }
+	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(DFT_DIR)/four_state_rtl.log 2>&1 || { tail -30 $(DFT_DIR)/four_state_rtl.log; exit 1; }
 	@$(call check_pass,$(DFT_DIR)/four_state_rtl.log,FOUR STATE PASS)
 
 four-state-netlist: $(DFT_DIR)/cells.f
 	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert +define+GATES -f $(DFT_DIR)/cells.f $(MACRO_MODELS) $(DFT_NETLIST) \
-	  sim/four_state_tb.sv --top four_state_tb > $(DFT_DIR)/four_state_netlist.log 2>&1 \
+	  sim/four_state_tb.sv --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(DFT_DIR)/four_state_netlist.log 2>&1 \
 	  || { tail -30 $(DFT_DIR)/four_state_netlist.log; exit 1; }
 	@$(call check_pass,$(DFT_DIR)/four_state_netlist.log,FOUR STATE PASS)
 
