@@ -12,9 +12,9 @@ ECO_CONFIG = signoff/lemur_rpd_eco.toml
 # power-up run of 1.2 goes in place of the second random seed, whose traffic it runs once the map is written
 ECO_PLUSARGS = +enable_reset=0
 ECO_REPLACED_RUN = +test=random +seed=2
-ECO_POWER_UP_RUN = +test=power_up +seed=2
+ECO_POWER_UP_RUN = +test=power_up +seed=2 +macro_random
 
-.PHONY: eco-rtl eco-bench eco-function
+.PHONY: eco-rtl eco-bench eco-function eco-bench-release
 
 eco-rtl: $(ECO_DESIGN)
 
@@ -36,6 +36,23 @@ eco-bench: $(ECO_DESIGN)
 eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_function
 
+# the ECO's runs on release 1.1's RTL, whose CONTROL.enable resets to 1: the power-up run must fail
+# there, on hdr_ready rising before enable is written. The description goes where the ECO's
+# configuration looks for it under another build folder
+ECO_RELEASE_BUILD = $(BUILD)/eco_release
+ECO_RELEASE_RTL = rtl
+ECO_RELEASE_MESSAGE = hdr_ready high and a header accepted with CONTROL.enable at 0
+
+eco-bench-release: design.json scripts/eco_design eco.mk
+	@mkdir -p $(ECO_RELEASE_BUILD)/eco
+	scripts/eco_design --design design.json --rtl $(ECO_RELEASE_RTL) $(addprefix --plusarg ,$(ECO_PLUSARGS)) \
+	  --replace "$(ECO_REPLACED_RUN)" "$(ECO_POWER_UP_RUN)" --out $(ECO_RELEASE_BUILD)/eco/design.json
+	-signoff run $(ECO_CONFIG) -D build=$(ECO_RELEASE_BUILD) --only design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/eco_release > $(ECO_RELEASE_BUILD)/signoff.log 2>&1
+	@grep -E "fail +run/test=power_up,[^:]*: BENCH FAIL, after: ERROR edge [0-9]+: $(ECO_RELEASE_MESSAGE)" \
+	  $(ECO_RELEASE_BUILD)/signoff.log || { grep "power_up" $(ECO_RELEASE_BUILD)/signoff.log; \
+	  echo "eco-bench-release: the power-up run did not fail on hdr_ready"; exit 1; }
+
 # the ECO's layout starts from release 1.1's final routed database, which must be the one that was
 # signed off: its DEF has this checksum (run r21)
 ECO_START_DEF_SHA256 = 1dca64026e835641dd5365aaa136c320bcddee8014a2eb271a277070a092cb47
@@ -53,7 +70,6 @@ ECO_REGISTERS = u_registers.enable$$_DFFE_PP_
 ECO_LIBERTY = $(EQUIV_LIBS)
 
 .PHONY: eco-synth eco-layout
-ECO_FOUR_STATE =
 
 eco-synth: $(ECO_NETLIST)
 eco-layout: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_FINAL_DIR)/lemur_rpd.gds
@@ -133,7 +149,7 @@ eco-own-checks: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_PLACED)
 	  floorplan "$(call eco_make,check-floorplan) CHECK_FLOORPLAN='scripts/check_floorplan --def $(ECO_FINAL_DIR)/lemur_rpd.def --start-def $(FLOW_DIR)/1_floorplan.def'" \
 	  vt-share "$(call eco_make,vt-share DFT_STAGE=final)" \
 	  scan-sim "$(call eco_make,scan-sim DFT_STAGE=final)" \
-	  four-state "$(call eco_make,four-state DFT_STAGE=final) CHECKED_RTL='$(ECO_RTL)' $(ECO_FOUR_STATE)" \
+	  four-state "$(call eco_make,four-state DFT_STAGE=final) CHECKED_RTL='$(ECO_RTL)' FOUR_STATE_PLUSARGS='$(ECO_PLUSARGS)'" \
 	  equivalence "$(call eco_make,equiv DFT_STAGE=final) CHECKED_RTL='$(ECO_RTL)' EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_PLACED=$(ECO_PLACED)"
 
 eco-handoff: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_FINAL_DIR)/lemur_rpd.gds

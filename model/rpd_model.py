@@ -97,17 +97,21 @@ class Entry:
         return (self.time << 107 | int(self.valid) << 106 | self.worker << 96 | self.key)
 
 
-# one call of edge() per core_clk edge, starting at an edge where table and counts are empty
+# One call of edge() per core_clk edge, starting at an edge where table and counts are empty,
+# after software has written the map rows and set CONTROL.enable. The map macro holds unknown
+# contents after power-up, so the rows are always given.
 class RpdModel:
 
-    def __init__(self, ways=8, map_rows=None):
+    def __init__(self, ways, map_rows):
         if ways not in (4, 8):
             raise ValueError("ways must be 4 or 8")
+        if len(map_rows) != 64:
+            raise ValueError("the map has 64 rows")
         self.ways = ways
         self.sets = ENTRIES // ways
         self.table = [[None] * ways for _ in range(self.sets)]
         self.pointer = 0
-        self.map_rows = list(map_rows) if map_rows is not None else [0] * 64
+        self.map_rows = list(map_rows)
         self.counts = [0] * WORKERS
         self.slot_updates = {}
         self.completions = deque()

@@ -145,6 +145,36 @@ module lemur_rpd_tb;
   int ways = 8;
   int sets = 512;
 
+  // reset value of CONTROL.enable, 1 up to release 1.1 and 0 from release 1.2
+  bit enable_reset = 1;
+  bit power_up = 0;
+
+  // With enable at 0, hdr_ready must stay low from barrier_from until the response of the CONTROL
+  // write that sets enable again, which has the AXI request id barrier_id.
+  bit ready_barrier = 0;
+  bit barrier_reported = 0;
+  int barrier_from = NEVER;
+  int barrier_id = NEVER;
+
+  // a cfg reset alone: edge r of the Resets section, and what hdr_ready did around it
+  bit cfg_alone = 0;
+  int cfg_stop = NEVER;
+  int ready_last_high = -1;
+  int ready_rise = -1;
+  int accept_last = -1;
+  logic [7:0] ready_recent = 0;
+
+  function automatic void hold_ready_low(input int from);
+    if (!ready_barrier) begin
+      ready_barrier = 1;
+      barrier_reported = 0;
+      barrier_from = from;
+    end else if (from < barrier_from) begin
+      barrier_from = from;
+    end
+    barrier_id = NEVER;
+  endfunction
+
   function automatic void track_both();
     if (!core_rst_n && !cfg_rst_n && !both_low) begin
       both_low = 1;
@@ -176,8 +206,12 @@ module lemur_rpd_tb;
       axi.reset_fall = cfg_fall;
       axi.reset_rise = NEVER;
       axi.reset_generation++;
-      scoreboard.set_enable(1);
-      scoreboard.set_aging(0, 0);
+      scoreboard.cfg_reset_fall();
+      if (!enable_reset) begin
+        cfg_alone = core_rst_n;
+        cfg_stop = NEVER;
+        hold_ready_low(core_rst_n ? NEVER : cfg_fall + 7);
+      end
     end else begin
       cfg_rise = edge_count;
       axi.reset_rise = cfg_rise;
@@ -311,6 +345,48 @@ module lemur_rpd_tb;
     end
     previous_phase = cfg_phase;
     axi_previous = axi_now;
+  end
+
+  // hdr_ready against CONTROL.enable
+  always @(posedge sample_strobe) begin
+    int now;
+    now = edge_count + 1;
+    if (cfg_alone && cfg_stop == NEVER && now >= cfg_fall + 2 && cfg_phase) begin
+      cfg_stop = now;
+      if (cfg_stop + 4 < barrier_from)
+        barrier_from = cfg_stop + 4;
+    end
+    if (ready_barrier && now >= barrier_from && hdr_ready && axi.answered_id < barrier_id &&
+        !barrier_reported) begin
+      string taken;
+      string place;
+      taken = hdr_valid ? " and a header accepted" : "";
+      place = cfg_stop != NEVER ? $sformatf(" (edge r + %0d of a cfg reset alone)", now - cfg_stop) : "";
+      fail($sformatf("hdr_ready high%s with CONTROL.enable at 0, before the write that sets it has completed%s",
+                     taken, place));
+      barrier_reported = 1;
+    end
+    if (hdr_ready && ready_recent[0] == 0)
+      ready_rise = now;
+    if (hdr_ready)
+      ready_last_high = now;
+    if (hdr_ready && hdr_valid)
+      accept_last = now;
+    ready_recent = {ready_recent[6:0], hdr_ready};
+
+    // Edge r + 3 still takes a header, so a ready that was steady high before r stays high up to
+    // r + 3. A pending map command may take one of those slots, and the check then rests.
+    if (cfg_alone && cfg_stop != NEVER && now == cfg_stop + 3 && ready_recent[6:4] == 3'b111 &&
+        ready_recent[3:0] != 4'hf && !scoreboard.map_busy())
+      fail($sformatf("hdr_ready fell before edge r + 3 = %0d of a cfg reset alone", now));
+    if (cfg_alone && cfg_stop != NEVER && now == cfg_stop + 4) begin
+      string last;
+      last = accept_last > cfg_fall ? $sformatf("last header accepted at edge %0d (r + %0d)", accept_last,
+                                                accept_last - cfg_stop) : "no header accepted since the pin fell";
+      $display("cfg reset alone: cfg_rst_n fell after edge %0d, r = %0d, hdr_ready last high at %0d (r + %0d), %s",
+               cfg_fall, cfg_stop, ready_last_high, ready_last_high - cfg_stop, last);
+      cfg_alone = 0;
+    end
   end
 
   // header source: an offered header is held until it is accepted
@@ -741,13 +817,37 @@ module lemur_rpd_tb;
       scoreboard.check_statistics(value, aged_free);
     endtask
 
-    // the model may allow hdr_ready early but never demand it low early
+    // The model may allow hdr_ready early but never demand it low early. With enable at 0,
+    // hdr_ready stays low up to the response of the write that sets it, and then rises.
     task automatic set_enable(input bit value);
-      if (value)
+      bit held;
+      int waited;
+      held = value && ready_barrier;
+      if (value) begin
         scoreboard.set_enable(1);
+        if (held)
+          barrier_id = axi.next_id;
+      end
       register_write(CONTROL, {31'd0, value});
-      if (!value)
+      if (!value) begin
         scoreboard.set_enable(0);
+        hold_ready_low(int'(axi.answered_edge) + 1);
+      end else if (held) begin
+        waited = 0;
+        while (scoreboard.core_state == scoreboard.CORE_OPEN && ready_last_high < int'(axi.answered_edge) &&
+               waited < 64) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (scoreboard.core_state == scoreboard.CORE_OPEN) begin
+          if (ready_last_high < int'(axi.answered_edge))
+            fail("hdr_ready still low 64 edges after the CONTROL write that sets enable");
+          else
+            $display("enable: CONTROL write answered at edge %0d, hdr_ready high from edge %0d", axi.answered_edge,
+                     ready_rise);
+        end
+        ready_barrier = 0;
+      end
     endtask
 
     task automatic set_aging(input int tick, input int limit);
@@ -759,11 +859,33 @@ module lemur_rpd_tb;
     // start of every run
     task automatic startup();
       logic [31:0] status;
+      int polls;
       while (pulses_done == 0)
         @(negedge core_clk);
       axi.monitor_on = 1;
-      wait_open();
-      register_read(STATUS, status);
+      if (enable_reset) begin
+        wait_open();
+        register_read(STATUS, status);
+      end else begin
+        if (power_up)
+          discard_at_power_up();
+
+        // hdr_ready stays low after the initialization, so STATUS shows when the core opens
+        polls = 0;
+        do begin
+          register_read(STATUS, status);
+          polls++;
+          if (status[1:0] == 2'b11)
+            fail($sformatf("STATUS 0x%08h: initialization done while the core is in reset", status));
+        end while (!status[1] && polls < 200);
+        if (!status[1])
+          fail("STATUS does not show initialization done");
+        else if (int'(edge_count) <= core_rise + 256)
+          fail($sformatf("STATUS shows initialization done %0d edges after core_rst_n rose", edge_count - core_rise));
+        scoreboard.open_core();
+        register_expect(CONTROL, 0);
+        $display("startup: initialization done by edge %0d", edge_count);
+      end
       ways = int'(status[11:8]);
       if (ways != 8 && ways != 4) begin
         fail($sformatf("STATUS gives WAYS %0d", ways));
@@ -774,6 +896,45 @@ module lemur_rpd_tb;
       if (status[1:0] != 2'b10)
         fail($sformatf("STATUS 0x%08h after initialization, expected done and out of reset", status));
       $display("table: %0d ways of %0d sets", ways, sets);
+    endtask
+
+    // idle but for a header that a low hdr_ready holds
+    task automatic settle();
+      int waited;
+      waited = 0;
+      while (scoreboard.expected.size() > 0 || scoreboard.completions.size() > 0 || completion_queue.size() > 0 ||
+             completion_later.size() > 0 || scoreboard.counted_log.size() > 0) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 4000) begin
+          fail("design did not settle with headers held");
+          return;
+        end
+      end
+      wait_edges(24);
+    endtask
+
+    // statistics while hdr_valid waits on a low hdr_ready, so STALLS moves during the read
+    task automatic check_statistics_held();
+      logic [31:0] value [STATISTIC_COUNT];
+      int low;
+      for (int s = 0; s < STALLS; s++)
+        register_read(STATISTICS + 12'(4 * s), value[s]);
+      low = scoreboard.statistic[STALLS];
+      register_read(STATISTICS + 12'(4 * STALLS), value[STALLS]);
+      scoreboard.check_statistics(value, 0, int'(scoreboard.statistic[STALLS]) - low);
+    endtask
+
+    task automatic check_stalls_live();
+      logic [31:0] value;
+      int low;
+      low = scoreboard.statistic[STALLS];
+      register_read(STATISTICS + 12'(4 * STALLS), value);
+      if (int'(value) < low || int'(value) > int'(scoreboard.statistic[STALLS]) + scoreboard.stalls_extra)
+        fail($sformatf("STALLS is %0d, expected %0d to %0d", value, low,
+                       int'(scoreboard.statistic[STALLS]) + scoreboard.stalls_extra));
+      $display("stalls: STALLS %0d at edge %0d, %0d edges after core_rst_n rose", value, axi.read_edge,
+               int'(axi.read_edge) - core_rise);
     endtask
 
     task automatic finish_checks();
@@ -842,6 +1003,7 @@ module lemur_rpd_tb;
       int stalls_start;
       real rate;
       setup_map(0, 64);
+      set_enable(1);
       scoreboard.log_counted = 1;
       auto_completions = 1;
       completion_spacing = 1;
@@ -890,6 +1052,7 @@ module lemur_rpd_tb;
       int set;
       setup_map(0, 8);
       setup_map(60, 4);
+      set_enable(1);
 
       // two packets of a new key, and a later packet of it (released entry)
       for (int gap = 0; gap <= 8; gap++) begin
@@ -1460,6 +1623,7 @@ module lemur_rpd_tb;
       for (int k = 0; k < key_count; k++)
         keys.push_back(key_in_set(key_sets[k % set_count]));
       setup_map(10, groups);
+      set_enable(1);
       for (int round = 0; round < rounds; round++) begin
         int length;
         length = 1500;
@@ -1510,11 +1674,79 @@ module lemur_rpd_tb;
       end
     endtask
 
+    // power-up: headers offered from the reset on, before the map is written, while enable is 0
+    function automatic void offer_from_reset();
+      logic [95:0] key;
+      key = random_key();
+      send(key, 1, 0, 10, 1);
+      send(key, 0, 0, 10, 2);
+      send(key, 0, 1, 10, 3);
+      send(random_key(), 1, 1, 10, 4);
+      send(random_key(), 0, 0, 10, 5);
+      send(key, 0, 0, 10, 6);
+    endfunction
+
+    // completions sampled during the initialization after power-up, all discarded
+    task automatic discard_at_power_up();
+      while (int'(edge_count) < core_rise + 16)
+        @(negedge core_clk);
+      completion_spacing = 3;
+      for (int i = 0; i < 40; i++)
+        complete({6'd10, 4'(i)}, 6'(1 + below(3)));
+    endtask
+
+    // From both resets with the macros' contents random and headers offered throughout, nothing is
+    // taken or decided while enable is 0, and stalls and completions are counted. The map is then
+    // written and enable set, and the random run's traffic follows.
+    task automatic test_power_up(input int seed);
+      logic [255:0] data;
+      int zeros;
+      if (enable_reset) begin
+        fail("power_up: the run needs +enable_reset=0");
+        return;
+      end
+      check_stalls_live();
+
+      // completions after the core has opened are taken with enable at 0, each saturating a count at 0
+      completion_spacing = 0;
+      zeros = 0;
+      for (int i = 0; i < 48; i++) begin
+        logic [5:0] number;
+        number = 6'(below(4));
+        zeros += number == 0;
+        complete({6'(10 + i % 2), 4'(i)}, number);
+      end
+      settle();
+      wait_edges(400);
+      check_stalls_live();
+      register_expect(CONTROL, 0);
+      check_statistics_held();
+      count_read(10, 1);
+      count_read(11, 1);
+      if (scoreboard.statistic[SATURATIONS] != 48 - zeros)
+        fail($sformatf("bench: %0d saturations modelled for %0d completions of a zero count",
+                       scoreboard.statistic[SATURATIONS], 48 - zeros));
+
+      // a row that no run writes holds the macro's power-up contents
+      map_read(63, data);
+      if (data == 0)
+        fail("power_up: map row 63 reads 0 after power-up, so the macros did not start random (+macro_random)");
+      if (scoreboard.accepted_headers != 0 || scoreboard.decisions_seen != 0)
+        fail($sformatf("power_up: %0d headers accepted and %0d decisions before enable was set",
+                       scoreboard.accepted_headers, scoreboard.decisions_seen));
+      if (!hdr_valid)
+        fail("power_up: no header offered");
+      $display("power-up: enable at 0 from the reset to edge %0d, %0d headers accepted, %0d stalls modelled",
+               edge_count, scoreboard.accepted_headers, scoreboard.statistic[STALLS]);
+      test_random(seed);
+    endtask
+
     // mixed single and five packet requests, ending with an empty table
     task automatic test_mixed();
       logic [31:0] value [STATISTIC_COUNT];
       int valid_entries;
       setup_map(0, 64);
+      set_enable(1);
       scoreboard.log_counted = 1;
       auto_completions = 1;
       traffic_mode = 1;
@@ -1556,6 +1788,7 @@ module lemur_rpd_tb;
       bit ok;
       int start;
       setup_map(0, 8);
+      set_enable(1);
       scoreboard.log_counted = 1;
       auto_completions = 1;
       traffic_mode = 2;
@@ -1643,6 +1876,7 @@ module lemur_rpd_tb;
       logic [1:0] response;
       bit ok;
       setup_map(0, 16);
+      set_enable(1);
       for (int i = 0; i < 600; i++)
         send(random_key(), 1, chance(50), 6'(below(16)));
       quiesce();
@@ -1722,7 +1956,7 @@ module lemur_rpd_tb;
     endtask
 
     task automatic check_cfg_reset_values();
-      register_expect(CONTROL, 32'h1);
+      register_expect(CONTROL, {31'd0, enable_reset});
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
       for (int i = 0; i < 8; i++)
@@ -1763,8 +1997,9 @@ module lemur_rpd_tb;
             // the slave stays up: core resources answer SLVERR while the core initializes
             while (core_rst_n == 1 || int'(edge_count) < core_fall + 2)
               @(negedge core_clk);
+            // a read that waited behind others may be taken after the reset has ended
             axi.read(STATUS, data, response, ok);
-            if (ok && (response != OKAY || data[0] != 1))
+            if (ok && int'(axi.read_edge) <= core_rise && (response != OKAY || data[0] != 1))
               fail($sformatf("STATUS 0x%08h response %0d during core reset", data, response));
             while (!core_rst_n)
               @(negedge core_clk);
@@ -1777,11 +2012,34 @@ module lemur_rpd_tb;
           end
         end
       join
+      if (cfg && !enable_reset) begin
+        check_cfg_reset_values();
+        if (!core)
+          check_kept();
+        set_enable(1);
+      end
       if (core)
         wait_open();
-      if (cfg)
+      if (cfg && enable_reset)
         check_cfg_reset_values();
       register_expect(STATUS, {20'd0, 4'(ways), 8'b10}, 32'hffffffff);
+    endtask
+
+    // After a cfg reset alone, with headers held by enable at 0, the decisions of the headers taken
+    // before it have left, and the table, counts, map and statistics are as the traffic left them.
+    task automatic check_kept();
+      int set;
+      settle();
+      check_statistics_held();
+      for (int g = 0; g < 8; g++)
+        count_read(6'(g), 1);
+      set = -1;
+      for (int i = 0; i < sets && set < 0; i++)
+        if (scoreboard.valid_in_set(i) > 0)
+          set = i;
+      if (set >= 0)
+        check_table_set(set);
+      check_map_row(below(8));
     endtask
 
     task automatic test_resets();
@@ -1789,6 +2047,7 @@ module lemur_rpd_tb;
       bit ok;
       logic [31:0] data;
       setup_map(0, 8);
+      set_enable(1);
       background_on();
       wait_edges(300);
 
@@ -1825,8 +2084,13 @@ module lemur_rpd_tb;
       axi.ready_delay_percent = 0;
       if (ok)
         fail("write response taken while both resets were asserted");
+      if (!enable_reset) begin
+        check_cfg_reset_values();
+        set_enable(1);
+      end
       wait_open();
-      check_cfg_reset_values();
+      if (enable_reset)
+        check_cfg_reset_values();
       wait_edges(200);
       stop_traffic();
       close_requests();
@@ -1845,7 +2109,8 @@ module lemur_rpd_tb;
       logic [1:0] response;
       bit ok;
       int issue;
-      setup_map(0, 4);
+      setup_map(0, 8);
+      set_enable(1);
       for (int pass = 0; pass < 2; pass++) begin
         bit core;
         core = pass == 1;
@@ -1882,6 +2147,11 @@ module lemur_rpd_tb;
             read_stage(data, 8);
             if (data != scoreboard.map_row[(row + 1) % 4])
               fail($sformatf("map read issued after a cfg reset at offset %0d returned 0x%064h", offset, data));
+          end
+          if (!core) begin
+            register_expect(CONTROL, {31'd0, enable_reset});
+            if (!enable_reset)
+              set_enable(1);
           end
           stop_traffic();
           close_requests();
@@ -1931,7 +2201,7 @@ module lemur_rpd_tb;
       int start;
 
       // reset values
-      register_expect(CONTROL, 1);
+      register_expect(CONTROL, {31'd0, enable_reset});
       register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
@@ -1964,8 +2234,8 @@ module lemur_rpd_tb;
       register_write(AGE_TICK, 32'hffff_abcd, OKAY, 4'b0010);
       register_expect(AGE_TICK, 32'h0000_ab00);
       register_write(AGE_TICK, 0);
-      register_write(CONTROL, 0, OKAY, 4'b1110);
-      register_expect(CONTROL, 1);
+      register_write(CONTROL, {31'd0, !enable_reset}, OKAY, 4'b1110);
+      register_expect(CONTROL, {31'd0, enable_reset});
 
       // write address and data in either order, with lags
       for (int lag = 0; lag < 4; lag++) begin
@@ -2006,7 +2276,7 @@ module lemur_rpd_tb;
           fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped_addresses[i], data));
       end
       register_expect(STAGE, staged);
-      register_expect(CONTROL, 1);
+      register_expect(CONTROL, {31'd0, enable_reset});
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
       read_statistics(value);
@@ -2014,6 +2284,7 @@ module lemur_rpd_tb;
 
       // CMD reads back, STAGE upper half cleared by table and count reads
       setup_map(0, 4);
+      set_enable(1);
       write_stage({8{32'hdead_beef}});
       command(TABLE_READ, 'h9a5);
       register_expect(CMD, command_word(TABLE_READ, 'h9a5), 32'h0fff_0003);
@@ -2195,6 +2466,7 @@ module lemur_rpd_tb;
       bound = 8 * sets;
       trials = 96;
       setup_map(20, 4);
+      set_enable(1);
       sweep_race(bound);
       queued_release_sweep();
       set_aging(tick, limit);
@@ -2522,6 +2794,7 @@ module lemur_rpd_tb;
         end
       for (int r = 0; r < 64; r++)
         map_write(r, map_words[r]);
+      set_enable(1);
       register_read(CMD_STATUS, status);
       if (status[0])
         fail("vectors: engine busy before the run");
@@ -2569,10 +2842,19 @@ module lemur_rpd_tb;
   int seed = 1;
 
   initial begin
+    int reset_value;
     if (!$value$plusargs("test=%s", test))
       test = "directed";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("enable_reset=%d", reset_value))
+      reset_value = 1;
+    enable_reset = reset_value != 0;
+    scoreboard.enable_reset = enable_reset;
+    scoreboard.set_enable(enable_reset);
+    // held from the third edge, by which the power-up reset has reached the port
+    if (!enable_reset)
+      hold_ready_low(3);
     if (!$value$plusargs("trace_edges=%d", trace_edges))
       trace_edges = 0;
     if (!$value$plusargs("trace_from=%d", trace_from))
@@ -2590,12 +2872,17 @@ module lemur_rpd_tb;
       "completions": watchdog_edges = 60000;
       default: watchdog_edges = 200000;
     endcase
-    $display("test %s seed %0d period %0.6f ns", test, seed, period_ns);
+    $display("test %s seed %0d period %0.6f ns, CONTROL.enable resets to %0d", test, seed, period_ns, enable_reset);
+    if (test == "power_up") begin
+      power_up = 1;
+      bench.offer_from_reset();
+    end
     bench.startup();
     case (test)
       "workload": bench.test_workload();
       "directed": bench.test_directed();
       "random": bench.test_random(seed);
+      "power_up": bench.test_power_up(seed);
       "mixed": bench.test_mixed();
       "map": bench.test_map();
       "completions": bench.test_completions();

@@ -42,6 +42,10 @@ module rpd_axi_master (
   int unsigned write_edge = 0;
   int unsigned read_edge = 0;
 
+  // the last write whose response was taken, and the edge of that response
+  int answered_id = 0;
+  int unsigned answered_edge = 0;
+
   initial begin
     trace = $test$plusargs("trace");
     if (!$value$plusargs("trace_from=%d", trace_from))
@@ -154,6 +158,7 @@ module rpd_axi_master (
       end
     end while (!(bvalid && bready));
     response = bresp;
+    answered_edge = edge_count + 1;
     ok = 1;
   endtask
 
@@ -242,8 +247,11 @@ module rpd_axi_master (
       if (request.kind != WRITE_RESPONSE)
         serve_write_issue(request.address, request.data, request.strobe, int'(request.address_lag),
                           int'(request.data_lag), ok);
-      if (request.kind != WRITE_ISSUE && (ok || request.kind == WRITE_RESPONSE))
+      if (request.kind != WRITE_ISSUE && (ok || request.kind == WRITE_RESPONSE)) begin
         serve_write_response(response, ok);
+        if (ok)
+          answered_id = int'(request.id);
+      end
       write_results[int'(request.id)] = {ok, response, 32'd0};
       void'(write_requests.pop_front());
     end

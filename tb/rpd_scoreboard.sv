@@ -40,8 +40,10 @@ module rpd_scoreboard (
   int seen_generation = 0;
   int generation = 0;
   bit open_late_reported = 0;
+  bit enable_reset = 1;
   bit enable = 1;
   int enable_edge = 0;
+  bit enable_reported = 0;
   bit checking = 0;
 
   // aging, as programmed
@@ -173,6 +175,20 @@ module rpd_scoreboard (
   function automatic void set_enable(input bit value);
     enable = value;
     enable_edge = edge_count;
+    enable_reported = 0;
+  endfunction
+
+  // a cfg reset returns CONTROL.enable to its reset value and turns aging off
+  function automatic void cfg_reset_fall();
+    set_enable(enable_reset);
+    set_aging(0, 0);
+  endfunction
+
+  // With enable low after a core reset, hdr_ready cannot show when the core opened, so the bench
+  // calls this once STATUS has read initialization done.
+  function automatic void open_core();
+    if (core_state == CORE_RESET)
+      core_state = CORE_OPEN;
   endfunction
 
   function automatic void set_aging(input int tick, input int limit);
@@ -201,6 +217,13 @@ module rpd_scoreboard (
     map_known[row] = 1;
     map_pending[row] = 0;
     map_switched[row] = 0;
+  endfunction
+
+  function automatic bit map_busy();
+    foreach (map_pending[r])
+      if (map_pending[r])
+        return 1;
+    return 0;
   endfunction
 
   function automatic bit idle();
@@ -551,24 +574,29 @@ module rpd_scoreboard (
           fail($sformatf("hdr_ready high %0d edges after core_rst_n rose, within the initialization",
                          now - rise_edge));
         core_state = CORE_OPEN;
-      end else if (now > rise_edge + 320 && enable && !open_late_reported) begin
+      end else if (now > rise_edge + 320 && enable && now > enable_edge + 32 && !open_late_reported) begin
         fail("hdr_ready still low 320 edges after core_rst_n rose");
         open_late_reported = 1;
       end
     end
 
+    // the statistics leave reset within six edges of the pin, and count stalls from then on
     if (core_state == CORE_RESET) begin
       if (now > rise_edge + 2 && cpl_valid)
         discarded_high++;
       if (now > rise_edge + 6 && cpl_valid)
         discarded_low++;
-      if (now > rise_edge + 2 && hdr_valid)
+      if (now > rise_edge + 6 && hdr_valid)
+        statistic[STALLS]++;
+      else if (now > rise_edge + 2 && hdr_valid)
         stalls_extra++;
     end
 
     if (core_state == CORE_OPEN) begin
-      if (!enable && now > enable_edge + 16 && hdr_ready)
+      if (!enable && now > enable_edge + 16 && hdr_ready && !enable_reported) begin
         fail("hdr_ready high while CONTROL.enable is 0");
+        enable_reported = 1;
+      end
       if (hdr_valid && !hdr_ready)
         statistic[STALLS]++;
 
@@ -706,7 +734,8 @@ module rpd_scoreboard (
   endfunction
 
   // statistics comparison, read while idle
-  function automatic void check_statistics(input logic [31:0] value [STATISTIC_COUNT], input bit aged_free);
+  function automatic void check_statistics(input logic [31:0] value [STATISTIC_COUNT], input bit aged_free,
+                                           input int stalls_slack = 0);
     string names [STATISTIC_COUNT] = '{"HEADERS", "HITS", "ALLOCATIONS", "RELEASES", "UNPINNED", "ORPHANS",
                                        "AGED", "COMPLETIONS", "DISCARDED", "SATURATIONS", "STALLS"};
     for (int s = 0; s < STATISTIC_COUNT; s++) begin
@@ -714,8 +743,8 @@ module rpd_scoreboard (
         if (int'(value[s]) < discarded_low || int'(value[s]) > discarded_high)
           fail($sformatf("DISCARDED is %0d, expected %0d to %0d", value[s], discarded_low, discarded_high));
       end else if (s == STALLS) begin
-        if (value[s] < statistic[s] || value[s] > statistic[s] + stalls_extra)
-          fail($sformatf("STALLS is %0d, expected %0d to %0d", value[s], statistic[s],
+        if (value[s] < statistic[s] - stalls_slack || value[s] > statistic[s] + stalls_extra)
+          fail($sformatf("STALLS is %0d, expected %0d to %0d", value[s], statistic[s] - stalls_slack,
                          statistic[s] + stalls_extra));
       end else if (s == AGED) begin
         if (!aged_free && value[s] != statistic[s])

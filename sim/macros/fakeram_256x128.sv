@@ -9,8 +9,16 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
+  // +macro_random starts every word at random, a two-state stand-in for the unknown power-up contents
+  initial begin
+    if ($test$plusargs("macro_random"))
+      for (int i = 0; i < 256; i++)
+        for (int j = 0; j < 4; j++)
+          memory[i][32*j +: 32] = $urandom;
+  end
+
   // a write replaces the word, and the read of that cycle returns the old word
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];
       if (we_in) begin

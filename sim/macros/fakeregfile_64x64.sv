@@ -12,6 +12,14 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
+  // +macro_random starts every word at random, a two-state stand-in for the unknown power-up contents
+  initial begin
+    if ($test$plusargs("macro_random"))
+      for (int i = 0; i < 64; i++)
+        for (int j = 0; j < 2; j++)
+          memory[i][32*j +: 32] = $urandom;
+  end
+
   // a read of the address being written returns the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
@@ -19,7 +27,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  always_ff @(posedge wclk) begin
+  always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
