@@ -338,8 +338,10 @@ order, whatever the group of its neighbours.
 Completions are kept in a 16-entry queue. Completions sampled while the core is in
 reset or initializing are discarded. Those sampled during the initialization are
 counted in ``DISCARDED``, since the statistics themselves are held in reset before
-it. The core opens at the first edge at which ``hdr_ready`` may be high after a core
-reset, and a completion sampled at that edge or later is accepted.
+it. The core opens when the initialization ends, at the first edge at which
+``hdr_ready`` could be high after a core reset with ``CONTROL.enable`` set and the
+queues empty, and a completion sampled at that edge or later is accepted. With
+``enable`` at 0 the core opens at the same edge, and ``STATUS[1]`` shows it.
 
 Aging
 -----
@@ -602,8 +604,9 @@ After a cfg reset, ``s_axi_bresp`` is 0 until the first write response, and
 ``CONTROL.enable`` resets to 0 (changed in release 1.2). The map macro holds
 unknown contents after power-up and a core reset keeps the map, so the block takes
 no header until software has written the map and set the bit. After both resets
-``hdr_ready`` stays low through the initialization and after it, until the
-``CONTROL`` write that sets ``enable`` has completed.
+``hdr_ready`` stays low through the initialization and after it, until the edge at
+which the write response to the ``CONTROL`` write that sets ``enable`` is first
+offered on ``s_axi_bvalid``. From that edge on it may be high.
 
 A ``cfg_rst_n`` alone during traffic (changed in release 1.2) stops header
 acceptance at a known edge. In functional mode, let edge r be the first edge at
