@@ -231,6 +231,17 @@ set_signal_layers
 detailed_route -check_only -output_drc $report_dir/eco_change_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_change_antenna.rpt
 
+# the stage stops on any marker, antenna fault or changed net left without wires
+if {![file exists $report_dir/eco_change_drc.rpt] || [file size $report_dir/eco_change_drc.rpt] > 0} {
+  error "eco: the router's check left markers in $report_dir/eco_change_drc.rpt"
+}
+if {![file exists $report_dir/eco_change_antenna.rpt] || [file size $report_dir/eco_change_antenna.rpt] > 0} {
+  error "eco: antenna faults in $report_dir/eco_change_antenna.rpt"
+}
+foreach net $routed_again {
+  if {[$net getWire] eq "NULL"} { error "eco: [$net getName] has no wires after routing" }
+}
+
 # change lists: the stage's own, for the record, and the netlist difference that the hand-off comparison
 # must find
 set changes [open $report_dir/eco_netlist_changes.txt w]
