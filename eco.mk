@@ -69,9 +69,10 @@ ECO_STAGE = $(ECO_FLOW_DIR)/9_change
 ECO_REGISTERS = u_registers.enable$$_DFFE_PP_
 ECO_LIBERTY = $(EQUIV_LIBS)
 
-.PHONY: eco-synth eco-layout
+.PHONY: eco-synth eco-routed eco-layout
 
 eco-synth: $(ECO_NETLIST)
+eco-routed: $(ECO_STAGE).odb
 eco-layout: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_FINAL_DIR)/lemur_rpd.gds
 
 $(ECO_SYNTH_DIR)/synth.stamp: $(ECO_RTL_DIR)/rpd_registers.sv FORCE
