@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it, a
 the revised architecture was reviewed again in the same way. Rows DR-1 to DR-11 come
 from the first review and rows R2-1 to R2-6 from the second. Rows M-1 to M-3 come
 from the Murphi models of the table pipeline and of the request messages, row T-1
-from trial synthesis and row B-1 from the testbench. Every fix below is in the
+from trial synthesis and row B-1 from the testbench. Row C-1 is the change request of
+release 1.2, which changes a reset value and no part of the architecture. Every fix below is in the
 Specification, Design and Interface chapters.
 
 .. list-table::
@@ -178,3 +179,13 @@ Specification, Design and Interface chapters.
      - high
      - ready registers cleared by the reset, rising only in the first cycle out of it
      - resets and transfer runs
+   * - C-1
+     - After power-up the map macro holds unknown contents, and a core reset keeps the map.
+       With ``CONTROL.enable`` resetting to 1, ``hdr_ready`` rose as soon as the
+       initialization ended, and decisions took their egress port and queue from map rows
+       that nobody had written.
+     - high
+     - release 1.2: ``CONTROL.enable`` resets to 0, and a cfg reset alone stops header
+       acceptance at a stated edge (chapter Release 1.2 change)
+     - power-up run with the map's contents random (and unknown in the four-state run),
+       which fails on release 1.1's RTL, and the resets run under the 1.2 rule (run r22)

@@ -16,4 +16,5 @@ each header, at 1.45 GHz on ASAP7.
    floorplan
    verification
    integration
+   eco
    design_review

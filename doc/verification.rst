@@ -83,6 +83,53 @@ simulation together (run r20).
 The sign-off command takes the activity for its power figures from the workload run
 (146.5 mW at TT in run r21).
 
+Release 1.2
+~~~~~~~~~~~
+
+Every run writes the map rows that it uses and then sets ``CONTROL.enable`` before its
+first header, so the same runs serve both releases. The plusarg ``+enable_reset=N``
+gives the reset value of ``CONTROL.enable`` that the testbench expects, 1 by default.
+The ECO's sign-off configuration passes ``+enable_reset=0`` to every run
+(``make eco-bench``), and then the start of each run also checks that ``CONTROL``
+reads 0 and that ``hdr_ready`` stays low from reset through the initialization until
+the response of the write that sets ``enable``. The bench takes twelve runs at most,
+so in the ECO's configuration the power-up run takes the place of the second random
+seed and runs that seed's traffic once the map is written. Both configurations catch
+the same mutants (27 of 30 and 19 of 20) and reach the same coverage (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Checks with ``+enable_reset=0``
+     - Result
+   * - ``power_up``, seed 2, ``+macro_random``
+     - both resets from the start with every macro's words random, headers offered from
+       the first edge, completions during and after the initialization. ``hdr_ready``
+       stays low, no header is accepted and no decision leaves, ``CONTROL`` reads 0,
+       ``STALLS`` counts every stalled edge and ``DISCARDED`` every completion of the
+       initialization. The map is then written, ``enable`` set and the random traffic of
+       seed 2 checked decision by decision (C-1)
+     - pass on the 1.2 RTL. On release 1.1's RTL it fails at edge 270, where
+       ``hdr_ready`` is high and a header is accepted (``make eco-bench-release``)
+   * - ``resets``
+     - for each ``cfg_rst_n`` alone in mid-traffic, edge r from ``cfg_phase``,
+       ``hdr_ready`` still high up to edge r + 3 where it was high before, low from
+       r + 4 until ``enable`` is set again, every header accepted before then decided,
+       and the statistics, counts, a table set and a map row kept. ``enable`` is then set
+       without writing the map again
+     - pass
+   * - ``transfer``, ``registers``
+     - ``CONTROL`` against the 1.2 reset value after each cfg reset, ``enable`` set again,
+       and ``hdr_ready`` low from the response of a write of 0 until that of a write of 1
+     - pass
+
+The four-state run takes the same plusarg. With it the map's words stay unknown from
+the start, a map read of an unwritten row returns unknown data, ``hdr_ready`` is known
+and low until the write that sets ``enable``, and every decision after the map is
+written is known.
+
 Checks in every run
 -------------------
 
