@@ -223,6 +223,47 @@ change or hold one too many are refused, and the abstract with a ``VIA`` is refu
 unreadable. The release 1.1 set compared with itself reports no difference and takes
 about 14 s, most of it in reading the two netlists.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed block with the functional ECO of the chapter
+Release 1.2 change. ``make eco-handoff`` collects its hand-off set in
+``build/eco/handoff`` by the same rules as ``make handoff``, and
+``make handoff-compare`` compares it with release 1.1's set (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - View
+     - Difference from release 1.1
+     - At the chip
+   * - abstract (LEF)
+     - none: size, 310 pins and 31,963 obstruction rectangles equal
+     - keep
+   * - timing models
+     - the same 556 arcs at every corner. One arc moved by more than 1 ps,
+       ``s_axi_awvalid`` setup at SS by +1.3 ps, and 28 AXI input arcs by less than
+       0.4 ps with other table indices. 23 AXI input pin capacitances changed by at most
+       0.014 fF, through coupling to the nets routed again
+     - replace, and time the AXI port again
+   * - netlists for timing and LVS
+     - ``eco_cell_1`` added, ``_112403_`` and ``_112404_`` removed, one net added, two
+       removed and six with other pins, exactly the ECO stage's own list
+     - replace
+   * - GDS, DEF, database, SPEF
+     - the new cell and seven nets on M1 to M5; M6 to M9 equal
+     - replace
+   * - SDC
+     - the reference pins as chosen on the new layout
+     - replace
+   * - software and chip tests
+     - ``CONTROL.enable`` resets to 0 (section Resets)
+     - boot sequence sets it after the map
+
+The abstract trial and the trial reading of the hand-off SDC ran on the 1.2 set with
+the results of release 1.1 (run r22).
+
 Pins
 ----
 
@@ -454,6 +495,12 @@ because no port accepts a transfer while the logic behind it is in reset, and
 released (Interface chapter, section Flow control). Inside the block the wire from each
 reset pin to its synchronizer is bounded to one ``core_clk`` period, and the chip's
 reset tree needs no timing to ``core_clk``.
+
+From release 1.2 ``CONTROL.enable`` resets to 0. Software must write the map rows in
+use through the indirect map write and then set ``CONTROL.enable`` after power-up, and
+set it again after a ``cfg_rst_n`` alone, which clears it. Until then ``hdr_ready``
+stays low and the parser holds its headers. The chip's boot sequence and its own tests
+must do the same, since a block of release 1.2 takes no header without it.
 
 Power
 -----
