@@ -107,14 +107,19 @@ comparison of the hand-off sets must find.
    * - fillers
      - five taken out under ``eco_cell_1``, six placed in the sites of the removed cells
    * - routed again
-     - ``eco_net_1`` and the six nets that gained or lost a pin, 87 um in all on M2 to M5
+     - ``eco_net_1`` and the six nets that gained or lost a pin, on M2 to M5
    * - timing repair
      - none needed. Through ``eco_cell_1`` the stage read hold +6.75 ps (FF) and setup
        +480.9 ps (SS) with its own extraction
 
 The new cell takes the cfg reset register's output straight into the ``enable`` register,
 where the removed cells had two levels between them, so this path's hold is shorter than
-before. The sign-off's worst hold path is still the one of release 1.1 (+7.6 ps at FF).
+before. Read one corner a session with the sign-off's parasitics, the hold of the
+``enable`` register's input fell from +45.4 ps to +10.5 ps at FF and its setup rose from
++423.8 ps to +475.2 ps at SS. The stage reads the hold 4 ps lower because it loads both
+corners in one session, where the divided clock takes the slow corner's latency up to
+its divider. The sign-off's worst hold path is still the one of release 1.1 (+7.6 ps at
+FF).
 
 Frozen items
 ------------
