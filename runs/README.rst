@@ -248,3 +248,12 @@ out the macros (24,496 um2).
      - none on the tracks (122 over the cut capacity)
      - 0
      - 16,161
+   * - r22
+     - release 1.2
+     - ECO on the routed 1.1 database, GDS, sign-off of both layouts, release run, hand-off,
+       abstract trial, hand-off SDC reading, hand-off comparison
+     - +13.1 (sign-off, both layouts)
+     - +7.6 (sign-off, both layouts)
+     - none (seven nets routed again)
+     - 0
+     - 16,161
