@@ -152,16 +152,16 @@ Targets of the ECO
      - met
    * - timing in both modes at SS, TT and FF
      - no negative slack
-     - unchanged from r21
+     - functional mode as r21 (+13.1 ps setup, +7.6 ps hold), shift setup under 1 ps lower
    * - clock insertion and skew
      - within 1 ps of r21
-     - equal to r21 at every corner and mode
+     - equal to r21 to 0.1 ps at every corner and mode
    * - static IR drop, DRC, LVS
-     - within limits, clean
-     - see run r22
+     - 3% per rail, clean
+     - 1.752% VDD and 1.721% VSS, DRC and LVS pass
    * - manufacturability report
      - clean
-     - clean
+     - clean: trunk wire on M6 and M7 only, 26,226 cells padded, 1,232 tracks empty
 
 Run r22 (``runs/r22_release.rst``) gives every figure and names each one that moved from
 r21.
