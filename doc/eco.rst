@@ -127,9 +127,10 @@ Frozen items
 The ECO's sign-off configuration, ``signoff/lemur_rpd_eco.toml``, compares the final
 layout with release 1.1's routed DEF under ``[frozen]``. It holds ports, pins, pin order,
 outline, clock tree and placement, and every wire, via and fill shape on M6, M7, M8, M9
-and the vias V5 to V8. The two removed cells are the only exceptions. The netlist and its
-logic cannot be held, because the function changes, and the lower layers cannot be held
-because the changed nets are routed on them.
+and the vias V5 to V8. The two removed cells are the only exceptions. Three items are left
+out. ``netlist`` and ``logic`` cannot be held, because the function changes. ``base_layers``
+(the same cells in the same places) cannot be held, because a cell is added, and M1 to M5
+with their vias cannot be held, because the changed nets are routed on them.
 
 Targets of the ECO
 ------------------
