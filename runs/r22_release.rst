@@ -282,4 +282,8 @@ Not run
 
 The release run of release 1.1's own configuration was not repeated, since its layout and
 figures are r21's. The abstract trial and the hand-off SDC reading ran on the 1.2 set only; 1.1's
-ran in r21. The DRC deck read 128 of the 640 windows, the same draw as in r21.
+ran in r21. The DRC deck read 128 of the 640 windows in the whole runs, the same draw as in
+r21, and a second draw on the 1.2 layout passed as well::
+
+    signoff run signoff/lemur_rpd_eco.toml -D build=build --only drc --seed 2 -j 6 --out build/signoff/eco_drc2
+    PASS  drc          3 of 3 items passed, 908 s

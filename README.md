@@ -56,7 +56,7 @@ power (146.6 mW) and wire length (995,005 um).
 The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on the
 typical-only views of the SRAM macros, and so are estimates where those views carry them. The
 sign-off's DRC deck ran on 128 of the die's 640 windows of each layout, the same draw for both,
-and a second draw (`--seed 2`) passed on the release 1.1 layout (run r21).
+and a second draw (`--seed 2`) passed on each layout (runs r21 and r22).
 
 ## Hand-off
 
