@@ -20,7 +20,7 @@ manufacturability report clean, and both make targets exit 0. The ECO's release 
 (`--release`), the hand-off sets of both layouts, the abstract trial, the reading of the hand-off
 SDC and the comparison of the two sets ran on the same build (runs/r22_release.rst,
 RELEASE.rst). Releases 1.0 and 1.1 (runs r17 and r21) stay as recorded. The picture shows the
-floorplan of the release 1.2 layout, drawn by `make readme-picture`.
+floorplan of the release 1.2 layout, drawn by `make readme-picture` from its final DEF.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ power (146.6 mW) and wire length (995,005 um).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +13.1 ps (`u_lookup.engine_bank[0]` to a table macro's `addr_in[0]`), completion inputs +23.0 ps | sign-off slack |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +13.1 ps (`u_lookup.engine_bank[0]` to a table macro's `addr_in[0]`), completion inputs +23.0 ps (read in r21; the ECO left those paths as they were) | sign-off slack |
 | hold at FF (and SS, TT) | WNS >= 0 | +7.6 ps | sign-off slack |
 | cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +3.0 ns | sign-off slack |
 | core_clk insertion / skew, both modes | 380 / 60 ps | 355.5 / 54.4 ps at SS, 211.8 / 41.0 at FF | clock_report |
