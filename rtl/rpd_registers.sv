@@ -196,7 +196,7 @@ module rpd_registers
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      enable <= 1'b1;
+      enable <= 1'b0;
       age_tick <= '0;
       age_limit <= '0;
     end else if (write_control) begin
