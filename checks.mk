@@ -37,11 +37,9 @@ check-flow: $(LAST_ECO)
 ci:
 	scripts/run_steps \
 	  function "$(MAKE) --no-print-directory function" \
-	  eco-function "$(MAKE) --no-print-directory eco-function" \
 	  vectors "python3 model/check_vectors.py && python3 model/check_vectors.py --self-test" \
 	  route "$(MAKE) --no-print-directory routed THREADS=$(THREADS)" \
 	  check-flow "$(MAKE) --no-print-directory check-flow" \
-	  eco-route "$(MAKE) --no-print-directory eco-routed THREADS=$(THREADS)" \
 	  early "$(MAKE) --no-print-directory early" \
 	  floorplan "$(MAKE) --no-print-directory check-floorplan" \
 	  equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final || scripts/pending_listed equivalence"

@@ -1,24 +1,27 @@
-# release 1.2: a functional ECO on release 1.1's routed database. The RTL change is a patch applied to a
-# copy of rtl/ in the build, so that rtl/ stays release 1.1's and make still rebuilds its layout
+# a functional ECO on this release's routed database, for the next change. Its RTL change is a patch in
+# eco/, applied to a copy of rtl/ in the build, so that rtl/ stays the release's and make still rebuilds
+# the released layout. The change brings its patch, the registers whose next state it alters, its bench
+# runs and its sign-off configuration; until then the targets below stop at the first check
 
-ECO_PATCHES = eco/control_enable_reset.patch
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DIR = $(BUILD)/eco
 ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BLOCK_RTL))
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_CONFIG = signoff/lemur_rpd_eco.toml
 
-# the plusarg that gives every run the reset value of 1.2. The bench takes twelve runs at most, so the
-# power-up run of 1.2 goes in place of the second random seed, whose traffic it runs once the map is written
-ECO_PLUSARGS = +enable_reset=0
-ECO_REPLACED_RUN = +test=random +seed=2
-ECO_POWER_UP_RUN = +test=power_up +seed=2 +macro_random
+# plusargs that the change gives every run, and options of scripts/eco_design for its other runs
+# (--replace RUN BY)
+ECO_PLUSARGS =
+ECO_DESIGN_OPTIONS =
 
-.PHONY: eco-rtl eco-bench eco-function eco-bench-release
+.PHONY: eco-rtl eco-bench eco-function
 
 eco-rtl: $(ECO_DESIGN)
 
 $(ECO_DIR)/rtl.stamp: FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/ holds no patch, so there is no change to build"; exit 1; }
+	@test -f $(ECO_CONFIG) || { echo "eco: no sign-off configuration $(ECO_CONFIG) for the change"; exit 1; }
 	@scripts/content_stamp $@ -- $(BLOCK_RTL) $(ECO_PATCHES)
 
 $(ECO_RTL_DIR)/rpd_registers.sv: $(ECO_DIR)/rtl.stamp
@@ -28,7 +31,7 @@ $(ECO_RTL_DIR)/rpd_registers.sv: $(ECO_DIR)/rtl.stamp
 
 $(ECO_DESIGN): $(ECO_RTL_DIR)/rpd_registers.sv design.json scripts/eco_design eco.mk
 	scripts/eco_design --design design.json --rtl $(ECO_RTL_DIR) $(addprefix --plusarg ,$(ECO_PLUSARGS)) \
-	  --replace "$(ECO_REPLACED_RUN)" "$(ECO_POWER_UP_RUN)" --out $@
+	  $(ECO_DESIGN_OPTIONS) --out $@
 
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_bench
@@ -36,26 +39,9 @@ eco-bench: $(ECO_DESIGN)
 eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_function
 
-# the ECO's runs on release 1.1's RTL, whose CONTROL.enable resets to 1: the power-up run must fail
-# there, on hdr_ready rising before enable is written. The description goes where the ECO's
-# configuration looks for it under another build folder
-ECO_RELEASE_BUILD = $(BUILD)/eco_release
-ECO_RELEASE_RTL = rtl
-ECO_RELEASE_MESSAGE = hdr_ready high and a header accepted with CONTROL.enable at 0
-
-eco-bench-release: design.json scripts/eco_design eco.mk
-	@mkdir -p $(ECO_RELEASE_BUILD)/eco
-	scripts/eco_design --design design.json --rtl $(ECO_RELEASE_RTL) $(addprefix --plusarg ,$(ECO_PLUSARGS)) \
-	  --replace "$(ECO_REPLACED_RUN)" "$(ECO_POWER_UP_RUN)" --out $(ECO_RELEASE_BUILD)/eco/design.json
-	-signoff run $(ECO_CONFIG) -D build=$(ECO_RELEASE_BUILD) --only design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_OUT)/eco_release > $(ECO_RELEASE_BUILD)/signoff.log 2>&1
-	@grep -E "fail +run/test=power_up,[^:]*: BENCH FAIL, after: ERROR edge [0-9]+: $(ECO_RELEASE_MESSAGE)" \
-	  $(ECO_RELEASE_BUILD)/signoff.log || { grep "power_up" $(ECO_RELEASE_BUILD)/signoff.log; \
-	  echo "eco-bench-release: the power-up run did not fail on hdr_ready"; exit 1; }
-
-# the ECO's layout starts from release 1.1's final routed database, which must be the one that was
-# signed off: its DEF has this checksum (run r21)
-ECO_START_DEF_SHA256 = 1dca64026e835641dd5365aaa136c320bcddee8014a2eb271a277070a092cb47
+# the ECO's layout starts from the release's final routed database, which must be the one that was
+# signed off: its DEF has this checksum
+ECO_START_DEF_SHA256 =
 ECO_START_DB = $(FLOW_DIR)/8_eco$(ECO_ROUNDS).odb
 ECO_START_DEF = $(BUILD)/final/lemur_rpd.def
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -66,7 +52,7 @@ ECO_STAGE = $(ECO_FLOW_DIR)/9_change
 
 # registers whose next state the RTL change alters, as synthesis names them; the equivalence of the
 # ECO's layout with the new netlist shows that no other register changed
-ECO_REGISTERS = u_registers.enable$$_DFFE_PP_
+ECO_REGISTERS =
 ECO_LIBERTY = $(EQUIV_LIBS)
 
 .PHONY: eco-synth eco-routed eco-layout
@@ -86,10 +72,11 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
 
 $(ECO_DIR)/start.sha256: $(ECO_START_DEF)
 	@mkdir -p $(@D)
+	@test -n "$(ECO_START_DEF_SHA256)" || { echo "eco: no checksum of the released routed DEF is set"; exit 1; }
 	sha256sum < $< | cut -d' ' -f1 > $@
 	@test "$$(cat $@)" = "$(ECO_START_DEF_SHA256)" \
-	  || { echo "eco: $< is not release 1.1's routed DEF (sha256 $$(cat $@))"; rm -f $@; exit 1; }
-	@echo "eco: the start database's DEF is release 1.1's, sha256 $(ECO_START_DEF_SHA256)"
+	  || { echo "eco: $< is not the released routed DEF (sha256 $$(cat $@))"; rm -f $@; exit 1; }
+	@echo "eco: the start database's DEF is the release's, sha256 $(ECO_START_DEF_SHA256)"
 
 # the start database's logic cells, which the patch is worked out against
 $(ECO_DIR)/start.v: $(ECO_DIR)/start.sha256 scripts/write_netlist.tcl
@@ -130,7 +117,7 @@ ECO_LAYOUT = FINAL_DIR=$(ECO_FINAL_DIR) LAST_ECO=$(ECO_STAGE).odb HANDOFF_DIR=$(
   DFT_DEF=$(ECO_FINAL_DIR)/lemur_rpd.def
 eco_make = $(MAKE) --no-print-directory $(1) $(ECO_LAYOUT)
 
-# release 1.1's placed netlist with the same patch: the RTL of 1.2 is proved against it, and the ECO's
+# the release's placed netlist with the same patch: the changed RTL is proved against it, and the ECO's
 # routed netlist against that, as for the block
 ECO_PLACED = $(ECO_DFT_DIR)/5_place_patched.v
 
