@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=power_up +seed=2 +macro_random",
       "+test=mixed",
       "+test=map",
       "+test=completions",

@@ -17,9 +17,12 @@ leaves, the counts and table entries through indirect reads, and every statistic
 counter at the end of a run. The block runs with ``WAYS`` as set in the package,
 and the checker takes the same value.
 
+Every run writes the map rows that it uses and then sets ``CONTROL.enable``, which
+resets to 0, before its first header.
+
 The testbench has twelve runs, each selected by its plusargs and run by the
-sign-off command's bench check (``make bench``). All twelve pass, in about 5.7 s of
-simulation together (run r20).
+sign-off command's bench check (``make bench``). All twelve pass, in about 7.1 s of
+simulation together (run r23).
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +39,19 @@ simulation together (run r20).
    * - ``directed``
      - the directed cases below
      - pass
-   * - ``random``, seed 1 and seed 2
+   * - ``random``, seed 1
      - heavy collisions of few keys in few sets and groups, with completions, full sets,
        orphans, and indirect table, count and map accesses during traffic
-     - pass, both seeds
+     - pass
+   * - ``power_up``, seed 2, ``+macro_random``
+     - both resets from the start with every macro's words random, headers offered from
+       the first edge, completions during and after the initialization. ``hdr_ready``
+       stays low, no header is accepted and no decision leaves, ``CONTROL`` reads 0,
+       ``STALLS`` counts every stalled edge and ``DISCARDED`` every completion of the
+       initialization. The map is then written, ``enable`` set and the random traffic of
+       seed 2 checked decision by decision (C-1)
+     - pass. On RTL whose ``enable`` resets to 1 it fails at edge 270, where
+       ``hdr_ready`` is high and a header is accepted (runs r22 and r23)
    * - ``mixed``
      - 1- and 5-packet requests mixed, then every entry read back as free and
        ``ALLOCATIONS`` equal to ``RELEASES`` (DR-3)
@@ -58,18 +70,25 @@ simulation together (run r20).
      - each reset alone in mid-traffic at its minimum length, asserted early and late in
        the cycle, both resets in each release order at spacings of 0 to 6 and 9 cycles,
        an access held through each reset and one in the first cycle after it, and a
-       pending write response across a joint reset (DR-6, DR-7, R2-1, R2-2)
+       pending write response across a joint reset (DR-6, DR-7, R2-1, R2-2). For each
+       ``cfg_rst_n`` alone, edge r from ``cfg_phase``, ``hdr_ready`` is still high up to
+       edge r + 3 where it was high before and low from r + 4 until ``enable`` is set
+       again, every header accepted before then is decided, and the statistics, counts, a
+       table set and a map row are kept. ``enable`` is then set without writing the map
+       again
      - pass
    * - ``transfer``
      - each reset asserted at each of 24 offsets in a pending map write, with a new
-       command at once after a control reset (R2-4)
+       command at once after a control reset (R2-4). ``CONTROL`` reads 0 after each cfg
+       reset, and ``enable`` is set again
      - pass
    * - ``registers``
      - reset values, byte strobes, write address and data in either order, refused and
        unmapped accesses, ``CONTROL.enable``, ``TIME`` against ``AGE_TICK``, core
        resources during core reset and initialization, and two table reads of full sets
        with the second ``CMD`` written 0 to 15 edges after the first, each read leaving an
-       entry of its own set in ``STAGE``
+       entry of its own set in ``STAGE``. ``hdr_ready`` is low from the response of a
+       write of 0 to ``CONTROL`` until that of a write of 1
      - pass
    * - ``aging``
      - entries aged out under traffic while old entries are released and their ways
@@ -86,49 +105,13 @@ The sign-off command takes the activity for its power figures from the workload 
 Release 1.2
 ~~~~~~~~~~~
 
-Every run writes the map rows that it uses and then sets ``CONTROL.enable`` before its
-first header, so the same runs serve both releases. The plusarg ``+enable_reset=N``
-gives the reset value of ``CONTROL.enable`` that the testbench expects, 1 by default.
-The ECO's sign-off configuration passes ``+enable_reset=0`` to every run
-(``make eco-bench``), and then the start of each run also checks that ``CONTROL``
-reads 0 and that ``hdr_ready`` stays low from reset through the initialization until
-the response of the write that sets ``enable``. The bench takes twelve runs at most,
-so in the ECO's configuration the power-up run takes the place of the second random
-seed and runs that seed's traffic once the map is written. Both configurations catch
-the same mutants (27 of 30 and 19 of 20) and reach the same coverage (run r22).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 62 20
-
-   * - Run
-     - Checks with ``+enable_reset=0``
-     - Result
-   * - ``power_up``, seed 2, ``+macro_random``
-     - both resets from the start with every macro's words random, headers offered from
-       the first edge, completions during and after the initialization. ``hdr_ready``
-       stays low, no header is accepted and no decision leaves, ``CONTROL`` reads 0,
-       ``STALLS`` counts every stalled edge and ``DISCARDED`` every completion of the
-       initialization. The map is then written, ``enable`` set and the random traffic of
-       seed 2 checked decision by decision (C-1)
-     - pass on the 1.2 RTL. On release 1.1's RTL it fails at edge 270, where
-       ``hdr_ready`` is high and a header is accepted (``make eco-bench-release``)
-   * - ``resets``
-     - for each ``cfg_rst_n`` alone in mid-traffic, edge r from ``cfg_phase``,
-       ``hdr_ready`` still high up to edge r + 3 where it was high before, low from
-       r + 4 until ``enable`` is set again, every header accepted before then decided,
-       and the statistics, counts, a table set and a map row kept. ``enable`` is then set
-       without writing the map again
-     - pass
-   * - ``transfer``, ``registers``
-     - ``CONTROL`` against the 1.2 reset value after each cfg reset, ``enable`` set again,
-       and ``hdr_ready`` low from the response of a write of 0 until that of a write of 1
-     - pass
-
-The four-state run takes the same plusarg. With it the map's words stay unknown from
-the start, a map read of an unwritten row returns unknown data, ``hdr_ready`` is known
-and low until the write that sets ``enable``, and every decision after the map is
-written is known.
+Up to release 1.1 ``CONTROL.enable`` reset to 1. Release 1.2 changed the reset value to 0
+as an ECO on the 1.1 layout (chapter Release 1.2 change), and its sign-off ran these runs
+with a plusarg that gave the testbench the new reset value, the power-up run taking the
+place of the second random seed. The RTL now holds the change, so the testbench and the
+four-state run expect the reset value 0 alone and take no plusarg for it. The runs behave
+as they did in the ECO's configuration. The workload run takes 16,925 cycles in both (runs
+r22 and r23), and the mutant and coverage figures below are the same.
 
 Checks in every run
 -------------------
@@ -152,6 +135,10 @@ Checks in every run
    * - ``hdr_ready`` and every AXI ready and valid output are low while the domain behind them is in
        reset, and ``hdr_ready`` is low through the initialization
      - DR-6, R2-2
+     - testbench
+   * - ``CONTROL`` reads 0 after the reset, and ``hdr_ready`` stays low from the reset until the
+       response of the write that sets ``enable``
+     - Interface, Registers and Flow control
      - testbench
    * - ``cfg_clk`` has no period shorter than two ``core_clk`` cycles, and ``cfg_phase`` matches its
        rising edges
@@ -342,7 +329,8 @@ Mutants and coverage
 --------------------
 
 The sign-off's mutant check of run r20 drew 30 mutants over all modules and 20 more
-in control logic. The testbench caught 27 of the 30 (bar 26) and 19 of the 20 (bar 14).
+in control logic, and that of run r23 drew the same. In both the testbench caught 27 of
+the 30 (bar 26) and 19 of the 20 (bar 14).
 The command's prover showed that mutant 24 (one bit of the way priority stuck at 1)
 changes no output, and drew another in its place. The design and the draw are never
 changed to remove a survivor.
@@ -400,7 +388,7 @@ decided neither 3 nor 108 from a reset of both pins within its budget, and from 
 start state it found the difference of 108 on ``dec_data`` while ``dec_valid`` was low.
 
 All runs together cover every line of the RTL (918 of 918) and 322 of its 323
-branches (run r20). The branch that is never taken is the fall-through of the control register
+branches (runs r20 and r23). The branch that is never taken is the fall-through of the control register
 block in ``rpd_registers``, after its test of a write to ``AGE_LIMIT``. That block is
 clocked through a gate that opens only in reset or for an accepted write of
 ``CONTROL``, ``AGE_TICK`` or ``AGE_LIMIT``, so one of its branches is always taken.
@@ -512,9 +500,13 @@ Netlist checks
    * - four-state run (``make four-state``)
      - a short run from an all-unknown start, in which ``cfg_clk`` must be known and no
        control output (``hdr_ready``, ``dec_valid``, ``cfg_phase``, the AXI ready and
-       valid outputs and ``scan_out``) may be unknown after reset
-     - pass on the RTL and on the routed netlist of run r21 (``scan_out`` is gated by
-       ``scan_mode``)
+       valid outputs and ``scan_out``) may be unknown after reset. ``CONTROL`` reads 0,
+       a map read of an unwritten row returns unknown data, ``hdr_ready`` is known and
+       low until the response of the write that sets ``enable``, and every decision
+       after the map is written is known
+     - pass on the RTL (run r23) and on the routed netlist of the 1.2 layout (run r22,
+       ``scan_out`` is gated by ``scan_mode``). On RTL whose ``enable`` resets to 1 it
+       fails on ``hdr_ready`` high before that write (run r23)
    * - equivalence (``make equiv``)
      - the placed netlist against the RTL (``scan_en`` held at 0, ``scan_out`` left
        out), then the routed netlist against the placed one, register by register,

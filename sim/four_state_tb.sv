@@ -85,9 +85,7 @@ module four_state_tb;
   localparam string CONTROL_NAMES [CONTROLS] = '{"hdr_ready", "dec_valid", "cfg_phase", "s_axi_awready",
       "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid", "scan_out"};
 
-  // +enable_reset=0 for release 1.2, where CONTROL.enable resets to 0 and the map is written first
-  int enable_reset = 1;
-  bit ready_held = 0;
+  bit ready_held = 1;
   bit enable_writing = 0;
 
   int errors = 0;
@@ -134,7 +132,7 @@ module four_state_tb;
         ready_seen = 1;
       if (dec_valid === 1'b1)
         decisions++;
-      if (!enable_reset && dec_valid === 1'b1 && $isunknown(dec_data))
+      if (dec_valid === 1'b1 && $isunknown(dec_data))
         report_error($sformatf("dec_data unknown at edge %0d: %h", edges, dec_data));
     end
   end
@@ -234,10 +232,6 @@ module four_state_tb;
     logic [31:0] status;
     logic [31:0] data;
 
-    if (!$value$plusargs("enable_reset=%d", enable_reset))
-      enable_reset = 1;
-    ready_held = !enable_reset;
-
     // both resets from power-up, for their minimum length, released together between edges
     repeat (RESET_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
@@ -247,27 +241,23 @@ module four_state_tb;
 
     // initialization, then a few headers and one access of each kind
     repeat (SETTLE_CYCLES) @(negedge core_clk);
-    if (enable_reset && !ready_seen)
-      report_error("hdr_ready never rose after the reset");
 
     // the map starts unknown, and the rows that the headers use are written before enable is set
-    if (!enable_reset) begin
-      axi_read(12'h000, data);
-      if (data !== 32'h0)
-        report_error($sformatf("CONTROL reads %h after the reset, expected 0", data));
-      command(2'd2, 9);
-      axi_read(12'h080, data);
-      if (!$isunknown(data))
-        report_error($sformatf("map row 9 reads %h before any write, expected unknown", data));
-      for (int row = 0; row < HEADERS; row++) begin
-        for (int i = 0; i < 8; i++)
-          axi_write(12'h080 + 12'(4 * i), {16'(row * 16 + 2 * i + 1), 16'(row * 16 + 2 * i)});
-        command(2'd3, row);
-      end
-      if (ready_seen)
-        report_error("hdr_ready rose before enable was set");
-      enable_writing = 1;
+    axi_read(12'h000, data);
+    if (data !== 32'h0)
+      report_error($sformatf("CONTROL reads %h after the reset, expected 0", data));
+    command(2'd2, 9);
+    axi_read(12'h080, data);
+    if (!$isunknown(data))
+      report_error($sformatf("map row 9 reads %h before any write, expected unknown", data));
+    for (int row = 0; row < HEADERS; row++) begin
+      for (int i = 0; i < 8; i++)
+        axi_write(12'h080 + 12'(4 * i), {16'(row * 16 + 2 * i + 1), 16'(row * 16 + 2 * i)});
+      command(2'd3, row);
     end
+    if (ready_seen)
+      report_error("hdr_ready rose before enable was set");
+    enable_writing = 1;
 
     axi_write(12'h000, 32'h1);
     if (ready_held)

@@ -145,8 +145,6 @@ module lemur_rpd_tb;
   int ways = 8;
   int sets = 512;
 
-  // reset value of CONTROL.enable, 1 up to release 1.1 and 0 from release 1.2
-  bit enable_reset = 1;
   bit power_up = 0;
 
   // With enable at 0, hdr_ready must stay low from barrier_from until the response of the CONTROL
@@ -207,11 +205,9 @@ module lemur_rpd_tb;
       axi.reset_rise = NEVER;
       axi.reset_generation++;
       scoreboard.cfg_reset_fall();
-      if (!enable_reset) begin
-        cfg_alone = core_rst_n;
-        cfg_stop = NEVER;
-        hold_ready_low(core_rst_n ? NEVER : cfg_fall + 7);
-      end
+      cfg_alone = core_rst_n;
+      cfg_stop = NEVER;
+      hold_ready_low(core_rst_n ? NEVER : cfg_fall + 7);
     end else begin
       cfg_rise = edge_count;
       axi.reset_rise = cfg_rise;
@@ -863,29 +859,24 @@ module lemur_rpd_tb;
       while (pulses_done == 0)
         @(negedge core_clk);
       axi.monitor_on = 1;
-      if (enable_reset) begin
-        wait_open();
-        register_read(STATUS, status);
-      end else begin
-        if (power_up)
-          discard_at_power_up();
+      if (power_up)
+        discard_at_power_up();
 
-        // hdr_ready stays low after the initialization, so STATUS shows when the core opens
-        polls = 0;
-        do begin
-          register_read(STATUS, status);
-          polls++;
-          if (status[1:0] == 2'b11)
-            fail($sformatf("STATUS 0x%08h: initialization done while the core is in reset", status));
-        end while (!status[1] && polls < 200);
-        if (!status[1])
-          fail("STATUS does not show initialization done");
-        else if (int'(edge_count) <= core_rise + 256)
-          fail($sformatf("STATUS shows initialization done %0d edges after core_rst_n rose", edge_count - core_rise));
-        scoreboard.open_core();
-        register_expect(CONTROL, 0);
-        $display("startup: initialization done by edge %0d", edge_count);
-      end
+      // hdr_ready stays low after the initialization, so STATUS shows when the core opens
+      polls = 0;
+      do begin
+        register_read(STATUS, status);
+        polls++;
+        if (status[1:0] == 2'b11)
+          fail($sformatf("STATUS 0x%08h: initialization done while the core is in reset", status));
+      end while (!status[1] && polls < 200);
+      if (!status[1])
+        fail("STATUS does not show initialization done");
+      else if (int'(edge_count) <= core_rise + 256)
+        fail($sformatf("STATUS shows initialization done %0d edges after core_rst_n rose", edge_count - core_rise));
+      scoreboard.open_core();
+      register_expect(CONTROL, 0);
+      $display("startup: initialization done by edge %0d", edge_count);
       ways = int'(status[11:8]);
       if (ways != 8 && ways != 4) begin
         fail($sformatf("STATUS gives WAYS %0d", ways));
@@ -1701,10 +1692,6 @@ module lemur_rpd_tb;
     task automatic test_power_up(input int seed);
       logic [255:0] data;
       int zeros;
-      if (enable_reset) begin
-        fail("power_up: the run needs +enable_reset=0");
-        return;
-      end
       check_stalls_live();
 
       // completions after the core has opened are taken with enable at 0, each saturating a count at 0
@@ -1956,7 +1943,7 @@ module lemur_rpd_tb;
     endtask
 
     task automatic check_cfg_reset_values();
-      register_expect(CONTROL, {31'd0, enable_reset});
+      register_expect(CONTROL, 0);
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
       for (int i = 0; i < 8; i++)
@@ -2012,7 +1999,7 @@ module lemur_rpd_tb;
           end
         end
       join
-      if (cfg && !enable_reset) begin
+      if (cfg) begin
         check_cfg_reset_values();
         if (!core)
           check_kept();
@@ -2020,8 +2007,6 @@ module lemur_rpd_tb;
       end
       if (core)
         wait_open();
-      if (cfg && enable_reset)
-        check_cfg_reset_values();
       register_expect(STATUS, {20'd0, 4'(ways), 8'b10}, 32'hffffffff);
     endtask
 
@@ -2084,13 +2069,9 @@ module lemur_rpd_tb;
       axi.ready_delay_percent = 0;
       if (ok)
         fail("write response taken while both resets were asserted");
-      if (!enable_reset) begin
-        check_cfg_reset_values();
-        set_enable(1);
-      end
+      check_cfg_reset_values();
+      set_enable(1);
       wait_open();
-      if (enable_reset)
-        check_cfg_reset_values();
       wait_edges(200);
       stop_traffic();
       close_requests();
@@ -2149,9 +2130,8 @@ module lemur_rpd_tb;
               fail($sformatf("map read issued after a cfg reset at offset %0d returned 0x%064h", offset, data));
           end
           if (!core) begin
-            register_expect(CONTROL, {31'd0, enable_reset});
-            if (!enable_reset)
-              set_enable(1);
+            register_expect(CONTROL, 0);
+            set_enable(1);
           end
           stop_traffic();
           close_requests();
@@ -2201,7 +2181,7 @@ module lemur_rpd_tb;
       int start;
 
       // reset values
-      register_expect(CONTROL, {31'd0, enable_reset});
+      register_expect(CONTROL, 0);
       register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
@@ -2234,8 +2214,8 @@ module lemur_rpd_tb;
       register_write(AGE_TICK, 32'hffff_abcd, OKAY, 4'b0010);
       register_expect(AGE_TICK, 32'h0000_ab00);
       register_write(AGE_TICK, 0);
-      register_write(CONTROL, {31'd0, !enable_reset}, OKAY, 4'b1110);
-      register_expect(CONTROL, {31'd0, enable_reset});
+      register_write(CONTROL, 32'd1, OKAY, 4'b1110);
+      register_expect(CONTROL, 0);
 
       // write address and data in either order, with lags
       for (int lag = 0; lag < 4; lag++) begin
@@ -2276,7 +2256,7 @@ module lemur_rpd_tb;
           fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped_addresses[i], data));
       end
       register_expect(STAGE, staged);
-      register_expect(CONTROL, {31'd0, enable_reset});
+      register_expect(CONTROL, 0);
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
       read_statistics(value);
@@ -2842,19 +2822,12 @@ module lemur_rpd_tb;
   int seed = 1;
 
   initial begin
-    int reset_value;
     if (!$value$plusargs("test=%s", test))
       test = "directed";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("enable_reset=%d", reset_value))
-      reset_value = 1;
-    enable_reset = reset_value != 0;
-    scoreboard.enable_reset = enable_reset;
-    scoreboard.set_enable(enable_reset);
     // held from the third edge, by which the power-up reset has reached the port
-    if (!enable_reset)
-      hold_ready_low(3);
+    hold_ready_low(3);
     if (!$value$plusargs("trace_edges=%d", trace_edges))
       trace_edges = 0;
     if (!$value$plusargs("trace_from=%d", trace_from))
@@ -2872,7 +2845,7 @@ module lemur_rpd_tb;
       "completions": watchdog_edges = 60000;
       default: watchdog_edges = 200000;
     endcase
-    $display("test %s seed %0d period %0.6f ns, CONTROL.enable resets to %0d", test, seed, period_ns, enable_reset);
+    $display("test %s seed %0d period %0.6f ns", test, seed, period_ns);
     if (test == "power_up") begin
       power_up = 1;
       bench.offer_from_reset();

@@ -40,8 +40,7 @@ module rpd_scoreboard (
   int seen_generation = 0;
   int generation = 0;
   bit open_late_reported = 0;
-  bit enable_reset = 1;
-  bit enable = 1;
+  bit enable = 0;
   int enable_edge = 0;
   bit enable_reported = 0;
   bit checking = 0;
@@ -178,9 +177,9 @@ module rpd_scoreboard (
     enable_reported = 0;
   endfunction
 
-  // a cfg reset returns CONTROL.enable to its reset value and turns aging off
+  // a cfg reset clears CONTROL.enable and turns aging off
   function automatic void cfg_reset_fall();
-    set_enable(enable_reset);
+    set_enable(0);
     set_aging(0, 0);
   endfunction
 
