@@ -159,8 +159,9 @@ module lemur_rpd
   );
 
   // the constraints time both cfg reset registers to the axi outputs over two core cycles
+  // off while both reset pins may be low or unknown, since only a joint reset defines these registers
   property cfg_reset_moves_on_cfg_edge;
-    @(posedge core_clk) disable iff (!core_rst_n && !cfg_rst_n) (cfg_reset != $past(cfg_reset) || cfg_reset_port != $past(cfg_reset_port)) |-> $past(cfg_reset_load);
+    @(posedge core_clk) disable iff ((core_rst_n || cfg_rst_n) !== 1'b1) (cfg_reset != $past(cfg_reset) || cfg_reset_port != $past(cfg_reset_port)) |-> $past(cfg_reset_load);
   endproperty
 
   assert property (cfg_reset_moves_on_cfg_edge);

@@ -144,6 +144,6 @@ module rpd_ingress
   assign event_stall = offered && refusing;
   assign event_header = head_valid_e0;
 
-  ready_copies_agree: assert property (@(posedge clk) ready_port == ready);
+  ready_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) ready_port == ready);
 
 endmodule

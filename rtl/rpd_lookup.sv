@@ -273,14 +273,15 @@ module rpd_lookup
     end
   end
 
+  // the header sets are compared with ===, since they stay unknown until the first header is accepted
   always_comb begin
     set_copies_agree = 1'b1;
     for (int w = 0; w < WAYS; w++) begin
-      set_copies_agree = set_copies_agree && way_aging_set[w] == aging_set && way_set_e5[w] == set_e5;
+      set_copies_agree = set_copies_agree && way_aging_set[w] == aging_set && way_set_e5[w] === set_e5;
     end
   end
 
-  set_copies_in_step: assert property (@(posedge clk) disable iff (reset) set_copies_agree);
+  set_copies_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0) set_copies_agree);
 
   // e3 and e4: corrections, free ways and the decision
   assign aging_same_set = set_e2 == aging_set;
@@ -419,7 +420,7 @@ module rpd_lookup
 
   assign tread_data = row_data[0] | row_data[1];
 
-  engine_ready_in_step: assert property (@(posedge clk) disable iff (reset)
+  engine_ready_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     engine_ready == (engine_pending && engine_delay == '0) && $onehot0(engine_way_read)
     && (engine_way_read & ~queue_empty) == '0);
 

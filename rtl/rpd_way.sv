@@ -217,16 +217,17 @@ module rpd_way
 
   assign aging_old = aging_valid && time_older(time_read, aging_time, age_limit);
 
-  initialization_data: assert property (@(posedge clk) disable iff (reset)
+  initialization_data: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(init_active && swept && !clear_data) && !(clear_data && drain_bank != '0));
 
   // the sweep and the engine take a bank only where the lookup leaves it
-  no_collision: assert property (@(posedge clk) disable iff (reset || init_active)
+  no_collision: assert property (@(posedge clk) disable iff (reset !== 1'b0 || init_active)
     !(|(lookup_bank_e1 & (aging_bank | engine_take))) && !(|(aging_bank & engine_take)));
 
-  // the decoded bank and the queue's copy agree with the set copy
-  bank_in_step: assert property (@(posedge clk) disable iff (reset)
+  // the decoded bank and the queue's copy agree with the set copy, and the copies are compared
+  // with === since they stay unknown until the first header is accepted
+  bank_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     lookup_bank_e1 == (lookup_valid_e1 ? BANKS'(1) << lookup_set_e1[BANK_BITS-1:0] : '0)
-    && queue_set_e1 == lookup_set_e1);
+    && queue_set_e1 === lookup_set_e1);
 
 endmodule

@@ -210,9 +210,9 @@ module rpd_write_queue
     lookup_word_e2 <= lookup_choice;
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push_valid && |(tail & entry_valid)));
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push_valid && |(tail & entry_valid)));
 
-  newest_once: assert property (@(posedge clk) disable iff (reset) $onehot0(lookup_hits));
+  newest_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(lookup_hits));
 
   // the kept head entry and the pointer copies follow the head
   logic [SET_BITS-1:0]  head_entry_set;
@@ -227,7 +227,7 @@ module rpd_write_queue
     end
   end
 
-  head_in_step: assert property (@(posedge clk) disable iff (reset)
+  head_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (empty || (head_set == head_entry_set && head_word == head_entry_word)) && head_copy[COPIES-1] == head);
 
 endmodule
