@@ -34,7 +34,7 @@ KIT_MODELS = $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
 MACRO_MODELS = $(sort $(wildcard sim/macros/*.sv))
 SIM_OPTIONS = --threads $(DFT_THREADS) --build-threads $(DFT_THREADS) -nospecify
 
-.PHONY: scan-sim four-state four-state-rtl four-state-netlist equiv vt-share
+.PHONY: scan-sim four-state four-state-rtl four-state-netlist equiv vt-share bench-sim
 
 $(DFT_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb scripts/write_netlist.tcl
 	@mkdir -p $(DFT_DIR)
@@ -63,13 +63,12 @@ scan-sim: $(DFT_DIR)/cells.f
 	@grep '^chain ' $(DFT_DIR)/scan_sim.log
 	@$(call check_pass,$(DFT_DIR)/scan_sim.log,SCAN SHIFT PASS)
 
-# assertions are left to the bench: from an unknown start some fire before the reset is known
 four-state: four-state-rtl four-state-netlist
 
 four-state-rtl:
 	@mkdir -p $(DFT_DIR)
 	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
-	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert $(KIT_MODELS) $(MACRO_MODELS) $(CHECKED_RTL) sim/four_state_tb.sv \
+	$(SIM_TOOL) sim $(SIM_OPTIONS) $(KIT_MODELS) $(MACRO_MODELS) $(CHECKED_RTL) sim/four_state_tb.sv \
 	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(DFT_DIR)/four_state_rtl.log 2>&1 || { tail -30 $(DFT_DIR)/four_state_rtl.log; exit 1; }
 	@$(call check_pass,$(DFT_DIR)/four_state_rtl.log,FOUR STATE PASS)
 
@@ -129,3 +128,28 @@ vt-share: $(DFT_DEF)
 	  echo "check_vt_share passed $(VT_SHARE_CASE), which is over the limit"; \
 	  exit 1; \
 	fi
+
+# the bench's runs in the simulator, in four states with assertions on, up to three at once on one
+# thread each. A run passes on exit 0 with the pass line last, and the case's unknown test must fail
+BENCH_SIM_DESIGN = design.json
+BENCH_SIM_DIR = $(BUILD)/bench_sim
+BENCH_SIM_JOBS = 3
+BENCH_SIM_THREADS = 1
+BENCH_SIM_TIMEOUT = 1200
+BENCH_SIM_PASS = BENCH PASS
+BENCH_SIM_CASE = tests/cases/bench_unknown_test.runs
+BENCH_SIM_COMMAND = $(SIM_TOOL) sim --threads $(BENCH_SIM_THREADS) --build-threads $(BENCH_SIM_THREADS) -nospecify \
+  --timescale {timescale} +incdir+{include} $(KIT_MODELS) $(MACRO_MODELS) {files} --top {top} {plusargs}
+bench_sim = scripts/bench_sim --design $(BENCH_SIM_DESIGN) --command '$(BENCH_SIM_COMMAND)' --pass-line '$(BENCH_SIM_PASS)' \
+  --timeout $(BENCH_SIM_TIMEOUT) --jobs $(BENCH_SIM_JOBS)
+
+bench-sim:
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	$(bench_sim) --out $(BENCH_SIM_DIR)
+	@if $(bench_sim) --runs $(BENCH_SIM_CASE) --out $(BENCH_SIM_DIR)/case > $(BENCH_SIM_DIR)/case.log 2>&1; then \
+	  cat $(BENCH_SIM_DIR)/case.log; \
+	  echo "bench_sim passed $(BENCH_SIM_CASE), whose test does not exist"; \
+	  exit 1; \
+	fi
+	@grep -q "fail: last line 'BENCH FAIL'" $(BENCH_SIM_DIR)/case.log \
+	  || { cat $(BENCH_SIM_DIR)/case.log; echo "bench_sim refused $(BENCH_SIM_CASE) for another reason than its failing run"; exit 1; }
