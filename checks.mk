@@ -37,6 +37,7 @@ check-flow: $(LAST_ECO)
 ci:
 	scripts/run_steps \
 	  function "$(MAKE) --no-print-directory function" \
+	  bench-sim "$(MAKE) --no-print-directory bench-sim" \
 	  vectors "python3 model/check_vectors.py && python3 model/check_vectors.py --self-test" \
 	  route "$(MAKE) --no-print-directory routed THREADS=$(THREADS)" \
 	  check-flow "$(MAKE) --no-print-directory check-flow" \
