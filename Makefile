@@ -25,7 +25,7 @@ ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
 
-.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan views handoff abstract-trial clean-flow FORCE
+.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan check-spares views handoff abstract-trial clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc handoff-compare
 .DELETE_ON_ERROR:
 
@@ -80,7 +80,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp $(FLOW_DIR)/3_pdn.odb
 	$(call run_flow_stage,scan,$(FLOW_DIR)/3_pdn.odb)
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.stamp FORCE
-	@scripts/content_stamp $@ -- $< flow/place.tcl flow/rules.tcl flow/regions.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ -- $< flow/place.tcl flow/spares.tcl flow/rules.tcl flow/regions.tcl $(STAGE_COMMON)
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp $(FLOW_DIR)/4_scan.odb
 	$(call run_flow_stage,place,$(FLOW_DIR)/4_scan.odb)
 
@@ -153,6 +153,8 @@ check-manufacturability: $(FINAL_DIR)/lemur_rpd.def
 	@for rule in clock_trunks padding reserved_tracks; do \
 	  grep -q "^miss $$rule:" $(FINAL_DIR)/check_rules_case.log || { echo "check_manufacturability missed the broken $$rule of tests/cases/rules_broken.def"; exit 1; }; \
 	done
+	@grep -q "^padding: 0 of 1 pin-dense spare cells padded" $(FINAL_DIR)/check_rules_case.log \
+	  || { echo "check_manufacturability missed the spare cell without padding in tests/cases/rules_broken.def"; exit 1; }
 	@echo "check_manufacturability refused tests/cases/rules_broken.def on every rule"
 
 # insertion delay and skew on the routed layout at SS, TT and FF in both modes
@@ -186,6 +188,26 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 	  echo "check_floorplan passed tests/cases/targets_no_macro_straps.toml, which allows no supply strap on M7"; \
 	  exit 1; \
 	fi
+
+# spare cells against the plan, on the placed layout unless SPARES_DEF names another, and a hand-written
+# layout with a type missing from one cluster, a flop too far from the logic and an input off its tie
+# net, which the check must refuse on each of them
+SPARES_DEF = $(FLOW_DIR)/5_place.def
+SPARES_TARGETS = flow/targets.toml
+SPARES_CASE = tests/cases/spares_broken.def
+SPARES_CASE_TARGETS = tests/cases/targets_spares_broken.toml
+SPARES_CASE_FAULTS = 'count: nand: 2 of 3 ' 'mix: cluster 1 has 0 of 1 nand' 'inputs: spare_1_inv_0 A is on data_1,' \
+	'distance: flop: [0-9.]* um from out_buffer '
+
+check-spares: $(SPARES_DEF)
+	scripts/check_spares --def $(SPARES_DEF) --targets $(SPARES_TARGETS)
+	@mkdir -p $(FLOW_DIR)
+	@scripts/check_spares --def $(SPARES_CASE) --targets $(SPARES_CASE_TARGETS) > $(FLOW_DIR)/check_spares_case.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $(FLOW_DIR)/check_spares_case.log; echo "check_spares gave $$status on $(SPARES_CASE), not 1"; exit 1; }
+	@for fault in $(SPARES_CASE_FAULTS); do \
+	  grep -q "^miss $$fault" $(FLOW_DIR)/check_spares_case.log || { echo "check_spares missed the fault '$$fault' of $(SPARES_CASE)"; exit 1; }; \
+	done
+	@echo "check_spares refused $(SPARES_CASE) on every planted fault"
 
 # hand-off views from the routed database: abstract, a timing model for each corner, constraints.
 # The models are written without the input driving cells, which would else count into every arc
@@ -243,7 +265,8 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_COPIES = lemur_rpd.def lemur_rpd.gds lemur_rpd.spef
 HANDOFF_VIEWS = lemur_rpd.lef $(foreach corner,$(VIEW_CORNERS),lemur_rpd_$(corner).lib)
 HANDOFF_CONSTRAINTS = lemur_rpd_func.sdc lemur_rpd_shift.sdc
-HANDOFF_FILES = lemur_rpd.odb $(HANDOFF_COPIES) $(HANDOFF_VIEWS) lemur_rpd.v lemur_rpd_lvs.v $(HANDOFF_CONSTRAINTS)
+HANDOFF_FILES = lemur_rpd.odb $(HANDOFF_COPIES) $(HANDOFF_VIEWS) lemur_rpd.v lemur_rpd_lvs.v $(HANDOFF_CONSTRAINTS) \
+  lemur_rpd_spares.txt
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
@@ -296,6 +319,12 @@ $(HANDOFF_DIR)/lemur_rpd_lvs.v: $(LAST_ECO) scripts/write_netlist.tcl
 	  $(call run_stage,scripts/write_netlist.tcl,$(VIEWS_DIR)/netlist_lvs.log) > /dev/null 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/netlist_lvs.log; exit 1; }
 
+# the spare cells, one a row, for metal-only changes; a miss of the check keeps the list only where
+# signoff/pending lists it
+$(HANDOFF_DIR)/lemur_rpd_spares.txt: $(FINAL_DIR)/lemur_rpd.def $(SPARES_TARGETS) scripts/check_spares
+	@mkdir -p $(@D)
+	scripts/check_spares --def $< --targets $(SPARES_TARGETS) --list $@ || { test $$? -eq 1 && scripts/pending_listed spares; }
+
 # the manifest is written on every call, because the commit can change while the files stay
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
 	@commit=$$(git rev-parse HEAD) || exit 1; \
@@ -306,6 +335,7 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
 	    echo; \
 	    echo "lemur_rpd.v is the netlist for timing, without fill, decap and taps. lemur_rpd_lvs.v keeps them"; \
 	    echo "with their supply connections, for LVS at the top. lemur_rpd.spef is one extraction for every corner."; \
+	    echo "lemur_rpd_spares.txt lists the spare cells and their tie nets."; \
 	  } > $@
 	@cat $@
 

@@ -42,7 +42,7 @@ ci:
 	  route "$(MAKE) --no-print-directory routed THREADS=$(THREADS)" \
 	  check-flow "$(MAKE) --no-print-directory check-flow" \
 	  early "$(MAKE) --no-print-directory early" \
-	  floorplan "$(MAKE) --no-print-directory check-floorplan" \
+	  floorplan "$(MAKE) --no-print-directory check-floorplan && $(MAKE) --no-print-directory check-spares" \
 	  equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final || scripts/pending_listed equivalence"
 
 # the whole sign-off: layout to GDS, the sign-off command, then the project's own checks
@@ -57,6 +57,7 @@ own-checks:
 	  clock-report "$(MAKE) --no-print-directory clock-report" \
 	  manufacturability "$(MAKE) --no-print-directory check-manufacturability" \
 	  floorplan "$(MAKE) --no-print-directory check-floorplan" \
+	  spares "$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FINAL_DIR)/lemur_rpd.def" \
 	  vt-share "$(MAKE) --no-print-directory vt-share DFT_STAGE=final" \
 	  scan-sim "$(MAKE) --no-print-directory scan-sim DFT_STAGE=final" \
 	  four-state "$(MAKE) --no-print-directory four-state DFT_STAGE=final" \

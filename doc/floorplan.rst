@@ -456,6 +456,223 @@ No trunk wire is left below M6 outside the landings, against 6,323 um on M6 and
 other wire on the next track, beside 62 of the 562 trunk nets and nearly all of it at
 wire ends (run r17).
 
+Spare cells
+-----------
+
+The layout holds spare cells, so that a later change of the metal layers alone can add
+a few gates or flip-flops while the base layers stay frozen. They stand in clusters,
+each with the cells below, and a change of a few gates and one or two flip-flops in
+any unit is built from one or two clusters near it. Every spare is LVT, because a
+metal-only change cannot change a cell's threshold. The gates take the smallest size
+that the flow's don't-use list leaves to repair, which bars the ``xp`` sizes, and the
+flip-flop is the design's scan flop. Like every scan flop it has no reset, and a used
+spare can later be put on a chain with metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 14 42
+
+   * - Type
+     - Master
+     - Per cluster
+     - Instances (cluster i)
+   * - inv
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - ``spare_<i>_inv_0``, ``spare_<i>_inv_1``
+   * - buf
+     - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - ``spare_<i>_buf``
+   * - nand
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - ``spare_<i>_nand_0``, ``spare_<i>_nand_1``
+   * - nor
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - ``spare_<i>_nor_0``, ``spare_<i>_nor_1``
+   * - aoi
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<i>_aoi``
+   * - oai
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<i>_oai``
+   * - xor
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<i>_xor``
+   * - xnor
+     - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - ``spare_<i>_xnor``
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - ``spare_<i>_flop``
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ``spare_<i>_tie``, driving the net ``spare_<i>_low``
+
+The spares are about 1% of the final layout's cells. The final layout of release 1.2
+(run r22) has 86,850 standard cells without fill and tap cells, which are the
+synthesized cells with their scan flops, about 6,350 hold cells, the clock tree and the
+cells of repair. 1% of that is 869 cells, or 72 clusters of 12. The grid below gives
+70 clusters, with 840 spare gates and flip-flops (0.97%) and 910 cells with the tie
+cells (1.05%). The planned figures are kept in ``flow/targets.toml``.
+
+Grid
+~~~~
+
+The spares cover every zone that holds rows, found from the table macros as the clock
+stage finds them: the west zone, the eight channels, the central band and the east
+zone. Each zone, inside the macro halos, is cut into the fewest equal cells that are at
+most 25 um in either direction, and a cluster is placed in the middle of each. In the
+east zone the map and count macros cover some of these points. Such a cluster goes to
+the nearest point of its cell's rows with room for it, and a cell with less than a
+quarter of its area in rows gets no cluster. Four cells under the map get none and the
+two beside the count macros are moved west of them.
+
+A cluster is two rows of cells, 4.0 um long at most, centred on its point. From any
+point of a zone cell to its middle is at most half the cell's width plus half its
+height (Manhattan distance), and a spare of each type lies within 2.0 um across and
+0.27 um up of the middle. The figures below are those of the placed layout of the
+current netlist, with the distance measured over the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 18 12 20
+
+   * - Zone
+     - Size (um)
+     - Cells
+     - Cell (um)
+     - Clusters
+     - Farthest row point (um)
+   * - west
+     - 15.08 x 194.40
+     - 1 x 8
+     - 15.08 x 24.30
+     - 8
+     - 19.8
+   * - channel (8)
+     - 23.04 x 82.92
+     - 1 x 4
+     - 23.04 x 20.73
+     - 32
+     - 21.9
+   * - central band
+     - 239.95 x 24.24
+     - 10 x 1
+     - 23.99 x 24.24
+     - 10
+     - 24.0
+   * - east
+     - 55.91 x 194.40
+     - 3 x 8
+     - 18.64 x 24.30
+     - 20
+     - 24.2, beside the map, whose cells have no cluster
+
+The planned bound is 24.2 + 2.0 + 0.27 = 26.5 um from any logic cell to the nearest
+spare of each type, and the plan allows 30 um, which leaves 3.5 um for legalization.
+On the placed layout the largest distance, between cell centres, is 23.7 to 25.0 um
+by type, and on the layout after the clock stage at most 25.7 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Type
+     - Cells
+     - Largest distance, placed (um)
+     - Mean distance, placed (um)
+   * - inv
+     - 140
+     - 24.2
+     - 11.2
+   * - buf
+     - 70
+     - 23.9
+     - 11.3
+   * - nand
+     - 140
+     - 23.8
+     - 11.1
+   * - nor
+     - 140
+     - 23.7
+     - 11.1
+   * - aoi
+     - 70
+     - 25.0
+     - 11.4
+   * - oai
+     - 70
+     - 24.5
+     - 11.3
+   * - xor
+     - 70
+     - 24.1
+     - 11.3
+   * - xnor
+     - 70
+     - 23.9
+     - 11.2
+   * - flop
+     - 70
+     - 23.8
+     - 11.3
+   * - tie
+     - 70
+     - 23.7
+     - 11.3
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+The place stage adds the spares after timing-driven global placement
+(``flow/spares.tcl``), at their grid points. The stage's detailed placement legalizes
+them with the other cells, and they are then fixed, so that no later legalization moves
+them. Legalization moved them by 0.16 um on average and by 1.08 um at most.
+
+Each cluster's tie cell drives ``spare_<i>_low``, which ties every input of the cluster
+low, the flip-flop's D, SI and SE included, 26 pins in all. Every output is left open.
+The gates, the tie cells and the tie nets are marked dont_touch in the database, which
+keeps them through every later stage, so repair neither removes, resizes nor buffers
+them. The repair reports the 70 tie nets as left as they are (RSZ-9918). The
+flip-flops are not marked, because the clock stage moves their clock pins onto the
+tree, and a dont_touch cell refuses that. They lie on no timing path, with D held
+constant and QN open, and repair leaves them as they were placed.
+
+The AOI22, OAI22 and flip-flop of each cluster are pin-dense cells, 210 in all, and get
+one site of padding on each side like every other pin-dense cell. The manufacturability
+report counts the padded spares on a line of their own.
+
+Clocking and scan
+~~~~~~~~~~~~~~~~~
+
+Before the clock stage, each spare flip-flop's clock pin is joined to the clock of the
+registers around it. Where most registers of its grid cell are ``cfg_clk`` registers it
+takes the ``cfg_clk`` net behind the test clock mux, and everywhere else the
+``core_clk`` port net. Three clusters beside the control registers take ``cfg_clk``.
+The clock stage then hangs each spare flip-flop below the tap of its region like every
+other register, so a spare that is put to use changes no clock net. After the clock
+stage the spares sit 311.7 to 359.6 ps after the ``core_clk`` port at SS, inside the
+register window. After routing, both clocks meet the 60 ps skew limit at every corner
+and in both modes with the spares on the tree (``core_clk`` 53.8 ps and ``cfg_clk``
+27.9 ps at SS).
+
+The spare flip-flops are on no scan chain, so the chains hold the functional scan flops
+alone, as stated in the Integration chapter, section Test. ``scripts/scan_chains``
+passes the flip-flops named ``spare_<i>_flop`` as off the chains and fails on any other
+scan flop that is on no chain, or on a spare that a chain reaches. The floorplan targets
+check passes them in the same way. Equivalence with the RTL needs no setting for the
+spares, since nothing reads them.
+
 Budgets
 -------
 

@@ -37,8 +37,8 @@ Views
 ``make handoff`` collects the set in ``build/handoff`` with a manifest of the files,
 their sizes and the commit: the routed database and DEF, the GDS, the abstract, the
 three timing models, a netlist for timing (without fill and taps) and one for LVS at
-the chip (with them and their supply connections), the SPEF and both SDC files, all
-from the routed database.
+the chip (with them and their supply connections), the SPEF, both SDC files and the
+list of spare cells, all from the routed database.
 
 Abstract
 ~~~~~~~~
@@ -570,12 +570,102 @@ operation.
 The lengths are those of the scan stage in run r21, and the scan shift simulation of
 that run's routed netlist saw every chain deliver its input at ``scan_out`` after as many
 shifts as it has flops, inverted. The registers of the two reset synchronizers and of
-the clock divider (15) stay plain flops and are on no chain. ``scan_en`` drives the scan
-enable of every scan flop and the test enable of every clock gate, so every gated
-register shifts. In the shift mode every port is timed with 1,500 ps outside at
+the clock divider (15) stay plain flops and are on no chain, and so are the 70 spare
+scan flops (Floorplan and clocking chapter, section Spare cells). ``scan_en`` drives
+the scan enable of every functional scan flop and the test enable of every clock gate,
+so every gated register shifts. In the shift mode every port is timed with 1,500 ps outside at
 200 MHz. Only the functional mode and the shift are constrained, so a capture cycle
 (``scan_mode`` at 1 and ``scan_en`` at 0) has not been timed. ``scan_mode`` may change
 only as the Interface chapter, section Test mode, states.
+
+Spare cells
+-----------
+
+The block contains clusters of spare cells for metal-only changes, placed over the
+standard-cell rows by the plan of the Floorplan and clocking chapter, section Spare
+cells, which gives the types, their masters, the number of each per cluster and the
+largest distance from a logic cell to the nearest spare of each type. Every spare is
+named ``spare_<index>_<type>``, with a suffix ``_0``, ``_1`` where the cluster holds
+more than one of a type (``spare_12_nand_1``). The cluster's tie cell
+``spare_<index>_tie`` (``TIELOx1_ASAP7_75t_L``) drives its tie net
+``spare_<index>_low``, which holds every input of the cluster low, and every output is
+open. The spare flip-flop is a scan flop whose ``CLK`` is on the clock tree, on
+``core_clk``, or on ``cfg_clk`` in the clusters beside the register block. Its ``D``,
+``SI`` and ``SE`` are on the tie net, so it is on no scan chain and captures 0 at every
+edge.
+
+``lemur_rpd_spares.txt`` in the hand-off set lists every spare and tie cell, one a
+row, sorted by cluster. Its first line names the DEF that ``scripts/check_spares``
+wrote it from, which is the final routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - ``cluster``
+     - index of the cluster
+   * - ``instance``
+     - instance name, as in the netlist and the DEF
+   * - ``type``
+     - type of the plan (``inv``, ``nand``, ``flop`` and so on), or ``tie``
+   * - ``master``
+     - cell of the kit
+   * - ``x``, ``y``
+     - placement origin in um from the die's south-west corner, which is the cell's
+       lower left corner
+   * - ``orient``
+     - orientation as the DEF gives it
+   * - ``tie_net``
+     - the cluster's tie net
+
+The same script holds a layout to the plan (``make check-spares``). It checks the count
+of each type, every cluster's mix and tie cell, that every input but the flop's clock
+is on its cluster's tie net and every output is open, and it measures from the centre
+of every logic cell to the centre of the nearest spare of each type. On the final
+layout the largest of these distances is (figure of run r23).
+
+A change that uses a spare is made on the routed database with every cell where it
+stands and the base layers unchanged:
+
+#. For each gate that the change needs, take the nearest spare of its type in the
+   list, from the cells that the change connects to.
+#. Disconnect the inputs that the new function uses from the tie net and connect them
+   to the new signals. An input that the function leaves unused stays on the tie net.
+#. Connect the output. A spare flop gives its output inverted, on ``QN``.
+#. Route the changed nets on the signal layers, M1 to M7, with every other wire held,
+   and check the result against the manufacturability rules, so that no changed wire
+   lies on a reserved M7 track.
+
+A spare flop needs no clock wiring, since its clock pin is already on the tree. Its
+setup and hold are timed again like those of any register that a change adds. It stays
+off the scan chains, so the scan tests do not cover it.
+
+A change of this kind leaves the hand-off views as follows. ``make handoff-compare``
+with the change's list (section Comparing two hand-off sets) shows the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - After the change
+   * - GDS, DEF, database
+     - the changed nets on the metal and via layers, every cell where it was
+   * - netlists for timing and LVS
+     - the new connections of the spares and the nets that they join
+   * - SPEF
+     - extracted again, and the nets beside the changed wires can change with it
+   * - timing models
+     - written again, and their arcs move where the change lies on a path to or from a
+       port or loads a net of one
+   * - abstract (LEF)
+     - written again, and the same unless a pin moves
+
+The spare check and the list read a layout as released, so on a changed layout the
+check names each used cell, whose inputs are off the tie net and whose output is
+connected.
 
 Estimates
 ---------

@@ -27,12 +27,16 @@ pad_dense_cells
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 release_regions
 
+# spare cells at their grid points, kept out of repair and fixed once legal
+source flow/spares.tcl
+
 # electrical repair, setup repair in the placer's stead, and legalization
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 pad_dense_cells
 detailed_placement
+fix_spares
 improve_placement
 check_placement
 

@@ -12,13 +12,15 @@ NONDEFAULTRULES 1 ;
       + LAYER M6 WIDTH 32 SPACING 64
       + LAYER M7 WIDTH 32 SPACING 64 ;
 END NONDEFAULTRULES
-COMPONENTS 6 ;
+COMPONENTS 8 ;
     - root_buffer BUFx4_ASAP7_75t_L + PLACED ( 1026 270 ) FS ;
     - leaf_buffer BUFx4_ASAP7_75t_L + PLACED ( 1026 540 ) N ;
     - crowded_flop SDFHx1_ASAP7_75t_L + PLACED ( 2052 270 ) FS ;
     - neighbour AND2x2_ASAP7_75t_L + PLACED ( 3402 270 ) FS ;
     - padded_flop SDFHx1_ASAP7_75t_L + PLACED ( 5022 270 ) FS ;
     - fill FILLER_ASAP7_75t_L + PLACED ( 4914 270 ) FS ;
+    - spare_0_aoi AOI22x1_ASAP7_75t_L + FIXED ( 6480 540 ) N ;
+    - spare_0_inv_0 INVx2_ASAP7_75t_L + FIXED ( 7020 540 ) N ;
 END COMPONENTS
 PINS 2 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK

@@ -148,7 +148,7 @@ line `N passed, N failed`.
 | `make synth` | synthesis of the RTL |
 | `make place`, `make route`, `make final` | layout to placement, detailed routing, GDS |
 | `make views` | hand-off views: abstract, timing models at SS, TT and FF, SDC |
-| `make handoff` | the hand-off set in `build/handoff`: routed database and DEF, GDS, abstract, timing models, netlists for timing and LVS, SPEF, SDC of both modes, and a manifest with sizes and the commit |
+| `make handoff` | the hand-off set in `build/handoff`: routed database and DEF, GDS, abstract, timing models, netlists for timing and LVS, SPEF, SDC of both modes, the list of spare cells, and a manifest with sizes and the commit |
 | `make abstract-trial` | the abstract routed in a chip-level wrapper, with nets across the block (outside CI) |
 | `make handoff-sdc` | a trial reading of the hand-off netlist, SPEF and SDC alone at SS and FF, against the block's own constraints (outside CI) |
 | `make handoff-compare` | the differences between two hand-off sets (`OLD_HANDOFF`, `NEW_HANDOFF`) in abstract, timing models and netlist, held to the ECO's list of changes in `ECO_CHANGES` if it is given |
@@ -160,6 +160,7 @@ line `N passed, N failed`.
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
 | `make clock-report`, `make check-manufacturability` | insertion and skew at every corner and mode, and the yield rules |
+| `make check-spares` | the spare cells against their plan, on the placed DEF or on `SPARES_DEF` |
 | `make readme-picture` | the floorplan picture of this README, drawn from the final DEF |
 | `make ir-estimate` | the grid tool's own drop estimate, with the powers of the last whole sign-off |
 | `make scan-sim`, `make four-state`, `make equiv`, `make vt-share` | scan shift, four-state run, equivalence, SLVT share |
