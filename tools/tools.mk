@@ -55,8 +55,19 @@ $(DFT_DIR)/cells.f: $(DFT_NETLIST) scripts/cell_models $(MACRO_MODELS)
 # check_pass LOG,LINE: the simulation's last line must be its pass line
 check_pass = tail -1 $(1) | grep -qx '$(2)' || { tail -30 $(1); echo "no '$(2)' at the end of $(1)"; exit 1; }
 
+# the case has a spare flop, which stays off the chains, and one other scan flop on no chain, which must
+# be refused
+SCAN_CASE = tests/cases/scan_unstitched
+
 scan-sim: $(DFT_DIR)/cells.f
 	scripts/scan_chains --netlist $(DFT_NETLIST) --report $(SCAN_REPORT) --arguments $(DFT_DIR)/chains.args
+	@if scripts/scan_chains --netlist $(SCAN_CASE)/netlist.v --report $(SCAN_CASE)/scan.log --chains 1 \
+	  --arguments $(DFT_DIR)/scan_case.args > $(DFT_DIR)/scan_case.log 2>&1; then \
+	  echo "scan_chains passed $(SCAN_CASE), which has a scan flop on no chain"; \
+	  exit 1; \
+	fi
+	@grep -q "1 scan flops are on no chain, such as u_stray" $(DFT_DIR)/scan_case.log \
+	  || { cat $(DFT_DIR)/scan_case.log; echo "scan_chains refused $(SCAN_CASE) for another reason than u_stray"; exit 1; }
 	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(DFT_DIR)/cells.f $(MACRO_MODELS) $(DFT_NETLIST) sim/scan_shift_tb.sv \
 	  --top scan_shift_tb -f $(DFT_DIR)/chains.args > $(DFT_DIR)/scan_sim.log 2>&1 \
 	  || { tail -30 $(DFT_DIR)/scan_sim.log; exit 1; }
