@@ -159,39 +159,117 @@ proc route_clock_trunks {} {
 # trunks route alone, M5 is obstructed in the core everywhere but over the cells on trunk nets, grown
 # by the 0.1 um in which a via stack from M6 lands on a pin
 proc obstruct_m5_off_trunk_cells {trunks} {
+  set boxes {}
+  foreach net $trunks {
+    foreach term [$net getITerms] {
+      lappend boxes [[$term getInst] getBBox]
+    }
+  }
+  set obstructions [obstruct_off_cells M5 $boxes 0.1]
+  puts "rules: M5 obstructed off [llength [lsort -unique $boxes]] trunk cells in [llength $obstructions] pieces"
+  return $obstructions
+}
+
+# obstructs LAYERS in the core everywhere but over BOXES, each grown by GROW um
+proc obstruct_off_cells {layers boxes grow} {
   set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer M5]
-  set grow [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set grow [expr {round($grow * [$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
   set windows {}
   set edges [list [$core yMin] [$core yMax]]
-  foreach net $trunks {
-    foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
-      set y0 [expr {max([$core yMin], [$box yMin] - $grow)}]
-      set y1 [expr {min([$core yMax], [$box yMax] + $grow)}]
-      dict set windows [list [expr {[$box xMin] - $grow}] $y0 [expr {[$box xMax] + $grow}] $y1] 1
-      lappend edges $y0 $y1
-    }
+  foreach box $boxes {
+    set y0 [expr {max([$core yMin], [$box yMin] - $grow)}]
+    set y1 [expr {min([$core yMax], [$box yMax] + $grow)}]
+    dict set windows [list [expr {[$box xMin] - $grow}] $y0 [expr {[$box xMax] + $grow}] $y1] 1
+    lappend edges $y0 $y1
   }
   set edges [lsort -integer -unique $edges]
   set obstructions {}
-  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
-    set open {}
-    foreach window [dict keys $windows] {
-      lassign $window x0 y0 x1 y1
-      if {$y0 <= $low && $y1 >= $high} { lappend open [list $x0 $x1] }
+  foreach layer_name $layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+      set open {}
+      foreach window [dict keys $windows] {
+        lassign $window x0 y0 x1 y1
+        if {$y0 <= $low && $y1 >= $high} { lappend open [list $x0 $x1] }
+      }
+      set x [$core xMin]
+      foreach span [lsort -integer -index 0 $open] {
+        lassign $span x0 x1
+        if {$x0 > $x} { lappend obstructions [odb::dbObstruction_create $block $layer $x $low $x0 $high] }
+        set x [expr {max($x, $x1)}]
+      }
+      if {$x < [$core xMax]} { lappend obstructions [odb::dbObstruction_create $block $layer $x $low [$core xMax] $high] }
     }
-    set x [$core xMin]
-    foreach span [lsort -integer -index 0 $open] {
-      lassign $span x0 x1
-      if {$x0 > $x} { lappend obstructions [odb::dbObstruction_create $block $layer $x $low $x0 $high] }
-      set x [expr {max($x, $x1)}]
-    }
-    if {$x < [$core xMax]} { lappend obstructions [odb::dbObstruction_create $block $layer $x $low [$core xMax] $high] }
   }
-  puts "rules: M5 obstructed off [dict size $windows] trunk cells in [llength $obstructions] pieces"
   return $obstructions
+}
+
+# trunk nets with a wire below M6 that leaves every cell of its own net, grown by 0.1 um. The M5
+# windows of the trunk pass are open to every trunk net, so a net can land its via stack over a
+# neighbouring trunk cell and run to its own pin below M6
+proc trunk_strays {trunks} {
+  set grow [expr {round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set shape [odb::dbShape]
+  set strays {}
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes [lmap term [$net getITerms] { [$term getInst] getBBox }]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set stray 0
+    while {!$stray && [$shapes next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {[$layer getName] in {M6 M7}} continue
+      set half [expr {[$layer getWidth] / 2}]
+      set stray 1
+      foreach box $boxes {
+        if {[$shape xMin] + $half >= [$box xMin] - $grow && [$shape xMax] - $half <= [$box xMax] + $grow &&
+            [$shape yMin] + $half >= [$box yMin] - $grow && [$shape yMax] - $half <= [$box yMax] + $grow} {
+          set stray 0
+          break
+        }
+      }
+    }
+    if {$stray} { lappend strays $net }
+  }
+  return $strays
+}
+
+# such nets are routed again alone, with M2 to M5 obstructed everywhere but over their own cells, grown
+# by 0.08 um, while the other nets are held
+proc reroute_trunk_strays {trunks} {
+  set strays [trunk_strays $trunks]
+  puts "rules: [llength $strays] trunk nets with wire below M6 off their own cells: [join [lmap net $strays { $net getName }] {, }]"
+  if {[llength $strays] == 0} return
+  set held {}
+  foreach net $trunks {
+    if {$net in $strays} {
+      odb::dbWire_destroy [$net getWire]
+    } elseif {![$net isSpecial]} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  set boxes {}
+  foreach net $strays {
+    foreach term [$net getITerms] {
+      lappend boxes [[$term getInst] getBBox]
+    }
+  }
+  set obstructions [obstruct_off_cells {M2 M3 M4 M5} $boxes 0.08]
+  global_route
+  detailed_route
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $held {
+    $net clearSpecial
+  }
+  set left [trunk_strays $strays]
+  puts "rules: [llength $left] trunk nets still with wire below M6 off their own cells after routing them again"
 }
 
 # the router keeps only the least spacing beside a held net, so each M6 and M7 wire of a held trunk gets
@@ -315,6 +393,9 @@ proc route_trunks_first {drc_report} {
   detailed_route
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
+  }
+  if {$routed == 0} {
+    reroute_trunk_strays $trunks
   }
 
   foreach net $held {
