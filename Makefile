@@ -114,13 +114,15 @@ eco: $(LAST_ECO)
 routed: $(LAST_ECO)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@scripts/content_stamp $@ "$(REPAIR_CORNERS) $(ECO_ROUNDS)" -- $< flow/eco.tcl flow/rules.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ "$(REPAIR_CORNERS) $(ECO_ROUNDS)" -- $< flow/eco.tcl flow/remove_hold_cells.tcl flow/rules.tcl $(STAGE_COMMON)
 
-# eco_round N,INPUT: one round, logged as eco_N.log
+# eco_round N,INPUT: one round, logged as eco_N.log; the last one also removes the delay cells that the
+# final layout does not need
 define eco_round
 $$(FLOW_DIR)/8_eco$(1).odb: $$(FLOW_DIR)/eco.stamp $(2)
 	@mkdir -p $$(FINAL_DIR) $$(FLOW_DIR)
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$(basename $$@) SDC_FILE=$$(SDC_FUNC) CORNERS="$$(REPAIR_CORNERS)" \
+	ECO_LAST_ROUND=$$(if $$(filter $(1),$$(ECO_ROUNDS)),1,0) \
 	$$(call run_stage,flow/eco.tcl,$$(FLOW_DIR)/eco_$(1).log) > /dev/null 2>&1 \
 	  || { tail -30 $$(FLOW_DIR)/eco_$(1).log; exit 1; }
 endef

@@ -676,11 +676,10 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-# repair at both corners: setup with LVT and SLVT, then hold with RVT and the hold buffers
+# setup repair at both corners with LVT and SLVT. Hold is left to the route stage and the ECO rounds:
+# delay cells put in on placement estimates were mostly surplus once the layout was routed and extracted
 repair_design
 repair_timing -setup -setup_margin 0
-use_hold_cells
-repair_timing -hold -hold_margin 5
 
 pad_dense_cells
 detailed_placement

@@ -71,6 +71,21 @@ unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
 repair_design -slew_margin 10
 use_hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 15
+
+# the last round takes out the delay cells that the final layout no longer needs
+if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) eq "1"} {
+  source flow/remove_hold_cells.tcl
+
+  # a removal leaves the driver with the whole load, which took one hold cell and the test clock mux's
+  # select 0.6 and 0.2 ps over their slew limit at sign-off (run r23), so slews are repaired once more to
+  # the round's margin, scan_mode's net with its case analysis lifted as above
+  set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*xp67_ASAP7_75t_*}]
+  unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 pad_dense_cells
 detailed_placement -max_displacement 10
 check_placement
