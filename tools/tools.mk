@@ -46,11 +46,14 @@ $(DFT_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb scripts/write_netlist.tcl
 $(BUILD)/final/lemur_rpd.v: $(LAST_ECO)
 	@test -f $@ && touch $@
 
-# wrappers for the LVT and SLVT cells around the kit's RVT models
-$(DFT_DIR)/cells.f: $(DFT_NETLIST) scripts/cell_models $(MACRO_MODELS)
+# wrappers for the LVT and SLVT cells around the kit's RVT models, a list for each stage, since a list
+# written for one stage's netlist can be newer than the other's and then stands unchanged
+DFT_CELLS = $(DFT_DIR)/cells_$(DFT_STAGE).f
+
+$(DFT_CELLS): $(DFT_NETLIST) scripts/cell_models $(MACRO_MODELS)
 	@mkdir -p $(DFT_DIR)
 	scripts/cell_models --netlist $(DFT_NETLIST) --models $(KIT_MODEL_DIR) \
-	  --macros $(basename $(notdir $(MACRO_MODELS))) --output $(DFT_DIR)/cells.v --files $@
+	  --macros $(basename $(notdir $(MACRO_MODELS))) --output $(DFT_DIR)/cells_$(DFT_STAGE).v --files $@
 
 # check_pass LOG,LINE: the simulation's last line must be its pass line
 check_pass = tail -1 $(1) | grep -qx '$(2)' || { tail -30 $(1); echo "no '$(2)' at the end of $(1)"; exit 1; }
@@ -59,7 +62,7 @@ check_pass = tail -1 $(1) | grep -qx '$(2)' || { tail -30 $(1); echo "no '$(2)' 
 # be refused
 SCAN_CASE = tests/cases/scan_unstitched
 
-scan-sim: $(DFT_DIR)/cells.f
+scan-sim: $(DFT_CELLS)
 	scripts/scan_chains --netlist $(DFT_NETLIST) --report $(SCAN_REPORT) --arguments $(DFT_DIR)/chains.args
 	@if scripts/scan_chains --netlist $(SCAN_CASE)/netlist.v --report $(SCAN_CASE)/scan.log --chains 1 \
 	  --arguments $(DFT_DIR)/scan_case.args > $(DFT_DIR)/scan_case.log 2>&1; then \
@@ -68,7 +71,7 @@ scan-sim: $(DFT_DIR)/cells.f
 	fi
 	@grep -q "1 scan flops are on no chain, such as u_stray" $(DFT_DIR)/scan_case.log \
 	  || { cat $(DFT_DIR)/scan_case.log; echo "scan_chains refused $(SCAN_CASE) for another reason than u_stray"; exit 1; }
-	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(DFT_DIR)/cells.f $(MACRO_MODELS) $(DFT_NETLIST) sim/scan_shift_tb.sv \
+	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(DFT_CELLS) $(MACRO_MODELS) $(DFT_NETLIST) sim/scan_shift_tb.sv \
 	  --top scan_shift_tb -f $(DFT_DIR)/chains.args > $(DFT_DIR)/scan_sim.log 2>&1 \
 	  || { tail -30 $(DFT_DIR)/scan_sim.log; exit 1; }
 	@grep '^chain ' $(DFT_DIR)/scan_sim.log
@@ -83,8 +86,8 @@ four-state-rtl:
 	  --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(DFT_DIR)/four_state_rtl.log 2>&1 || { tail -30 $(DFT_DIR)/four_state_rtl.log; exit 1; }
 	@$(call check_pass,$(DFT_DIR)/four_state_rtl.log,FOUR STATE PASS)
 
-four-state-netlist: $(DFT_DIR)/cells.f
-	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert +define+GATES -f $(DFT_DIR)/cells.f $(MACRO_MODELS) $(DFT_NETLIST) \
+four-state-netlist: $(DFT_CELLS)
+	$(SIM_TOOL) sim $(SIM_OPTIONS) --no-assert +define+GATES -f $(DFT_CELLS) $(MACRO_MODELS) $(DFT_NETLIST) \
 	  sim/four_state_tb.sv --top four_state_tb $(FOUR_STATE_PLUSARGS) > $(DFT_DIR)/four_state_netlist.log 2>&1 \
 	  || { tail -30 $(DFT_DIR)/four_state_netlist.log; exit 1; }
 	@$(call check_pass,$(DFT_DIR)/four_state_netlist.log,FOUR STATE PASS)
