@@ -6,7 +6,9 @@ the revised architecture was reviewed again in the same way. Rows DR-1 to DR-11 
 from the first review and rows R2-1 to R2-6 from the second. Rows M-1 to M-3 come
 from the Murphi models of the table pipeline and of the request messages, row T-1
 from trial synthesis and row B-1 from the testbench. Row C-1 is the change request of
-release 1.2, which changes a reset value and no part of the architecture. Every fix below is in the
+release 1.2, which changes a reset value and no part of the architecture. Rows S-1 to S-9
+come from the review of the spare-cell plan of release 1.3 (Floorplan and clocking chapter,
+section Spare cells), which worked metal-only changes through the placed and routed layout. Every fix below is in the
 Specification, Design and Interface chapters.
 
 .. list-table::
@@ -189,3 +191,73 @@ Specification, Design and Interface chapters.
        acceptance at a stated edge (chapter Release 1.2 change)
      - power-up run with the map's contents random (and unknown in the four-state run),
        which fails on release 1.1's RTL, and the resets run under the 1.2 rule (run r22)
+   * - S-1
+     - The plan derives its bound of 26.5 um as a Manhattan distance, but the check measured
+       the straight line, so a logic cell 21 um across and 21 um up from its nearest spare,
+       42 um of route, passed the limit of 30 um.
+     - medium
+     - ``scripts/check_spares`` measures the Manhattan distance, and the plan and the
+       targets name it
+     - ``make check-spares`` on the placed layout in CI and on the final one in the own
+       checks (run r23)
+   * - S-2
+     - A spare NAND2 15 um from the load unit's least-loaded choice (41.8 ps of setup
+       slack at SS) adds 38 to 50 ps with its wire, its driver's load and OCV, so that
+       path fails. The count update takes one gate but not two.
+     - medium
+     - none in this base. The plan states the setup slack that a path needs to take a
+       spare gate and names the paths that cannot, which need a new base
+     - the next change's own sign-off
+   * - S-3
+     - The integration notes left an unused input of a used spare on the tie net, which
+       holds a NAND2 used as an inverter at 1 and an AOI22 used as an AOI21 stuck. The
+       cluster has no tie-high.
+     - low
+     - an unused input of a NAND or an AND pair goes to a used input, or to a 1 from a
+       spare inverter on the tie net (Integration chapter, section Spare cells)
+     - the next change's equivalence
+   * - S-4
+     - Types held once in a cluster (buffer, AOI, OAI, XOR, XNOR, flip-flop) give a second
+       spare of the type only in the next cluster, about 45 um away at worst.
+     - low
+     - none; the plan states it, and a change that needs two flip-flops in one place
+       takes the second from the next cluster or a new base
+     - the plan's figures
+   * - S-5
+     - The three clusters beside the register block hold ``cfg_clk`` flip-flops, so the
+       ``core_clk`` registers there (the cfg reset synchronizer, ``cfg_phase``) have their
+       nearest ``core_clk`` spare up to 37 um away, over the plan's figure, which the check
+       does not see because it counts the flip-flops of both clocks together.
+     - low
+     - none; the Integration chapter names the ``cfg_clk`` clusters, and a ``core_clk``
+       change there takes a flip-flop from the next cluster
+     - the plan's figures
+   * - S-6
+     - The plan said a used spare flip-flop could join a chain by metal alone, while the
+       integration notes kept it off the chains and both scan checks refuse a chain that
+       reaches a spare.
+     - low
+     - a used spare flip-flop stays off the chains, and the sentence went
+     - ``make scan-sim`` and ``make check-floorplan``
+   * - S-7
+     - After a first change that uses spares, the check names each used cell as a miss and
+       the hand-off list has no column for used cells or for the clock of a flip-flop, so a
+       second change could take a used spare.
+     - low
+     - none in this base: the change that first uses spares gives the check its list of
+       used cells, as the ECO rules give their list of changes
+     - the next change's check
+   * - S-8
+     - The mix has no delay cell, while a macro input needs about 50 ps of hold. A new
+       flip-flop into a macro pin through a spare NAND2 and inverter comes 7 to 17 ps short
+       at FF.
+     - low
+     - none; such a change pads hold with spare buffers, from a second cluster if needed
+     - the next change's own sign-off
+   * - S-9
+     - The plan called the gates the smallest sizes that the flow allows (INVx1 and BUFx2
+       are allowed) and a cluster two rows of 4.0 um at most (up to 4.8 um over four rows
+       after legalization).
+     - low
+     - wording corrected
+     - the plan

@@ -5,6 +5,15 @@ Release 1.2 is release 1.1's routed layout with one functional change, made as a
 that layout rather than by a new implementation. ``CONTROL.enable`` resets to 0, so the
 block takes no header until software has written the map and set the bit.
 
+From release 1.3 the change is part of ``rtl/`` and the bench's only behaviour, and its
+patch is gone. Releases 1.1 and 1.2 are built from commit 906d3de: there ``make signoff``
+builds release 1.1 and signs it off, and ``make eco-signoff`` then builds release 1.2 on
+that database and signs it off. The ECO stage (``flow/eco_change.tcl`` and
+``scripts/eco_patch``) and its make rules (``eco.mk``) stay for the next change, which
+brings its own patch in ``eco/``, the registers it alters, its bench runs and its sign-off
+configuration, and starts from release 1.3's routed DEF. ``signoff/lemur_rpd_eco.limits.toml``
+stays as it is. The sections below describe release 1.2 as built from commit 906d3de.
+
 Request
 -------
 

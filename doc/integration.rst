@@ -622,9 +622,12 @@ wrote it from, which is the final routed DEF.
 
 The same script holds a layout to the plan (``make check-spares``). It checks the count
 of each type, every cluster's mix and tie cell, that every input but the flop's clock
-is on its cluster's tie net and every output is open, and it measures from the centre
-of every logic cell to the centre of the nearest spare of each type. On the final
-layout the largest of these distances is (figure of run r23).
+is on its cluster's tie net and every output is open, and it measures the Manhattan
+distance from the centre of every logic cell to the centre of the nearest spare of each
+type. On the final layout of run r23 the largest of these distances is 23.7 to 25.7 um by
+type, against 30 um in the plan. The three clusters beside the register block hold
+``cfg_clk`` flip-flops, so the nearest ``core_clk`` spare flip-flop of the ``core_clk``
+registers there (the cfg reset synchronizer and ``cfg_phase``) is up to 37 um away.
 
 A change that uses a spare is made on the routed database with every cell where it
 stands and the base layers unchanged:
@@ -632,15 +635,21 @@ stands and the base layers unchanged:
 #. For each gate that the change needs, take the nearest spare of its type in the
    list, from the cells that the change connects to.
 #. Disconnect the inputs that the new function uses from the tie net and connect them
-   to the new signals. An input that the function leaves unused stays on the tie net.
+   to the new signals. An unused input of a NOR, an OR pair of an AOI or OAI, or an XOR
+   may stay on the tie net. An unused input of a NAND or of an AND pair goes to a used
+   input, or to a 1 from a spare inverter on the tie net, since the cluster has no
+   tie-high cell.
 #. Connect the output. A spare flop gives its output inverted, on ``QN``.
 #. Route the changed nets on the signal layers, M1 to M7, with every other wire held,
    and check the result against the manufacturability rules, so that no changed wire
    lies on a reserved M7 track.
 
 A spare flop needs no clock wiring, since its clock pin is already on the tree. Its
-setup and hold are timed again like those of any register that a change adds. It stays
-off the scan chains, so the scan tests do not cover it.
+setup and hold are timed again like those of any register that a change adds. The mix
+has no delay cell, so a new path into a macro pin, which needs about 50 ps of hold,
+takes spare buffers for it. A used flop stays off the scan chains, so the scan tests do
+not cover it. A path takes a spare gate only with about 50 ps of setup slack at SS for
+each gate (Floorplan and clocking chapter, section Spare cells).
 
 A change of this kind leaves the hand-off views as follows. ``make handoff-compare``
 with the change's list (section Comparing two hand-off sets) shows the difference.

@@ -113,6 +113,28 @@ four-state run expect the reset value 0 alone and take no plusarg for it. The ru
 as they did in the ECO's configuration. The workload run takes 16,925 cycles in both (runs
 r22 and r23), and the mutant and coverage figures below are the same.
 
+Runs in the simulator
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs the testbench in two states. ``make bench-sim``, a CI step, runs each
+run of the bench again in the simulator in four states with the RTL's assertions on, three
+at a time with 20 minutes each at most, and a run passes only if the simulator exits 0 and
+its last line is the pass line. It must also refuse ``tests/cases/bench_unknown_test.runs``.
+
+Up to release 1.2 the concurrent assertions fired on unknown values from time 0, so the
+``registers`` run ended with its pass line and the simulator exited 1 (run r20). Each
+assertion is now disabled while the reset of its domain is asserted or unknown
+(``disable iff (reset !== 1'b0)``), the reset check of the top while both reset pins are
+low or unknown, and the set copies that stay unknown until the first header is accepted
+are compared with ``===``. All twelve runs pass, in 0.3 to 1.7 s each, and the four-state
+run keeps its assertions on (run r23). Two faults put into a copy of the RTL were caught
+after the reset: ready copies of the ingress that disagree at one edge fired
+``ready_copies_agree`` at edge 270, and a write queue reserve of 1 fired ``no_overflow``
+at edge 5743. A reset pin that is unknown at time 0 is not covered. The synchronizer
+passes such a pin as released, so the domain reset reads 0 for an edge before the pins
+are known and the assertions fire there. The testbench and the four-state run drive both
+pins low from time 0.
+
 Checks in every run
 -------------------
 
