@@ -125,6 +125,7 @@ $$(FLOW_DIR)/8_eco$(1).odb: $$(FLOW_DIR)/eco.stamp $(2)
 	ECO_LAST_ROUND=$$(if $$(filter $(1),$$(ECO_ROUNDS)),1,0) \
 	$$(call run_stage,flow/eco.tcl,$$(FLOW_DIR)/eco_$(1).log) > /dev/null 2>&1 \
 	  || { tail -30 $$(FLOW_DIR)/eco_$(1).log; exit 1; }
+	$(if $(filter $(1),$(ECO_ROUNDS)),@grep '^delay cell removal:' $$(FLOW_DIR)/eco_$(1).log)
 endef
 
 $(eval $(call eco_round,1,$(FLOW_DIR)/7_route.odb))
