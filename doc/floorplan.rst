@@ -463,10 +463,11 @@ The layout holds spare cells, so that a later change of the metal layers alone c
 a few gates or flip-flops while the base layers stay frozen. They stand in clusters,
 each with the cells below, and a change of a few gates and one or two flip-flops in
 any unit is built from one or two clusters near it. Every spare is LVT, because a
-metal-only change cannot change a cell's threshold. The gates take the smallest size
-that the flow's don't-use list leaves to repair, which bars the ``xp`` sizes, and the
-flip-flop is the design's scan flop. Like every scan flop it has no reset, and a used
-spare can later be put on a chain with metal alone.
+metal-only change cannot change a cell's threshold. The gates are of x1 and x2 drive
+and the buffer is a BUFx4f, so that a spare can drive the route to its loads, and the
+``xp`` sizes are barred by the flow's don't-use list. The flip-flop is the design's scan
+flop, and like every scan flop it has no reset. A used spare flip-flop stays off the
+scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -536,11 +537,12 @@ the nearest point of its cell's rows with room for it, and a cell with less than
 quarter of its area in rows gets no cluster. Four cells under the map get none and the
 two beside the count macros are moved west of them.
 
-A cluster is two rows of cells, 4.0 um long at most, centred on its point. From any
-point of a zone cell to its middle is at most half the cell's width plus half its
-height (Manhattan distance), and a spare of each type lies within 2.0 um across and
-0.27 um up of the middle. The figures below are those of the placed layout of the
-current netlist, with the distance measured over the rows.
+A cluster is placed as two rows of cells about 4 um long, centred on its point, and
+legalization spreads some over up to four rows and 4.8 um. From any point of a zone
+cell to its middle is at most half the cell's width plus half its height (Manhattan
+distance), and a spare of each type lies within about 2.0 um across and 0.27 um up of
+the middle. The table gives the zones' cells and the farthest row point of each from its
+cluster.
 
 .. list-table::
    :header-rows: 1
@@ -577,59 +579,67 @@ current netlist, with the distance measured over the rows.
      - 20
      - 24.2, beside the map, whose cells have no cluster
 
-The planned bound is 24.2 + 2.0 + 0.27 = 26.5 um from any logic cell to the nearest
-spare of each type, and the plan allows 30 um, which leaves 3.5 um for legalization.
-On the placed layout the largest distance, between cell centres, is 23.7 to 25.0 um
-by type, and on the layout after the clock stage at most 25.7 um.
+The planned bound is 24.2 + 2.0 + 0.27 = 26.5 um of Manhattan distance from any logic
+cell to the nearest spare of each type, and the plan allows 30 um, which leaves 3.5 um
+for legalization. ``scripts/check_spares`` measures it between cell centres on the
+placed layout in CI and on the final one in the own checks. On the final layout of run
+r23 it gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 14 16 22 48
 
    * - Type
-     - Cells
-     - Largest distance, placed (um)
-     - Mean distance, placed (um)
+     - Spares
+     - Largest distance (um)
+     - Logic cell farthest from a spare of the type
    * - inv
      - 140
-     - 24.2
-     - 11.2
+     - 25.0
+     - a hold cell west of the map (278.5, 99.0)
    * - buf
      - 70
-     - 23.9
-     - 11.3
+     - 24.0
+     - a cell of the central band (186.3, 111.1)
    * - nand
      - 140
-     - 23.8
-     - 11.1
+     - 24.4
+     - a hold cell west of the map
    * - nor
      - 140
      - 23.7
-     - 11.1
+     - a hold cell west of the map
    * - aoi
      - 70
-     - 25.0
-     - 11.4
+     - 25.7
+     - a hold cell west of the map
    * - oai
      - 70
-     - 24.5
-     - 11.3
+     - 25.3
+     - a hold cell west of the map
    * - xor
      - 70
-     - 24.1
-     - 11.3
+     - 24.7
+     - a hold cell west of the map
    * - xnor
      - 70
      - 23.9
-     - 11.2
+     - a cell of the central band (137.7, 87.6)
    * - flop
      - 70
-     - 23.8
-     - 11.3
-   * - tie
-     - 70
-     - 23.7
-     - 11.3
+     - 23.9
+     - a cell of the central band (138.8, 87.6)
+
+The cells farthest from a spare are those beside the map, where the grid cells under
+the macro have no cluster. Types held once in a cluster (buffer, AOI, OAI, XOR, XNOR and
+the flip-flop) give a second spare of the type only in the next cluster, about 45 um
+away at worst.
+
+A spare gate adds its own delay, its route and the load on the driver that it takes, 38
+to 50 ps at SS for a NAND2 15 um away, OCV included. A path takes a spare gate only with
+about 50 ps of setup slack at SS for each gate. The least-loaded choice of the load
+unit, the select and the macro reads into the load unit have less, so a change there
+needs a new base (Design review chapter, row S-2).
 
 Placement and ties
 ~~~~~~~~~~~~~~~~~~
@@ -637,14 +647,13 @@ Placement and ties
 The place stage adds the spares after timing-driven global placement
 (``flow/spares.tcl``), at their grid points. The stage's detailed placement legalizes
 them with the other cells, and they are then fixed, so that no later legalization moves
-them. Legalization moved them by 0.16 um on average and by 1.08 um at most.
+them. Legalization moved them by 0.16 um on average and by 1.08 um at most (run r23).
 
 Each cluster's tie cell drives ``spare_<i>_low``, which ties every input of the cluster
 low, the flip-flop's D, SI and SE included, 26 pins in all. Every output is left open.
 The gates, the tie cells and the tie nets are marked dont_touch in the database, which
 keeps them through every later stage, so repair neither removes, resizes nor buffers
-them. The repair reports the 70 tie nets as left as they are (RSZ-9918). The
-flip-flops are not marked, because the clock stage moves their clock pins onto the
+them. The flip-flops are not marked, because the clock stage moves their clock pins onto the
 tree, and a dont_touch cell refuses that. They lie on no timing path, with D held
 constant and QN open, and repair leaves them as they were placed.
 
@@ -660,11 +669,9 @@ registers around it. Where most registers of its grid cell are ``cfg_clk`` regis
 takes the ``cfg_clk`` net behind the test clock mux, and everywhere else the
 ``core_clk`` port net. Three clusters beside the control registers take ``cfg_clk``.
 The clock stage then hangs each spare flip-flop below the tap of its region like every
-other register, so a spare that is put to use changes no clock net. After the clock
-stage the spares sit 311.7 to 359.6 ps after the ``core_clk`` port at SS, inside the
-register window. After routing, both clocks meet the 60 ps skew limit at every corner
-and in both modes with the spares on the tree (``core_clk`` 53.8 ps and ``cfg_clk``
-27.9 ps at SS).
+other register, so a spare that is put to use changes no clock net. After routing, both
+clocks meet the 60 ps skew limit at every corner and in both modes with the spares on the
+tree (``core_clk`` 53.9 ps and ``cfg_clk`` 27.7 ps at SS, run r23).
 
 The spare flip-flops are on no scan chain, so the chains hold the functional scan flops
 alone, as stated in the Integration chapter, section Test. ``scripts/scan_chains``
@@ -672,6 +679,89 @@ passes the flip-flops named ``spare_<i>_flop`` as off the chains and fails on an
 scan flop that is on no chain, or on a spare that a chain reaches. The floorplan targets
 check passes them in the same way. Equivalence with the RTL needs no setting for the
 spares, since nothing reads them.
+
+Hold repair
+-----------
+
+Hold is repaired where the routes that it depends on exist: on global routes in the route
+stage, and on the extracted layout in each ECO round, at SS and FF with a margin of 5 ps.
+The ECO rounds keep their setup margin of 15 ps through it. The clock stage repairs setup
+alone on placement estimates, and its setup repair still pads the hold ends that the tree
+leaves short (tools/README.rst, section Log excerpts).
+
+A repair round pads the layout that it sees, and no later round takes a delay cell out when
+the layout around it has changed. Up to release 1.2 the completion inputs kept 75 ps (SS)
+of hold delay on the ``cpl_valid`` port net so (run r19). The last ECO round therefore ends
+with a removal step (``flow/remove_hold_cells.tcl``). Every delay cell of hold repair is a
+candidate unless it is on the clock network, drives a port or is dont_touch. Hold is judged
+on the extracted wires, with the cell and its two wires set to zero delay, in both modes at
+both corners. A cell goes if every hold path through it keeps 10 ps, the repair's 5 ps and
+5 ps for the difference between this reading and the sign-off's, since a trial at 5 ps read
+-0.3 ps at the sign-off in the shift mode at FF. Cells are taken largest surplus first, in
+batches that reach no endpoint in common, each batch timed with every cell taken so far. The
+cells are then removed, and one is put back where its driver's setup slack at SS falls below
+15 ps (or drops where it was already below) or a slew, capacitance or fanout limit breaks.
+The round then repairs slews once more, legalizes and routes the changed nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage (run r23)
+     - Hold cells added
+     - Removed
+     - In the layout after
+   * - clock, by its setup repair
+     - 643
+     -
+     - 643
+   * - route, on global routes
+     - 5,932
+     -
+     - 6,575
+   * - ECO round 1
+     - 754
+     -
+     - 7,329
+   * - ECO round 2
+     - 5
+     -
+     - 7,334
+   * - ECO round 3, then the removal step
+     - 1
+     - 3,219
+     - 4,116
+
+Of 7,306 candidates 5,357 had a surplus, 3,219 were removed and 15 put back, in 60 s. The
+layout of run r21 had 6,350 hold cells.
+
+The ``cpl_valid`` paths keep their three cells on the port net, 73.8 ps at SS and 31.6 ps at
+FF. Read one corner a session with the flow's extraction, ``cpl_valid`` has 20.0 ps of hold
+slack at FF after the step, so the smallest of the three (9.3 ps at FF) would leave it under
+the step's 10 ps. The step took the delay cell behind the port buffer on the select of bit 2
+instead, which was the path of least hold before (29.6 ps). That leaves the port buffer one
+more load, and the worst ``cpl_valid`` setup path at SS went from +12.5 to +9.7 ps in the
+same reading. The sign-off of run r23 reads these paths at +20.4 ps (setup, SS) and
+18.0 ps (hold, FF), against +23.0 and 20.5 ps on the layout of release 1.1 (run r21). A trial
+on the same layout that ranked the candidates by the setup slack through them kept the port
+net's cells as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``cpl_valid`` paths (ps)
+     - Before the step
+     - After the step
+     - Sign-off
+   * - hold at FF
+     - 29.6
+     - 20.0
+     - 18.0
+   * - setup at SS
+     - +12.5
+     - +9.7
+     - +20.4
 
 Budgets
 -------
