@@ -264,6 +264,103 @@ Release 1.2 change. ``make eco-handoff`` collects its hand-off set in
 The abstract trial and the trial reading of the hand-off SDC ran on the 1.2 set with
 the results of release 1.1 (run r22).
 
+Release 1.3
+-----------
+
+Release 1.3 is the block implemented again, with the function of release 1.2 and spare
+cells, so every cell, net and wire may have moved, and the chip team replaces the whole
+hand-off set. The boot step of release 1.2 stays: software writes the map rows that it
+uses and then sets ``CONTROL.enable`` (section Resets). The set gains the list of spare
+cells (section Spare cells). ``make handoff-compare`` compared it with release 1.2's set,
+built from commit 906d3de in a folder of its own (run r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - View
+     - Difference from release 1.2
+     - At the chip
+   * - abstract (LEF)
+     - the same size and the same 310 pins on the same edges and layers, but 294 pins
+       moved along their edge, the decision pins by up to 46.5 um, ``scan_out`` and
+       ``scan_en`` by up to 27.0 um and the others by at most 7.1 um, since the pin stage
+       places each group within its range from the new netlist. The obstructions follow
+       the pins' ways in (35,704 rectangles against 31,963)
+     - replace, and route the block's nets to the new pin places
+   * - timing models
+     - the same 556 arcs and 320 pins at every corner, none added or removed. 538 arcs at
+       SS and 532 at TT and FF moved by more than the comparison's 1 ps, every one of
+       them with other table indices, and 290 pin capacitances changed
+     - replace, and time every port again
+   * - netlists for timing and LVS
+     - 7,610 instances added, 9,154 removed and 44,887 with another master, the spares
+       among the added
+     - replace
+   * - GDS, DEF, database, SPEF
+     - a new layout
+     - replace
+   * - SDC
+     - the reference pins as chosen on the new layout
+     - replace
+   * - spare cell list
+     - new
+     - keep for metal-only changes
+
+The arcs that moved by more than 1 ps, by port group, with the range of the change at SS
+(a positive change is later, or a larger requirement). Every group's tables have other
+indices, so a change is read at indices of different loads or slews and overstates the
+difference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 36
+
+   * - Ports
+     - Arc
+     - Arcs
+     - Change at SS (ps)
+   * - ``hdr_data``, ``hdr_valid``
+     - setup, hold
+     - 218
+     - setup -69.1 to +66.7, hold -51.1 to +60.8
+   * - ``hdr_ready``
+     - clock to output
+     - 2
+     - +79.4
+   * - ``cpl_data``, ``cpl_valid``
+     - setup, hold
+     - 34
+     - setup -93.1 to +67.1, hold -56.1 to +87.4
+   * - ``dec_data``, ``dec_valid``
+     - clock to output
+     - 66
+     - -201.3 to +65.7
+   * - ``s_axi_*`` inputs
+     - setup, hold
+     - 124
+     - setup -62.4 to +71.7, hold -64.2 to +59.4
+   * - ``s_axi_*`` outputs
+     - clock to output
+     - 80
+     - -43.0 to +119.0
+   * - ``scan_in``
+     - setup, hold
+     - 16
+     - setup -78.9 to +44.0, hold -48.4 to +71.2
+   * - ``cfg_phase``
+     - clock to output
+     - 2
+     - +18.2 to +18.7
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - setup
+     - 2
+     - -91.6 and -88.9
+   * - ``core_clk``
+     - clock tree path, pulse width, period
+     - 4
+     - -5.3 to +10.0
+
 Pins
 ----
 

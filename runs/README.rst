@@ -257,3 +257,13 @@ out the macros (24,496 um2).
      - none (seven nets routed again)
      - 0
      - 16,161
+   * - r23
+     - release 1.3
+     - new base with spare cells and the removal of surplus hold cells, GDS, whole sign-off,
+       release run, hand-off, comparison with release 1.2's set, abstract trial, hand-off SDC
+       reading
+     - +20.4 / 0 (sign-off)
+     - +3.5 (sign-off, shift mode)
+     - none
+     - 0
+     - 16,084

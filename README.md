@@ -7,56 +7,61 @@ worker, sends a first packet that misses to the least-loaded worker of its group
 decision exactly six cycles later. The block is flat on ASAP7 at 1.45 GHz, with 19 SRAM macros and
 an AXI4-Lite control port at half the core clock.
 
-![floorplan of release 1.2: table macros by way and bank, count and map macros, placement regions dashed, cells by unit, clock trunk in red](doc/layout.png)
+![floorplan of release 1.3: table macros by way and bank, count and map macros, placement regions dashed, cells by unit, clock trunk in red, spare-cell clusters in magenta](doc/layout.png)
 
-**Release 1.2 is signed off.** It is release 1.1's routed layout with one functional change made
-as an ECO: `CONTROL.enable` resets to 0, so the block takes no header until software has written
-the map and set the bit (doc/eco.rst). On a clean checkout of commit 5dbafce (run r22),
-`make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1's layout byte for byte and gave
-`SIGNOFF PASS` again, and `make eco-signoff SIGNOFF_FLAGS=--record` built the ECO's layout on that
-database and gave `SIGNOFF PASS` with all 29 checks of the sign-off command, `frozen`, `equiv` and
-`rtl` among them. All seven of the project's own checks pass on both layouts, the
-manufacturability report clean, and both make targets exit 0. The ECO's release run
-(`--release`), the hand-off sets of both layouts, the abstract trial, the reading of the hand-off
-SDC and the comparison of the two sets ran on the same build (runs/r22_release.rst,
-RELEASE.rst). Releases 1.0 and 1.1 (runs r17 and r21) stay as recorded. The picture shows the
-floorplan of the release 1.2 layout, drawn by `make readme-picture` from its final DEF.
+**Release 1.3 is signed off.** It is a new base: the block implemented again from an RTL that
+holds release 1.2's change (`CONTROL.enable` resets to 0), with 70 clusters of spare cells in the
+layout for metal-only changes, the RTL's assertions qualified by their resets so that every bench
+run also passes in the simulator, and a step that takes out the hold delay that the routed layout
+does not need. On a clean checkout of commit 3337e52 with `build/` empty (run r23),
+`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` with all 28 applicable checks of the
+sign-off command, all eight of the project's own checks passed, the manufacturability report
+clean, and the target exited 0. The release run (`--release`), the hand-off set, its comparison
+with release 1.2's, the abstract trial and the reading of the hand-off SDC ran on the same build
+(runs/r23_release.rst, RELEASE.rst). The picture is drawn by `make readme-picture` from the 1.3
+layout's final DEF.
+
+Releases 1.1 and 1.2 are built from commit 906d3de: there `make signoff` builds and signs off
+release 1.1, and `make eco-signoff` then builds release 1.2 on its database and signs it off (runs
+r21 and r22). Rebuilt there in run r23 (`make handoff`, `make eco-handoff`), both routed DEFs are byte
+for byte those signed off.
 
 ## Targets and results
 
-Every figure is from run r22, on commit 5dbafce, for the release 1.2 layout, and the sign-off
-figures of both layouts are recorded in `runs/signoff.csv`. The release 1.1 layout of the same run
-gives the same figures but for the synthesized cells (73,576), shift setup (+3,023.9 ps at SS),
-power (146.6 mW) and wire length (995,005 um).
+Every figure is from run r23, on commit 3337e52, and the sign-off figures are recorded in
+`runs/signoff.csv`. Figures in brackets are release 1.1's (run r21).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +13.1 ps (`u_lookup.engine_bank[0]` to a table macro's `addr_in[0]`), completion inputs +23.0 ps (read in r21; the ECO left those paths as they were) | sign-off slack |
-| hold at FF (and SS, TT) | WNS >= 0 | +7.6 ps | sign-off slack |
-| cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +3.0 ns | sign-off slack |
-| core_clk insertion / skew, both modes | 380 / 60 ps | 355.5 / 54.4 ps at SS, 211.8 / 41.0 at FF | clock_report |
-| cfg_clk insertion / skew | 450 / 60 ps | 351.9 / 22.1 ps at SS | clock_report |
-| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 22.6 ps | sign-off clocks, electrical, sdc |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +20.4 ps (+13.1), `cpl_valid` to `u_load.arrival_data[3]`; table macro addresses +26.6 ps (+13.1) | sign-off slack |
+| hold at FF (and SS, TT) | WNS >= 0 | +3.5 ps in the shift mode, +6.3 ps functional (+7.6) | sign-off slack |
+| cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +430 ps | sign-off slack |
+| core_clk insertion / skew, both modes | 380 / 60 ps | 364.2 / 53.9 ps at SS, 215.2 / 39.9 at FF | clock_report |
+| cfg_clk insertion / skew | 450 / 60 ps | 356.6 / 27.7 ps at SS | clock_report |
+| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 19.4 ps | sign-off clocks, electrical, sdc |
 | header rate, sustained workload | at least 1.0 | 1.0000 | bench |
 | decision latency | at most 8 cycles | 6 cycles | bench |
-| static IR drop | 3% per rail | 1.75% VDD, 1.72% VSS (estimate, typical-only SRAM views) | sign-off ir |
+| static IR drop | 3% per rail | 1.76% VDD, 1.72% VSS (estimate, typical-only SRAM views) | sign-off ir |
 | router violations, DRC, LVS | 0, clean | 0, pass, pass | sign-off routing, drc, lvs |
 | RTL comparison, equivalence | equal | pass (161 of 80,358 points on random cycles), two proofs pass | sign-off rtl, equiv; equivalence |
-| clock trunks on M6 and M7 only | all trunk wire | 6,323 um on M6, 13,595 um on M7, none below | check_manufacturability |
-| pin-dense cells padded, every fourth M7 track empty | clean | 26,226 cells padded, 1,232 tracks empty | check_manufacturability |
-| SLVT share | at most 25% | 4.3% | vt-share |
-| cells (synthesized) | about 80,000 | 73,047 (the 1.2 RTL; the layout keeps 1.1's cells, one added and two removed) | sign-off size |
+| clock trunks on M6 and M7 only | all trunk wire | 7,143 um on M6, 14,153 um on M7, none below | check_manufacturability |
+| pin-dense cells padded, every fourth M7 track empty | clean | 26,413 cells padded (210 of them spares), 1,232 tracks empty | check_manufacturability |
+| spare cells | 70 clusters, every type within 30 um of every logic cell | 70 clusters, 910 cells, largest distance 23.7 to 25.7 um by type | check_spares |
+| SLVT share | at most 25% | 5.3% | vt-share |
+| cells (synthesized) | about 80,000 | 73,047 | sign-off size |
 | outline, starting utilization | 62% at 1.6:1, die at most 62,647 um2 | 62.0%, core 310.932 x 194.400 um, die 62,646.9 um2 | floorplan, check_floorplan, sign-off goals |
-| scan shift, four-state run | all chains, no unknown control output | 7 chains of 3,629 and one of 417, pass | scan-sim, four-state |
+| scan shift, four-state run | all chains, no unknown control output | 7 chains of 3,629 and one of 417, 70 spare flops on none, pass | scan-sim, four-state |
+| bench runs in the simulator | all runs, assertions on | 12 of 12 | bench-sim |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100%, 99.7% | sign-off coverage |
-| power at the workload | | 146.5 mW (116.7 mW in the macros) | sign-off power |
-| ECO: cells added, removed, resized, moved; nets routed again | the patch alone | 1, 2, 0, 0; 9 | sign-off frozen |
+| power at the workload | | 146.8 mW (146.5), 116.7 mW in the macros | sign-off power |
+| hold cells | only where needed | 4,116 (6,350), 3,219 taken out by the removal step | flow |
 
 The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on the
 typical-only views of the SRAM macros, and so are estimates where those views carry them. The
-sign-off's DRC deck ran on 128 of the die's 640 windows of each layout, the same draw for both,
-and a second draw (`--seed 2`) passed on each layout (runs r21 and r22).
+sign-off's DRC deck ran on 128 of the die's 640 windows, and no second draw was run on this layout. The routed DEF has SHA-256
+`e93ed999af9ec5d8bbfa5bbe63d48244446d6db72957c9d6d965dc916e9e81be`, which the ECO rules of the
+next change check of their start.
 
 ## Hand-off
 
@@ -64,36 +69,48 @@ and a second draw (`--seed 2`) passed on each layout (runs r21 and r22).
 the GDS, the abstract LEF with every signal pin open to the edge and every fourth M7 track open,
 timing models at SS, TT and FF, a netlist for timing and one with fill, taps and supplies for LVS
 at the chip, the SPEF, the SDC of both modes (with the port budgets' reference pins written out,
-so that they read alone) and a manifest with each file's size and the commit.
-`make abstract-trial` routes the abstract in a wrapper die as a chip router would (no violation,
-crossing nets on the reserved tracks), and `make handoff-sdc` reads the netlist, SPEF and SDC alone
-as the chip's timer would (runs r18 and r21). The integration notes (doc/integration.rst) give the
-pins, the reserved tracks, the grid's feed points, the clock insertion the chip must balance
-against, the resets, the scan chains and the timing models' caveats. The models were compared with
-the block's own timing at SS and FF (runs r15, r17 and r21).
+so that they read alone), the list of spare cells and a manifest with each file's size and the
+commit. `make abstract-trial` routes the abstract in a wrapper die as a chip router would, and
+`make handoff-sdc` reads the netlist, SPEF and SDC alone as the chip's timer would (runs r18, r21
+and r23). The integration notes (doc/integration.rst) give the pins, the reserved tracks, the
+grid's feed points, the clock insertion the chip must balance against, the resets and the boot
+sequence, the scan chains, the spare cells and the timing models' caveats.
 
-`make eco-handoff` builds the same set for release 1.2 in `build/eco/handoff/`, and
-`make handoff-compare` compares it with release 1.1's (run r22): the abstract is unchanged, the
-timing models keep every arc (one AXI setup arc is 1.3 ps later at SS, through coupling to the
-nets routed again), and the netlist differs by exactly the ECO's cells and nets. The abstract
-trial and the hand-off SDC reading ran on the 1.2 set with the results of 1.1. doc/integration.rst,
-section Release 1.2, lists what the chip team replaces, and the boot sequence must now set
-`CONTROL.enable` after writing the map.
+`make handoff-compare` against release 1.2's set, built from commit 906d3de in a folder of its
+own (run r23), keeps every timing-model arc at every corner, but 294 of the 310 pins moved along
+their edges (the decision pins by up to 46.5 um), because the pin stage places each group from the
+new netlist. Every cell may have moved, so the chip team replaces the whole set and routes to the
+new pin places (doc/integration.rst, section Release 1.3); the boot step of release 1.2 stays.
 
 ## Closed and open
 
-Closed: function (bench, mutants, coverage, gate simulation), the RTL comparison and the
-equivalence proofs, crossings, setup and hold in both modes at SS, TT and FF, clock insertion and
-skew, port budgets, electrical limits, placement, grid connectivity, static IR drop, routing, DRC,
-LVS, the scan shift through all eight chains and the four-state run on the routed netlist, the
-floorplan targets, and the three manufacturability rules, on both the release 1.1 and the
-release 1.2 layouts, and the ECO's frozen items. `signoff/pending` is empty.
+Closed: function (bench, mutants, coverage, gate simulation, every bench run in the simulator),
+the RTL comparison and the equivalence proofs, crossings, setup and hold in both modes at SS, TT
+and FF, clock insertion and skew, port budgets, electrical limits, placement, grid connectivity,
+static IR drop, routing, DRC, LVS, the scan shift through all eight chains and the four-state run
+on the routed netlist, the floorplan targets, the spare cells against their plan and the three
+manufacturability rules. `signoff/pending` is empty.
 
 Left as they are, and written down:
 
-- the completion inputs keep 75 ps of hold delay (at SS) on the `cpl_valid` port net that the
-  final layout does not need (20.5 ps of hold slack at FF), since no step of the flow removes a
-  delay cell that an earlier round added (run r19)
+- the `cpl_valid` port net keeps its three hold cells (73.8 ps at SS). In the removal step's
+  own reading, which loads both corners, the smallest would take the completion inputs under its
+  10 ps of hold at FF (12.2 ps less 9.3), while one corner a session reads 20.0 ps there. The step
+  took a cell behind the port buffer instead, and the worst completion setup path is 2.6 ps below
+  release 1.1's (+20.4 against +23.0 ps, run r23)
+- hold at FF is 3.5 ps in the shift mode (7.6 in release 1.1), at the map macro's write data:
+  the removal step keeps 10 ps in the flow's reading, and the sign-off reads macro inputs lower
+  (run r23)
+- the clock stage no longer calls hold repair, but its setup repair still pads 643 hold ends of
+  its own accord (tools/README.rst, run r23)
+- spares: a path takes a spare gate only with about 50 ps of setup slack at SS, so the load
+  unit's least-loaded choice, the select and the macro reads cannot take one; a second spare of a
+  type held once a cluster is up to about 45 um away; the `core_clk` registers beside the
+  register block have their nearest `core_clk` spare flop up to 37 um away; the mix has no delay
+  cell; the check and the list do not yet know used spares (Design review chapter, rows S-1 to S-9)
+- a reset pin that is unknown at time 0 passes the synchronizer as released, so the domain reset
+  reads 0 for one edge before the pins are known and the assertions fire there; the testbench and
+  the four-state run drive both pins low from time 0
 - held trunks keep their double spacing but for 5.0 um of other wire on the next track, mostly
   at wire ends, a rule of the project's own (runs r16, r17)
 - the timing models come within 1.7 ps of the block at the outputs and 2.3 ps at the input holds,
@@ -101,31 +118,24 @@ Left as they are, and written down:
   derates (runs r15, r17 and r21)
 - the hand-off SDC names fixed reference pins for the port budgets, chosen on the flow's SPEF, and
   its port slacks differ from those of the block's own constraints by up to 0.4 ps in the
-  functional mode and 2.3 ps in the shift mode (run r21, doc/integration.rst, section Constraints)
+  functional mode and 2.3 ps in the shift mode on release 1.1 (run r21, doc/integration.rst,
+  section Constraints)
 - the second reader of the sign-off's RTL comparison still refuses the RTL (return statements,
   imports in module headers, named properties, unpacked ports and assignment patterns; a trial
   copy with those rewritten stopped on an internal error of the reader), while the first reader
   takes it and the check passes
-- in the simulator the `registers` run, the only run tried there in run r20, ends with its pass
-  line, but the RTL's concurrent assertions fire on unknown values from the start and the
-  simulator exits 1. The sign-off runs the testbench in Verilator, where every run passes
 - OpenROAD's own router, tried on the abstract beside the team's, counts no capacity on the
   reserved M7 tracks over the block and routes the crossing nets round it (run r18)
 - four mutants survive, three of the first draw and one of the control draw; each changes a port
   only where the specification leaves its value free, as doc/verification.rst sets out (run r20),
-  and a fifth was proved equivalent by the sign-off. The ECO's configuration draws the same
-  mutants from the 1.2 RTL with the same verdicts (run r22)
-- the ECO stage has no timing repair of its own. It times the paths through its new cells against
-  the flow's margins and stops if one falls within them, which none did. It reads the new hold path
-  at +6.75 ps, 4 ps below the sign-off's reading of one corner a session (+10.5 ps), because it
-  loads both corners at once (run r22)
-- the new cell shortened the hold path into the `enable` register from +45.4 to +10.5 ps at FF,
-  while the design's worst hold path stays +7.6 ps (run r22)
+  and a fifth was proved equivalent by the sign-off (run r23)
+- the ECO stage has no timing repair of its own; it times the paths through its new cells against
+  the flow's margins and stops if one falls within them. It reads hold in a session of both
+  corners, which read one ECO path 4 ps below the sign-off's reading (run r22)
 - the comparison of hand-off sets reads the abstract, the timing models and the netlist for
-  timing, not the DEF, SPEF, SDC or GDS, so a net routed again with the same pins does not show
-  there; the ECO stage's own list and the sign-off's frozen check give those
-- the bench figures of the release 1.1 layout moved with the testbench, which now writes the map
-  and sets `enable` in every run: 16,907 workload cycles for 16,911 and 146.6 mW for 146.5 (run r22)
+  timing, not the DEF, SPEF, SDC or GDS
+- the abstract's pins moved from release 1.2's places, by up to 46.5 um for the decision pins,
+  since the pin stage places them from the netlist; the chip routes to the new places (run r23)
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
@@ -137,11 +147,11 @@ The tests run with
 
     make ci
 
-which runs the sign-off command's lock, design, bench and mutant checks for the block's
-configuration and for the ECO's, the flow at full size through detailed routing, the routed result
-against `signoff/pending`, the ECO stage on the routed database, the early sign-off on the placed
-layout, the floorplan targets and equivalence of the routed netlist with the RTL, and closes with a
-line `N passed, N failed`.
+which runs the sign-off command's lock, design, bench and mutant checks, every bench run in the
+simulator in four states with assertions on, the flow at full size through detailed routing, the
+routed result against `signoff/pending`, the early sign-off on the placed layout, the floorplan
+targets and the spare cells on the placed layout, and equivalence of the routed netlist with the
+RTL, and closes with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -153,10 +163,8 @@ line `N passed, N failed`.
 | `make handoff-sdc` | a trial reading of the hand-off netlist, SPEF and SDC alone at SS and FF, against the block's own constraints (outside CI) |
 | `make handoff-compare` | the differences between two hand-off sets (`OLD_HANDOFF`, `NEW_HANDOFF`) in abstract, timing models and netlist, held to the ECO's list of changes in `ECO_CHANGES` if it is given |
 | `make bench` | the testbench's twelve runs through the sign-off command |
-| `make eco-rtl`, `make eco-bench`, `make eco-function` | the release 1.2 RTL (the patch in `eco/` on a copy of `rtl/`), and the bench and function checks of the ECO's configuration |
-| `make eco-layout`, `make eco-signoff` | the ECO stage on release 1.1's routed database, to GDS, and its whole sign-off with the project's own checks |
-| `make eco-handoff`, `make eco-abstract-trial`, `make eco-handoff-sdc` | the hand-off set of release 1.2 and its trials (outside CI) |
-| `make eco-bench-release` | the ECO's runs on release 1.1's RTL, which must fail the power-up run |
+| `make bench-sim` | the same twelve runs in the simulator, in four states with the RTL's assertions on |
+| `make eco-rtl`, `make eco-layout`, `make eco-signoff`, `make eco-handoff` | a functional ECO on the released routed database, for the next change: its patch in `eco/` on a copy of `rtl/`, the ECO stage to GDS, its sign-off and hand-off set. They stop until a change brings its patch and configuration (doc/eco.rst) |
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
 | `make clock-report`, `make check-manufacturability` | insertion and skew at every corner and mode, and the yield rules |
@@ -181,8 +189,7 @@ result and is never committed.
 | `flow/` | layout stages (floorplan, pins, power grid, rules, scan, placement, clock, route, ECO) |
 | `tools/` | the tool layer: make include, synthesis script, hooks, versions |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration of the block and of the ECO, the locked limits, open items |
-| `eco/` | the release 1.2 RTL change as a patch |
+| `signoff/` | sign-off configuration of the block, the locked limits of the block and of an ECO, open items |
 | `doc/` | the specification as a reference manual, with the review table |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | inputs the project wrote for its tests |
