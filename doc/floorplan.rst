@@ -736,10 +736,11 @@ Of 7,306 candidates 5,357 had a surplus, 3,219 were removed and 15 put back, in 
 layout of run r21 had 6,350 hold cells.
 
 The ``cpl_valid`` paths keep their three cells on the port net, 73.8 ps at SS and 31.6 ps at
-FF. Read one corner a session with the flow's extraction, ``cpl_valid`` has 20.0 ps of hold
-slack at FF after the step, so the smallest of the three (9.3 ps at FF) would leave it under
-the step's 10 ps. The step took the delay cell behind the port buffer on the select of bit 2
-instead, which was the path of least hold before (29.6 ps). That leaves the port buffer one
+FF. The step's own reading, with both corners in one session, leaves ``cpl_valid`` 12.2 ps of
+hold at FF after its removals, so even the smallest of the three (9.3 ps at FF) would take it
+under the step's 10 ps. Read one corner a session with the flow's extraction, the same paths
+keep 20.0 ps. The step took the delay cell behind the port buffer on the select of bit 2,
+which was the path of least hold before (29.6 ps in that reading). That leaves the port buffer one
 more load, and the worst ``cpl_valid`` setup path at SS went from +12.5 to +9.7 ps in the
 same reading. The sign-off of run r23 reads these paths at +20.4 ps (setup, SS) and
 18.0 ps (hold, FF), against +23.0 and 20.5 ps on the layout of release 1.1 (run r21). A trial
