@@ -217,6 +217,15 @@ nets over the block on the reserved tracks 984, 1972, 2960 and 3940::
     trial: 0 router violations
     trial: 316 of 316 nets reach every pin
 
+``make handoff-sdc`` read the hand-off netlist, SPEF and SDC alone at SS and FF in both modes
+with no warning or error, and refused the unknown port and the block's own SDC. The port slacks
+of the hand-off SDC differ from those of the block's constraints by at most 0.7 ps in the
+functional mode and 3.2 ps in the shift mode::
+
+    warnings and errors in reading the hand-off set: 0
+    func   setup  cpl_valid           15.6      15.3       0.3
+    shift  setup  hdr_valid         3233.4    3236.6      -3.2
+
 Not run
 -------
 

@@ -117,9 +117,9 @@ Left as they are, and written down:
   on the optimistic side at the AXI port, and must be read with propagated clocks and the chip's
   derates (runs r15, r17 and r21)
 - the hand-off SDC names fixed reference pins for the port budgets, chosen on the flow's SPEF, and
-  its port slacks differ from those of the block's own constraints by up to 0.4 ps in the
-  functional mode and 2.3 ps in the shift mode on release 1.1 (run r21, doc/integration.rst,
-  section Constraints)
+  its port slacks differ from those of the block's own constraints by up to 0.7 ps in the
+  functional mode and 3.2 ps in the shift mode (run r23, doc/integration.rst, section
+  Constraints)
 - the second reader of the sign-off's RTL comparison still refuses the RTL (return statements,
   imports in module headers, named properties, unpacked ports and assignment patterns; a trial
   copy with those rewritten stopped on an internal error of the reader), while the first reader
