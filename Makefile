@@ -56,7 +56,7 @@ placed: $(FLOW_DIR)/5_place.def
 # run_flow_stage NAME,INPUT[,CORNERS]
 run_flow_stage = @mkdir -p $(FLOW_DIR) && \
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) SDC_FILE=$(SDC_FUNC) CORE_SIZE="$(CORE_SIZE)" CORNERS="$(3)" \
-	$(call run_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
+	PIN_PLACES="$(PIN_PLACES)" $(call run_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 
 $(FLOW_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
@@ -64,8 +64,12 @@ $(FLOW_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_flow_stage,floorplan,$(LAYOUT_NETLIST))
 
+# pins in um, kept from release 1.2 (flow/pin_places.txt, written by scripts/pin_places from its
+# routed DEF); an empty PIN_PLACES lets the pin stage place them again
+PIN_PLACES = flow/pin_places.txt
+
 $(FLOW_DIR)/pins.stamp: $(FLOW_DIR)/floorplan.stamp FORCE
-	@scripts/content_stamp $@ -- $< flow/pins.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ "$(PIN_PLACES)" -- $< flow/pins.tcl $(PIN_PLACES) $(STAGE_COMMON)
 $(FLOW_DIR)/2_pins.odb: $(FLOW_DIR)/pins.stamp $(FLOW_DIR)/1_floorplan.odb
 	$(call run_flow_stage,pins,$(FLOW_DIR)/1_floorplan.odb)
 

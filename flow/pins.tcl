@@ -73,6 +73,28 @@ set south_ports [concat [ports_like scan_*] core_rst_n cfg_rst_n cfg_phase]
 set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {0.25 * $die_x1}]-[expr {0.75 * $die_x1}]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4
+# from release 1.3 on the pins stay where release 1.2 had them, since the chip routes to them: with a
+# table of pin places (PIN_PLACES) each signal pin is placed from it, and the pin placer under the
+# constraints above runs only without one
+set places [expr {[info exists ::env(PIN_PLACES)] ? $::env(PIN_PLACES) : ""}]
+if {$places eq ""} {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4
+} else {
+  set listed {}
+  set handle [open $places]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} { error "pins: $places names $name, which is no port" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set listed $name 1
+  }
+  close $handle
+  foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+    if {![dict exists $listed [$term getName]]} { error "pins: $places has no place for [$term getName]" }
+  }
+  puts "pins: [dict size $listed] pins placed from $places"
+}
 
 save_stage
