@@ -41,7 +41,7 @@ eco-function: $(ECO_DESIGN)
 
 # the ECO's layout starts from the release's final routed database, which must be the one that was
 # signed off: its DEF has this checksum
-ECO_START_DEF_SHA256 = e93ed999af9ec5d8bbfa5bbe63d48244446d6db72957c9d6d965dc916e9e81be
+ECO_START_DEF_SHA256 = 7253711b91585e09aa41c4ec5e0e46b54f3a91cf8068c0ca644a9b593c5376c5
 ECO_START_DB = $(FLOW_DIR)/8_eco$(ECO_ROUNDS).odb
 ECO_START_DEF = $(BUILD)/final/lemur_rpd.def
 ECO_SYNTH_DIR = $(ECO_DIR)/synth

@@ -245,6 +245,14 @@ the pin placer, the flag, group, tag and reserved bits went to the west edge's
 corners, 90 um from the accept register, in an order that followed the netlist's names
 (run r14). The positions are listed in the Integration chapter, section Pins.
 
+From release 1.3 the pins stay where release 1.2 has them, because the chip routes to
+them. ``scripts/pin_places`` wrote each signal pin's layer, centre and size from release
+1.2's routed DEF into ``flow/pin_places.txt``, and the pin stage places every pin from
+that table and stops on a port that it lacks or a name that is no port. Placed by the
+pin placer from the new netlist instead, 294 of the 310 pins moved along their edge,
+the decision pins by up to 46.5 um (run r23). ``make PIN_PLACES=`` places them by the
+rules above again, for a new outline.
+
 ``core_clk`` sits at the middle of the south edge, at the south end of the third
 channel from the west, because the south row leaves no room for the root buffer at the
 edge elsewhere. Its pin is on M7, so that the net from the pin to the root buffer
@@ -583,7 +591,7 @@ The planned bound is 24.2 + 2.0 + 0.27 = 26.5 um of Manhattan distance from any 
 cell to the nearest spare of each type, and the plan allows 30 um, which leaves 3.5 um
 for legalization. ``scripts/check_spares`` measures it between cell centres on the
 placed layout in CI and on the final one in the own checks. On the final layout of run
-r23 it gives:
+r24 it gives:
 
 .. list-table::
    :header-rows: 1
@@ -595,40 +603,40 @@ r23 it gives:
      - Logic cell farthest from a spare of the type
    * - inv
      - 140
-     - 25.0
+     - 25.4
      - a hold cell west of the map (278.5, 99.0)
    * - buf
      - 70
-     - 24.0
-     - a cell of the central band (186.3, 111.1)
+     - 23.6
+     - a slice register of way 3 (210.4, 111.1)
    * - nand
      - 140
-     - 24.4
+     - 24.7
      - a hold cell west of the map
    * - nor
      - 140
-     - 23.7
+     - 24.0
      - a hold cell west of the map
    * - aoi
      - 70
-     - 25.7
+     - 25.8
      - a hold cell west of the map
    * - oai
      - 70
-     - 25.3
+     - 25.1
      - a hold cell west of the map
    * - xor
      - 70
-     - 24.7
+     - 24.6
      - a hold cell west of the map
    * - xnor
      - 70
-     - 23.9
-     - a cell of the central band (137.7, 87.6)
+     - 24.1
+     - a cell of the central band (209.3, 87.6)
    * - flop
      - 70
-     - 23.9
-     - a cell of the central band (138.8, 87.6)
+     - 23.7
+     - a write queue register of way 5 (90.3, 87.6)
 
 The cells farthest from a spare are those beside the map, where the grid cells under
 the macro have no cluster. Types held once in a cluster (buffer, AOI, OAI, XOR, XNOR and
@@ -647,7 +655,7 @@ Placement and ties
 The place stage adds the spares after timing-driven global placement
 (``flow/spares.tcl``), at their grid points. The stage's detailed placement legalizes
 them with the other cells, and they are then fixed, so that no later legalization moves
-them. Legalization moved them by 0.16 um on average and by 1.08 um at most (run r23).
+them. Legalization moved them by 0.17 um on average and by 1.24 um at most (run r24).
 
 Each cluster's tie cell drives ``spare_<i>_low``, which ties every input of the cluster
 low, the flip-flop's D, SI and SE included, 26 pins in all. Every output is left open.
@@ -671,7 +679,7 @@ takes the ``cfg_clk`` net behind the test clock mux, and everywhere else the
 The clock stage then hangs each spare flip-flop below the tap of its region like every
 other register, so a spare that is put to use changes no clock net. After routing, both
 clocks meet the 60 ps skew limit at every corner and in both modes with the spares on the
-tree (``core_clk`` 53.9 ps and ``cfg_clk`` 27.7 ps at SS, run r23).
+tree (``core_clk`` 57.3 ps and ``cfg_clk`` 29.9 ps at SS, run r24).
 
 The spare flip-flops are on no scan chain, so the chains hold the functional scan flops
 alone, as stated in the Integration chapter, section Test. ``scripts/scan_chains``
@@ -707,45 +715,42 @@ The round then repairs slews once more, legalizes and routes the changed nets.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Stage (run r23)
+   * - Stage (run r24)
      - Hold cells added
      - Removed
      - In the layout after
    * - clock, by its setup repair
-     - 643
+     - 737
      -
-     - 643
+     - 737
    * - route, on global routes
-     - 5,932
+     - 5,315
      -
-     - 6,575
+     - 6,052
    * - ECO round 1
-     - 754
+     - 495
      -
-     - 7,329
+     - 6,547
    * - ECO round 2
-     - 5
+     - 4
      -
-     - 7,334
+     - 6,551
    * - ECO round 3, then the removal step
-     - 1
-     - 3,219
-     - 4,116
+     - 0
+     - 2,962
+     - 3,589
 
-Of 7,306 candidates 5,357 had a surplus, 3,219 were removed and 15 put back, in 60 s. The
+Of 6,535 candidates 4,831 had a surplus, 2,962 were removed and 1 put back, in 42 s. The
 layout of run r21 had 6,350 hold cells.
 
-The ``cpl_valid`` paths keep their three cells on the port net, 73.8 ps at SS and 31.6 ps at
-FF. The step's own reading, with both corners in one session, leaves ``cpl_valid`` 12.2 ps of
-hold at FF after its removals, so even the smallest of the three (9.3 ps at FF) would take it
-under the step's 10 ps. Read one corner a session with the flow's extraction, the same paths
-keep 20.0 ps. The step took the delay cell behind the port buffer on the select of bit 2,
-which was the path of least hold before (29.6 ps in that reading). That leaves the port buffer one
-more load, and the worst ``cpl_valid`` setup path at SS went from +12.5 to +9.7 ps in the
-same reading. The sign-off of run r23 reads these paths at +20.4 ps (setup, SS) and
-18.0 ps (hold, FF), against +23.0 and 20.5 ps on the layout of release 1.1 (run r21). A trial
-on the same layout that ranked the candidates by the setup slack through them kept the port
-net's cells as well.
+The ``cpl_valid`` port net carries one delay cell, an HB1xp67 of 32.3 ps at SS, where the
+layout of release 1.1 carried 75 ps. It was the only one there before the step, and the
+step kept it, since ``cpl_valid`` has 16.3 ps of hold at FF. The step took the delay cells
+behind the port buffer on the worst setup paths instead. The figures are read one corner a
+session with the flow's extraction, before and after the step, and by the sign-off of run
+r24, against +23.0 ps of setup and 20.5 ps of hold in run r21. In run r23, whose pins the
+pin placer had moved, the port net kept three cells (73.8 ps at SS), since the step's own
+reading of both corners left ``cpl_valid`` too little hold for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -756,13 +761,13 @@ net's cells as well.
      - After the step
      - Sign-off
    * - hold at FF
-     - 29.6
-     - 20.0
-     - 18.0
+     - 16.3
+     - 12.3
+     - 16.2
    * - setup at SS
-     - +12.5
-     - +9.7
-     - +20.4
+     - +35.8
+     - +48.5
+     - +41.0
 
 Budgets
 -------

@@ -269,10 +269,10 @@ Release 1.3
 
 Release 1.3 is the block implemented again, with the function of release 1.2 and spare
 cells, so every cell, net and wire may have moved, and the chip team replaces the whole
-hand-off set. The boot step of release 1.2 stays: software writes the map rows that it
-uses and then sets ``CONTROL.enable`` (section Resets). The set gains the list of spare
-cells (section Spare cells). ``make handoff-compare`` compared it with release 1.2's set,
-built from commit 906d3de in a folder of its own (run r23).
+hand-off set. The pins are release 1.2's. The boot step of release 1.2 stays: software
+writes the map rows that it uses and then sets ``CONTROL.enable`` (section Resets). The set
+gains the list of spare cells (section Spare cells). ``make handoff-compare`` compared it
+with release 1.2's set, built from commit 906d3de in a folder of its own (run r24).
 
 .. list-table::
    :header-rows: 1
@@ -282,19 +282,17 @@ built from commit 906d3de in a folder of its own (run r23).
      - Difference from release 1.2
      - At the chip
    * - abstract (LEF)
-     - the same size and the same 310 pins on the same edges and layers, but 294 pins
-       moved along their edge, the decision pins by up to 46.5 um, ``scan_out`` and
-       ``scan_en`` by up to 27.0 um and the others by at most 7.1 um, since the pin stage
-       places each group within its range from the new netlist. The obstructions follow
-       the pins' ways in (35,704 rectangles against 31,963)
-     - replace, and route the block's nets to the new pin places
+     - the same size, 310 pins with the same shapes, and the same obstructions on M1 to
+       M9. The obstructions of the threshold-implant layers (LVTN to SLVTP) follow the
+       cells below them and changed (32,394 rectangles against 31,963)
+     - replace; the routes to the pins stand
    * - timing models
      - the same 556 arcs and 320 pins at every corner, none added or removed. 538 arcs at
-       SS and 532 at TT and FF moved by more than the comparison's 1 ps, every one of
-       them with other table indices, and 290 pin capacitances changed
+       SS, 528 at TT and 524 at FF moved by more than the comparison's 1 ps, every one of
+       them with other table indices, and 292 pin capacitances changed
      - replace, and time every port again
    * - netlists for timing and LVS
-     - 7,610 instances added, 9,154 removed and 44,887 with another master, the spares
+     - 6,524 instances added, 9,014 removed and 44,925 with another master, the spares
        among the added
      - replace
    * - GDS, DEF, database, SPEF
@@ -323,43 +321,46 @@ difference:
    * - ``hdr_data``, ``hdr_valid``
      - setup, hold
      - 218
-     - setup -69.1 to +66.7, hold -51.1 to +60.8
+     - setup -67.2 to +66.9, hold -53.2 to +75.7
    * - ``hdr_ready``
      - clock to output
      - 2
-     - +79.4
+     - -100.0 and -87.0
    * - ``cpl_data``, ``cpl_valid``
      - setup, hold
      - 34
-     - setup -93.1 to +67.1, hold -56.1 to +87.4
+     - setup -97.1 to +38.0, hold -34.1 to +85.7
    * - ``dec_data``, ``dec_valid``
      - clock to output
      - 66
-     - -201.3 to +65.7
+     - -234.3 to +71.7
    * - ``s_axi_*`` inputs
      - setup, hold
-     - 124
-     - setup -62.4 to +71.7, hold -64.2 to +59.4
+     - 130
+     - setup -166.1 to +69.4, hold -63.1 to +64.5
    * - ``s_axi_*`` outputs
      - clock to output
-     - 80
-     - -43.0 to +119.0
+     - 82
+     - -64.8 to +103.7
    * - ``scan_in``
      - setup, hold
      - 16
-     - setup -78.9 to +44.0, hold -48.4 to +71.2
+     - setup -56.4 to +41.3, hold -45.2 to +47.7
    * - ``cfg_phase``
      - clock to output
      - 2
-     - +18.2 to +18.7
+     - +5.7
    * - ``core_rst_n``, ``cfg_rst_n``
      - setup
      - 2
-     - -91.6 and -88.9
+     - -28.0 and +5.7
    * - ``core_clk``
      - clock tree path, pulse width, period
      - 4
-     - -5.3 to +10.0
+     - -0.0 to +8.3
+
+In run r23, whose pin stage still placed the pins from the netlist, 294 pins had moved, the
+decision pins by up to 46.5 um.
 
 Pins
 ----
@@ -721,10 +722,10 @@ The same script holds a layout to the plan (``make check-spares``). It checks th
 of each type, every cluster's mix and tie cell, that every input but the flop's clock
 is on its cluster's tie net and every output is open, and it measures the Manhattan
 distance from the centre of every logic cell to the centre of the nearest spare of each
-type. On the final layout of run r23 the largest of these distances is 23.7 to 25.7 um by
+type. On the final layout of run r24 the largest of these distances is 23.6 to 25.8 um by
 type, against 30 um in the plan. The three clusters beside the register block hold
 ``cfg_clk`` flip-flops, so the nearest ``core_clk`` spare flip-flop of the ``core_clk``
-registers there (the cfg reset synchronizer and ``cfg_phase``) is up to 37 um away.
+registers there (the cfg reset synchronizer and ``cfg_phase``) is up to 37.1 um away.
 
 A change that uses a spare is made on the routed database with every cell where it
 stands and the base layers unchanged:

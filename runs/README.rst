@@ -258,12 +258,21 @@ out the macros (24,496 um2).
      - 0
      - 16,161
    * - r23
-     - release 1.3
+     - release 1.3, pins moved
      - new base with spare cells and the removal of surplus hold cells, GDS, whole sign-off,
-       release run, hand-off, comparison with release 1.2's set, abstract trial, hand-off SDC
-       reading
+       release run, hand-off, comparison with release 1.2's set (294 pins moved), abstract
+       trial, hand-off SDC reading
      - +20.4 / 0 (sign-off)
      - +3.5 (sign-off, shift mode)
      - none
      - 0
      - 16,084
+   * - r24
+     - release 1.3 with release 1.2's pins
+     - the same with the pins from release 1.2's table, GDS, whole sign-off, release run,
+       hand-off, comparison with release 1.2's set, abstract trial, hand-off SDC reading
+     - +20.6 / 0 (sign-off)
+     - +3.1 (sign-off, shift mode)
+     - none
+     - 0
+     - 16,054

@@ -1,6 +1,9 @@
 Release 1.3
 ===========
 
+Run r24 (``runs/r24_release.rst``) replaced this build as release 1.3, because its pins had
+moved from release 1.2's places, as the hand-off comparison below shows.
+
 Run r23 is the release run of 1.3, a new base: the block implemented again from an RTL that
 holds the change of release 1.2, with spare cells in the layout, assertions that hold in the
 simulator, and hold delay taken out where the routed layout does not need it. On a clean

@@ -13,13 +13,15 @@ an AXI4-Lite control port at half the core clock.
 holds release 1.2's change (`CONTROL.enable` resets to 0), with 70 clusters of spare cells in the
 layout for metal-only changes, the RTL's assertions qualified by their resets so that every bench
 run also passes in the simulator, and a step that takes out the hold delay that the routed layout
-does not need. On a clean checkout of commit 3337e52 with `build/` empty (run r23),
+does not need, with the pins where release 1.2 has them. On a clean checkout of commit 6cc8063
+with `build/` empty (run r24),
 `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` with all 28 applicable checks of the
 sign-off command, all eight of the project's own checks passed, the manufacturability report
 clean, and the target exited 0. The release run (`--release`), the hand-off set, its comparison
 with release 1.2's, the abstract trial and the reading of the hand-off SDC ran on the same build
-(runs/r23_release.rst, RELEASE.rst). The picture is drawn by `make readme-picture` from the 1.3
-layout's final DEF.
+(runs/r24_release.rst, RELEASE.rst). Run r23, the same flow with the pins placed again from the
+new netlist, had signed off too, but moved 294 pins from release 1.2's places. The picture is
+drawn by `make readme-picture` from the 1.3 layout's final DEF.
 
 Releases 1.1 and 1.2 are built from commit 906d3de: there `make signoff` builds and signs off
 release 1.1, and `make eco-signoff` then builds release 1.2 on its database and signs it off (runs
@@ -28,39 +30,40 @@ for byte those signed off.
 
 ## Targets and results
 
-Every figure is from run r23, on commit 3337e52, and the sign-off figures are recorded in
+Every figure is from run r24, on commit 6cc8063, and the sign-off figures are recorded in
 `runs/signoff.csv`. Figures in brackets are release 1.1's (run r21).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +20.4 ps (+13.1), `cpl_valid` to `u_load.arrival_data[3]`; table macro addresses +26.6 ps (+13.1) | sign-off slack |
-| hold at FF (and SS, TT) | WNS >= 0 | +3.5 ps in the shift mode, +6.3 ps functional (+7.6) | sign-off slack |
-| cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +430 ps | sign-off slack |
-| core_clk insertion / skew, both modes | 380 / 60 ps | 364.2 / 53.9 ps at SS, 215.2 / 39.9 at FF | clock_report |
-| cfg_clk insertion / skew | 450 / 60 ps | 356.6 / 27.7 ps at SS | clock_report |
-| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 19.4 ps | sign-off clocks, electrical, sdc |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +20.6 ps (+13.1), `u_ingress.init_active` to a table macro's `addr_in[3]`; completion inputs +41.0 ps (+23.0) | sign-off slack |
+| hold at FF (and SS, TT) | WNS >= 0 | +3.1 ps in the shift mode, +7.8 ps functional (+7.6) | sign-off slack |
+| cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +432 ps | sign-off slack |
+| core_clk insertion / skew, both modes | 380 / 60 ps | 358.0 / 57.3 ps at SS, 215.6 / 39.1 at FF | clock_report |
+| cfg_clk insertion / skew | 450 / 60 ps | 359.6 / 29.9 ps at SS | clock_report |
+| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 19.5 ps | sign-off clocks, electrical, sdc |
 | header rate, sustained workload | at least 1.0 | 1.0000 | bench |
 | decision latency | at most 8 cycles | 6 cycles | bench |
-| static IR drop | 3% per rail | 1.76% VDD, 1.72% VSS (estimate, typical-only SRAM views) | sign-off ir |
+| static IR drop | 3% per rail | 1.77% VDD, 1.72% VSS (estimate, typical-only SRAM views) | sign-off ir |
 | router violations, DRC, LVS | 0, clean | 0, pass, pass | sign-off routing, drc, lvs |
 | RTL comparison, equivalence | equal | pass (161 of 80,358 points on random cycles), two proofs pass | sign-off rtl, equiv; equivalence |
-| clock trunks on M6 and M7 only | all trunk wire | 7,143 um on M6, 14,153 um on M7, none below | check_manufacturability |
-| pin-dense cells padded, every fourth M7 track empty | clean | 26,413 cells padded (210 of them spares), 1,232 tracks empty | check_manufacturability |
-| spare cells | 70 clusters, every type within 30 um of every logic cell | 70 clusters, 910 cells, largest distance 23.7 to 25.7 um by type | check_spares |
-| SLVT share | at most 25% | 5.3% | vt-share |
+| clock trunks on M6 and M7 only | all trunk wire | 6,635 um on M6, 14,131 um on M7, none below | check_manufacturability |
+| pin-dense cells padded, every fourth M7 track empty | clean | 26,409 cells padded (210 of them spares), 1,232 tracks empty | check_manufacturability |
+| spare cells | 70 clusters, every type within 30 um of every logic cell | 70 clusters, 910 cells, largest distance 23.6 to 25.8 um by type | check_spares |
+| SLVT share | at most 25% | 4.5% | vt-share |
 | cells (synthesized) | about 80,000 | 73,047 | sign-off size |
 | outline, starting utilization | 62% at 1.6:1, die at most 62,647 um2 | 62.0%, core 310.932 x 194.400 um, die 62,646.9 um2 | floorplan, check_floorplan, sign-off goals |
 | scan shift, four-state run | all chains, no unknown control output | 7 chains of 3,629 and one of 417, 70 spare flops on none, pass | scan-sim, four-state |
 | bench runs in the simulator | all runs, assertions on | 12 of 12 | bench-sim |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100%, 99.7% | sign-off coverage |
-| power at the workload | | 146.8 mW (146.5), 116.7 mW in the macros | sign-off power |
-| hold cells | only where needed | 4,116 (6,350), 3,219 taken out by the removal step | flow |
+| power at the workload | | 146.7 mW (146.5), 116.7 mW in the macros | sign-off power |
+| hold cells | only where needed | 3,589 (6,350), 2,962 taken out by the removal step | flow |
+| pins | release 1.2's places | all 308 signal pins from its table | pin stage, handoff-compare |
 
 The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on the
 typical-only views of the SRAM macros, and so are estimates where those views carry them. The
 sign-off's DRC deck ran on 128 of the die's 640 windows, and no second draw was run on this layout. The routed DEF has SHA-256
-`e93ed999af9ec5d8bbfa5bbe63d48244446d6db72957c9d6d965dc916e9e81be`, which the ECO rules of the
+`7253711b91585e09aa41c4ec5e0e46b54f3a91cf8068c0ca644a9b593c5376c5`, which the ECO rules of the
 next change check of their start.
 
 ## Hand-off
@@ -72,15 +75,14 @@ at the chip, the SPEF, the SDC of both modes (with the port budgets' reference p
 so that they read alone), the list of spare cells and a manifest with each file's size and the
 commit. `make abstract-trial` routes the abstract in a wrapper die as a chip router would, and
 `make handoff-sdc` reads the netlist, SPEF and SDC alone as the chip's timer would (runs r18, r21
-and r23). The integration notes (doc/integration.rst) give the pins, the reserved tracks, the
+and r24). The integration notes (doc/integration.rst) give the pins, the reserved tracks, the
 grid's feed points, the clock insertion the chip must balance against, the resets and the boot
 sequence, the scan chains, the spare cells and the timing models' caveats.
 
 `make handoff-compare` against release 1.2's set, built from commit 906d3de in a folder of its
-own (run r23), keeps every timing-model arc at every corner, but 294 of the 310 pins moved along
-their edges (the decision pins by up to 46.5 um), because the pin stage places each group from the
-new netlist. Every cell may have moved, so the chip team replaces the whole set and routes to the
-new pin places (doc/integration.rst, section Release 1.3); the boot step of release 1.2 stays.
+own (run r24): the pins and the metal obstructions of the abstract are the same, and every
+timing-model arc is kept at every corner. Every cell may have moved, so the chip team replaces the
+whole set (doc/integration.rst, section Release 1.3); the boot step of release 1.2 stays.
 
 ## Closed and open
 
@@ -89,20 +91,20 @@ the RTL comparison and the equivalence proofs, crossings, setup and hold in both
 and FF, clock insertion and skew, port budgets, electrical limits, placement, grid connectivity,
 static IR drop, routing, DRC, LVS, the scan shift through all eight chains and the four-state run
 on the routed netlist, the floorplan targets, the spare cells against their plan and the three
-manufacturability rules. `signoff/pending` is empty.
+manufacturability rules. The two findings of release 1.1 are closed at their cause: every bench
+run passes in the simulator with the assertions on, and the completion inputs carry one delay
+cell on the `cpl_valid` port net (32.3 ps at SS) where they carried 75 ps, which their 16.2 ps of
+hold at FF needs, with their setup at +41.0 ps against +23.0 (run r24). `signoff/pending` is
+empty.
 
 Left as they are, and written down:
 
-- the `cpl_valid` port net keeps its three hold cells (73.8 ps at SS). In the removal step's
-  own reading, which loads both corners, the smallest would take the completion inputs under its
-  10 ps of hold at FF (12.2 ps less 9.3), while one corner a session reads 20.0 ps there. The step
-  took a cell behind the port buffer instead, and the worst completion setup path is 2.6 ps below
-  release 1.1's (+20.4 against +23.0 ps, run r23)
-- hold at FF is 3.5 ps in the shift mode (7.6 in release 1.1), at the map macro's write data:
+- hold at FF is 3.1 ps in the shift mode (7.6 in release 1.1), at the map macro's write data:
   the removal step keeps 10 ps in the flow's reading, and the sign-off reads macro inputs lower
-  (run r23)
-- the clock stage no longer calls hold repair, but its setup repair still pads 643 hold ends of
-  its own accord (tools/README.rst, run r23)
+  (run r24)
+- the clock stage no longer calls hold repair, but its setup repair still pads 260 hold ends with
+  737 cells of its own accord, which the removal step then treats like the others
+  (tools/README.rst, run r24)
 - spares: a path takes a spare gate only with about 50 ps of setup slack at SS, so the load
   unit's least-loaded choice, the select and the macro reads cannot take one; a second spare of a
   type held once a cluster is up to about 45 um away; the `core_clk` registers beside the
@@ -117,8 +119,8 @@ Left as they are, and written down:
   on the optimistic side at the AXI port, and must be read with propagated clocks and the chip's
   derates (runs r15, r17 and r21)
 - the hand-off SDC names fixed reference pins for the port budgets, chosen on the flow's SPEF, and
-  its port slacks differ from those of the block's own constraints by up to 0.7 ps in the
-  functional mode and 3.2 ps in the shift mode (run r23, doc/integration.rst, section
+  its port slacks differ from those of the block's own constraints by up to 0.4 ps in the
+  functional mode and 3.5 ps in the shift mode (run r24, doc/integration.rst, section
   Constraints)
 - the second reader of the sign-off's RTL comparison still refuses the RTL (return statements,
   imports in module headers, named properties, unpacked ports and assignment patterns; a trial
@@ -128,14 +130,12 @@ Left as they are, and written down:
   reserved M7 tracks over the block and routes the crossing nets round it (run r18)
 - four mutants survive, three of the first draw and one of the control draw; each changes a port
   only where the specification leaves its value free, as doc/verification.rst sets out (run r20),
-  and a fifth was proved equivalent by the sign-off (run r23)
+  and a fifth was proved equivalent by the sign-off (run r24)
 - the ECO stage has no timing repair of its own; it times the paths through its new cells against
   the flow's margins and stops if one falls within them. It reads hold in a session of both
   corners, which read one ECO path 4 ps below the sign-off's reading (run r22)
 - the comparison of hand-off sets reads the abstract, the timing models and the netlist for
   timing, not the DEF, SPEF, SDC or GDS
-- the abstract's pins moved from release 1.2's places, by up to 46.5 um for the decision pins,
-  since the pin stage places them from the netlist; the chip routes to the new places (run r23)
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
