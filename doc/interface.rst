@@ -374,6 +374,36 @@ Flow control
 With keys spread by the hash, requests of three or more packets and no indirect
 map access, ``hdr_ready`` stays high.
 
+``hdr_ready`` is a register. Its value at an edge is decided at the edge before,
+from these causes as they stand there. The ``enable`` that counts is the register's
+value before that edge, so a ``CONTROL`` write or a cfg reset that changes it acts
+on ``hdr_ready`` one edge later.
+
+Offers while disabled (changed in release 1.4). Take an edge n, out of core reset,
+at which ``hdr_valid`` is high and ``hdr_ready`` low. If ``hdr_ready`` was low only
+because ``enable`` was 0 when it was decided at edge n - 1, the edge is not counted
+in ``STALLS`` and it sets ``STATUS[2]``. If any other cause held at edge n - 1
+(initialization, a queue at its high-water mark, the map slot), the edge is counted
+in ``STALLS`` as before, whatever ``enable`` was, and leaves ``STATUS[2]`` as it is.
+Every refused offer out of core reset is therefore either counted or seen in
+``STATUS[2]``, never both. Release 1.3 and earlier counted every such edge and had
+no ``STATUS[2]``, so after boot ``STALLS`` held the length of the boot window.
+
+- When ``enable`` is set, the edges up to the last one at which ``hdr_ready`` is
+  still low for the old value are not counted. ``hdr_ready`` may be high from the
+  edge given in Resets.
+- When ``enable`` is cleared by a ``CONTROL`` write, the first edge not counted is
+  the first one at which ``hdr_ready`` is low for it, the second edge after the
+  register changes. After a cfg reset alone that is edge r + 4, in the terms of
+  Resets.
+- An edge inside a core reset, or the first edge after the core domain's reset
+  releases, is neither counted nor sets ``STATUS[2]``.
+
+``STATUS[2]`` is a ``core_clk`` register. The first edge n that sets it makes it 1
+from edge n + 1 on, and it stays 1 until a core reset, which clears it at the edge
+at which the core domain's reset asserts. A cfg reset does not clear it, so
+software can see offers made after a cfg reset cleared ``enable``.
+
 Where requests meet
 -------------------
 
@@ -448,7 +478,8 @@ is not a multiple of 4 is unmapped.
      - STATUS
      - RO
      -
-     - [0] core in reset, [1] initialization done, [11:8] WAYS
+     - [0] core in reset, [1] initialization done, [2] header offered while
+       disabled (from release 1.4, see Flow control), [11:8] WAYS
    * - 0x008
      - AGE_TICK
      - RW
@@ -525,7 +556,9 @@ Statistics are 32-bit counters that wrap. A core reset clears them.
      - saturating count updates
    * - 0x068
      - STALLS
-     - edges at which ``hdr_valid`` is high and ``hdr_ready`` low, out of reset
+     - edges at which ``hdr_valid`` is high and ``hdr_ready`` low, out of reset; from
+       release 1.4 not those at which ``hdr_ready`` is low only because
+       ``CONTROL.enable`` is 0 (see Flow control)
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -577,14 +610,15 @@ gated ones included, changes only after a rising edge of ``cfg_clk``.
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
      - clears the pipeline, write queues, completion queue, statistics and ``TIME``,
-       then clears every valid bit and count in a 256-cycle initialization. The map
+       then clears every valid bit and count in a 256-cycle initialization, and
+       clears ``STATUS[2]`` (from release 1.4). The map
        keeps its contents. A pending indirect command ends with error. The AXI slave
        stays up and answers accesses to core resources with SLVERR.
    * - ``cfg_rst_n`` alone
      - 8 ``core_clk`` cycles
      - returns every control register to its reset value and idles the AXI slave.
        This clears ``CONTROL.enable`` and so stops header acceptance, as set out
-       below. Nothing in the core domain is aborted. A pending indirect command and
+       below. Nothing in the core domain is aborted, and ``STATUS[2]`` is kept. A pending indirect command and
        its STAGE contents are kept until the core has finished with it, and then
        cleared; no new command is accepted before that.
    * - both

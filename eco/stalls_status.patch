@@ -1,0 +1,112 @@
+--- a/rtl/lemur_rpd.sv
++++ b/rtl/lemur_rpd.sv
+@@ -60,6 +60,7 @@
+   logic                   init_active;
+   logic [7:0]             init_address;
+   logic                   core_open;
++  logic                   disabled_offer;
+   logic                   queue_high;
+   logic                   cpl_high;
+ 
+@@ -191,7 +192,8 @@
+     .init_address  (init_address),
+     .core_open     (core_open),
+     .event_header  (event_header),
+-    .event_stall   (event_stall)
++    .event_stall   (event_stall),
++    .disabled_offer(disabled_offer)
+   );
+ 
+   rpd_lookup u_lookup (
+@@ -369,6 +371,7 @@
+     .read_error    (read_error),
+     .core_reset    (core_reset),
+     .core_open     (core_open),
++    .disabled_offer(disabled_offer),
+     .time_now      (time_now),
+     .statistics    (statistics),
+     .cmd_request   (cmd_request),
+--- a/rtl/rpd_ingress.sv
++++ b/rtl/rpd_ingress.sv
+@@ -29,9 +29,11 @@
+   output logic                  core_open,
+ 
+   output logic                  event_header,
+-  output logic                  event_stall
++  output logic                  event_stall,
++  output logic                  disabled_offer
+ );
+ 
++  logic clear_next;
+   logic ready_next;
+   logic ready;
+   logic ready_port;
+@@ -90,16 +92,18 @@
+ 
+   assign map_granted = bubble_map_e0;
+ 
+-  // Ready register, with a copy of its own for the port and the header gate, which sit at the
+-  // west edge while the stall inputs come from across the die.
+-  assign ready_next = open_next && enable && !queue_high && !cpl_high && !map_grant;
++  // Ready registers. The port copy drives hdr_ready and the header gate at the west edge. The
++  // internal copy leaves out enable, so that a header refused only because the block is disabled
++  // is kept out of the stall count (from release 1.4).
++  assign clear_next = open_next && !queue_high && !cpl_high && !map_grant;
++  assign ready_next = clear_next && enable;
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       ready <= 1'b0;
+       ready_port <= 1'b0;
+     end else begin
+-      ready <= ready_next;
++      ready <= clear_next;
+       ready_port <= ready_next;
+     end
+   end
+@@ -135,7 +139,7 @@
+       taking <= 1'b0;
+       refusing <= 1'b0;
+     end else begin
+-      taking <= ready && !reset_port;
++      taking <= ready_port && !reset_port;
+       refusing <= !ready;
+     end
+   end
+@@ -144,6 +148,17 @@
+   assign event_stall = offered && refusing;
+   assign event_header = head_valid_e0;
+ 
+-  ready_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) ready_port == ready);
++  // A header offered while only enable held hdr_ready low sets STATUS[2] until a core reset. Both
++  // taking and refusing still hold their reset value one edge after a core reset, and open_next is
++  // low on that edge.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      disabled_offer <= 1'b0;
++    end else if (offered && !taking && !refusing && open_next) begin
++      disabled_offer <= 1'b1;
++    end
++  end
++
++  ready_covers_port: assert property (@(posedge clk) disable iff (reset !== 1'b0) ready_port |-> ready);
+ 
+ endmodule
+--- a/rtl/rpd_registers.sv
++++ b/rtl/rpd_registers.sv
+@@ -17,6 +17,7 @@
+ 
+   input  logic                        core_reset,
+   input  logic                        core_open,
++  input  logic                        disabled_offer,
+   input  logic [TIME_BITS-1:0]        time_now,
+   input  logic [STAT_COUNT-1:0][31:0] statistics,
+ 
+@@ -222,6 +223,7 @@
+     end else if (read_word == WORD_STATUS) begin
+       read_data[0] = core_reset;
+       read_data[1] = core_open;
++      read_data[2] = disabled_offer;
+       read_data[11:8] = 4'(WAYS);
+     end else if (read_word == WORD_AGE_TICK) begin
+       read_data[15:0] = age_tick;
