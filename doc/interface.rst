@@ -380,14 +380,18 @@ value before that edge, so a ``CONTROL`` write or a cfg reset that changes it ac
 on ``hdr_ready`` one edge later.
 
 Offers while disabled (changed in release 1.4). Take an edge n, out of core reset,
-at which ``hdr_valid`` is high and ``hdr_ready`` low. If ``hdr_ready`` was low only
-because ``enable`` was 0 when it was decided at edge n - 1, the edge is not counted
-in ``STALLS`` and it sets ``STATUS[2]``. If any other cause held at edge n - 1
-(initialization, a queue at its high-water mark, the map slot), the edge is counted
-in ``STALLS`` as before, whatever ``enable`` was, and leaves ``STATUS[2]`` as it is.
-Every refused offer out of core reset is therefore either counted or seen in
-``STATUS[2]``, never both. Release 1.3 and earlier counted every such edge and had
-no ``STATUS[2]``, so after boot ``STALLS`` held the length of the boot window.
+at which ``hdr_valid`` is high and ``hdr_ready`` low. If ``enable`` was 0 when
+``hdr_ready`` was decided at edge n - 1, the edge is not counted in ``STALLS`` and it
+sets ``STATUS[2]``, whatever other cause also held then. If ``enable`` was 1, the
+edge is counted in ``STALLS`` as before, for whichever other cause held
+(initialization, a queue at its high-water mark, the map slot), and leaves
+``STATUS[2]`` as it is. Every refused offer out of core reset is therefore either
+counted or seen in ``STATUS[2]``, never both. A disabled block is not back-pressure,
+so offers during the initialization after power-up, when ``enable`` is still 0, are
+not counted either, and ``STALLS`` reads 0 after boot. Release 1.3 and earlier
+counted every such edge and had no ``STATUS[2]``, so after boot ``STALLS`` held the
+length of the boot window. A core reset alone keeps ``enable``, so the
+initialization after it is counted as before.
 
 - When ``enable`` is set, the edges up to the last one at which ``hdr_ready`` is
   still low for the old value are not counted. ``hdr_ready`` may be high from the
@@ -557,8 +561,8 @@ Statistics are 32-bit counters that wrap. A core reset clears them.
    * - 0x068
      - STALLS
      - edges at which ``hdr_valid`` is high and ``hdr_ready`` low, out of reset; from
-       release 1.4 not those at which ``hdr_ready`` is low only because
-       ``CONTROL.enable`` is 0 (see Flow control)
+       release 1.4 not those at which ``hdr_ready`` is low while ``CONTROL.enable``
+       is 0 (see Flow control)
 
 Indirect access
 ~~~~~~~~~~~~~~~

@@ -28,7 +28,7 @@
      .cmd_request   (cmd_request),
 --- a/rtl/rpd_ingress.sv
 +++ b/rtl/rpd_ingress.sv
-@@ -29,9 +29,11 @@
+@@ -29,7 +29,8 @@
    output logic                  core_open,
  
    output logic                  event_header,
@@ -37,34 +37,29 @@
 +  output logic                  disabled_offer
  );
  
-+  logic clear_next;
    logic ready_next;
-   logic ready;
-   logic ready_port;
-@@ -90,16 +92,18 @@
+@@ -90,8 +91,9 @@
  
    assign map_granted = bubble_map_e0;
  
 -  // Ready register, with a copy of its own for the port and the header gate, which sit at the
 -  // west edge while the stall inputs come from across the die.
--  assign ready_next = open_next && enable && !queue_high && !cpl_high && !map_grant;
-+  // Ready registers. The port copy drives hdr_ready and the header gate at the west edge. The
-+  // internal copy leaves out enable, so that a header refused only because the block is disabled
-+  // is kept out of the stall count (from release 1.4).
-+  assign clear_next = open_next && !queue_high && !cpl_high && !map_grant;
-+  assign ready_next = clear_next && enable;
++  // Ready registers. The port copy drives hdr_ready and the header gate at the west edge. From
++  // release 1.4 the internal copy is also high while enable is 0, so that the stall count leaves out
++  // the headers refused while the block is disabled.
+   assign ready_next = open_next && enable && !queue_high && !cpl_high && !map_grant;
  
    always_ff @(posedge clk) begin
-     if (reset) begin
+@@ -99,7 +101,7 @@
        ready <= 1'b0;
        ready_port <= 1'b0;
      end else begin
 -      ready <= ready_next;
-+      ready <= clear_next;
++      ready <= ready_next || !enable;
        ready_port <= ready_next;
      end
    end
-@@ -135,7 +139,7 @@
+@@ -135,7 +137,7 @@
        taking <= 1'b0;
        refusing <= 1'b0;
      end else begin
@@ -73,18 +68,18 @@
        refusing <= !ready;
      end
    end
-@@ -144,6 +148,17 @@
+@@ -144,6 +146,17 @@
    assign event_stall = offered && refusing;
    assign event_header = head_valid_e0;
  
 -  ready_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) ready_port == ready);
-+  // A header offered while only enable held hdr_ready low sets STATUS[2] until a core reset. Both
-+  // taking and refusing still hold their reset value one edge after a core reset, and open_next is
-+  // low on that edge.
++  // A header refused while enable was 0 sets STATUS[2] until a core reset. Taking and refusing are
++  // both low for it, as they are on the first edge after a core reset, when they still hold their
++  // reset value; init_active and core_open are both low only there.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      disabled_offer <= 1'b0;
-+    end else if (offered && !taking && !refusing && open_next) begin
++    end else if (offered && !taking && !refusing && (init_active || core_open)) begin
 +      disabled_offer <= 1'b1;
 +    end
 +  end
