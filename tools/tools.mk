@@ -59,11 +59,12 @@ $(DFT_CELLS): $(DFT_NETLIST) scripts/cell_models $(MACRO_MODELS)
 check_pass = tail -1 $(1) | grep -qx '$(2)' || { tail -30 $(1); echo "no '$(2)' at the end of $(1)"; exit 1; }
 
 # the case has a spare flop, which stays off the chains, and one other scan flop on no chain, which must
-# be refused
+# be refused; named as used by a change, the spare flop must be on a chain too
 SCAN_CASE = tests/cases/scan_unstitched
 
 scan-sim: $(DFT_CELLS)
-	scripts/scan_chains --netlist $(DFT_NETLIST) --report $(SCAN_REPORT) --arguments $(DFT_DIR)/chains.args
+	scripts/scan_chains --netlist $(DFT_NETLIST) --report $(SCAN_REPORT) --arguments $(DFT_DIR)/chains.args \
+	  $(addprefix --used ,$(SPARES_USED))
 	@if scripts/scan_chains --netlist $(SCAN_CASE)/netlist.v --report $(SCAN_CASE)/scan.log --chains 1 \
 	  --arguments $(DFT_DIR)/scan_case.args > $(DFT_DIR)/scan_case.log 2>&1; then \
 	  echo "scan_chains passed $(SCAN_CASE), which has a scan flop on no chain"; \
@@ -71,6 +72,11 @@ scan-sim: $(DFT_CELLS)
 	fi
 	@grep -q "1 scan flops are on no chain, such as u_stray" $(DFT_DIR)/scan_case.log \
 	  || { cat $(DFT_DIR)/scan_case.log; echo "scan_chains refused $(SCAN_CASE) for another reason than u_stray"; exit 1; }
+	@if scripts/scan_chains --netlist $(SCAN_CASE)/netlist.v --report $(SCAN_CASE)/scan.log --chains 1 --used $(SCAN_CASE)/used.txt \
+	  --arguments $(DFT_DIR)/scan_case.args > $(DFT_DIR)/scan_used_case.log 2>&1 \
+	  || ! grep -q "spare_0_flop" $(DFT_DIR)/scan_used_case.log; then \
+	  cat $(DFT_DIR)/scan_used_case.log; echo "scan_chains did not refuse the used spare flop of $(SCAN_CASE), which is on no chain and drives nothing"; exit 1; \
+	fi
 	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(DFT_CELLS) $(MACRO_MODELS) $(DFT_NETLIST) sim/scan_shift_tb.sv \
 	  --top scan_shift_tb -f $(DFT_DIR)/chains.args > $(DFT_DIR)/scan_sim.log 2>&1 \
 	  || { tail -30 $(DFT_DIR)/scan_sim.log; exit 1; }
