@@ -198,16 +198,26 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 
 # spare cells against the plan, on the placed layout unless SPARES_DEF names another, and a hand-written
 # layout with a type missing from one cluster, a flop too far from the logic and an input off its tie
-# net, which the check must refuse on each of them
+# net, which the check must refuse on each of them. SPARES_USED names a change's list of used spares,
+# and stays empty for a layout as released
 SPARES_DEF = $(FLOW_DIR)/5_place.def
+SPARES_USED =
 SPARES_TARGETS = flow/targets.toml
 SPARES_CASE = tests/cases/spares_broken.def
 SPARES_CASE_TARGETS = tests/cases/targets_spares_broken.toml
 SPARES_CASE_FAULTS = 'count: nand: 2 of 3 ' 'mix: cluster 1 has 0 of 1 nand' 'inputs: spare_1_inv_0 A is on data_1,' \
 	'distance: flop: [0-9.]* um from out_buffer '
 
-check-spares: $(SPARES_DEF)
-	scripts/check_spares --def $(SPARES_DEF) --targets $(SPARES_TARGETS)
+# a changed layout of the same plan with its used list, whose NAND2 and flop are used as listed
+SPARES_USED_CASE = tests/cases/spares_used_broken.def
+SPARES_USED_CASE_LIST = tests/cases/spares_used_broken.txt
+SPARES_USED_CASE_FAULTS = 'used: spare_2_inv_0 A is on the tie net spare_2_low' 'inputs: spare_1_inv_1 A is on no net,' \
+	'unnamed: spare_2_nand is connected as a used spare' 'used: .* names spare_4_inv_0, which the layout does not hold' \
+	'used: .* names inverter_3 (.*), which is no spare'
+SPARES_USED_CASE_KEPT = spare_0_nand spare_1_flop
+
+check-spares: $(SPARES_DEF) $(SPARES_USED)
+	scripts/check_spares --def $(SPARES_DEF) --targets $(SPARES_TARGETS) $(addprefix --used ,$(SPARES_USED))
 	@mkdir -p $(FLOW_DIR)
 	@scripts/check_spares --def $(SPARES_CASE) --targets $(SPARES_CASE_TARGETS) > $(FLOW_DIR)/check_spares_case.log 2>&1; status=$$?; \
 	  test $$status -eq 1 || { cat $(FLOW_DIR)/check_spares_case.log; echo "check_spares gave $$status on $(SPARES_CASE), not 1"; exit 1; }
@@ -215,6 +225,16 @@ check-spares: $(SPARES_DEF)
 	  grep -q "^miss $$fault" $(FLOW_DIR)/check_spares_case.log || { echo "check_spares missed the fault '$$fault' of $(SPARES_CASE)"; exit 1; }; \
 	done
 	@echo "check_spares refused $(SPARES_CASE) on every planted fault"
+	@scripts/check_spares --def $(SPARES_USED_CASE) --targets $(SPARES_CASE_TARGETS) --used $(SPARES_USED_CASE_LIST) \
+	  > $(FLOW_DIR)/check_spares_used_case.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $(FLOW_DIR)/check_spares_used_case.log; echo "check_spares gave $$status on $(SPARES_USED_CASE), not 1"; exit 1; }
+	@for fault in $(SPARES_USED_CASE_FAULTS); do \
+	  grep -q "^miss $$fault" $(FLOW_DIR)/check_spares_used_case.log || { echo "check_spares missed the fault '$$fault' of $(SPARES_USED_CASE)"; exit 1; }; \
+	done
+	@for spare in $(SPARES_USED_CASE_KEPT); do \
+	  ! grep '^miss ' $(FLOW_DIR)/check_spares_used_case.log | grep -qw $$spare || { echo "check_spares refused $$spare of $(SPARES_USED_CASE), which is used as listed"; exit 1; }; \
+	done
+	@echo "check_spares refused $(SPARES_USED_CASE) on every planted fault and passed its used spares"
 
 # hand-off views from the routed database: abstract, a timing model for each corner, constraints.
 # The models are written without the input driving cells, which would else count into every arc
@@ -328,9 +348,10 @@ $(HANDOFF_DIR)/lemur_rpd_lvs.v: $(LAST_ECO) scripts/write_netlist.tcl
 
 # the spare cells, one a row, for metal-only changes; a miss of the check keeps the list only where
 # signoff/pending lists it
-$(HANDOFF_DIR)/lemur_rpd_spares.txt: $(FINAL_DIR)/lemur_rpd.def $(SPARES_TARGETS) scripts/check_spares
+$(HANDOFF_DIR)/lemur_rpd_spares.txt: $(FINAL_DIR)/lemur_rpd.def $(SPARES_TARGETS) scripts/check_spares $(SPARES_USED)
 	@mkdir -p $(@D)
-	scripts/check_spares --def $< --targets $(SPARES_TARGETS) --list $@ || { test $$? -eq 1 && scripts/pending_listed spares; }
+	scripts/check_spares --def $< --targets $(SPARES_TARGETS) $(addprefix --used ,$(SPARES_USED)) --list $@ \
+	  || { test $$? -eq 1 && scripts/pending_listed spares; }
 
 # the manifest is written on every call, because the commit can change while the files stay
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
@@ -343,6 +364,7 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
 	    echo "lemur_rpd.v is the netlist for timing, without fill, decap and taps. lemur_rpd_lvs.v keeps them"; \
 	    echo "with their supply connections, for LVS at the top. lemur_rpd.spef is one extraction for every corner."; \
 	    echo "lemur_rpd_spares.txt lists the spare cells and their tie nets."; \
+	    $(if $(SPARES_USED),echo "Its column drives gives the net that each used spare drives.";) \
 	  } > $@
 	@cat $@
 

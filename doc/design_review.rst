@@ -213,9 +213,11 @@ Specification, Design and Interface chapters.
        holds a NAND2 used as an inverter at 1 and an AOI22 used as an AOI21 stuck. The
        cluster has no tie-high.
      - low
-     - an unused input of a NAND or an AND pair goes to a used input, or to a 1 from a
-       spare inverter on the tie net (Integration chapter, section Spare cells)
-     - the next change's equivalence
+     - an input that a used gate does not need goes to one of its used inputs, and the
+       spare check refuses a used gate with an input on a tie net (Integration chapter,
+       section Spare cells)
+     - the next change's equivalence, and ``make check-spares`` with the change's list of
+       used spares
    * - S-4
      - Types held once in a cluster (buffer, AOI, OAI, XOR, XNOR, flip-flop) give a second
        spare of the type only in the next cluster, about 45 um away at worst.
@@ -244,9 +246,12 @@ Specification, Design and Interface chapters.
        the hand-off list has no column for used cells or for the clock of a flip-flop, so a
        second change could take a used spare.
      - low
-     - none in this base: the change that first uses spares gives the check its list of
-       used cells, as the ECO rules give their list of changes
-     - the next change's check
+     - the check reads the change's list of used spares, holds the listed ones off the
+       tie nets and refuses a connected spare that the list does not name, and the hand-off
+       list gives the net that each used spare drives. The list still has no column for the
+       clock of a flip-flop (Integration chapter, section Spare cells)
+     - ``make check-spares`` on ``tests/cases/spares_used_broken.def`` in CI, and the next
+       change's check
    * - S-8
      - The mix has no delay cell, while a macro input needs about 50 ps of hold. A new
        flip-flop into a macro pin through a spare NAND2 and inverter comes 7 to 17 ps short

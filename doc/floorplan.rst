@@ -665,6 +665,30 @@ them. The flip-flops are not marked, because the clock stage moves their clock p
 tree, and a dont_touch cell refuses that. They lie on no timing path, with D held
 constant and QN open, and repair leaves them as they were placed.
 
+Changed layouts
+~~~~~~~~~~~~~~~
+
+A metal-only change lists the spares that it connects, one a line, as ``used INSTANCE TYPE
+NET``, where ``NET`` is the net that the spare's output now drives (``QN`` for the flop).
+``scripts/check_spares`` reads that list (``make check-spares SPARES_USED=FILE``) and learns
+from it, not from the connections, which spares are used. A layout as released has no list,
+and a change that takes no spare gives an empty one.
+
+An unused spare keeps every input on its tie net and its output open, as placed. A used
+spare has no input on a tie net, and its output drives the listed net, which must have a
+load and no other driver. A used flop becomes a functional register and joins a scan
+chain, so its ``SE`` and ``SI`` leave the tie net too. The check fails on a
+listed instance that is not a spare of the listed type, and on a spare that is connected as
+used but not listed.
+
+The count and mix of the table above still hold with the used spares counted, because a
+metal-only change removes no cell. The bound of 30 um to the nearest spare of each type
+also holds, used spares included, because such a change moves no cell either. The distance
+to the nearest unused spare of each type is reported with the number left, and is not held
+to the bound. Every used spare can lengthen it and no metal-only change can restore it, so
+a bound there would refuse a correct change. These figures are what the next change reads
+to find its spares.
+
 The AOI22, OAI22 and flip-flop of each cluster are pin-dense cells, 210 in all, and get
 one site of padding on each side like every other pin-dense cell. The manufacturability
 report counts the padded spares on a line of their own.

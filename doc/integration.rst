@@ -716,7 +716,9 @@ wrote it from, which is the final routed DEF.
    * - ``orient``
      - orientation as the DEF gives it
    * - ``tie_net``
-     - the cluster's tie net
+     - the cluster's tie net, or ``-`` for a used gate, which has no input on it
+   * - ``drives``
+     - in a list of a changed layout only, the net that a used spare drives, or ``-``
 
 The same script holds a layout to the plan (``make check-spares``). It checks the count
 of each type, every cluster's mix and tie cell, that every input but the flop's clock
@@ -732,12 +734,18 @@ stands and the base layers unchanged:
 
 #. For each gate that the change needs, take the nearest spare of its type in the
    list, from the cells that the change connects to.
-#. Disconnect the inputs that the new function uses from the tie net and connect them
-   to the new signals. An unused input of a NOR, an OR pair of an AOI or OAI, or an XOR
-   may stay on the tie net. An unused input of a NAND or of an AND pair goes to a used
-   input, or to a 1 from a spare inverter on the tie net, since the cluster has no
-   tie-high cell.
+#. Disconnect every input from the tie net and connect it to the new signals. An input
+   that the new function does not need goes to a used input of the same gate, so that
+   both inputs of a NAND2 or NOR2 on one signal make an inverter and both inputs of one
+   AOI22 or OAI22 pair on one signal make an AOI21 or OAI21. A used gate keeps no input
+   on the tie net, so that the check can tell it from a spare that a change left half
+   connected. A used flop becomes a functional register, so it also joins a scan chain
+   in metal, with ``SI`` from the chain's previous flop, ``SE`` on ``scan_en`` and the
+   next flop's ``SI`` from its ``QN``.
 #. Connect the output. A spare flop gives its output inverted, on ``QN``.
+#. Name the spare in the change's list of used spares, as ``used INSTANCE TYPE NET``
+   with the net that its output drives, and give the list to the check and to the
+   hand-off list (``SPARES_USED``).
 #. Route the changed nets on the signal layers, M1 to M7, with every other wire held,
    and check the result against the manufacturability rules, so that no changed wire
    lies on a reserved M7 track.
@@ -770,9 +778,9 @@ with the change's list (section Comparing two hand-off sets) shows the differenc
    * - abstract (LEF)
      - written again, and the same unless a pin moves
 
-The spare check and the list read a layout as released, so on a changed layout the
-check names each used cell, whose inputs are off the tie net and whose output is
-connected.
+On a changed layout the check and the list read the change's list of used spares
+(Floorplan and clocking chapter, section Spare cells). The hand-off list then has the
+column ``drives``, so that the next change takes only the spares that are left.
 
 Estimates
 ---------

@@ -109,7 +109,7 @@ Left as they are, and written down:
   unit's least-loaded choice, the select and the macro reads cannot take one; a second spare of a
   type held once a cluster is up to about 45 um away; the `core_clk` registers beside the
   register block have their nearest `core_clk` spare flop up to 37 um away; the mix has no delay
-  cell; the check and the list do not yet know used spares (Design review chapter, rows S-1 to S-9)
+  cell; the hand-off list gives no spare flop's clock (Design review chapter, rows S-1 to S-9)
 - a reset pin that is unknown at time 0 passes the synchronizer as released, so the domain reset
   reads 0 for one edge before the pins are known and the assertions fire there; the testbench and
   the four-state run drive both pins low from time 0
@@ -168,7 +168,7 @@ RTL, and closes with a line `N passed, N failed`.
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
 | `make clock-report`, `make check-manufacturability` | insertion and skew at every corner and mode, and the yield rules |
-| `make check-spares` | the spare cells against their plan, on the placed DEF or on `SPARES_DEF` |
+| `make check-spares` | the spare cells against their plan, on the placed DEF or on `SPARES_DEF`, with a change's list of used spares in `SPARES_USED` |
 | `make readme-picture` | the floorplan picture of this README, drawn from the final DEF |
 | `make ir-estimate` | the grid tool's own drop estimate, with the powers of the last whole sign-off |
 | `make scan-sim`, `make four-state`, `make equiv`, `make vt-share` | scan shift, four-state run, equivalence, SLVT share |
