@@ -400,13 +400,16 @@ initialization after it is counted as before.
   the first one at which ``hdr_ready`` is low for it, the second edge after the
   register changes. After a cfg reset alone that is edge r + 4, in the terms of
   Resets.
-- An edge inside a core reset, or the first edge after the core domain's reset
-  releases, is neither counted nor sets ``STATUS[2]``.
+- An edge inside a core reset, up to the edge at which the core domain's reset
+  releases, is neither counted nor sets ``STATUS[2]``. The edge after it follows the
+  rule above, with the ``enable`` of the releasing edge.
 
 ``STATUS[2]`` is a ``core_clk`` register. The first edge n that sets it makes it 1
-from edge n + 1 on, and it stays 1 until a core reset, which clears it at the edge
-at which the core domain's reset asserts. A cfg reset does not clear it, so
-software can see offers made after a cfg reset cleared ``enable``.
+from edge n + 1 on, and it stays 1 until a core reset, which clears it at the first
+edge after the core domain's reset asserts, as it clears every core register. A
+read of ``STATUS`` in that edge can therefore show bits 0 and 2 both set. A cfg
+reset does not clear it, so software can see offers made after a cfg reset cleared
+``enable``.
 
 Where requests meet
 -------------------

@@ -38,28 +38,35 @@
  );
  
    logic ready_next;
-@@ -90,8 +91,9 @@
+@@ -90,20 +91,23 @@
  
    assign map_granted = bubble_map_e0;
  
 -  // Ready register, with a copy of its own for the port and the header gate, which sit at the
 -  // west edge while the stall inputs come from across the die.
 +  // Ready registers. The port copy drives hdr_ready and the header gate at the west edge. From
-+  // release 1.4 the internal copy is also high while enable is 0, so that the stall count leaves out
-+  // the headers refused while the block is disabled.
++  // release 1.4 the internal copy is also high while enable is 0, in reset too, so that the stall
++  // count leaves out the headers refused while the block is disabled.
    assign ready_next = open_next && enable && !queue_high && !cpl_high && !map_grant;
  
    always_ff @(posedge clk) begin
-@@ -99,7 +101,7 @@
-       ready <= 1'b0;
+     if (reset) begin
+-      ready <= 1'b0;
        ready_port <= 1'b0;
      end else begin
 -      ready <= ready_next;
-+      ready <= ready_next || !enable;
        ready_port <= ready_next;
      end
    end
-@@ -135,7 +137,7 @@
+ 
++  always_ff @(posedge clk) begin
++    ready <= (ready_next && !reset) || !enable;
++  end
++
+   assign hdr_ready = ready_port && !reset_port;
+   assign accept = hdr_valid && ready_port && !reset_port;
+ 
+@@ -135,7 +139,7 @@
        taking <= 1'b0;
        refusing <= 1'b0;
      end else begin
@@ -68,7 +75,7 @@
        refusing <= !ready;
      end
    end
-@@ -144,6 +146,17 @@
+@@ -144,6 +148,17 @@
    assign event_stall = offered && refusing;
    assign event_header = head_valid_e0;
  
