@@ -113,6 +113,87 @@ four-state run expect the reset value 0 alone and take no plusarg for it. The ru
 as they did in the ECO's configuration. The workload run takes 16,925 cycles in both (runs
 r22 and r23), and the mutant and coverage figures below are the same.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 changes how offers made while ``CONTROL.enable`` is 0 are counted
+(Interface chapter, Flow control, "Offers while disabled"). The rule is selected by the
+plusarg ``+release=1.4``, which the ECO's design description gives every run
+(``ECO_PLUSARGS`` in ``eco.mk``). Without it the testbench and the cycle model keep
+release 1.3's rule, so every run of the block on ``rtl/`` is unchanged. The logs of its
+twelve runs in the simulator are the same as with release 1.3's testbench.
+
+With the plusarg the scoreboard follows ``CONTROL.enable`` edge by edge from the ports.
+It takes the address and data that the AXI slave accepts, and a ``CONTROL`` write changes
+the register at the edge before ``s_axi_bvalid`` first shows its response. A cfg reset
+alone clears it at edge r + 2 (Resets), and a write still held at edge r makes it
+unknown up to then. After both resets, or a cfg reset in scan mode, it is unknown until
+8 edges after ``cfg_rst_n`` rises. A refused offer at edge n is counted in ``STALLS``
+where ``enable`` was 1 after edge n - 2, and is left out and sets ``STATUS[2]`` from edge
+n + 1 where it was 0. Where it is unknown the offer widens the range of ``STALLS`` and may
+set ``STATUS[2]``. The third to the sixth edge after ``core_rst_n`` rises stay a range, as
+in release 1.3. ``STATUS[2]`` is cleared from the third edge after ``core_rst_n`` falls
+to the fourth after it rises. ``hdr_ready`` high where ``enable`` was 0 after the edge
+before is an error. The control registers load on the divided clock, which rises after
+the core registers have taken the same edge, so a read shows the core's values after the
+edge at which the slave loads it. The bench compares ``STATUS[2]`` in every ``STATUS``
+read wherever the scoreboard knows it, and every check of ``STALLS`` expects the release
+1.4 count.
+
+The power-up run offers headers from the reset on, and on the patched RTL ``STALLS``
+reads 1 after boot. The header counted is the one at the fifth edge after ``core_rst_n``
+rises, where the ingress's refusal register still takes the reset value of the ready
+register. That edge lies in the range above, so the run passes, and this edge is not
+checked against the rule.
+
+The sign-off's bench check takes at most twelve runs, so the two tests of the change run
+after the tests of two runs that offer no header while ``enable`` is 0, each after both
+resets (``scripts/eco_design --append-test``). Both use orphan packets, which write
+nothing and take no count slot, so that only ``enable``, the initialization and the map
+slot hold them back. Every case starts its offers at least 12 edges after a reset's
+pin rises, so that the scoreboard knows ``enable`` at each of them and gives one count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Run
+     - Checks
+     - Result
+   * - ``map,disabled_stalls``
+     - ``STALLS`` exactly over each case, against the case's own count and the
+       scoreboard's: headers offered through the initialization after both resets with
+       ``enable`` at 0 (0 of 257 refused offers counted), a map write and a map read
+       with ``enable`` at 0 (0), ``enable`` set by a ``CONTROL`` write (0), a map read and
+       a map write with ``enable`` at 1 (one edge each), the initialization after a core
+       reset alone with ``enable`` at 1 (all 249 counted), ``enable`` cleared by a
+       ``CONTROL`` write and by a cfg reset alone under a header at every edge (0, with
+       ``hdr_ready`` last high at edge r + 3), and the write queues at their high-water
+       mark with ``enable`` at 1 (counted as before)
+     - pass on the patched RTL. On release 1.3 it fails at the first case
+       (``STALLS rose by 257 over 257 refused offers, expected 0``)
+   * - ``vectors,disabled_status``
+     - ``STATUS[2]`` clear after both resets, set during and after the initialization
+       after both resets with ``enable`` at 0, and clear after a core reset alone whose
+       initialization, map slot and full write queues refuse headers with ``enable`` at 1.
+       It is set by one header refused at the second edge after a ``CONTROL`` write of 0
+       changes the register, kept through a cfg reset alone, and cleared by a core reset.
+       A read loaded at the second edge after ``core_rst_n`` falls shows ``0x807``, one
+       loaded at the third ``0x801``. It is set by one header refused inside the
+       initialization of a core reset with ``enable`` at 0, by the headers refused up to
+       the edge at which a ``CONTROL`` write that sets ``enable`` acts, and by one header
+       refused at edge r + 4 of a cfg reset alone
+     - pass on the patched RTL. On release 1.3 it fails at the second case
+       (``STATUS 0x00000800 during the initialization after both resets: STATUS[2] is
+       0, expected 1``)
+
+``make eco-bench`` runs the sign-off's bench check on the ECO's configuration, and
+``make eco-bench-sim`` the same runs in the simulator. ``make eco-bench-fail`` runs the
+two runs of the change on ``rtl/`` and passes only if each ends with its fail line and
+its first error comes after the line that starts the change's test. It must also refuse
+``tests/cases/eco_fail_early.runs``, whose run fails before that line. All three are CI
+steps. On the ECO's configuration the sign-off's bench check took 23 s with its build.
+
 Runs in the simulator
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -8,7 +8,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rpd_model import (DECISION_DELAY, HIT, NEW, ORPHAN, UNPINNED, RpdModel, decode_decision,
+from rpd_model import (DECISION_DELAY, HIT, NEW, ORPHAN, RELEASES, UNPINNED, RpdModel, decode_decision,
                        decode_header, hash_set)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -138,13 +138,47 @@ def check_counts(stimulus, expected):
     return errors
 
 
+# refused offers of the Interface chapter, section Flow control, each as CONTROL.enable and whether
+# another cause held where hdr_ready was decided, or a core reset; then STALLS and STATUS[2] after
+# them under each release's rule
+CORE_RESET = None
+OFFERS = (
+    ("initialization after power-up with enable 0", [(0, 1)] * 4, {"1.3": (4, 0), "1.4": (0, 1)}),
+    ("initialization after a core reset alone with enable 1", [(1, 1)] * 4, {"1.3": (4, 0), "1.4": (4, 0)}),
+    ("enable 0 alone", [(0, 0)] * 5, {"1.3": (5, 0), "1.4": (0, 1)}),
+    ("map slot with enable 0", [(0, 0), (0, 1), (0, 0)], {"1.3": (3, 0), "1.4": (0, 1)}),
+    ("map slot with enable 1", [(1, 1)], {"1.3": (1, 0), "1.4": (1, 0)}),
+    ("queue at its high-water mark with enable 1", [(1, 1)] * 3, {"1.3": (3, 0), "1.4": (3, 0)}),
+    ("enable cleared, then a core reset", [(1, 1), (0, 0), (0, 0), CORE_RESET], {"1.3": (0, 0), "1.4": (0, 0)}),
+    ("a core reset, then its initialization with enable 0", [(0, 0), CORE_RESET, (0, 1), (0, 1)],
+     {"1.3": (2, 0), "1.4": (0, 1)}),
+)
+
+
+def check_offers(release, rule):
+    errors = []
+    for name, events, expected in OFFERS:
+        model = RpdModel(8, [0] * 64, release)
+        for event in events:
+            if event is CORE_RESET:
+                model.core_reset()
+            else:
+                model.refuse(*event)
+        found = (model.statistics["STALLS"], model.status_word() >> 2 & 1)
+        if found != expected[rule]:
+            errors.append(f"offers, {name}: the release {release} model gives STALLS {found[0]} and STATUS[2] "
+                          f"{found[1]}, the release {rule} rule {expected[rule][0]} and {expected[rule][1]}")
+    return errors
+
+
 def check(directory, ways):
     try:
         stimulus, expected, map_rows = load(directory)
     except (OSError, VectorError) as error:
         return [str(error)]
     return (check_rules(stimulus, expected, map_rows, ways) + check_counts(stimulus, expected)
-            + check_model(stimulus, expected, map_rows, ways))
+            + check_model(stimulus, expected, map_rows, ways)
+            + [error for release in RELEASES for error in check_offers(release, release)])
 
 
 def corrupt(source, target, name, change):
@@ -204,6 +238,13 @@ def self_test(directory, ways):
                 print(f"FAIL  {name}: {'rejected' if clean else 'accepted'}")
                 for error in errors[:5]:
                     print(f"      {error}")
+    errors = check_offers("1.3", "1.4")
+    if errors:
+        passed += 1
+        print(f"ok    release 1.3 offers under the 1.4 rule: {errors[0]}")
+    else:
+        failed += 1
+        print("FAIL  release 1.3 offers under the 1.4 rule: accepted")
     print(f"{passed} passed, {failed} failed")
     return failed == 0
 

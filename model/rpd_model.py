@@ -19,6 +19,7 @@ KEY_MASK = (1 << 96) - 1
 COUNT_MAX = 255
 COMPLETION_DEPTH = 8
 DECISION_DELAY = 7
+RELEASES = ("1.3", "1.4")
 
 HIT = 0
 NEW = 1
@@ -102,11 +103,15 @@ class Entry:
 # contents after power-up, so the rows are always given.
 class RpdModel:
 
-    def __init__(self, ways, map_rows):
+    def __init__(self, ways, map_rows, release="1.3"):
         if ways not in (4, 8):
             raise ValueError("ways must be 4 or 8")
         if len(map_rows) != 64:
             raise ValueError("the map has 64 rows")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.release = release
+        self.disabled_offer = False
         self.ways = ways
         self.sets = ENTRIES // ways
         self.table = [[None] * ways for _ in range(self.sets)]
@@ -238,6 +243,27 @@ class RpdModel:
         if data is None:
             return 0, 0
         return 1, data
+
+    # flow control
+
+    # An offer refused at edge n, out of core reset. enable is CONTROL.enable where hdr_ready was
+    # decided, at edge n - 1, and other tells whether another cause (the initialization, a queue at
+    # its high-water mark, the map slot) held there. From release 1.4 an offer refused while enable
+    # is 0 is not counted, whatever else held, and sets STATUS[2] instead.
+    def refuse(self, enable, other):
+        if enable and not other:
+            raise ValueError("hdr_ready is low with no cause")
+        if self.release != "1.3" and not enable:
+            self.disabled_offer = True
+        else:
+            self.statistics["STALLS"] += 1
+
+    # a core reset keeps the map and clears everything else, STATUS[2] included
+    def core_reset(self):
+        self.__init__(self.ways, self.map_rows, self.release)
+
+    def status_word(self):
+        return self.ways << 8 | int(self.disabled_offer) << 2 | 1 << 1
 
     # indirect views
 

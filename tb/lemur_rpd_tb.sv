@@ -131,7 +131,19 @@ module lemur_rpd_tb;
     .cpl_valid(cpl_valid),
     .cpl_data(cpl_data),
     .dec_valid(dec_valid),
-    .dec_data(dec_data)
+    .dec_data(dec_data),
+    .core_rst_n(core_rst_n),
+    .cfg_phase(cfg_phase),
+    .scan_mode(scan_mode),
+    .awvalid(s_axi_awvalid),
+    .awready(s_axi_awready),
+    .awaddr(s_axi_awaddr),
+    .wvalid(s_axi_wvalid),
+    .wready(s_axi_wready),
+    .wdata(s_axi_wdata),
+    .wstrb(s_axi_wstrb),
+    .bvalid(s_axi_bvalid),
+    .bresp(s_axi_bresp)
   );
 
   // resets, with the edge count at each pin change
@@ -211,6 +223,7 @@ module lemur_rpd_tb;
     end else begin
       cfg_rise = edge_count;
       axi.reset_rise = cfg_rise;
+      scoreboard.cfg_reset_rise();
     end
     track_both();
   endfunction
@@ -396,8 +409,18 @@ module lemur_rpd_tb;
   bit offer_accepted = 0;
   bit source_direct = 0;
 
+  // with withdraw_refused, a refused header is taken back and the queued ones dropped, so that
+  // exactly one offer is refused
+  bit withdraw_refused = 0;
+  int withdrawn_edge = 0;
+
   always @(negedge core_clk) begin
     if (!source_direct) begin
+      if (withdraw_refused && offer_active && !offer.idle && !offer_accepted) begin
+        header_queue.delete();
+        withdrawn_edge = edge_count;
+        offer_active = 0;
+      end
       if (offer_active && (offer.idle || offer_accepted))
         offer_active = 0;
       if (!offer_active && header_queue.size() > 0) begin
@@ -559,6 +582,44 @@ module lemur_rpd_tb;
       if ((data & mask) !== (value & mask))
         fail($sformatf("AXI: register 0x%03h read 0x%08h, expected 0x%08h (mask 0x%08h)", address, data,
                        value, mask));
+    endtask
+
+    // a STATUS read, with the slave edge that loaded its data
+    task automatic status_read(output logic [31:0] data, output int sampled);
+      logic [1:0] response;
+      bit ok;
+      axi.read_at(STATUS, data, response, ok, sampled);
+      if (!ok)
+        fail("AXI: read of 0x004 did not complete");
+      else if (response !== OKAY)
+        fail($sformatf("AXI: read of 0x004 gave RRESP %0d, expected 0", response));
+    endtask
+
+    // STATUS[2] against the scoreboard, wherever it knows the bit at the edge of the load
+    function automatic void check_offer_bit(input logic [31:0] data, input int sampled, input string where);
+      logic [1:0] offer;
+      offer = scoreboard.status_offer(sampled);
+      if (offer == 2'd2 || data[2] === offer[0])
+        return;
+      if (offer == 1)
+        fail($sformatf("STATUS 0x%08h%s, loaded at edge %0d: STATUS[2] is 0, set at %0d by a refused offer",
+                       data, where, sampled, scoreboard.offer_first(sampled)));
+      else
+        fail($sformatf("STATUS 0x%08h%s, loaded at edge %0d: STATUS[2] is set, with no header refused while disabled",
+                       data, where, sampled));
+    endfunction
+
+    task automatic expect_status(input logic [1:0] state);
+      logic [31:0] data;
+      int sampled;
+      logic [1:0] offer;
+      status_read(data, sampled);
+      offer = scoreboard.status_offer(sampled);
+      if ((data & ~32'h4) !== {20'd0, 4'(ways), 6'd0, state})
+        fail($sformatf("AXI: register 0x%03h read 0x%08h, expected 0x%08h (mask 0x%08h)", STATUS, data,
+                       {20'd0, 4'(ways), 5'd0, offer == 1, state}, offer == 2'd2 ? 32'hfffffffb : 32'hffffffff));
+      else
+        check_offer_bit(data, sampled, "");
     endtask
 
     // A write made from a class method does not wake the design in Verilator, so the pins and
@@ -856,6 +917,7 @@ module lemur_rpd_tb;
     task automatic startup();
       logic [31:0] status;
       int polls;
+      int sampled;
       while (pulses_done == 0)
         @(negedge core_clk);
       axi.monitor_on = 1;
@@ -865,7 +927,7 @@ module lemur_rpd_tb;
       // hdr_ready stays low after the initialization, so STATUS shows when the core opens
       polls = 0;
       do begin
-        register_read(STATUS, status);
+        status_read(status, sampled);
         polls++;
         if (status[1:0] == 2'b11)
           fail($sformatf("STATUS 0x%08h: initialization done while the core is in reset", status));
@@ -886,6 +948,8 @@ module lemur_rpd_tb;
       scoreboard.set_ways(ways);
       if (status[1:0] != 2'b10)
         fail($sformatf("STATUS 0x%08h after initialization, expected done and out of reset", status));
+      if (release_14)
+        check_offer_bit(status, sampled, " after initialization");
       $display("table: %0d ways of %0d sets", ways, sets);
     endtask
 
@@ -1963,6 +2027,7 @@ module lemur_rpd_tb;
       logic [31:0] data;
       logic [1:0] response;
       bit ok;
+      int sampled;
       if (cfg)
         dirty_cfg_registers();
       wait_edges(20 + below(40));
@@ -1976,26 +2041,32 @@ module lemur_rpd_tb;
             while (int'(edge_count) < cfg_fall + 5)
               @(negedge core_clk);
             axi.hold_through_reset = 1;
-            axi.read(STATUS, data, response, ok);
+            axi.read_at(STATUS, data, response, ok, sampled);
             axi.hold_through_reset = 0;
             if (!ok || response != OKAY || data[11:8] != 4'(ways))
               fail($sformatf("STATUS read held through a reset gave 0x%08h response %0d", data, response));
+            else if (release_14)
+              check_offer_bit(data, sampled, " held through a reset");
           end else begin
             // the slave stays up: core resources answer SLVERR while the core initializes
             while (core_rst_n == 1 || int'(edge_count) < core_fall + 2)
               @(negedge core_clk);
             // a read that waited behind others may be taken after the reset has ended
-            axi.read(STATUS, data, response, ok);
+            axi.read_at(STATUS, data, response, ok, sampled);
             if (ok && int'(axi.read_edge) <= core_rise && (response != OKAY || data[0] != 1))
               fail($sformatf("STATUS 0x%08h response %0d during core reset", data, response));
+            if (ok && release_14)
+              check_offer_bit(data, sampled, " during core reset");
             while (!core_rst_n)
               @(negedge core_clk);
             axi.read(STATISTICS + 12'(4 * HEADERS), data, response, ok);
             if (!ok || response != SLVERR)
               fail($sformatf("statistics read in the first cycle after core reset gave response %0d", response));
-            axi.read(STATUS, data, response, ok);
+            axi.read_at(STATUS, data, response, ok, sampled);
             if (!ok || response != OKAY || data[1:0] != 2'b00)
               fail($sformatf("STATUS 0x%08h during initialization", data));
+            else if (release_14)
+              check_offer_bit(data, sampled, " during initialization");
           end
         end
       join
@@ -2007,7 +2078,7 @@ module lemur_rpd_tb;
       end
       if (core)
         wait_open();
-      register_expect(STATUS, {20'd0, 4'(ways), 8'b10}, 32'hffffffff);
+      expect_status(2'b10);
     endtask
 
     // After a cfg reset alone, with headers held by enable at 0, the decisions of the headers taken
@@ -2172,6 +2243,7 @@ module lemur_rpd_tb;
       logic [31:0] staged;
       int functional_edges;
       int test_edges;
+      int sampled;
       logic [31:0] data;
       logic [1:0] response;
       bit ok;
@@ -2182,7 +2254,7 @@ module lemur_rpd_tb;
 
       // reset values
       register_expect(CONTROL, 0);
-      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      expect_status(2'b10);
       register_expect(AGE_TICK, 0);
       register_expect(AGE_LIMIT, 0);
       register_expect(TIME, 0);
@@ -2244,7 +2316,7 @@ module lemur_rpd_tb;
       foreach (read_only_addresses[i]) begin
         register_write(read_only_addresses[i], random32(), SLVERR);
       end
-      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      expect_status(2'b10);
       register_expect(TIME, 0);
       register_expect(CMD_STATUS, 0);
       register_expect(STAGE, data);
@@ -2316,9 +2388,11 @@ module lemur_rpd_tb;
           register_read(TIME, data, SLVERR);
           register_read(STATISTICS, data, SLVERR);
           register_write(CMD, command_word(TABLE_READ, 0), SLVERR);
-          register_read(STATUS, data);
+          status_read(data, sampled);
           if (data[1:0] != 2'b01)
             fail($sformatf("STATUS 0x%08h while core_rst_n is low", data));
+          else if (release_14)
+            check_offer_bit(data, sampled, " while core_rst_n is low");
           register_expect(CMD_STATUS, 0, 32'h1);
           register_write(AGE_LIMIT, 32'h77);
           register_expect(AGE_LIMIT, 32'h77);
@@ -2326,9 +2400,11 @@ module lemur_rpd_tb;
           while (!core_rst_n)
             @(negedge core_clk);
           wait_edges(40);
-          register_read(STATUS, data);
+          status_read(data, sampled);
           if (data[1:0] != 2'b00)
             fail($sformatf("STATUS 0x%08h during initialization", data));
+          else if (release_14)
+            check_offer_bit(data, sampled, " during initialization");
           register_read(TIME, data, SLVERR);
           register_read(CMD, data, SLVERR);
           register_write(CMD, command_word(COUNT_READ, 0), SLVERR);
@@ -2337,7 +2413,7 @@ module lemur_rpd_tb;
       join
       wait_open();
       register_expect(CMD_STATUS, 0, 32'h1);
-      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      expect_status(2'b10);
       read_statistics(value);
       scoreboard.check_statistics(value, 0);
 
@@ -2421,7 +2497,7 @@ module lemur_rpd_tb;
       register_expect(AGE_LIMIT, 32'h0001_2345);
       register_write(AGE_LIMIT, 0);
       register_expect(AGE_LIMIT, 0);
-      register_expect(STATUS, {20'd0, 4'(ways), 8'b10});
+      expect_status(2'b10);
       register_write(STATUS, 0, SLVERR);
       register_read(12'h014, data, SLVERR);
       edges = int'(edge_count) - start;
@@ -2790,6 +2866,427 @@ module lemur_rpd_tb;
       source_direct = 0;
     endtask
 
+    // between the tests of one run: the traffic stopped and drained, the bench's settings as at the
+    // start, then both resets
+    task automatic restart();
+      traffic_on = 0;
+      pressure_on = 0;
+      completion_flood = 0;
+      wait_sent();
+      close_requests();
+      quiesce();
+      auto_completions = 0;
+      scoreboard.log_counted = 0;
+      traffic_mode = 0;
+      traffic_pool = 32;
+      traffic_valid_percent = 100;
+      traffic_group_base = 0;
+      traffic_groups = 64;
+      traffic_sets.delete();
+      completion_rate = 100;
+      completion_spacing = 0;
+      flood_groups.delete();
+      withdraw_refused = 0;
+      power_up = 0;
+      pulse_resets(1, 1, RESET_CYCLES, 0, 1, 0.5);
+      startup();
+    endtask
+
+    // orphan packets of group 5, which write nothing and take no count slot, so that only enable,
+    // the initialization and the map slot hold them back
+    function automatic void orphans(input int count);
+      for (int i = 0; i < count; i++)
+        send(random_key(), 0, 0, 5, 4'(random32()));
+    endfunction
+
+    task automatic wait_core_rise();
+      while (core_rst_n)
+        @(negedge core_clk);
+      while (!core_rst_n)
+        @(negedge core_clk);
+    endtask
+
+    // STATUS polled until the core has opened, for a reset after which enable is 0
+    task automatic wait_status_open(input bit check_offer = 1);
+      logic [31:0] status;
+      int sampled;
+      int polls;
+      polls = 0;
+      do begin
+        status_read(status, sampled);
+        if (check_offer)
+          check_offer_bit(status, sampled, " while the core initializes");
+        polls++;
+      end while (!status[1] && polls < 400);
+      if (!status[1])
+        fail("STATUS does not show initialization done after a core reset");
+      scoreboard.open_core();
+    endtask
+
+    // STATUS with STATUS[2] as the case expects it, which the scoreboard must also know
+    task automatic expect_offer(input logic [1:0] state, input bit offer, input string where);
+      logic [31:0] data;
+      int sampled;
+      logic [1:0] model;
+      status_read(data, sampled);
+      model = scoreboard.status_offer(sampled);
+      if (model != {1'b0, offer})
+        fail($sformatf("bench: the scoreboard gives STATUS[2] %0s at edge %0d %s, the case %0d",
+                       model == 2'd2 ? "unknown" : model == 1 ? "1" : "0", sampled, where, offer));
+      if (data[1:0] !== state || data[11:8] !== 4'(ways))
+        fail($sformatf("STATUS 0x%08h %s, expected bits [1:0] %0d", data, where, state));
+      if (data[2] !== offer)
+        fail($sformatf("STATUS 0x%08h %s: STATUS[2] is %0d, expected %0d", data, where, data[2], offer));
+    endtask
+
+    function automatic void case_result(input string name, input int errors_before, input string figure = "");
+      if (errors == errors_before)
+        $display("case %s: pass%s", name, figure);
+      else
+        $display("case %s: %0d errors", name, errors - errors_before);
+    endfunction
+
+    // STALLS over one case, against the rise that the case gives and the scoreboard's, whose range
+    // must not widen. A read shows the count of the offers up to the edge before its load.
+    int mark_value = 0;
+    int mark_edge = 0;
+
+    task automatic read_stalls(output int value, output int counted_to);
+      logic [31:0] data;
+      logic [1:0] response;
+      bit ok;
+      int sampled;
+      axi.read_at(STATISTICS + 12'(4 * STALLS), data, response, ok, sampled);
+      if (!ok || response !== OKAY)
+        fail($sformatf("AXI: read of STALLS gave RRESP %0d", response));
+      value = int'(data);
+      counted_to = sampled - 1;
+    endtask
+
+    task automatic stalls_mark();
+      read_stalls(mark_value, mark_edge);
+    endtask
+
+    // after a core reset, which clears STALLS, from its third edge on
+    function automatic void stalls_mark_reset();
+      mark_value = 0;
+      mark_edge = core_fall + 3;
+    endfunction
+
+    task automatic stalls_since_mark(input string name, input int errors_before, input int expected);
+      int value;
+      int counted_to;
+      int model;
+      int extra;
+      int refused;
+      read_stalls(value, counted_to);
+      model = scoreboard.stalls_at(counted_to) - scoreboard.stalls_at(mark_edge);
+      extra = scoreboard.extra_at(counted_to) - scoreboard.extra_at(mark_edge);
+      refused = scoreboard.refused_at(counted_to) - scoreboard.refused_at(mark_edge);
+      if (extra != 0)
+        fail($sformatf("bench: case %s has %0d refused offers at edges where enable is not known", name, extra));
+      if (model != expected)
+        fail($sformatf("bench: in case %s the scoreboard counts %0d stalls, the case %0d", name, model, expected));
+      if (value - mark_value != expected)
+        fail($sformatf("%s: STALLS rose by %0d over %0d refused offers, expected %0d", name, value - mark_value,
+                       refused, expected));
+      case_result(name, errors_before, $sformatf(", STALLS rose by %0d over %0d refused offers", value - mark_value,
+                                                 refused));
+    endtask
+
+    // Offers while disabled: a refused offer is counted in STALLS only where CONTROL.enable was 1
+    // at the edge before, whatever else held hdr_ready low.
+    task automatic test_disabled_stalls();
+      int start_errors;
+      int refused;
+      logic [255:0] row;
+      setup_map(5, 1);
+
+      // both resets, as at power-up: headers offered through the initialization with enable at 0
+      start_errors = errors;
+      fork
+        pulse_resets(1, 1, RESET_CYCLES, 0, 1, 0.5);
+        begin
+          wait_core_rise();
+          while (int'(edge_count) < core_rise + 12)
+            @(negedge core_clk);
+          orphans(400);
+        end
+      join
+      stalls_mark_reset();
+      wait_status_open(0);
+      stalls_since_mark("initialization after both resets with enable at 0", start_errors, 0);
+
+      // the map slot with enable at 0, under a header at every edge
+      start_errors = errors;
+      stalls_mark();
+      map_write(5, map_pattern(5, 1));
+      map_read(5, row);
+      stalls_since_mark("map write and read with enable at 0", start_errors, 0);
+
+      // enable set by a CONTROL write under a header at every edge: the edges up to the second after
+      // the register changes are not counted, and hdr_ready rises at that edge
+      start_errors = errors;
+      stalls_mark();
+      set_enable(1);
+      wait_edges(8);
+      stalls_since_mark("enable set by a CONTROL write", start_errors, 0);
+      wait_sent();
+
+      // the map slot with enable at 1 is counted, one edge for each access
+      start_errors = errors;
+      orphans(1200);
+      wait_edges(40);
+      stalls_mark();
+      map_read(5, row);
+      map_write(5, map_pattern(5, 2));
+      stalls_since_mark("map read and write with enable at 1", start_errors, 2);
+      wait_sent();
+      quiesce();
+
+      // a core reset alone keeps enable at 1, so its initialization is counted
+      start_errors = errors;
+      fork
+        pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.5);
+        begin
+          wait_core_rise();
+          while (int'(edge_count) < core_rise + 12)
+            @(negedge core_clk);
+          orphans(400);
+        end
+      join
+      stalls_mark_reset();
+      wait_open();
+      refused = scoreboard.refused_offers - scoreboard.refused_at(mark_edge);
+      if (refused < 200)
+        fail($sformatf("bench: only %0d headers refused in the initialization of a core reset", refused));
+      stalls_since_mark("initialization after a core reset alone with enable at 1", start_errors, refused);
+      wait_sent();
+      quiesce();
+
+      // enable cleared by a CONTROL write under a header at every edge
+      start_errors = errors;
+      orphans(600);
+      wait_edges(40);
+      stalls_mark();
+      set_enable(0);
+      wait_edges(60);
+      stalls_since_mark("enable cleared by a CONTROL write", start_errors, 0);
+      set_enable(1);
+      wait_sent();
+      quiesce();
+
+      // enable cleared by a cfg reset alone, at edge r + 2, so that no edge from r + 4 on is counted
+      start_errors = errors;
+      orphans(600);
+      wait_edges(40);
+      stalls_mark();
+      pulse_resets(0, 1, RESET_CYCLES, 0, 1, 0.5);
+      wait_edges(60);
+      stalls_since_mark("enable cleared by a cfg reset alone", start_errors, 0);
+      if (ready_last_high != cfg_stop + 3)
+        fail($sformatf("hdr_ready last high at edge r + %0d of a cfg reset alone, expected r + 3",
+                       ready_last_high - cfg_stop));
+      register_expect(CONTROL, 0);
+      set_enable(1);
+      wait_sent();
+      quiesce();
+
+      // the write queues at their high-water mark with enable at 1 are counted as before
+      stall_reserve();
+    endtask
+
+    // one header offered and refused, then withdrawn
+    task automatic refuse_one();
+      withdraw_refused = 1;
+      withdrawn_edge = NEVER;
+      orphans(1);
+      wait_sent();
+      withdraw_refused = 0;
+    endtask
+
+    // STATUS[2] is set by a header refused while CONTROL.enable was 0, whatever else held hdr_ready
+    // low, is kept through a cfg reset alone and is cleared by a core reset
+    task automatic test_disabled_status();
+      int start_errors;
+      int sampled;
+      int offset;
+      bit seen [6];
+      logic [31:0] data;
+      logic [255:0] row;
+      setup_map(5, 1);
+
+      start_errors = errors;
+      expect_offer(2'b10, 0, "after both resets");
+      case_result("clear after both resets", start_errors);
+
+      // both resets, as at power-up: headers offered in the initialization with enable at 0
+      start_errors = errors;
+      fork
+        pulse_resets(1, 1, RESET_CYCLES, 0, 1, 0.5);
+        begin
+          wait_core_rise();
+          while (int'(edge_count) < core_rise + 12)
+            @(negedge core_clk);
+          orphans(40);
+          wait_edges(60);
+          expect_offer(2'b00, 1, "during the initialization after both resets");
+        end
+      join
+      wait_status_open();
+      expect_offer(2'b10, 1, "after the initialization");
+      case_result("initialization after both resets with enable at 0", start_errors);
+
+      // a core reset alone clears it, and with enable at 1 its initialization leaves it clear
+      start_errors = errors;
+      set_enable(1);
+      fork
+        pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.5);
+        begin
+          wait_core_rise();
+          orphans(300);
+          wait_edges(100);
+          expect_offer(2'b00, 0, "during the initialization of a core reset with enable at 1");
+        end
+      join
+      wait_open();
+      wait_sent();
+      quiesce();
+      expect_offer(2'b10, 0, "after the initialization");
+      case_result("initialization after a core reset alone with enable at 1", start_errors);
+
+      // the map slot and the write queues with enable at 1
+      start_errors = errors;
+      orphans(400);
+      wait_edges(20);
+      map_read(5, row);
+      wait_sent();
+      quiesce();
+      stall_reserve();
+      expect_offer(2'b10, 0, "after the map slot and full write queues with enable at 1");
+      case_result("map slot and write queues with enable at 1", start_errors);
+
+      // enable cleared by a CONTROL write: one header refused, at the second edge after the register
+      // changes
+      start_errors = errors;
+      withdraw_refused = 1;
+      withdrawn_edge = NEVER;
+      orphans(2000);
+      wait_edges(40);
+      set_enable(0);
+      wait_sent();
+      withdraw_refused = 0;
+      if (withdrawn_edge != scoreboard.enable_written_edge + 2)
+        fail($sformatf("the first header refused after a CONTROL write of 0 is at edge %0d, enable changed at %0d",
+                       withdrawn_edge, scoreboard.enable_written_edge));
+      expect_offer(2'b10, 1, "after one header refused after a CONTROL write of 0");
+      case_result("one header refused after a CONTROL write of 0", start_errors);
+
+      // kept through a cfg reset alone
+      start_errors = errors;
+      pulse_resets(0, 1, RESET_CYCLES, 0, 1, 0.5);
+      expect_offer(2'b10, 1, "after a cfg reset alone");
+      case_result("kept through a cfg reset alone", start_errors);
+
+      // The core domain's reset asserts at the second edge after core_rst_n falls and clears
+      // STATUS[2] at the third. A read loaded at the second shows STATUS[0] and STATUS[2], one loaded
+      // at the third STATUS[0] alone.
+      start_errors = errors;
+      foreach (seen[i])
+        seen[i] = 0;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        refuse_one();
+        wait_edges(4);
+        expect_offer(2'b10, 1, "before a core reset");
+        fork
+          begin
+            wait_edges(attempt % 2);
+            pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.3);
+          end
+          begin
+            wait_edges(attempt / 2);
+            status_read(data, sampled);
+          end
+        join
+        offset = sampled - core_fall;
+        if (offset >= 1 && offset <= 5) begin
+          seen[offset] = 1;
+          check_offer_bit(data, sampled, $sformatf(" loaded at core_rst_n falling + %0d", offset));
+          if (data[0] !== (offset >= 2) || data[2] !== (offset <= 2))
+            fail($sformatf("STATUS 0x%08h loaded at core_rst_n falling + %0d: STATUS[0] is %0d and STATUS[2] %0d",
+                           data, offset, data[0], data[2]));
+          if (offset == 2 || offset == 3)
+            $display("disabled status: STATUS 0x%08h loaded at core_rst_n falling + %0d", data, offset);
+        end
+        wait_status_open();
+      end
+      if (!seen[2] || !seen[3])
+        fail("bench: no STATUS read loaded at the second and at the third edge after core_rst_n fell");
+      expect_offer(2'b10, 0, "after a core reset");
+      case_result("cleared by a core reset", start_errors);
+
+      // one header refused inside the initialization of a core reset with enable at 0
+      start_errors = errors;
+      fork
+        pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.5);
+        begin
+          wait_core_rise();
+          wait_edges(100);
+          refuse_one();
+          wait_edges(4);
+          expect_offer(2'b00, 1, "after one header refused in the initialization");
+        end
+      join
+      wait_status_open();
+      case_result("one header refused in the initialization with enable at 0", start_errors);
+
+      // enable set by a CONTROL write, with headers offered from its handshake on
+      start_errors = errors;
+      pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.5);
+      wait_status_open();
+      expect_offer(2'b10, 0, "after a core reset with enable at 0");
+      enable_under_offers();
+      expect_offer(2'b10, 1, "after headers refused up to enable set by a CONTROL write");
+      case_result("headers refused up to enable set by a CONTROL write", start_errors);
+
+      // enable cleared by a cfg reset alone: one header refused, at edge r + 4
+      start_errors = errors;
+      pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.5);
+      wait_open();
+      expect_offer(2'b10, 0, "after a core reset with enable at 1");
+      withdraw_refused = 1;
+      withdrawn_edge = NEVER;
+      orphans(2000);
+      wait_edges(40);
+      pulse_resets(0, 1, RESET_CYCLES, 0, 1, 0.5);
+      wait_sent();
+      withdraw_refused = 0;
+      if (withdrawn_edge != cfg_stop + 4)
+        fail($sformatf("the first header refused after a cfg reset alone is at edge r + %0d, expected r + 4",
+                       withdrawn_edge - cfg_stop));
+      expect_offer(2'b10, 1, "after one header refused after a cfg reset alone");
+      case_result("one header refused after a cfg reset alone", start_errors);
+      set_enable(1);
+    endtask
+
+    // enable set by a CONTROL write with headers offered from the write's handshake
+    task automatic enable_under_offers();
+      int unsigned handshake;
+      scoreboard.set_enable(1);
+      barrier_id = axi.next_id;
+      handshake = axi.write_edge;
+      fork
+        register_write(CONTROL, 32'd1);
+        begin
+          while (axi.write_edge == handshake)
+            @(negedge core_clk);
+          orphans(100);
+        end
+      join
+      wait_sent();
+      ready_barrier = 0;
+      quiesce();
+    endtask
   endclass
 
   rpd_bench bench = new();
@@ -2819,7 +3316,41 @@ module lemur_rpd_tb;
     end
 
   string test = "";
+  string tests [$];
+  string release_name = "";
   int seed = 1;
+
+  function automatic void split_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // a test after the first of a run starts after both resets; only the change's own tests are
+  // written for that
+  task automatic run_test(input string name);
+    case (name)
+      "workload": bench.test_workload();
+      "directed": bench.test_directed();
+      "random": bench.test_random(seed);
+      "power_up": bench.test_power_up(seed);
+      "mixed": bench.test_mixed();
+      "map": bench.test_map();
+      "completions": bench.test_completions();
+      "resets": bench.test_resets();
+      "transfer": bench.test_transfer();
+      "registers": bench.test_registers();
+      "aging": bench.test_aging();
+      "vectors": bench.test_vectors();
+      "disabled_stalls": bench.test_disabled_stalls();
+      "disabled_status": bench.test_disabled_status();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -2834,39 +3365,39 @@ module lemur_rpd_tb;
       trace_from = 0;
     if (!$value$plusargs("error_limit=%d", error_limit))
       error_limit = 12;
+    if ($value$plusargs("release=%s", release_name)) begin
+      if (release_name == "1.4")
+        release_14 = 1;
+      else if (release_name != "1.3")
+        fail($sformatf("unknown release %s", release_name));
+    end
     seed_random(seed);
     for (int i = 0; i < 1000; i++)
       void'(random32());
     bench.find_basis();
-    case (test)
+    split_tests(test);
+    case (tests[0])
       "workload": watchdog_edges = 60000;
       "mixed": watchdog_edges = 260000;
       "aging": watchdog_edges = 80000;
       "completions": watchdog_edges = 60000;
       default: watchdog_edges = 200000;
     endcase
-    $display("test %s seed %0d period %0.6f ns", test, seed, period_ns);
-    if (test == "power_up") begin
+    watchdog_edges += 60000 * (tests.size() - 1);
+    $display("test %s seed %0d period %0.6f ns%s", test, seed, period_ns, release_14 ? ", release 1.4" : "");
+    if (tests[0] == "power_up") begin
       power_up = 1;
       bench.offer_from_reset();
     end
     bench.startup();
-    case (test)
-      "workload": bench.test_workload();
-      "directed": bench.test_directed();
-      "random": bench.test_random(seed);
-      "power_up": bench.test_power_up(seed);
-      "mixed": bench.test_mixed();
-      "map": bench.test_map();
-      "completions": bench.test_completions();
-      "resets": bench.test_resets();
-      "transfer": bench.test_transfer();
-      "registers": bench.test_registers();
-      "aging": bench.test_aging();
-      "vectors": bench.test_vectors();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    run_test(tests[0]);
     bench.finish_checks();
+    for (int t = 1; t < tests.size(); t++) begin
+      $display("next test %s after both resets at edge %0d", tests[t], edge_count);
+      bench.restart();
+      run_test(tests[t]);
+      bench.finish_checks();
+    end
     $display("%0d edges, %0d headers accepted, %0d decisions checked", edge_count, scoreboard.accepted_headers,
              scoreboard.decisions_seen);
     if (errors == 0)

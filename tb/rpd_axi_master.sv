@@ -232,6 +232,7 @@ module rpd_axi_master (
   request_t read_requests [$];
   logic [34:0] write_results [int];
   logic [34:0] read_results [int];
+  int unsigned read_samples [int];
   int next_id = 1;
 
   initial begin
@@ -267,6 +268,7 @@ module rpd_axi_master (
         @(negedge core_clk);
       request = read_requests[0];
       serve_read(request.address, data, response, ok);
+      read_samples[int'(request.id)] = every_edge ? read_edge + 1 : read_edge + 2;
       read_results[int'(request.id)] = {ok, response, data};
       void'(read_requests.pop_front());
     end
@@ -299,8 +301,9 @@ module rpd_axi_master (
     submit_write(WRITE_WHOLE, address, data, strobe, address_lag, data_lag, response, ok);
   endtask
 
-  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit ok);
+  // sampled is the slave edge that loaded the read data, from the register values after the edge before
+  task automatic read_at(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                         output bit ok, output int sampled);
     int id;
     logic [34:0] result;
     id = next_id++;
@@ -308,8 +311,16 @@ module rpd_axi_master (
     while (!read_results.exists(id))
       @(negedge core_clk);
     result = read_results[id];
+    sampled = int'(read_samples[id]);
     read_results.delete(id);
+    read_samples.delete(id);
     {ok, response, data} = result;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                      output bit ok);
+    int sampled;
+    read_at(address, data, response, ok, sampled);
   endtask
 
   // protocol monitor at every cfg_clk edge

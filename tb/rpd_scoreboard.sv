@@ -6,7 +6,19 @@ module rpd_scoreboard (
   input logic         cpl_valid,
   input logic [15:0]  cpl_data,
   input logic         dec_valid,
-  input logic [31:0]  dec_data
+  input logic [31:0]  dec_data,
+  input logic         core_rst_n,
+  input logic         cfg_phase,
+  input logic         scan_mode,
+  input logic         awvalid,
+  input logic         awready,
+  input logic [11:0]  awaddr,
+  input logic         wvalid,
+  input logic         wready,
+  input logic [31:0]  wdata,
+  input logic [3:0]   wstrb,
+  input logic         bvalid,
+  input logic [1:0]   bresp
 );
   import rpd_tb_pkg::*;
 
@@ -36,6 +48,7 @@ module rpd_scoreboard (
   core_state_t core_state = CORE_UNKNOWN;
   int fall_edge = 0;
   int rise_edge = NEVER;
+  int rise_before = NEVER;
   int reset_generation = 0;
   int seen_generation = 0;
   int generation = 0;
@@ -96,6 +109,36 @@ module rpd_scoreboard (
   int discarded_high = 0;
   int stalls_extra = 0;
 
+  // CONTROL.enable and STATUS[2] after each edge, as 0, 1 or UNKNOWN, in rings indexed by edge. The
+  // enable register changes at the edge before the write response shows on s_axi_bvalid, and a
+  // refused offer at edge n is judged by its value after edge n - 2 (from release 1.4).
+  localparam int HISTORY = 4096;
+  localparam logic [1:0] UNKNOWN = 2'd2;
+  logic [1:0] enable_after [HISTORY];
+  logic [1:0] offer_after [HISTORY];
+  logic [1:0] offer_next = 0;
+  int last_step = 0;
+
+  // STALLS as modelled, its range and the refused offers counted so far, after each edge
+  int stalls_after [HISTORY];
+  int extra_after [HISTORY];
+  int refused_after [HISTORY];
+
+  // the write that the AXI slave holds, and the cfg reset as the core domain sees it
+  bit write_address_taken = 0;
+  bit write_data_taken = 0;
+  logic [11:0] write_address = 0;
+  logic [31:0] write_data = 0;
+  logic [3:0] write_strobe = 0;
+  int cfg_fall_edge = 0;
+  int cfg_rise_edge = NEVER;
+  bit cfg_alone = 0;
+  int cfg_stop = NEVER;
+  int enable_clear_edge = NEVER;
+  bit ready_disabled_reported = 0;
+  int enable_written_edge = NEVER;
+  int refused_offers = 0;
+
   // figures for the bench
   int unsigned accepted_headers = 0;
   int unsigned decisions_seen = 0;
@@ -148,6 +191,10 @@ module rpd_scoreboard (
       count_low[i] = 0;
       count_high[i] = 0;
     end
+    for (int i = 0; i < HISTORY; i++) begin
+      enable_after[i] = UNKNOWN;
+      offer_after[i] = 0;
+    end
   end
 
   // bench interface
@@ -163,6 +210,7 @@ module rpd_scoreboard (
 
   function automatic void core_reset_fall();
     fall_edge = edge_count;
+    rise_before = rise_edge;
     rise_edge = NEVER;
     reset_generation++;
   endfunction
@@ -181,6 +229,23 @@ module rpd_scoreboard (
   function automatic void cfg_reset_fall();
     set_enable(0);
     set_aging(0, 0);
+    cfg_fall_edge = edge_count;
+    cfg_rise_edge = NEVER;
+    cfg_alone = core_rst_n && !scan_mode;
+    cfg_stop = NEVER;
+    enable_clear_edge = NEVER;
+    if (!cfg_alone) begin
+      write_address_taken = 0;
+      write_data_taken = 0;
+    end
+  endfunction
+
+  // With both resets, or in scan mode, the edge at which enable clears is not given, and it is
+  // taken as unknown until 8 edges after the cfg pin rises.
+  function automatic void cfg_reset_rise();
+    cfg_rise_edge = edge_count;
+    if (!cfg_alone)
+      enable_clear_edge = cfg_rise_edge + 8;
   endfunction
 
   // With enable low after a core reset, hdr_ready cannot show when the core opened, so the bench
@@ -555,6 +620,14 @@ module rpd_scoreboard (
     int now;
     logic [9:0] choice;
     now = edge_count + 1;
+    follow_enable(now);
+    follow_offer(now);
+    if (release_14 && hdr_ready && enable_decided(now) == 0 && !ready_disabled_reported) begin
+      fail("hdr_ready high, though CONTROL.enable was 0 at the edge before");
+      ready_disabled_reported = 1;
+    end else if (enable_decided(now) != 0) begin
+      ready_disabled_reported = 0;
+    end
 
     if (reset_generation != seen_generation && now > fall_edge) begin
       seen_generation = reset_generation;
@@ -586,7 +659,7 @@ module rpd_scoreboard (
       if (now > rise_edge + 6 && cpl_valid)
         discarded_low++;
       if (now > rise_edge + 6 && hdr_valid)
-        statistic[STALLS]++;
+        stall(now);
       else if (now > rise_edge + 2 && hdr_valid)
         stalls_extra++;
     end
@@ -597,7 +670,7 @@ module rpd_scoreboard (
         enable_reported = 1;
       end
       if (hdr_valid && !hdr_ready)
-        statistic[STALLS]++;
+        stall(now);
 
       choice = least_loaded(hdr_data[103:98]);
 
@@ -621,10 +694,140 @@ module rpd_scoreboard (
         statistic[COMPLETIONS]++;
       end
     end
+
+    stalls_after[now % HISTORY] = statistic[STALLS];
+    extra_after[now % HISTORY] = stalls_extra;
+    refused_after[now % HISTORY] = refused_offers;
   endfunction
 
   always @(posedge sample_strobe)
     step();
+
+  // offers while disabled
+
+  function automatic logic [1:0] enable_decided(input int now);
+    return enable_after[(now - 2) % HISTORY];
+  endfunction
+
+  // a refused offer out of reset, counted from release 1.4 only where enable was 1
+  function automatic void stall(input int now);
+    logic [1:0] decided;
+    decided = enable_decided(now);
+    refused_offers++;
+    if (!release_14 || decided == 1)
+      statistic[STALLS]++;
+    else if (decided == UNKNOWN)
+      stalls_extra++;
+  endfunction
+
+  // CONTROL.enable after edge now - 1, from the write response that edge now shows, then after
+  // edge now, from the resets
+  function automatic void follow_enable(input int now);
+    logic [1:0] value;
+    bit slave_edge;
+    value = enable_after[(now - 1) % HISTORY];
+    if (bvalid && write_address_taken && write_data_taken) begin
+      if (write_address == CONTROL && write_strobe[0] && bresp == 2'b00) begin
+        value = {1'b0, write_data[0]};
+        enable_after[(now - 1) % HISTORY] = value;
+        enable_written_edge = now - 1;
+      end
+      write_address_taken = 0;
+      write_data_taken = 0;
+    end
+
+    // A write held at edge r may still set enable at r, with its response masked, and enable
+    // clears at edge r + 2.
+    if (cfg_alone && cfg_stop == NEVER && now >= cfg_fall_edge + 2 && cfg_phase) begin
+      cfg_stop = now;
+      enable_clear_edge = now + 2;
+      if (write_address_taken && write_data_taken && write_address == CONTROL && write_strobe[0] &&
+          value != {1'b0, write_data[0]})
+        value = UNKNOWN;
+      write_address_taken = 0;
+      write_data_taken = 0;
+    end
+    if (!cfg_alone && now > cfg_fall_edge + 1 && now < enable_clear_edge)
+      value = UNKNOWN;
+    if (now == enable_clear_edge)
+      value = 0;
+    enable_after[now % HISTORY] = value;
+
+    // the slave takes addresses and data at its own edges only, and none while its domain is in reset
+    slave_edge = cfg_phase || scan_mode;
+    if (now > cfg_fall_edge && now <= cfg_rise_edge + 3 && (!cfg_alone || now >= cfg_stop))
+      slave_edge = 0;
+    if (slave_edge) begin
+      if (awvalid && awready) begin
+        write_address_taken = 1;
+        write_address = awaddr;
+      end
+      if (wvalid && wready) begin
+        write_data_taken = 1;
+        write_data = wdata;
+        write_strobe = wstrb;
+      end
+    end
+  endfunction
+
+  // STATUS[2] after edge now. A core reset clears it at the edges from the third after the pin
+  // falls to the fourth after it rises. An offer refused at edge n with enable 0 when it was
+  // decided sets it at edge n + 1, and the first edges out of reset may set it.
+  function automatic void follow_offer(input int now);
+    logic [1:0] value;
+    int rise;
+    value = offer_after[(now - 1) % HISTORY];
+    if (now >= fall_edge + 3 && now <= rise_edge + 4)
+      value = 0;
+    else if (offer_next == 1)
+      value = 1;
+    else if (offer_next == UNKNOWN && value == 0)
+      value = UNKNOWN;
+    offer_after[now % HISTORY] = value;
+    last_step = now;
+
+    offer_next = 0;
+    rise = now <= fall_edge + 1 ? rise_before : rise_edge;
+    if (hdr_valid && !hdr_ready && rise != NEVER && now > rise + 2) begin
+      if (now > rise + 6 && enable_decided(now) == 0)
+        offer_next = 1;
+      else if (enable_decided(now) != 1)
+        offer_next = UNKNOWN;
+    end
+  endfunction
+
+  // STATUS[2] as a read shows it that the slave loaded at edge sampled: 0, 1 or UNKNOWN. The control
+  // registers load on the divided clock, which rises after the core registers have taken that edge,
+  // so a read shows the core's values after the edge at which it is loaded.
+  function automatic logic [1:0] status_offer(input int sampled);
+    if (!release_14)
+      return 0;
+    if (sampled > last_step || sampled <= last_step - HISTORY + 8)
+      return UNKNOWN;
+    return offer_after[sampled % HISTORY];
+  endfunction
+
+  // STALLS as modelled after an edge, its range and the refused offers up to it
+  function automatic int stalls_at(input int edge_number);
+    return stalls_after[edge_number % HISTORY];
+  endfunction
+
+  function automatic int extra_at(input int edge_number);
+    return extra_after[edge_number % HISTORY];
+  endfunction
+
+  function automatic int refused_at(input int edge_number);
+    return refused_after[edge_number % HISTORY];
+  endfunction
+
+  // the first edge after which STATUS[2] is 1 without a break up to edge sampled, for messages
+  function automatic int offer_first(input int sampled);
+    int first;
+    first = NEVER;
+    for (int k = sampled; k > sampled - HISTORY + 8 && k > 0 && offer_after[k % HISTORY] == 1; k--)
+      first = k;
+    return first;
+  endfunction
 
   // indirect read windows
 

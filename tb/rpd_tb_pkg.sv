@@ -58,6 +58,9 @@ package rpd_tb_pkg;
   int errors = 0;
   int error_limit = 12;
 
+  // release 1.4's rule for offers while disabled (+release=1.4), else release 1.3's
+  bit release_14 = 0;
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR edge %0d: %s", edge_count + 1, message);
