@@ -417,10 +417,11 @@ handoff-sdc: $(addprefix $(HANDOFF_DIR)/,lemur_rpd.v lemur_rpd.spef $(HANDOFF_CO
 	@echo "the trial reading refused $(HANDOFF_SDC_CASE) and $(SDC_FUNC)"
 
 # comparison of two hand-off sets: the abstract, the timing model of each corner and the netlist for
-# timing. ECO_CHANGES lists the netlist difference that an ECO intends, one change a line, and the
-# comparison then fails on any other. Hand-written pairs under tests/cases/handoff_compare must then
-# give exactly their differences, and a list of changes that misses one, one that has one too many and
-# an abstract that cannot be read must be refused
+# timing. ECO_CHANGES lists the netlist difference that an ECO intends, one change a line with every
+# changed pin connection, and the comparison then fails on any other. Hand-written pairs under
+# tests/cases/handoff_compare must then give exactly their differences, and a list of changes that
+# misses one, one that has one too many, a metal-only change listed with a wrong net or without its
+# connections and an abstract that cannot be read must be refused
 OLD_HANDOFF = $(HANDOFF_DIR)
 NEW_HANDOFF = $(BUILD)/eco/handoff
 ECO_CHANGES =
@@ -450,11 +451,21 @@ handoff-compare:
 	  grep -q "$${case#*:}" $(COMPARE_DIR)/case_$${case%%:*}.log \
 	    || { echo "compare_handoff refused $(COMPARE_CASE)/$$changes without naming its wrong change"; exit 1; }; \
 	done
+	@$(call compare_case,metal_only,metal_changes.txt,case_metal) \
+	  || { echo "compare_handoff refused $(COMPARE_CASE)/metal_changes.txt, which lists every change of metal_only"; exit 1; }
+	@for case in wrong_net:'^missing connection _102_/B _002_:' wrong_net:'^unexpected connection _102_/B _003_:' \
+	    nets_only:'^unexpected connection _103_/A hdr_valid:'; do \
+	  changes=metal_changes_$${case%%:*}.txt; \
+	  $(call compare_case,metal_only,$$changes,case_metal_$${case%%:*}); status=$$?; \
+	  test $$status -eq 1 || { echo "compare_handoff gave $$status on $(COMPARE_CASE)/$$changes, not 1"; exit 1; }; \
+	  grep -q "$${case#*:}" $(COMPARE_DIR)/case_metal_$${case%%:*}.log \
+	    || { echo "compare_handoff refused $(COMPARE_CASE)/$$changes without naming its wrong connection"; exit 1; }; \
+	done
 	@$(call compare_case,unreadable,,case_unreadable); status=$$?; \
 	  test $$status -eq 2 || { echo "compare_handoff gave $$status on $(COMPARE_CASE)/unreadable, not 2"; exit 1; }; \
 	  grep -q 'unreadable/lemur_rpd.lef:17: cannot read VIA' $(COMPARE_DIR)/case_unreadable.log \
 	    || { echo "compare_handoff refused $(COMPARE_CASE)/unreadable without naming its VIA line"; exit 1; }
-	@echo "compare_handoff reported every difference of $(COMPARE_CASE) and refused its wrong lists of changes and its unreadable abstract"
+	@echo "compare_handoff reported every difference of $(COMPARE_CASE) and refused its wrong lists of changes, its wrong connections and its unreadable abstract"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -362,6 +362,20 @@ difference:
 In run r23, whose pin stage still placed the pins from the netlist, 294 pins had moved, the
 decision pins by up to 46.5 um.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed block with a metal-only change, stated in the
+Interface chapter (section Flow control, offers while disabled, and section Registers,
+``STATUS[2]`` and ``STALLS``). The change is built from release 1.3's spare cells
+(section Spare cells), so every cell stands where it was and only wires and vias change.
+``make eco-masks`` compares the two GDS files layer by layer and lists the changed layers
+in ``build/eco/mask_layers.txt``. It fails unless each of them is a metal or via layer of
+the kit, M1 to M9 and the vias between them, and every layer below the lowest of them is
+identical. The chip team takes new masks for the listed layers only and keeps release
+1.3's masks of every other layer. The boot step of release 1.2 stays: software writes the
+map rows that it uses and then sets ``CONTROL.enable`` (section Resets).
+
 Pins
 ----
 
