@@ -82,4 +82,5 @@ ir-estimate: $(FINAL_DIR)/lemur_rpd.def
 # the README's small picture of the routed floorplan, committed
 readme-picture: $(FINAL_DIR)/lemur_rpd.def scripts/floorplan_picture
 	$(PYTHON_EXE) scripts/floorplan_picture --def $< --sdc $(SDC_FUNC) --regions $(FLOW_DIR)/scan.log --out doc/layout.png \
+	  $(addprefix --used ,$(SPARES_USED)) \
 	  > $(FINAL_DIR)/readme_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/readme_picture.log; exit 1; }
