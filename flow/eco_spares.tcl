@@ -465,7 +465,7 @@ set record [open $report_dir/eco_spares_record.txt w]
 dict for {name request} $requests {
   set inst [dict get $chosen $name]
   lassign [center $inst] x y
-  puts $record "gate $name [dict get $request type] [$inst getName] at [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] cost [format %.1f [spare_cost $name $inst]] um2"
+  puts $record "gate $name [dict get $request type] [$inst getName] at [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]]"
   dict for {pin net_name} [dict get $request pins] {
     lassign [net_points $net_name $name] kind points
     set nearest ""
