@@ -379,11 +379,13 @@ from these causes as they stand there. The ``enable`` that counts is the registe
 value before that edge, so a ``CONTROL`` write or a cfg reset that changes it acts
 on ``hdr_ready`` one edge later.
 
-Offers while disabled (changed in release 1.4). Take an edge n, out of core reset,
-at which ``hdr_valid`` is high and ``hdr_ready`` low. If ``enable`` was 0 when
-``hdr_ready`` was decided at edge n - 1, the edge is not counted in ``STALLS`` and it
-sets ``STATUS[2]``, whatever other cause also held then. If ``enable`` was 1, the
-edge is counted in ``STALLS`` as before, for whichever other cause held
+Offers while disabled (changed in release 1.4). The block is disabled at an edge
+while ``enable`` is 0 or the control domain is in reset, since in a joint reset
+``enable`` keeps its old value until ``cfg_clk`` runs again. Take an edge n, out of
+core reset, at which ``hdr_valid`` is high and ``hdr_ready`` low. If the block was
+disabled when ``hdr_ready`` was decided at edge n - 1, the edge is not counted in
+``STALLS`` and it sets ``STATUS[2]``, whatever other cause also held then. Otherwise
+the edge is counted in ``STALLS`` as before, for whichever other cause held
 (initialization, a queue at its high-water mark, the map slot), and leaves
 ``STATUS[2]`` as it is. Every refused offer out of core reset is therefore either
 counted or seen in ``STATUS[2]``, never both. A disabled block is not back-pressure,
@@ -398,18 +400,23 @@ initialization after it is counted as before.
   edge given in Resets.
 - When ``enable`` is cleared by a ``CONTROL`` write, the first edge not counted is
   the first one at which ``hdr_ready`` is low for it, the second edge after the
-  register changes. After a cfg reset alone that is edge r + 4, in the terms of
-  Resets.
+  register changes.
+- After a cfg reset alone the block is disabled from edge r, in the terms of Resets,
+  so no refusal is counted from edge r + 2 on. ``hdr_ready`` still follows the old
+  ``enable`` up to edge r + 3, so the first offer refused for ``enable`` itself is at
+  edge r + 4.
 - An edge inside a core reset, up to the edge at which the core domain's reset
   releases, is neither counted nor sets ``STATUS[2]``. The edge after it follows the
-  rule above, with the ``enable`` of the releasing edge.
+  rule above, with the block disabled or not as at the releasing edge.
 
-``STATUS[2]`` is a ``core_clk`` register. The first edge n that sets it makes it 1
-from edge n + 1 on, and it stays 1 until a core reset, which clears it at the first
-edge after the core domain's reset asserts, as it clears every core register. A
-read of ``STATUS`` in that edge can therefore show bits 0 and 2 both set. A cfg
-reset does not clear it, so software can see offers made after a cfg reset cleared
-``enable``.
+``STATUS[2]`` is a ``core_clk`` register. For the first edge n that sets it, the
+register loads at edge n + 1, so it is 1 as sampled from edge n + 2 on, and it stays
+1 until a core reset, which clears it at the first edge after the core domain's
+reset asserts, as it clears every core register. A read of ``STATUS`` in that edge
+can therefore show bits 0 and 2 both set. A cfg reset does not clear it. An offer
+before the first ``CONTROL`` write that sets ``enable`` already sets it at boot, so
+software that must see offers made after a later cfg reset has to clear it first by
+a core reset.
 
 Where requests meet
 -------------------
@@ -564,8 +571,8 @@ Statistics are 32-bit counters that wrap. A core reset clears them.
    * - 0x068
      - STALLS
      - edges at which ``hdr_valid`` is high and ``hdr_ready`` low, out of reset; from
-       release 1.4 not those at which ``hdr_ready`` is low while ``CONTROL.enable``
-       is 0 (see Flow control)
+       release 1.4 not those whose ``hdr_ready`` was decided while the block was
+       disabled (see Flow control)
 
 Indirect access
 ~~~~~~~~~~~~~~~

@@ -8,7 +8,15 @@
    logic                   queue_high;
    logic                   cpl_high;
  
-@@ -191,7 +192,8 @@
+@@ -176,6 +177,7 @@
+     .hdr_ready     (hdr_ready),
+     .hdr_data      (hdr_data),
+     .enable        (enable),
++    .cfg_reset     (cfg_reset),
+     .queue_high    (queue_high),
+     .cpl_high      (cpl_high),
+     .map_request   (map_request),
+@@ -191,7 +193,8 @@
      .init_address  (init_address),
      .core_open     (core_open),
      .event_header  (event_header),
@@ -18,7 +26,7 @@
    );
  
    rpd_lookup u_lookup (
-@@ -369,6 +371,7 @@
+@@ -369,6 +372,7 @@
      .read_error    (read_error),
      .core_reset    (core_reset),
      .core_open     (core_open),
@@ -28,7 +36,15 @@
      .cmd_request   (cmd_request),
 --- a/rtl/rpd_ingress.sv
 +++ b/rtl/rpd_ingress.sv
-@@ -29,7 +29,8 @@
+@@ -11,6 +11,7 @@
+   input  logic [127:0]          hdr_data,
+ 
+   input  logic                  enable,
++  input  logic                  cfg_reset,
+   input  logic                  queue_high,
+   input  logic                  cpl_high,
+   input  logic                  map_request,
+@@ -29,7 +30,8 @@
    output logic                  core_open,
  
    output logic                  event_header,
@@ -38,15 +54,16 @@
  );
  
    logic ready_next;
-@@ -90,20 +91,23 @@
+@@ -90,20 +92,24 @@
  
    assign map_granted = bubble_map_e0;
  
 -  // Ready register, with a copy of its own for the port and the header gate, which sit at the
 -  // west edge while the stall inputs come from across the die.
 +  // Ready registers. The port copy drives hdr_ready and the header gate at the west edge. From
-+  // release 1.4 the internal copy is also high while enable is 0, in reset too, so that the stall
-+  // count leaves out the headers refused while the block is disabled.
++  // release 1.4 the internal copy is also high while the block is disabled, in reset too, so that
++  // the stall count leaves out the headers refused then. The control domain's reset counts as
++  // disabled, because in a joint reset enable keeps its old value until cfg_clk runs again.
    assign ready_next = open_next && enable && !queue_high && !cpl_high && !map_grant;
  
    always_ff @(posedge clk) begin
@@ -60,13 +77,13 @@
    end
  
 +  always_ff @(posedge clk) begin
-+    ready <= (ready_next && !reset) || !enable;
++    ready <= (ready_next && !reset) || !enable || cfg_reset;
 +  end
 +
    assign hdr_ready = ready_port && !reset_port;
    assign accept = hdr_valid && ready_port && !reset_port;
  
-@@ -135,7 +139,7 @@
+@@ -135,7 +141,7 @@
        taking <= 1'b0;
        refusing <= 1'b0;
      end else begin
@@ -75,7 +92,7 @@
        refusing <= !ready;
      end
    end
-@@ -144,6 +148,17 @@
+@@ -144,6 +150,17 @@
    assign event_stall = offered && refusing;
    assign event_header = head_valid_e0;
  

@@ -1,10 +1,12 @@
-# the internal ready copy is high while enable is 0: ready_next or not enable, with both gates close
-# to the ready register, since the ready tree leaves little setup slack, and the inverter last to
-# drive its wire. The first repeater stands beside the enable register, whose output also starts the
-# ready tree
-spare enable_repeater_east buf {A _025772_ Y eco_enable_n_middle} -weight {A 16}
-spare enable_repeater_west buf {A eco_enable_n_middle Y eco_enable_n_west}
-spare ready_internal_nor nor {A _075528_ B eco_enable_n_west Y eco_ready_internal_n} -weight {A 16 Y 16}
+# The internal ready copy is high while the block is disabled: ready_next, or not enable, or the
+# control domain's reset. The disable term is made beside the enable and cfg reset registers and
+# repeated west, where both gates of the ready register stand close to it, since the ready tree
+# leaves little setup slack, with the inverter last to drive its wire
+spare enable_inverter inv {A _025772_ Y eco_enable} -weight {A 16}
+spare disabled nand {A eco_enable B _033436_ Y eco_disabled}
+spare disabled_repeater_east buf {A eco_disabled Y eco_disabled_middle}
+spare disabled_repeater_west buf {A eco_disabled_middle Y eco_disabled_west}
+spare ready_internal_nor nor {A _075528_ B eco_disabled_west Y eco_ready_internal_n} -weight {A 16 Y 16}
 spare ready_internal_next inv {A eco_ready_internal_n Y eco_ready_internal_next} -weight {A 16 Y 16}
 connect {u_ingress.ready$_DFF_P_} D eco_ready_internal_next
 
@@ -12,11 +14,14 @@ connect {u_ingress.ready$_DFF_P_} D eco_ready_internal_next
 connect _091492_ B _032720_
 
 # an offer refused while disabled: offered, not taking, not refusing, and init_active or core_open.
-# The offered register's net has wire on M6 and M7, so its new branch must stay short to keep below M6
+# The nets of offered and core_open have wire on M6 and M7, so their new branches must stay short
+# to keep below M6. core_open is taken through a repeater beside a load of its register, and
+# init_active from a buffer of its tree, to add little to the paths that start there
 spare taking_or_refusing nand {A _025730_ B _025776_ Y eco_taking_or_refusing}
 spare offer_disabled nor {A _025731_ B eco_taking_or_refusing Y eco_offer_disabled} -weight {A 25}
-spare init_active_inverter inv {A _025714_ Y eco_init_active}
-spare disabled_offer_set aoi {A1 eco_offer_disabled A2 eco_init_active B1 eco_offer_disabled B2 _034830_ Y eco_disabled_offer_set_n}
+spare core_open_repeater buf {A _025773_ Y eco_core_open_n} -weight {A 25}
+spare core_running nand {A _030807_ B eco_core_open_n Y eco_core_running} -weight {A 25}
+spare disabled_offer_set nand {A eco_offer_disabled B eco_core_running Y eco_disabled_offer_set_n}
 
 # STATUS[2]: set and held until the core reset
 spare disabled_offer_next aoi {A1 eco_disabled_offer_n A2 eco_disabled_offer_set_n B1 net28884 B2 net28884 Y eco_disabled_offer_next}

@@ -488,6 +488,9 @@ foreach net $routed_again {
   set how [expr {[dict exists $spliced [$net getName]] ? "branches added" : "routed again"}]
   puts $record "net [$net getName] $how"
 }
+foreach net $made_way {
+  puts $record "net [$net getName] free to make way"
+}
 foreach net $unloaded {
   set driver ""
   foreach iterm [$net getITerms] { set driver [[$iterm getInst] getName] }

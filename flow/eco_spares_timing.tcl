@@ -1,7 +1,8 @@
 # timing of the paths through the spares that a metal-only change used, one corner a session, since
 # with two corners loaded the divided clock's latency mixes them. Setup is judged at the slow corner
-# and hold at the fast one, against the margins of the flow's own repair rounds (15 and 5 ps); the
-# change has no timing repair of its own, so the stage stops where one would be needed
+# and hold at the fast one, against the margins of the flow's own repair rounds (15 and 5 ps), and
+# the whole layout against 0; the change has no timing repair of its own, so the stage stops where
+# one would be needed
 set ::clock_tree_built 1
 source flow/setup.tcl
 
@@ -26,7 +27,7 @@ while {[gets $used line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} continue
   lassign $line word inst type net
   set output [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
-  set path [lindex [find_timing_paths -through $output -path_delay $delay] 0]
+  set path [lindex [find_timing_paths -through $output -path_delay $delay -sort_by_slack] 0]
   if {$path eq ""} { error "eco: no $delay path through $inst" }
   set slack [get_property $path slack]
   sta::redirect_file_append_begin $paths
@@ -41,7 +42,19 @@ while {[gets $used line] >= 0} {
 }
 close $used
 if {$count == 0} { error "eco: $::env(ECO_SPARES_USED) lists no used spare" }
+
+# a new load on a tapped net slows the paths that already ran through it, so the whole layout must
+# keep a slack of 0 as well
+set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+set worst_slack [get_property $worst slack]
+puts "eco: worst $delay slack of the layout at $corner [format %.2f $worst_slack] ps, at [get_full_name [get_property $worst endpoint]]"
+if {$worst_slack < 0} {
+  sta::redirect_file_append_begin $paths
+  report_checks -path_delay $delay -fields {slew cap fanout}
+  sta::redirect_file_end
+  incr repairs
+}
 if {$repairs > 0} {
-  error "eco: $repairs paths through used spares are within the flow's margins at $corner"
+  error "eco: $repairs paths through used spares are within the flow's margins, or the layout's slack is negative, at $corner"
 }
 puts "eco: no $delay repair needed at $corner, $count used spares"
