@@ -128,11 +128,15 @@ It takes the address and data that the AXI slave accepts, and a ``CONTROL`` writ
 the register at the edge before ``s_axi_bvalid`` first shows its response. A cfg reset
 alone clears it at edge r + 2 (Resets), and a write still held at edge r makes it
 unknown up to then. After both resets, or a cfg reset in scan mode, it is unknown until
-8 edges after ``cfg_rst_n`` rises. A refused offer at edge n is counted in ``STALLS``
-where ``enable`` was 1 after edge n - 2, and is left out and sets ``STATUS[2]`` from edge
-n + 1 where it was 0. Where it is unknown the offer widens the range of ``STALLS`` and may
-set ``STATUS[2]``. The third to the sixth edge after ``core_rst_n`` rises stay a range, as
-in release 1.3. ``STATUS[2]`` is cleared from the third edge after ``core_rst_n`` falls
+8 edges after ``cfg_rst_n`` rises. The control domain is taken as in reset from edge r of
+a cfg reset alone, and in a joint reset or in scan mode from the third edge after
+``cfg_rst_n`` falls until ``enable`` is known to be 0, since ``enable`` clears while that
+reset is still asserted. A refused offer at edge n is counted in ``STALLS`` where the
+block was enabled after edge n - 2, with ``enable`` at 1 and the control domain out of
+reset, and is left out and sets ``STATUS[2]`` from edge n + 1 where it was disabled.
+Where this is unknown the offer widens the range of ``STALLS`` and may set
+``STATUS[2]``. The third to the sixth edge after ``core_rst_n`` rises stay a range, as in
+release 1.3, except where the block is known to be disabled. ``STATUS[2]`` is cleared from the third edge after ``core_rst_n`` falls
 to the fourth after it rises. ``hdr_ready`` high where ``enable`` was 0 after the edge
 before is an error. The control registers load on the divided clock, which rises after
 the core registers have taken the same edge, so a read shows the core's values after the
@@ -140,18 +144,17 @@ edge at which the slave loads it. The bench compares ``STATUS[2]`` in every ``ST
 read wherever the scoreboard knows it, and every check of ``STALLS`` expects the release
 1.4 count.
 
-The power-up run offers headers from the reset on, and on the patched RTL ``STALLS``
-reads 1 after boot. The header counted is the one at the fifth edge after ``core_rst_n``
-rises, where the ingress's refusal register still takes the reset value of the ready
-register. That edge lies in the range above, so the run passes, and this edge is not
-checked against the rule.
+The power-up run offers headers from the reset on. The control domain is in reset at
+its first edges, so on the patched RTL ``STALLS`` reads 0 after boot.
 
 The sign-off's bench check takes at most twelve runs, so the two tests of the change run
 after the tests of two runs that offer no header while ``enable`` is 0, each after both
 resets (``scripts/eco_design --append-test``). Both use orphan packets, which write
 nothing and take no count slot, so that only ``enable``, the initialization and the map
 slot hold them back. Every case starts its offers at least 12 edges after a reset's
-pin rises, so that the scoreboard knows ``enable`` at each of them and gives one count.
+pin rises, so that the scoreboard knows ``enable`` at each of them and gives one count,
+except the joint resets from ``enable`` at 1, in which the control domain's reset keeps
+the block known to be disabled at every edge.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +171,17 @@ pin rises, so that the scoreboard knows ``enable`` at each of them and gives one
        a map write with ``enable`` at 1 (one edge each), the initialization after a core
        reset alone with ``enable`` at 1 (all 249 counted), ``enable`` cleared by a
        ``CONTROL`` write and by a cfg reset alone under a header at every edge (0, with
-       ``hdr_ready`` last high at edge r + 3), and the write queues at their high-water
-       mark with ``enable`` at 1 (counted as before)
+       ``hdr_ready`` last high at edge r + 3), both resets at their minimum length from
+       ``enable`` at 1 under a header at every edge, released together and with
+       ``core_rst_n`` 3 edges first (0 of 275 each, ``STATUS[2]`` set), a cfg reset alone
+       inside the initialization of a core reset with ``enable`` at 1 (66 of 270, the
+       refusals up to edge r + 1, none at r + 2 and r + 3), and the write queues at their
+       high-water mark with ``enable`` at 1 (counted as before)
      - pass on the patched RTL. On release 1.3 it fails at the first case
-       (``STALLS rose by 257 over 257 refused offers, expected 0``)
+       (``STALLS rose by 257 over 257 refused offers, expected 0``). With the control
+       domain's reset left out of the ingress's ready register, the joint resets fail
+       (``STALLS rose by 1 over 275 refused offers, expected 0``) and the cfg reset in
+       the initialization gives 68
    * - ``vectors,disabled_status``
      - ``STATUS[2]`` clear after both resets, set during and after the initialization
        after both resets with ``enable`` at 0, and clear after a core reset alone whose

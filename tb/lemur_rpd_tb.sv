@@ -172,6 +172,7 @@ module lemur_rpd_tb;
   int ready_last_high = -1;
   int ready_rise = -1;
   int accept_last = -1;
+  int valid_low_last = -1;
   logic [7:0] ready_recent = 0;
 
   function automatic void hold_ready_low(input int from);
@@ -381,6 +382,8 @@ module lemur_rpd_tb;
       ready_last_high = now;
     if (hdr_ready && hdr_valid)
       accept_last = now;
+    if (!hdr_valid)
+      valid_low_last = now;
     ready_recent = {ready_recent[6:0], hdr_ready};
 
     // Edge r + 3 still takes a header, so a ready that was steady high before r stays high up to
@@ -3092,8 +3095,79 @@ module lemur_rpd_tb;
       wait_sent();
       quiesce();
 
+      joint_reset_under_offers(0, "both resets from enable at 1, released together");
+      joint_reset_under_offers(3, "both resets from enable at 1, core_rst_n released 3 edges first");
+      cfg_reset_in_initialization();
+
       // the write queues at their high-water mark with enable at 1 are counted as before
       stall_reserve();
+    endtask
+
+    // Both resets at their minimum length under a header at every edge, from enable at 1. cfg_clk is
+    // held, so enable keeps its old value until the control domain runs again, and the block is
+    // disabled by that domain's reset in the edges between.
+    task automatic joint_reset_under_offers(input int gap, input string name);
+      int start_errors;
+      int start_edge;
+      int refused;
+      start_errors = errors;
+      orphans(3000);
+      wait_edges(40);
+      start_edge = edge_count;
+      pulse_resets(1, 1, RESET_CYCLES, gap, 1, 0.5);
+      stalls_mark_reset();
+      wait_status_open();
+      refused = scoreboard.refused_offers - scoreboard.refused_at(mark_edge);
+      if (refused < 250)
+        fail($sformatf("bench: only %0d headers refused after both resets in case %s", refused, name));
+      if (valid_low_last > start_edge)
+        fail($sformatf("bench: hdr_valid low at edge %0d in case %s", valid_low_last, name));
+      register_expect(CONTROL, 0);
+      expect_offer(2'b10, 1, $sformatf("after %s", name));
+      stalls_since_mark(name, start_errors, 0);
+      set_enable(1);
+      wait_sent();
+      quiesce();
+    endtask
+
+    // A cfg reset alone inside the initialization of a core reset with enable at 1, under a header
+    // at every edge. The initialization refuses them all, and from edge r the block is disabled, so
+    // the refusals are counted up to edge r + 1 and not at r + 2 or after.
+    task automatic cfg_reset_in_initialization();
+      int start_errors;
+      int start_edge;
+      int counted;
+      string name;
+      name = "cfg reset alone in the initialization of a core reset with enable at 1";
+      start_errors = errors;
+      fork
+        pulse_resets(1, 0, RESET_CYCLES, 0, 1, 0.5);
+        begin
+          wait_core_rise();
+          while (int'(edge_count) < core_rise + 12)
+            @(negedge core_clk);
+          orphans(3000);
+          wait_edges(2);
+          start_edge = edge_count;
+          wait_edges(60);
+          pulse_resets(0, 1, RESET_CYCLES, 0, 1, 0.5);
+        end
+      join
+      stalls_mark_reset();
+      wait_status_open();
+      counted = scoreboard.refused_at(cfg_stop + 1) - scoreboard.refused_at(mark_edge);
+      if (counted < 50)
+        fail($sformatf("bench: only %0d headers refused up to edge r + 1 in case %s", counted, name));
+      if (scoreboard.refused_at(cfg_stop + 3) - scoreboard.refused_at(cfg_stop + 1) != 2)
+        fail($sformatf("bench: no header refused at edges r + 2 and r + 3 in case %s", name));
+      if (valid_low_last > start_edge)
+        fail($sformatf("bench: hdr_valid low at edge %0d in case %s", valid_low_last, name));
+      register_expect(CONTROL, 0);
+      expect_offer(2'b10, 1, $sformatf("after the %s", name));
+      stalls_since_mark(name, start_errors, counted);
+      set_enable(1);
+      wait_sent();
+      quiesce();
     endtask
 
     // one header offered and refused, then withdrawn

@@ -109,12 +109,14 @@ module rpd_scoreboard (
   int discarded_high = 0;
   int stalls_extra = 0;
 
-  // CONTROL.enable and STATUS[2] after each edge, as 0, 1 or UNKNOWN, in rings indexed by edge. The
-  // enable register changes at the edge before the write response shows on s_axi_bvalid, and a
-  // refused offer at edge n is judged by its value after edge n - 2 (from release 1.4).
+  // CONTROL.enable, the control domain's reset and STATUS[2] after each edge, in rings indexed by
+  // edge. The enable register changes at the edge before the write response shows on s_axi_bvalid,
+  // and a refused offer at edge n is judged by the block being disabled after edge n - 2 (from
+  // release 1.4), with enable at 0 or the control domain in reset.
   localparam int HISTORY = 4096;
   localparam logic [1:0] UNKNOWN = 2'd2;
   logic [1:0] enable_after [HISTORY];
+  bit cfg_held_after [HISTORY];
   logic [1:0] offer_after [HISTORY];
   logic [1:0] offer_next = 0;
   int last_step = 0;
@@ -193,6 +195,7 @@ module rpd_scoreboard (
     end
     for (int i = 0; i < HISTORY; i++) begin
       enable_after[i] = UNKNOWN;
+      cfg_held_after[i] = 1;
       offer_after[i] = 0;
     end
   end
@@ -660,7 +663,7 @@ module rpd_scoreboard (
         discarded_low++;
       if (now > rise_edge + 6 && hdr_valid)
         stall(now);
-      else if (now > rise_edge + 2 && hdr_valid)
+      else if (now > rise_edge + 2 && hdr_valid && !(release_14 && disabled_decided(now) == 1))
         stalls_extra++;
     end
 
@@ -709,14 +712,22 @@ module rpd_scoreboard (
     return enable_after[(now - 2) % HISTORY];
   endfunction
 
-  // a refused offer out of reset, counted from release 1.4 only where enable was 1
+  function automatic logic [1:0] disabled_decided(input int now);
+    logic [1:0] value;
+    value = enable_after[(now - 2) % HISTORY];
+    if (cfg_held_after[(now - 2) % HISTORY] || value == 0)
+      return 1;
+    return value == 1 ? 2'd0 : UNKNOWN;
+  endfunction
+
+  // a refused offer out of reset, counted from release 1.4 only where the block was not disabled
   function automatic void stall(input int now);
-    logic [1:0] decided;
-    decided = enable_decided(now);
+    logic [1:0] disabled;
+    disabled = disabled_decided(now);
     refused_offers++;
-    if (!release_14 || decided == 1)
+    if (!release_14 || disabled == 0)
       statistic[STALLS]++;
-    else if (decided == UNKNOWN)
+    else if (disabled == UNKNOWN)
       stalls_extra++;
   endfunction
 
@@ -752,6 +763,14 @@ module rpd_scoreboard (
     if (now == enable_clear_edge)
       value = 0;
     enable_after[now % HISTORY] = value;
+
+    // The control domain's reset asserts at edge r of a cfg reset alone, and within three edges of
+    // the pin in a joint reset or in scan mode. Enable clears while it is still asserted, so its
+    // release need not be exact and the block stays disabled throughout.
+    if (cfg_alone)
+      cfg_held_after[now % HISTORY] = cfg_stop != NEVER && now <= cfg_rise_edge + 3;
+    else
+      cfg_held_after[now % HISTORY] = now >= cfg_fall_edge + 3 && now < enable_clear_edge;
 
     // the slave takes addresses and data at its own edges only, and none while its domain is in reset
     slave_edge = cfg_phase || scan_mode;
@@ -789,9 +808,9 @@ module rpd_scoreboard (
     offer_next = 0;
     rise = now <= fall_edge + 1 ? rise_before : rise_edge;
     if (hdr_valid && !hdr_ready && rise != NEVER && now > rise + 2) begin
-      if (now > rise + 6 && enable_decided(now) == 0)
+      if (now > rise + 6 && disabled_decided(now) == 1)
         offer_next = 1;
-      else if (enable_decided(now) != 1)
+      else if (disabled_decided(now) != 0)
         offer_next = UNKNOWN;
     end
   endfunction
