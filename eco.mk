@@ -196,7 +196,7 @@ endif
 # the floorplan targets are read on the final DEF, since the ECO has no placed stage of its own
 .PHONY: eco-own-checks eco-handoff eco-abstract-trial eco-handoff-sdc eco-signoff
 
-eco-own-checks: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_PLACED)
+eco-own-checks: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_PLACED) $(ECO_NETLIST)
 	scripts/run_steps \
 	  clock-report "$(call eco_make,clock-report)" \
 	  manufacturability "$(call eco_make,check-manufacturability)" \
@@ -217,7 +217,7 @@ eco-handoff-sdc: eco-handoff
 	$(call eco_make,handoff-sdc)
 
 # the ECO's sign-off on its layout, then the project's own checks on it
-eco-signoff: $(ECO_DESIGN) $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_FINAL_DIR)/lemur_rpd.gds
+eco-signoff: $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_FINAL_DIR)/lemur_rpd.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run $(ECO_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_whole > $(SIGNOFF_OUT)/eco_signoff.log 2>&1; \
 	  tail -40 $(SIGNOFF_OUT)/eco_signoff.log
