@@ -277,3 +277,20 @@ check-masks-case:
 	    || { cat $(MASK_CASE_DIR)/$$name.log; echo "the mask comparison stopped on $$gds without the reason"; exit 1; }; \
 	done
 	@echo "the mask comparison refused the moved spare of $(MASK_SHIFT_CASE) and stopped on an unknown layer, an unreadable and a missing GDS"
+
+# the worst setup path at SS and hold path at FF through each used spare, in both modes, read from the
+# ECO sign-off's own layout, Liberty and parasitics, one corner and mode a session
+ECO_SIGNOFF_RUN = $(SIGNOFF_OUT)/eco_whole
+
+.PHONY: eco-spare-paths
+
+eco-spare-paths:
+	@test -f $(ECO_SIGNOFF_RUN)/layout/final.odb || { echo "eco-spare-paths: no sign-off layout in $(ECO_SIGNOFF_RUN)"; exit 1; }
+	@for mode in func shift; do for corner in SS FF; do \
+	  log=$(ECO_DIR)/spare_paths_$${mode}_$$corner.log; \
+	  CORNER=$$corner SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) MODE_SDC=constraints/lemur_rpd_$$mode.sdc SPARES_USED=$(ECO_FLOW_DIR)/eco_spares.txt \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/spare_paths.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  test "$$(grep -c '^spare_paths: .* ps to ' $$log)" -eq "$$(grep -c '^used ' $(ECO_FLOW_DIR)/eco_spares.txt)" \
+	    || { grep '^spare_paths:' $$log; echo "eco-spare-paths: not every used spare has a path in $$log"; exit 1; }; \
+	  grep '^spare_paths:' $$log | sed "s/^spare_paths:/$$mode $$corner/"; \
+	done; done
