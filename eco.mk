@@ -8,6 +8,7 @@ ECO_DIR = $(BUILD)/eco
 ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BLOCK_RTL))
 ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_DFT_DIR = $(ECO_DIR)/dft
 ECO_CONFIG = signoff/lemur_rpd_eco.toml
 
 # plusargs that the change gives every run, and options of scripts/eco_design for its other runs
@@ -141,9 +142,30 @@ $(ECO_STAGE).odb: $(ECO_FLOW_DIR)/change.stamp
 	  grep '^eco:' $(ECO_FLOW_DIR)/timing_$$corner.log; \
 	done
 
-# the spares are in the placed netlist too, but the nets that the change taps are partly the flow's
-# repair buffers, so the changed RTL is proved against the ECO's routed netlist itself
-ECO_PLACED = $(ECO_FINAL_DIR)/lemur_rpd.v
+# The change's new registers stand on spare flops, named as the spares in the layout, and the nets
+# that it taps are partly the flow's repair buffers. So the changed RTL is proved against its own
+# synthesis with those registers renamed to their spares (the block's equivalence target, as at
+# placement), and the ECO's routed netlist against that, register by register with the scan enable
+# held at 0, since the synthesis has no scan chains
+ECO_PLACED = $(ECO_DFT_DIR)/synth_spares.v
+ECO_SPARE_REGISTERS = u_ingress.disabled_offer$$_DFFE_PP_=disabled_offer
+ECO_EQUIV_DIR = $(ECO_DFT_DIR)/equiv_spares
+ECO_EQUIVALENCE = $(MAKE) --no-print-directory eco-equivalence
+
+.PHONY: eco-equivalence
+
+$(ECO_PLACED): $(ECO_NETLIST) $(ECO_STAGE).odb scripts/rename_registers eco.mk
+	@mkdir -p $(@D)
+	scripts/rename_registers --netlist $(ECO_NETLIST) --record $(ECO_FLOW_DIR)/eco_spares_record.txt \
+	  $(foreach register,$(ECO_SPARE_REGISTERS),--register '$(register)') --out $@
+
+eco-equivalence: $(ECO_PLACED) $(ECO_FINAL_DIR)/lemur_rpd.v tools/equiv_spares.yaml
+	$(MAKE) --no-print-directory equiv DFT_STAGE=place DFT_DIR=$(ECO_DFT_DIR) DFT_NETLIST=$(ECO_FINAL_DIR)/lemur_rpd.v \
+	  CHECKED_RTL='$(ECO_RTL)' EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_PLACED=$(ECO_PLACED)
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	scripts/drop_outputs $(ECO_PLACED) $(ECO_EQUIV_DIR)/in/placed.v --port scan_out
+	scripts/drop_outputs $(ECO_FINAL_DIR)/lemur_rpd.v $(ECO_EQUIV_DIR)/in/net.v --port scan_out
+	$(call equiv_job,tools/equiv_spares.yaml,$(ECO_EQUIV_DIR))
 else
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) scripts/eco_patch scripts/verilog_netlist.py eco.mk
 	scripts/eco_patch --routed $(ECO_DIR)/start.v --new $(ECO_NETLIST) $(foreach register,$(ECO_REGISTERS),--register '$(register)') \
@@ -173,7 +195,6 @@ $(ECO_FINAL_DIR)/lemur_rpd.gds: $(ECO_FINAL_DIR)/lemur_rpd.def scripts/merge_gds
 endif
 
 # make on the ECO's layout, with the block's rules
-ECO_DFT_DIR = $(ECO_DIR)/dft
 ECO_SPARES_USED = $(if $(ECO_SPARE_PATCH),$(ECO_FLOW_DIR)/eco_spares.txt)
 ECO_LAYOUT = FINAL_DIR=$(ECO_FINAL_DIR) LAST_ECO=$(ECO_STAGE).odb HANDOFF_DIR=$(ECO_DIR)/handoff TRIAL_DIR=$(ECO_DIR)/trial \
   SPARES_USED=$(ECO_SPARES_USED) \
@@ -185,6 +206,7 @@ eco_make = $(MAKE) --no-print-directory $(1) $(ECO_LAYOUT)
 # routed netlist against that, as for the block
 ifeq ($(ECO_SPARE_PATCH),)
 ECO_PLACED = $(ECO_DFT_DIR)/5_place_patched.v
+ECO_EQUIVALENCE = $(call eco_make,equiv DFT_STAGE=final) CHECKED_RTL='$(ECO_RTL)' EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_PLACED=$(ECO_PLACED)
 
 $(ECO_PLACED): $(BUILD)/dft/5_place.v $(ECO_NETLIST) scripts/eco_patch scripts/verilog_netlist.py eco.mk
 	@mkdir -p $(@D)
@@ -205,7 +227,7 @@ eco-own-checks: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_PLACED) $(ECO_NETLIST)
 	  vt-share "$(call eco_make,vt-share DFT_STAGE=final)" \
 	  scan-sim "$(call eco_make,scan-sim DFT_STAGE=final)" \
 	  four-state "$(call eco_make,four-state DFT_STAGE=final) CHECKED_RTL='$(ECO_RTL)' FOUR_STATE_PLUSARGS='$(ECO_PLUSARGS)'" \
-	  equivalence "$(call eco_make,equiv DFT_STAGE=final) CHECKED_RTL='$(ECO_RTL)' EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_PLACED=$(ECO_PLACED)"
+	  equivalence "$(ECO_EQUIVALENCE)"
 
 eco-handoff: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_FINAL_DIR)/lemur_rpd.gds
 	$(call eco_make,handoff)
