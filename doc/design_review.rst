@@ -8,7 +8,10 @@ from the Murphi models of the table pipeline and of the request messages, row T-
 from trial synthesis and row B-1 from the testbench. Row C-1 is the change request of
 release 1.2, which changes a reset value and no part of the architecture. Rows S-1 to S-9
 come from the review of the spare-cell plan of release 1.3 (Floorplan and clocking chapter,
-section Spare cells), which worked metal-only changes through the placed and routed layout. Every fix below is in the
+section Spare cells), which worked metal-only changes through the placed and routed layout.
+Rows E-1 to E-9 come from the review of release 1.4's change (ECO chapter), which worked the
+reset and enable edges, the gates, the scan link and the timing of a first routed layout
+through it. Every fix below is in the
 Specification, Design and Interface chapters.
 
 .. list-table::
@@ -266,3 +269,68 @@ Specification, Design and Interface chapters.
      - low
      - wording corrected
      - the plan
+   * - E-1
+     - The first routed layout of the change missed setup at SS by 15.0 ps at
+       ``u_engine.state[0]`` (+16.6 before). A 50 um branch of ``core_open`` from the
+       inverter ``_082095_`` raised its load from 1.7 to 15.0 fF and its delay from 30 to
+       105 ps, and a tap of ``init_active`` cost a table macro address 13.5 ps. The stage
+       timed only the paths through the used spares and passed.
+     - high
+     - ``core_open`` is tapped through a spare buffer beside a load of its register and
+       ``init_active`` from a buffer of its tree; the timing step also holds the whole
+       layout to 0 at each corner
+     - the ECO stage's timing runs and the sign-off slack of run r25
+   * - E-2
+     - The timing step took the first path that ``find_timing_paths`` returned, one per
+       clock group, so it read 109.1 ps through the new flop at FF where the worst path
+       had 23.3 ps.
+     - medium
+     - paths sorted by slack
+     - the ECO stage's timing runs
+   * - E-3
+     - In a joint reset ``cfg_clk`` is held, so ``enable`` keeps its old value until the
+       core reset has released. From enabled traffic with ``hdr_valid`` high the first edge
+       after the core reset was counted, and ``STALLS`` read 1 after the resets.
+     - medium
+     - the control domain's reset counts as disabled (Interface chapter, section Flow
+       control); a cfg reset alone is then disabled from edge r
+     - the bench's ``disabled_stalls`` test, with joint resets from enabled traffic
+   * - E-4
+     - The ``STALLS`` row excluded edges at which ``hdr_ready`` is low while ``enable`` is
+       0, which is one edge off the rule of section Flow control at each change of
+       ``enable``.
+     - low
+     - the row names the edge at which ``hdr_ready`` was decided
+     - the bench's ``disabled_stalls`` test
+   * - E-5
+     - "1 from edge n + 1 on" for ``STATUS[2]`` is one edge early in the chapter's
+       convention of a value sampled at an edge.
+     - low
+     - loaded at n + 1, 1 as sampled from n + 2
+     - the bench's ``disabled_status`` test
+   * - E-6
+     - An offer before the first ``CONTROL`` write that sets ``enable`` sets ``STATUS[2]``
+       at boot, so the bit cannot show offers after a later cfg reset.
+     - low
+     - none, since the change asks for a bit held until a core reset; the limit is
+       stated in section Flow control
+     - the chapter
+   * - E-7
+     - The branch of the ``ready_port`` copy to ``taking`` adds about 10 fF to the net that
+       drives ``hdr_ready``, so its output slack falls and the timing model's arc changes.
+     - low
+     - none; the output keeps +143.7 ps at SS against +185.1 ps in release 1.3 (sign-off
+       reading), and the hand-off comparison names the arc, 63.6 ps slower at SS
+     - ``make handoff-compare`` of run r25
+   * - E-8
+     - The record named the changed nets only, while the stage lets about 1,000 nets
+       beside the used spares make way.
+     - low
+     - the record lists them; the sign-off counts the nets routed again
+     - ``eco_spares_record.txt`` and the sign-off's ``frozen`` figures
+   * - E-9
+     - The Integration chapter still said that a used flop stays off the scan chains,
+       that changed nets route on M1 to M7, and quoted 50 ps of setup per spare gate.
+     - low
+     - corrected to what the change does
+     - the chapter

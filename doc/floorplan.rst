@@ -689,6 +689,10 @@ to the bound. Every used spare can lengthen it and no metal-only change can rest
 a bound there would refuse a correct change. These figures are what the next change reads
 to find its spares.
 
+Release 1.4 used 18 spares of clusters 31, 38, 39, 44 to 48, 51 and 52 (ECO chapter). On its
+layout the nearest unused buffer is up to 53.7 um from a logic cell, since five of the 70 are
+used, and every other type stays within 29.1 um, inside the 30 um of the plan.
+
 The AOI22, OAI22 and flip-flop of each cluster are pin-dense cells, 210 in all, and get
 one site of padding on each side like every other pin-dense cell. The manufacturability
 report counts the padded spares on a line of their own.

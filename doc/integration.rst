@@ -369,12 +369,44 @@ Release 1.4 is release 1.3's routed block with a metal-only change, stated in th
 Interface chapter (section Flow control, offers while disabled, and section Registers,
 ``STATUS[2]`` and ``STALLS``). The change is built from release 1.3's spare cells
 (section Spare cells), so every cell stands where it was and only wires and vias change.
+The boot step of release 1.2 stays: software writes the map rows that it uses and then sets
+``CONTROL.enable`` (section Resets). ``make handoff-compare`` compared the set with release
+1.3's (run r24's), holding the netlist to the change's list pin by pin (run r25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - View
+     - Difference from release 1.3
+     - At the chip
+   * - GDS
+     - V1, M2 to M5 and V2 to V4 changed; M1, V5 to M9 and every base layer identical
+       (``make eco-masks``)
+     - new masks for the eight changed layers, release 1.3's for every other
+   * - abstract (LEF)
+     - the same: 310 pins and 32,394 obstruction rectangles, none changed
+     - keep
+   * - timing models
+     - the same 556 arcs and 320 pins at every corner. The clock-to-output arcs of
+       ``hdr_ready`` are up to 63.6 ps slower at SS (36.8 at TT, 26.2 at FF), since the
+       register that takes headers now reads the port copy of the ready state. At the
+       block the port keeps +143.7 ps of setup at SS (+185.1 ps in release 1.3); the other
+       arcs moved by 0.2 ps at most, and six pin capacitances by under 0.01 fF
+     - replace, and time ``hdr_ready`` again
+   * - netlists for timing and LVS
+     - no instance added, removed or resized; 54 pin connections and 25 nets changed and 18
+       nets added, exactly the change's list
+     - replace
+   * - spare list
+     - the column ``drives`` names the net of each of the 18 used spares
+     - replace
+
 ``make eco-masks`` compares the two GDS files layer by layer and lists the changed layers
 in ``build/eco/mask_layers.txt``. It fails unless each of them is a metal or via layer of
-the kit, M1 to M9 and the vias between them, and every layer below the lowest of them is
-identical. The chip team takes new masks for the listed layers only and keeps release
-1.3's masks of every other layer. The boot step of release 1.2 stays: software writes the
-map rows that it uses and then sets ``CONTROL.enable`` (section Resets).
+the kit and every layer below the lowest of them is identical. In run r25 the lowest
+changed layer is V1, the cuts from M1 to M2: the new wires reach the cells' M1 pins through
+new cuts and leave M1 itself as it was.
 
 Pins
 ----
@@ -672,7 +704,7 @@ operation.
      - Shift clock
    * - 0 to 6
      - ``core_clk`` registers, stitched by location
-     - 3,629
+     - 3,629, and 3,630 on chain 4 from release 1.4
      - ``core_clk``
    * - 7
      - ``cfg_clk`` registers
@@ -681,9 +713,13 @@ operation.
 
 The lengths are those of the scan stage in run r21, and the scan shift simulation of
 that run's routed netlist saw every chain deliver its input at ``scan_out`` after as many
-shifts as it has flops, inverted. The registers of the two reset synchronizers and of
-the clock divider (15) stay plain flops and are on no chain, and so are the 70 spare
-scan flops (Floorplan and clocking chapter, section Spare cells). ``scan_en`` drives
+shifts as it has flops, inverted. Release 1.4 stitches the register of ``STATUS[2]``, the
+spare flop ``spare_46_flop``, into chain 4 between ``u_ingress.init_address[5]`` and
+``u_ingress.init_address[3]``, in metal, so chain 4 holds 3,630 flops and no longer
+inverts. The other chains are as in release 1.3. The registers of the two reset synchronizers and of
+the clock divider (15) stay plain flops and are on no chain, and so are the spare scan
+flops (Floorplan and clocking chapter, section Spare cells), 70 in release 1.3 and 69 in
+release 1.4. ``scan_en`` drives
 the scan enable of every functional scan flop and the test enable of every clock gate,
 so every gated register shifts. In the shift mode every port is timed with 1,500 ps outside at
 200 MHz. Only the functional mode and the shift are constrained, so a capture cycle
@@ -760,16 +796,21 @@ stands and the base layers unchanged:
 #. Name the spare in the change's list of used spares, as ``used INSTANCE TYPE NET``
    with the net that its output drives, and give the list to the check and to the
    hand-off list (``SPARES_USED``).
-#. Route the changed nets on the signal layers, M1 to M7, with every other wire held,
-   and check the result against the manufacturability rules, so that no changed wire
-   lies on a reserved M7 track.
+#. Route the changed nets below M6 with every other wire held, and check the result
+   against the manufacturability rules. A net that gains a pin keeps its wires, M6 and
+   M7 included, and gets a new branch, and a net that loses one is routed again, which
+   a metal-only change can do only where it has no wire on M6 or above.
 
 A spare flop needs no clock wiring, since its clock pin is already on the tree. Its
 setup and hold are timed again like those of any register that a change adds. The mix
 has no delay cell, so a new path into a macro pin, which needs about 50 ps of hold,
-takes spare buffers for it. A used flop stays off the scan chains, so the scan tests do
-not cover it. A path takes a spare gate only with about 50 ps of setup slack at SS for
-each gate (Floorplan and clocking chapter, section Spare cells).
+takes spare buffers for it. A used flop joins a scan chain, so the scan tests cover it
+as any other register. The plan gives a spare gate about 50 ps of setup slack at SS
+(Floorplan and clocking chapter, section Spare cells). In release 1.4 the ready register
+took a NOR2 and an inverter of the cluster beside it, and its worst setup path at SS
+fell from +104.0 to +53.5 ps in the sign-off's reading. A branch on an existing net also
+slows every path through that net, so a net driven by a weak cell is tapped through a
+spare buffer placed beside one of its pins.
 
 A change of this kind leaves the hand-off views as follows. ``make handoff-compare``
 with the change's list (section Comparing two hand-off sets) shows the difference.

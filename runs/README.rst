@@ -276,3 +276,13 @@ out the macros (24,496 um2).
      - none
      - 0
      - 16,054
+   * - r25
+     - release 1.4, a metal-only change from spare cells
+     - release 1.3 rebuilt and signed off, the metal-only ECO stage, its whole sign-off,
+       release run, own checks, hand-off, comparison with release 1.3's set, mask comparison,
+       abstract trial, hand-off SDC reading
+     - +20.4 / 0 (sign-off)
+     - +2.9 (sign-off, shift mode)
+     - 1 track on one edge in the ECO's second pass, held nets
+     - 0
+     - 16,054

@@ -17,17 +17,17 @@ lemur_rpd,timed_endpoints,109156
 lemur_rpd,wire_length_um,989397
 lemur_rpd_eco,bench_cycles,16925
 lemur_rpd_eco,bench_header_rate,1
-lemur_rpd_eco,cell_area_um2,16160.8
+lemur_rpd_eco,cell_area_um2,16054.4
 lemur_rpd_eco,core_area_um2,60445.2
 lemur_rpd_eco,die_area_um2,62646.9
 lemur_rpd_eco,excepted_endpoints,34
 lemur_rpd_eco,exceptions,10
-lemur_rpd_eco,hold_slack_ns,0.007642
+lemur_rpd_eco,hold_slack_ns,0.002898
 lemur_rpd_eco,max_delays_ns,0.689655
 lemur_rpd_eco,multicycles,3
 lemur_rpd_eco,period_ns,0.689655
-lemur_rpd_eco,power_mw,146.49
-lemur_rpd_eco,setup_slack_ns,0.013061
-lemur_rpd_eco,synth_cells,73047
-lemur_rpd_eco,timed_endpoints,109180
-lemur_rpd_eco,wire_length_um,995023
+lemur_rpd_eco,power_mw,146.733
+lemur_rpd_eco,setup_slack_ns,0.020445
+lemur_rpd_eco,synth_cells,73177
+lemur_rpd_eco,timed_endpoints,109160
+lemur_rpd_eco,wire_length_um,990141

@@ -7,64 +7,67 @@ worker, sends a first packet that misses to the least-loaded worker of its group
 decision exactly six cycles later. The block is flat on ASAP7 at 1.45 GHz, with 19 SRAM macros and
 an AXI4-Lite control port at half the core clock.
 
-![floorplan of release 1.3: table macros by way and bank, count and map macros, placement regions dashed, cells by unit, clock trunk in red, spare-cell clusters in magenta](doc/layout.png)
+![floorplan of release 1.4: table macros by way and bank, count and map macros, placement regions dashed, cells by unit, clock trunk in red, spare-cell clusters in magenta, the spares that release 1.4 used in green](doc/layout.png)
 
-**Release 1.3 is signed off.** It is a new base: the block implemented again from an RTL that
-holds release 1.2's change (`CONTROL.enable` resets to 0), with 70 clusters of spare cells in the
-layout for metal-only changes, the RTL's assertions qualified by their resets so that every bench
-run also passes in the simulator, and a step that takes out the hold delay that the routed layout
-does not need, with the pins where release 1.2 has them. On a clean checkout of commit 6cc8063
-with `build/` empty (run r24),
-`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` with all 28 applicable checks of the
-sign-off command, all eight of the project's own checks passed, the manufacturability report
-clean, and the target exited 0. The release run (`--release`), the hand-off set, its comparison
-with release 1.2's, the abstract trial and the reading of the hand-off SDC ran on the same build
-(runs/r24_release.rst, RELEASE.rst). Run r23, the same flow with the pins placed again from the
-new netlist, had signed off too, but moved 294 pins from release 1.2's places. The picture is
-drawn by `make readme-picture` from the 1.3 layout's final DEF.
+**Release 1.4 is signed off.** It is release 1.3's routed layout with a metal-only change built
+from its spare cells: `STALLS` no longer counts a header refused while the block is disabled,
+and the new bit `STATUS[2]` shows that such an offer was made (doc/interface.rst, section Flow
+control). Every cell of release 1.3 stands where it was, 18 spares and three moved pins carry
+the change, and only wires and vias below M6 changed. On a clean checkout with `build/` empty
+(run r25), `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.3 byte for byte and gave
+`SIGNOFF PASS` (28 checks) with all eight own checks passing, and then `make eco-signoff
+SIGNOFF_FLAGS=--record` built release 1.4 on that database and gave `SIGNOFF PASS` (29 checks,
+the `[frozen]` table among them: 0 cells added, removed, moved or resized) with all eight own
+checks passing, the spare check with the change's list among them. The release run, the
+hand-off set, its comparison with release 1.3's, the mask comparison, the abstract trial and
+the reading of the hand-off SDC ran on the same build (runs/r25_release.rst, RELEASE.rst). The
+picture is drawn by `make readme-picture` from the 1.4 layout's final DEF.
 
-Releases 1.1 and 1.2 are built from commit 906d3de: there `make signoff` builds and signs off
-release 1.1, and `make eco-signoff` then builds release 1.2 on its database and signs it off (runs
-r21 and r22). Rebuilt there in run r23 (`make handoff`, `make eco-handoff`), both routed DEFs are byte
-for byte those signed off.
+Release 1.3 is built by `make signoff`, and release 1.4 by `make eco-signoff` on it. Releases 1.1
+and 1.2 are built from commit 906d3de: there `make signoff` builds and signs off release 1.1,
+and `make eco-signoff` then builds release 1.2 on its database and signs it off (runs r21 and
+r22).
 
 ## Targets and results
 
-Every figure is from run r24, on commit 6cc8063, and the sign-off figures are recorded in
-`runs/signoff.csv`. Figures in brackets are release 1.1's (run r21).
+Every figure is release 1.4's, from run r25 (the ECO's sign-off on commit 8dd78f6, on release
+1.3 rebuilt from commit 8d72326), and the sign-off figures are recorded in `runs/signoff.csv`.
+Figures in brackets are release 1.3's (run r24).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 at 689.655 ps | +20.6 ps (+13.1), `u_ingress.init_active` to a table macro's `addr_in[3]`; completion inputs +41.0 ps (+23.0) | sign-off slack |
-| hold at FF (and SS, TT) | WNS >= 0 | +3.1 ps in the shift mode, +7.8 ps functional (+7.6) | sign-off slack |
+| core_clk setup at SS | WNS >= 0 at 689.655 ps | +20.4 ps (+20.6), `u_ingress.init_active` to a table macro's address; new paths: into the `ready` register +53.5 ps (+104.0), to `s_axi_rdata[2]` +64.0 ps | sign-off slack, eco-spare-paths |
+| hold at FF (and SS, TT) | WNS >= 0 | +2.9 ps in the shift mode (+3.1), +7.4 ps functional (+7.8); new paths +37.1 ps or more | sign-off slack, eco-spare-paths |
 | cfg_clk (725 MHz, divided) and shift mode (200 MHz) | met | met, shift setup +432 ps | sign-off slack |
-| core_clk insertion / skew, both modes | 380 / 60 ps | 358.0 / 57.3 ps at SS, 215.6 / 39.1 at FF | clock_report |
+| core_clk insertion / skew, both modes | 380 / 60 ps | 358.0 / 57.3 ps at SS, 215.6 / 39.1 at FF, as in release 1.3 | clock_report |
 | cfg_clk insertion / skew | 450 / 60 ps | 359.6 / 29.9 ps at SS | clock_report |
-| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 19.5 ps | sign-off clocks, electrical, sdc |
+| port budgets, port skew, slew, capacitance, fanout | specification's | met, port skew 19.6 ps | sign-off clocks, electrical, sdc |
+| metal-only change | no cell added, removed, moved or resized; M6 to M9 and V5 to V8 unchanged | 0, 0, 0, 0; 166 nets routed again, all below M6 | sign-off frozen |
+| masks | metal and via layers only | 8 changed, V1, M2 to M5 and V2 to V4; M1 and every layer below it identical | eco-masks |
 | header rate, sustained workload | at least 1.0 | 1.0000 | bench |
 | decision latency | at most 8 cycles | 6 cycles | bench |
 | static IR drop | 3% per rail | 1.77% VDD, 1.72% VSS (estimate, typical-only SRAM views) | sign-off ir |
 | router violations, DRC, LVS | 0, clean | 0, pass, pass | sign-off routing, drc, lvs |
-| RTL comparison, equivalence | equal | pass (161 of 80,358 points on random cycles), two proofs pass | sign-off rtl, equiv; equivalence |
-| clock trunks on M6 and M7 only | all trunk wire | 6,635 um on M6, 14,131 um on M7, none below | check_manufacturability |
+| RTL comparison, equivalence | equal | pass against the changed RTL and its synthesis, own proof of the routed netlist passes | sign-off rtl, equiv; equivalence |
+| clock trunks on M6 and M7 only | all trunk wire | 6,635 um on M6, 14,131 um on M7, none below, as in release 1.3 | check_manufacturability |
 | pin-dense cells padded, every fourth M7 track empty | clean | 26,409 cells padded (210 of them spares), 1,232 tracks empty | check_manufacturability |
-| spare cells | 70 clusters, every type within 30 um of every logic cell | 70 clusters, 910 cells, largest distance 23.6 to 25.8 um by type | check_spares |
+| spare cells | 70 clusters, every type within 30 um of every logic cell | 18 used, 822 left; largest distance 23.6 to 25.8 um by type, used ones counted; to the nearest unused buffer up to 53.7 um, every other type within 29.1 um | check_spares |
 | SLVT share | at most 25% | 4.5% | vt-share |
-| cells (synthesized) | about 80,000 | 73,047 | sign-off size |
+| cells (synthesized) | about 80,000 | 73,177 (73,047) | sign-off size |
 | outline, starting utilization | 62% at 1.6:1, die at most 62,647 um2 | 62.0%, core 310.932 x 194.400 um, die 62,646.9 um2 | floorplan, check_floorplan, sign-off goals |
-| scan shift, four-state run | all chains, no unknown control output | 7 chains of 3,629 and one of 417, 70 spare flops on none, pass | scan-sim, four-state |
-| bench runs in the simulator | all runs, assertions on | 12 of 12 | bench-sim |
+| scan shift, four-state run | all chains, no unknown control output | chain 4 of 3,630 with the `STATUS[2]` flop, six of 3,629, one of 417, 69 spare flops on none, pass | scan-sim, four-state |
+| bench runs in the simulator | all runs, assertions on | 12 of 12, and both change tests fail on release 1.3's RTL | eco-bench-sim, eco-bench-fail |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100%, 99.7% | sign-off coverage |
-| power at the workload | | 146.7 mW (146.5), 116.7 mW in the macros | sign-off power |
-| hold cells | only where needed | 3,589 (6,350), 2,962 taken out by the removal step | flow |
-| pins | release 1.2's places | all 308 signal pins from its table | pin stage, handoff-compare |
+| power at the workload | | 146.7 mW (146.7), 116.7 mW in the macros | sign-off power |
+| pins | release 1.2's places | unchanged | sign-off frozen, handoff-compare |
 
 The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on the
 typical-only views of the SRAM macros, and so are estimates where those views carry them. The
-sign-off's DRC deck ran on 128 of the die's 640 windows, and no second draw was run on this layout. The routed DEF has SHA-256
-`7253711b91585e09aa41c4ec5e0e46b54f3a91cf8068c0ca644a9b593c5376c5`, which the ECO rules of the
-next change check of their start.
+sign-off's DRC deck ran on 128 of the die's 640 windows, and no second draw was run on this
+layout. Release 1.3's routed DEF has SHA-256
+`7253711b91585e09aa41c4ec5e0e46b54f3a91cf8068c0ca644a9b593c5376c5`, which the ECO rules check of
+their start, and release 1.4's `1c22c7cb02d9e05a8084d8a2a30a6c179e893b29b2d8fe9c21c33881375bb1c7`.
 
 ## Hand-off
 
@@ -79,37 +82,48 @@ and r24). The integration notes (doc/integration.rst) give the pins, the reserve
 grid's feed points, the clock insertion the chip must balance against, the resets and the boot
 sequence, the scan chains, the spare cells and the timing models' caveats.
 
-`make handoff-compare` against release 1.2's set, built from commit 906d3de in a folder of its
-own (run r24): the pins and the metal obstructions of the abstract are the same, and every
-timing-model arc is kept at every corner. Every cell may have moved, so the chip team replaces the
-whole set (doc/integration.rst, section Release 1.3); the boot step of release 1.2 stays.
+`make eco-handoff` builds release 1.4's set in `build/eco/handoff`, and `make handoff-compare`
+against release 1.3's (run r25): the abstract is the same, every timing-model arc is kept, the
+clock-to-output arcs of `hdr_ready` are up to 63.6 ps slower at SS and the others moved by 0.2 ps at most,
+and the netlist differs by exactly the change's 97 listed items (54 pin connections, 18 nets
+added, 25 changed). `make eco-masks` lists the eight changed layers, V1, M2 to M5 and V2 to V4,
+with M1 and every layer below it identical, so the chip team takes new masks for those layers
+only (doc/integration.rst, section Release 1.4); the boot step of release 1.2 stays.
 
 ## Closed and open
 
-Closed: function (bench, mutants, coverage, gate simulation, every bench run in the simulator),
-the RTL comparison and the equivalence proofs, crossings, setup and hold in both modes at SS, TT
-and FF, clock insertion and skew, port budgets, electrical limits, placement, grid connectivity,
-static IR drop, routing, DRC, LVS, the scan shift through all eight chains and the four-state run
-on the routed netlist, the floorplan targets, the spare cells against their plan and the three
-manufacturability rules. The two findings of release 1.1 are closed at their cause: every bench
-run passes in the simulator with the assertions on, and the completion inputs carry one delay
-cell on the `cpl_valid` port net (32.3 ps at SS) where they carried 75 ps, which their 16.2 ps of
-hold at FF needs, with their setup at +41.0 ps against +23.0 (run r24). `signoff/pending` is
-empty.
+Closed, on both release 1.3 and release 1.4: function (bench, mutants, coverage, gate
+simulation, every bench run in the simulator), the RTL comparison and the equivalence proofs,
+crossings, setup and hold in both modes at SS, TT and FF, clock insertion and skew, port budgets,
+electrical limits, placement, grid connectivity, static IR drop, routing, DRC, LVS, the scan
+shift through all eight chains and the four-state run on the routed netlist, the floorplan
+targets, the spare cells against their plan and the three manufacturability rules. On release
+1.4 also the `[frozen]` table of a metal-only change, the spare check with the change's list of
+used spares, the two change tests in the bench and in the simulator with both seen failing on
+release 1.3's RTL, and the mask comparison (run r25). The nine findings of the review of the
+change are in the Design review chapter, rows E-1 to E-9, with their fixes. `signoff/pending`
+is empty.
 
 Left as they are, and written down:
 
-- hold at FF is 3.1 ps in the shift mode (7.6 in release 1.1), at the map macro's write data:
-  the removal step keeps 10 ps in the flow's reading, and the sign-off reads macro inputs lower
-  (run r24)
+- hold at FF is 2.9 ps in the shift mode (3.1 in release 1.3), at the map macro's write data:
+  the removal step of release 1.3 keeps 10 ps in the flow's reading, and the sign-off reads
+  macro inputs lower (runs r24 and r25)
 - the clock stage no longer calls hold repair, but its setup repair still pads 260 hold ends with
   737 cells of its own accord, which the removal step then treats like the others
   (tools/README.rst, run r24)
-- spares: a path takes a spare gate only with about 50 ps of setup slack at SS, so the load
-  unit's least-loaded choice, the select and the macro reads cannot take one; a second spare of a
-  type held once a cluster is up to about 45 um away; the `core_clk` registers beside the
-  register block have their nearest `core_clk` spare flop up to 37 um away; the mix has no delay
-  cell; the hand-off list gives no spare flop's clock (Design review chapter, rows S-1 to S-9)
+- spares: a path takes a spare gate only with setup slack to spare; the ready register's worst
+  path fell from +104.0 to +53.5 ps at SS through a NOR2 and an inverter. After release 1.4 the
+  nearest unused buffer is up to 53.7 um from a logic cell, against 30 um in the plan for the
+  layout before any change, and every other type stays within 29.1 um; the `core_clk` registers beside the register block have their nearest `core_clk`
+  spare flop up to 37 um away; the mix has no delay cell; the hand-off list gives no spare flop's
+  clock (Design review chapter, rows S-1 to S-9)
+- `STATUS[2]` is set by any offer before the boot's first `CONTROL` write that sets `enable`, so
+  it cannot show offers after a later cfg reset until a core reset clears it (Design review
+  chapter, row E-6)
+- the taking register's branch on the net of `hdr_ready`'s driver makes the port's clock-to-output
+  arc 63.6 ps slower at SS; the port keeps +143.7 ps of setup at the block (+185.1 ps in release
+  1.3), and the chip takes the new timing model (row E-7)
 - a reset pin that is unknown at time 0 passes the synchronizer as released, so the domain reset
   reads 0 for one edge before the pins are known and the assertions fire there; the testbench and
   the four-state run drive both pins low from time 0
@@ -131,11 +145,14 @@ Left as they are, and written down:
 - four mutants survive, three of the first draw and one of the control draw; each changes a port
   only where the specification leaves its value free, as doc/verification.rst sets out (run r20),
   and a fifth was proved equivalent by the sign-off (run r24)
-- the ECO stage has no timing repair of its own; it times the paths through its new cells against
-  the flow's margins and stops if one falls within them. It reads hold in a session of both
-  corners, which read one ECO path 4 ps below the sign-off's reading (run r22)
+- the ECO stages have no timing repair of their own. The metal-only stage times the worst path
+  through each used spare, one corner a session, against the flow's margins and the whole
+  layout against 0, and stops where one falls short. Its second routing pass ends the global
+  route one track short on one edge, which the detailed router routes with no violation (run
+  r25). The stage that adds cells reads hold in a session of both corners (run r22) and writes
+  no pin connections into its list for the hand-off comparison, which now requires them
 - the comparison of hand-off sets reads the abstract, the timing models and the netlist for
-  timing, not the DEF, SPEF, SDC or GDS
+  timing, not the DEF, SPEF, SDC or GDS; the mask comparison reads the two GDS files
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
@@ -148,7 +165,8 @@ The tests run with
     make ci
 
 which runs the sign-off command's lock, design, bench and mutant checks, every bench run in the
-simulator in four states with assertions on, the flow at full size through detailed routing, the
+simulator in four states with assertions on, release 1.4's bench runs both ways and its two
+change tests on release 1.3's RTL, the flow at full size through detailed routing, the
 routed result against `signoff/pending`, the early sign-off on the placed layout, the floorplan
 targets and the spare cells on the placed layout, and equivalence of the routed netlist with the
 RTL, and closes with a line `N passed, N failed`.
@@ -164,7 +182,9 @@ RTL, and closes with a line `N passed, N failed`.
 | `make handoff-compare` | the differences between two hand-off sets (`OLD_HANDOFF`, `NEW_HANDOFF`) in abstract, timing models and netlist, held to the ECO's list of changes in `ECO_CHANGES` if it is given |
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make bench-sim` | the same twelve runs in the simulator, in four states with the RTL's assertions on |
-| `make eco-rtl`, `make eco-layout`, `make eco-signoff`, `make eco-handoff` | a functional ECO on the released routed database, for the next change: its patch in `eco/` on a copy of `rtl/`, the ECO stage to GDS, its sign-off and hand-off set. They stop until a change brings its patch and configuration (doc/eco.rst) |
+| `make eco-rtl`, `make eco-layout`, `make eco-signoff`, `make eco-handoff` | release 1.4 on release 1.3's routed database: the change's RTL patch in `eco/` on a copy of `rtl/`, the metal-only ECO stage from the spare patch in `eco/` to GDS, its sign-off with the own checks, and its hand-off set (doc/eco.rst) |
+| `make eco-bench`, `make eco-bench-sim`, `make eco-bench-fail` | release 1.4's bench runs through the sign-off command and in the simulator, and its two change tests on release 1.3's RTL, where each must fail |
+| `make eco-spare-paths`, `make eco-masks`, `make check-masks-case` | the worst paths through the used spares from the ECO's sign-off, the layer-by-layer comparison of release 1.3's and 1.4's GDS, and a release GDS with a moved cell that the comparison must refuse |
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
 | `make clock-report`, `make check-manufacturability` | insertion and skew at every corner and mode, and the yield rules |
