@@ -37,12 +37,9 @@ Release 1.4::
 
 In the same call the own checks passed seven of eight and ``make eco-signoff`` exited 2: the
 equivalence step proved the routed netlist straight against the changed RTL, and the checker
-found no relation between the registers, with 52 copies of clock gates that the clock tree had
-made and no partner in the RTL::
-
-    [eqcheck] diagnosis: 338 registers have no partner
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be cfg_rst_n=0, core_rst_n=0: without it the candidate may start in a state that the golden lacks, as a state machine in another code does
-
+found no relation between the registers, undecided, with 338 registers without partner among
+them 52 copies of clock gates that the clock tree had made and that the RTL lacks (the checker's
+lines are in tools/README.rst).
 A try that named the reset and took the clock gates as enables was stopped undecided after
 seven minutes. Commit fd7104b proves the changed RTL against its own synthesis with the new
 register named as its spare flop, and the routed netlist against that register by register (ECO chapter, section
