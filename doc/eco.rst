@@ -75,6 +75,25 @@ is held and ``enable`` keeps its old value until the clock runs again. Without i
 joint reset from enabled traffic with ``hdr_valid`` high left ``STALLS`` at 1, since the
 first edge after the core reset released was counted.
 
+Bench
+~~~~~
+
+With ``+release=1.4`` the bench and the model expect the new rule everywhere, and two tests
+check it edge by edge, ``disabled_stalls`` after the map run and ``disabled_status`` after the
+vectors run (Verification chapter, section Release 1.4). Both fail on release 1.3's RTL, which
+``make eco-bench-fail`` requires of them, with these first lines (CI on commit e912f35)::
+
+    ERROR edge 5069: initialization after both resets with enable at 0: STALLS rose by 257 over 257 refused offers, expected 0
+    ERROR edge 5225: map write and read with enable at 0: STALLS rose by 150 over 150 refused offers, expected 0
+    ERROR edge 5253: enable set by a CONTROL write: STALLS rose by 8 over 8 refused offers, expected 0
+    ERROR edge 12703: STATUS 0x00000800 during the initialization after both resets: STATUS[2] is 0, expected 1
+    ERROR edge 12709: STATUS 0x00000800 while the core initializes, loaded at edge 12707: STATUS[2] is 0, set at 12637 by a refused offer
+
+On the changed RTL every run passes, in the sign-off's bench and in the simulator, and the
+block's runs without the plusarg are unchanged on release 1.3's RTL. Without the control
+domain's reset in the disable term, the joint-reset cases fail too (``STALLS`` rose by 1 after
+both resets from enabled traffic).
+
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
