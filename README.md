@@ -17,8 +17,10 @@ the change, and only wires and vias below M6 changed. On a clean checkout with `
 (run r25), `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.3 byte for byte and gave
 `SIGNOFF PASS` (28 checks) with all eight own checks passing, and then `make eco-signoff
 SIGNOFF_FLAGS=--record` built release 1.4 on that database and gave `SIGNOFF PASS` (29 checks,
-the `[frozen]` table among them: 0 cells added, removed, moved or resized) with all eight own
-checks passing, the spare check with the change's list among them. The release run, the
+the `[frozen]` table among them: 0 cells added, removed, moved or resized). Its own checks
+passed seven of eight there, the equivalence proof of the routed netlist against the RTL being
+undecided; with that proof made in two steps (commit fd7104b) `make eco-own-checks` passed all
+eight on the same build, the spare check with the change's list among them. The release run, the
 hand-off set, its comparison with release 1.3's, the mask comparison, the abstract trial and
 the reading of the hand-off SDC ran on the same build (runs/r25_release.rst, RELEASE.rst). The
 picture is drawn by `make readme-picture` from the 1.4 layout's final DEF.
