@@ -1,6 +1,6 @@
 # bench, sign-off and CI targets
 
-SIGNOFF_CONFIG = signoff/lemur_rpd.toml
+SIGNOFF_CONFIG = signoff/lemur_rpd_1g6.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 8
 # --record writes the run's figures to runs/signoff.csv, for a run that sets the record

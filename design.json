@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.689655,
-      "target_ns": 0.689655
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {

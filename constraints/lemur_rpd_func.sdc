@@ -1,5 +1,5 @@
 # core_clk
-create_clock -name core_clk -period 689.655 [get_ports core_clk]
+create_clock -name core_clk -period 625 [get_ports core_clk]
 
 # cfg_clk is made on the kit buffer behind the divider register, because a clock created on the register's own output stops the tree builder
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_pins u_clock_divider.u_source_buffer/Y]
@@ -77,6 +77,6 @@ set_multicycle_path -hold -start 1 -from $cfg_reset_register -to $axi_outputs
 set reset_inputs [get_ports {core_rst_n cfg_rst_n}]
 
 # the reset pins are asynchronous and enter only the synchronizers, which assert at once and release on a core_clk edge, so the pin to synchronizer wire is bounded to one core_clk period instead of timed against a clock
-set_max_delay 689.655 -ignore_clock_latency -from $reset_inputs
+set_max_delay 625 -ignore_clock_latency -from $reset_inputs
 # no removal check at the synchronizers, since their release is resampled by the second stage
 set_false_path -hold -from $reset_inputs

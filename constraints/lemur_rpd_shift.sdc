@@ -41,6 +41,6 @@ set_output_delay {*}$core_outside -min 0 [all_outputs]
 set reset_inputs [get_ports {core_rst_n cfg_rst_n}]
 
 # the reset pins are asynchronous and enter only the synchronizers, which assert at once and release on a core_clk edge, so the pin to synchronizer wire is bounded to one functional core_clk period instead of timed against a clock
-set_max_delay 689.655 -ignore_clock_latency -from $reset_inputs
+set_max_delay 625 -ignore_clock_latency -from $reset_inputs
 # no removal check at the synchronizers, since their release is resampled by the second stage
 set_false_path -hold -from $reset_inputs

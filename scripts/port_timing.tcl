@@ -48,7 +48,7 @@ if {$side eq "model"} {
   read_liberty $::env(PORT_MODEL)
   read_verilog $wrapper
   link_design lemur_rpd_wrapper
-  create_clock -name core_clk -period 689.655 [get_ports core_clk]
+  create_clock -name core_clk -period 625 [get_ports core_clk]
   set_propagated_clock [all_clocks]
   set_load 10 [all_outputs]
 

@@ -7,7 +7,7 @@ module four_state_tb;
   localparam int HEADERS = 8;
   localparam int HANDSHAKE_LIMIT = 64;
   localparam int ERROR_LIMIT = 20;
-  localparam real PERIOD_NS = 0.689655;
+  localparam real PERIOD_NS = 0.625;
 
   logic core_clk = 0;
   logic core_rst_n = 0;

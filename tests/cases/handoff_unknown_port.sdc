@@ -1,6 +1,6 @@
 # every port of the trial reading is constrained, and one more delay names hdr_vaild, which the block does
 # not have, so that unknown name is the only fault that the reading must find
-create_clock -name core_clk -period 689.655 [get_ports core_clk]
+create_clock -name core_clk -period 625 [get_ports core_clk]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_pins u_clock_divider.u_source_buffer/Y]
 set_propagated_clock [all_clocks]
 

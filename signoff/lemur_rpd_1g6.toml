@@ -1,4 +1,4 @@
-include = ["signoff/lemur_rpd.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/lemur_rpd_1g6.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
