@@ -38,7 +38,6 @@ ci:
 	scripts/run_steps \
 	  function "$(MAKE) --no-print-directory function" \
 	  bench-sim "$(MAKE) --no-print-directory bench-sim" \
-	  eco-bench "$(MAKE) --no-print-directory eco-bench && $(MAKE) --no-print-directory eco-bench-sim && $(MAKE) --no-print-directory eco-bench-fail" \
 	  vectors "python3 model/check_vectors.py && python3 model/check_vectors.py --self-test" \
 	  route "$(MAKE) --no-print-directory routed THREADS=$(THREADS)" \
 	  check-flow "$(MAKE) --no-print-directory check-flow" \

@@ -1,7 +1,8 @@
-# a functional ECO on this release's routed database, for the next change. Its RTL change is a patch in
-# eco/, applied to a copy of rtl/ in the build, so that rtl/ stays the release's and make still rebuilds
-# the released layout. The change brings its patch, the registers whose next state it alters, its bench
-# runs and its sign-off configuration; until then the targets below stop at the first check
+# an ECO on this release's routed database, for the next change, functional or metal-only. Its RTL
+# change is a patch in eco/, applied to a copy of rtl/ in the build, so that rtl/ stays the release's and
+# make still rebuilds the released layout. The change brings its patch, its spare gates if it is
+# metal-only, the registers whose next state it alters, its bench runs and the start checksum; until
+# then the targets below stop at the first check
 
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DIR = $(BUILD)/eco
@@ -9,13 +10,13 @@ ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BLOCK_RTL))
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_DFT_DIR = $(ECO_DIR)/dft
-ECO_CONFIG = signoff/lemur_rpd_eco.toml
+# named for the grade, since the lock check holds a configuration to the locked limits of its own name
+ECO_CONFIG = signoff/lemur_rpd_1g6_eco.toml
 
 # plusargs that the change gives every run, and options of scripts/eco_design for its other runs
-# (--replace RUN BY, --append-test RUN TEST). The bench takes at most twelve runs, so the change's
-# two tests follow the tests of two runs that have no header offered while enable is 0.
-ECO_PLUSARGS = +release=1.4
-ECO_DESIGN_OPTIONS = --append-test +test=map disabled_stalls --append-test +test=vectors disabled_status
+# (--replace RUN BY, --append-test RUN TEST)
+ECO_PLUSARGS =
+ECO_DESIGN_OPTIONS =
 
 .PHONY: eco-rtl eco-bench eco-function eco-bench-sim eco-bench-fail
 
@@ -55,7 +56,7 @@ ECO_FAIL_CASE = tests/cases/eco_fail_early.runs
 eco_bench_fail = scripts/bench_sim --design $(ECO_RELEASE_DESIGN) --command '$(BENCH_SIM_COMMAND)' --pass-line '$(BENCH_SIM_PASS)' \
   --fail-line 'BENCH FAIL' --expect-failure-after '$(ECO_FAIL_MARK)' --timeout $(BENCH_SIM_TIMEOUT) --jobs $(BENCH_SIM_JOBS)
 
-$(ECO_RELEASE_RUNS): design.json scripts/eco_design eco.mk
+$(ECO_RELEASE_RUNS): $(ECO_DIR)/rtl.stamp design.json scripts/eco_design eco.mk
 	@mkdir -p $(ECO_DIR)
 	scripts/eco_design --design design.json --rtl rtl $(addprefix --plusarg ,$(ECO_PLUSARGS)) $(ECO_DESIGN_OPTIONS) \
 	  --changed-runs $@ --out $(ECO_RELEASE_DESIGN)
@@ -71,9 +72,8 @@ eco-bench-fail: $(ECO_RELEASE_RUNS)
 	@grep -q "fail: first error before '$(ECO_FAIL_MARK)'" $(ECO_FAIL_DIR)/case.log \
 	  || { cat $(ECO_FAIL_DIR)/case.log; echo "bench_sim refused $(ECO_FAIL_CASE) for another reason than its early error"; exit 1; }
 
-# the ECO's layout starts from the release's final routed database, which must be the one that was
-# signed off: its DEF has this checksum
-ECO_START_DEF_SHA256 = 7253711b91585e09aa41c4ec5e0e46b54f3a91cf8068c0ca644a9b593c5376c5
+# the start is release 2.0's final routed database, whose DEF's SHA-256 is set once that layout is signed off
+ECO_START_DEF_SHA256 =
 ECO_START_DB = $(FLOW_DIR)/8_eco$(ECO_ROUNDS).odb
 ECO_START_DEF = $(BUILD)/final/lemur_rpd.def
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -148,7 +148,8 @@ $(ECO_STAGE).odb: $(ECO_FLOW_DIR)/change.stamp
 # placement), and the ECO's routed netlist against that, register by register with the scan enable
 # held at 0, since the synthesis has no scan chains
 ECO_PLACED = $(ECO_DFT_DIR)/synth_spares.v
-ECO_SPARE_REGISTERS = u_ingress.disabled_offer$$_DFFE_PP_=disabled_offer
+# each new register as synthesis names it, and the spare gate of the patch that holds it (REGISTER=GATE)
+ECO_SPARE_REGISTERS =
 ECO_EQUIV_DIR = $(ECO_DFT_DIR)/equiv_spares
 ECO_EQUIVALENCE = $(MAKE) --no-print-directory eco-equivalence
 
@@ -167,7 +168,7 @@ eco-equivalence: $(ECO_PLACED) $(ECO_FINAL_DIR)/lemur_rpd.v tools/equiv_spares.y
 	scripts/drop_outputs $(ECO_FINAL_DIR)/lemur_rpd.v $(ECO_EQUIV_DIR)/in/net.v --port scan_out
 	$(call equiv_job,tools/equiv_spares.yaml,$(ECO_EQUIV_DIR))
 else
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/start.v $(ECO_NETLIST) scripts/eco_patch scripts/verilog_netlist.py eco.mk
+$(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(ECO_DIR)/start.v scripts/eco_patch scripts/verilog_netlist.py eco.mk
 	scripts/eco_patch --routed $(ECO_DIR)/start.v --new $(ECO_NETLIST) $(foreach register,$(ECO_REGISTERS),--register '$(register)') \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --out $@ > $(ECO_DIR)/patch.txt || { cat $(ECO_DIR)/patch.txt; rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/patch.txt

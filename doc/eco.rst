@@ -1,12 +1,65 @@
 ECO changes
 ===========
 
-Each release after 1.1 is the routed layout of the release before with one change made
-as an ECO on that layout, not by a new implementation. The frozen release's RTL and
-scripts stay as they are, so ``make signoff`` still rebuilds its database byte for
-byte. The change's RTL is a patch in ``eco/``, applied to a copy of ``rtl/`` in
-``build/eco/rtl``, and ``signoff/lemur_rpd_eco.toml`` signs off the changed layout
-with the same limits, a ``[frozen]`` table and the change's own bench runs.
+A change to a released block can be made as an ECO on its routed layout instead of by a
+new implementation. The frozen release's RTL and scripts stay as they are, so
+``make signoff`` still rebuilds its database byte for byte. The change's RTL is a patch
+in ``eco/``, applied to a copy of ``rtl/`` in ``build/eco/rtl``, and the ECO's own
+sign-off configuration signs off the changed layout with the same limits, a ``[frozen]``
+table and the change's own bench runs. Releases 1.2 and 1.4 were made so, and releases
+1.3 and 2.0 are new implementations that took the change before them into ``rtl/``.
+
+Next change on release 2.0
+--------------------------
+
+Release 2.0, the 1.6 GHz speed grade, is a new implementation from ``rtl/`` with release
+1.4's change folded in, so ``eco/`` holds no change. Every ECO target then stops at its
+first check, which for the bench and layout targets prints ``eco: eco/ holds no patch,
+so there is no change to build``, and CI runs no ECO step. The next change on release
+2.0 runs as release 1.2's or release 1.4's did, by the rules of ``eco.mk``:
+
+- a functional change brings its RTL patch and the registers whose next state it alters
+  (``ECO_REGISTERS``). ``scripts/eco_patch`` works out the new cells, and
+  ``flow/eco_change.tcl`` places them and routes their nets
+- a metal-only change brings its RTL patch and its gates of the spare types in
+  ``eco/NAME_spares.tcl``, with each new register and the spare gate that holds it
+  (``ECO_SPARE_REGISTERS``). ``flow/eco_spares.tcl`` wires the spares
+- either kind gives its bench runs (``ECO_PLUSARGS``, ``ECO_DESIGN_OPTIONS``) and puts
+  ``make eco-bench``, ``make eco-bench-sim`` and ``make eco-bench-fail`` back into CI.
+  Release 1.4's rule is the bench's own from release 2.0, since the block's design
+  description gives ``+release=1.4`` to every run
+
+The ECO starts from release 2.0's final routed database. Its DEF must be the one that was
+signed off, so the start checksum (``ECO_START_DEF_SHA256``) follows the grade's DEF. It
+is empty until the grade's layout is signed off, and the layout rules stop on
+``eco: no checksum of the released routed DEF is set`` until then.
+
+The ECO's sign-off configuration is ``signoff/lemur_rpd_1g6_eco.toml``. It includes the
+grade's locked limits (``signoff/lemur_rpd_1g6.limits.toml``), because the ECO is held
+to the targets of the layout that it changes, core_clk at 625 ps among them. The
+sign-off's lock check holds a configuration to the locked limits of its own file name,
+so under the name of releases 1.2 and 1.4 (``lemur_rpd_eco.toml``) it would have to
+include the 1.45 GHz ``lemur_rpd_eco.limits.toml``. The ``[frozen]`` table starts from
+the grade's routed DEF and keeps ports, pins, pin order, outline, clock tree and
+placement, and every wire, via and fill shape on M6 to M9 and V5 to V8. A functional
+change lists the cells that its patch removes under ``except``, with the reason, and a
+metal-only change adds ``base_layers``. The functional stage routes every net of the
+change again on M2 to M5, so a changed net with wire on M6 or above loses it there and
+``[frozen]`` refuses the layout. The metal-only stage keeps such a net's wires and adds
+its new branches below M6.
+
+Both stages write ``build/eco/flow/eco_netlist_changes.txt``, the netlist difference
+that ``make handoff-compare ECO_CHANGES=build/eco/flow/eco_netlist_changes.txt`` must
+find between the release's hand-off set and the ECO's. Beside the lines of the cells and
+nets, it holds a connection line for every pin of a kept cell that the change moves, with
+the pin's new net (``connection INSTANCE/PIN NET``). For release 1.2's patch (run r22)
+that is one line, ``connection \u_registers.enable$_DFFE_PP_/D eco_net_1``. The
+comparison pairs the pins of the cells that both netlists hold, so an added or removed
+cell is one ``cell_added`` or ``cell_removed`` line, and its pins show in the lines of
+the nets that they join. A metal-only change adds and removes no cell, so every pin that
+it wires, of a spare or of another cell, has a connection line. Names are written as the
+netlist writer gives them, escaped where they are not plain identifiers, and a port's net
+by the port bit.
 
 Release 1.4 change
 ------------------
@@ -14,6 +67,12 @@ Release 1.4 change
 Release 1.4 is release 1.3's routed layout (run r24) with a metal-only change built
 from its spare cells. Every cell of release 1.3 stays where it is, with its master,
 and only wires and vias below M6 change.
+
+From release 2.0 the change is part of ``rtl/``, and its patch and spare script are
+gone. Releases 1.3 and 1.4 are built from commit a29c665: there ``make signoff`` builds
+release 1.3 and signs it off, and ``make eco-signoff`` then builds release 1.4 on that
+database and signs it off. The sections below describe release 1.4 as built from commit
+a29c665.
 
 Request
 ~~~~~~~

@@ -15,17 +15,34 @@ set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # patch
-set eco_prefix eco_
 set added_cells {}
 set removed_cells {}
 set changed_nets {}
+set created_nets {}
+set moved_pins {}
+
+proc net_members {net} {
+  set members {}
+  foreach term [$net getITerms] {
+    lappend members "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  return [lsort $members]
+}
+
+# each changed net with its pins before the patch, for the list of netlist changes
+proc note_net {net} {
+  if {$net eq "NULL" || [dict exists $::changed_nets [$net getName]]} return
+  dict set ::changed_nets [$net getName] [net_members $net]
+}
 
 proc eco_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
+    if {![string match eco_* $name]} { error "eco: no net $name in the design" }
     set net [odb::dbNet_create $::block $name]
+    dict set ::created_nets $name 1
   }
-  dict set ::changed_nets $name 1
+  note_net $net
   return $net
 }
 
@@ -41,13 +58,19 @@ proc eco_add_cell {name master_name connections} {
   lappend ::added_cells $inst
 }
 
+# a moved pin keeps the net it had before the patch, for its connection line
 proc eco_connect {inst_name pin net_name} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
   set term [$inst findITerm $pin]
+  if {$term eq "NULL"} { error "eco: $inst_name has no pin $pin" }
   set old [$term getNet]
+  set member "[$inst getName]/[[$term getMTerm] getName]"
+  if {![dict exists $::moved_pins $member]} {
+    dict set ::moved_pins $member [expr {$old eq "NULL" ? "" : [$old getName]}]
+  }
   if {$old ne "NULL"} {
-    dict set ::changed_nets [$old getName] 1
+    note_net $old
     $term disconnect
   }
   $term connect [eco_net $net_name]
@@ -65,7 +88,7 @@ proc eco_remove_cell {inst_name} {
         if {[$other isInputSignal]} { error "eco: $inst_name still drives [[$other getInst] getName]/[[$other getMTerm] getName]" }
       }
     }
-    dict set ::changed_nets [$net getName] 1
+    note_net $net
   }
   lappend ::removed_cells [list $inst_name [[$inst getMaster] getName] [$inst getLocation]]
   odb::dbInst_destroy $inst
@@ -242,22 +265,49 @@ foreach net $routed_again {
   if {[$net getWire] eq "NULL"} { error "eco: [$net getName] has no wires after routing" }
 }
 
-# change lists: the stage's own, for the record, and the netlist difference that the hand-off comparison
-# must find
+# change lists: the netlist difference that the hand-off comparison must find, and the stage's own
+# record. A pin of a kept cell that the patch moved gets a connection line with its new net, while an
+# added or removed cell is one line and its pins show in the lines of the nets that they join
+proc verilog_name {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} { return $name }
+  return "\\$name"
+}
+
+# the netlist writer names a port's net by the port bit
+proc netlist_net {net} {
+  set ports [$net getBTerms]
+  if {[llength $ports] > 0} { return [string map {\\ {}} [[lindex $ports 0] getName]] }
+  return [verilog_name [$net getName]]
+}
+
 set changes [open $report_dir/eco_netlist_changes.txt w]
 foreach inst $added_cells {
-  puts $changes "cell_added [$inst getName]"
+  puts $changes "cell_added [verilog_name [$inst getName]]"
 }
 foreach removed $removed_cells {
-  puts $changes "cell_removed [lindex $removed 0]"
+  puts $changes "cell_removed [verilog_name [lindex $removed 0]]"
 }
 foreach name [lsort [dict keys $changed_nets]] {
-  if {[$block findNet $name] eq "NULL"} {
-    puts $changes "net_removed $name"
-  } elseif {[string match $::eco_prefix* $name]} {
-    puts $changes "net_added $name"
-  } else {
-    puts $changes "net_changed $name"
+  set net [$block findNet $name]
+  set before [dict get $changed_nets $name]
+  if {$net eq "NULL"} {
+    if {$before ne {}} { puts $changes "net_removed [verilog_name $name]" }
+    continue
+  }
+  set now [net_members $net]
+  if {[dict exists $created_nets $name]} {
+    puts $changes "net_added [netlist_net $net]"
+  } elseif {$now ne $before} {
+    puts $changes "net_changed [netlist_net $net]"
+  }
+  foreach member $now {
+    if {[dict exists $moved_pins $member] && [dict get $moved_pins $member] ne $name} {
+      set slash [string last / $member]
+      set inst_name [string range $member 0 [expr {$slash - 1}]]
+      set pin [string map {\\ {}} [string range $member [expr {$slash + 1}] end]]
+      puts $changes "connection [verilog_name $inst_name]/$pin [netlist_net $net]"
+    }
   }
 }
 close $changes

@@ -1,4 +1,4 @@
-include = ["signoff/lemur_rpd_eco.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/lemur_rpd_1g6.limits.toml", "signoff/power_sources.toml"]
 design = "$build/eco/design.json"
 patience = 4
 
@@ -47,10 +47,10 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "reset pins enter their own asynchronously asserted synchronizers"
 
-# release 1.4 is a metal-only change on release 1.3's routed database, whose DEF is the start. The
-# change is made of spare cells, so every cell stays where it was, and only wires and vias below M6
-# may differ
+# the next change on release 2.0 starts from the grade's routed DEF. Either kind of change moves no
+# cell of it and keeps ports, pins, outline, clock tree and every shape on M6 and above. A metal-only
+# change adds base_layers, and a functional one lists the cells that its patch removes under except
 [frozen]
 start = "$build/final/lemur_rpd.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
