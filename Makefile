@@ -421,21 +421,37 @@ handoff-sdc: $(addprefix $(HANDOFF_DIR)/,lemur_rpd.v lemur_rpd.spef $(HANDOFF_CO
 # changed pin connection, and the comparison then fails on any other. Hand-written pairs under
 # tests/cases/handoff_compare must then give exactly their differences, and a list of changes that
 # misses one, one that has one too many, a metal-only change listed with a wrong net or without its
-# connections and an abstract that cannot be read must be refused
+# connections and an abstract that cannot be read must be refused.
+# COMPARE_MODE=new-implementation compares a set built again from rtl/ with the release that it
+# replaces in the chip: pins and arcs must stay, the obstructions and the arcs' changes are reported
+# and the netlist is not compared. The case's new implementation must then pass with exactly its
+# differences, and the same set with a moved pin, with a missing arc and with an added arc must be
+# refused. Only the summary and the tables are printed in that mode, the full report stays in
+# COMPARE_DIR
 OLD_HANDOFF = $(HANDOFF_DIR)
 NEW_HANDOFF = $(BUILD)/eco/handoff
 ECO_CHANGES =
+COMPARE_MODE = eco
 COMPARE_DIR = $(BUILD)/handoff_compare
 COMPARE_CASE = tests/cases/handoff_compare
 
 # compare_case NEW,EXPECT,LOG: the case's old set against NEW, with an optional list of changes
 compare_case = scripts/compare_handoff --old $(COMPARE_CASE)/old --new $(COMPARE_CASE)/$(1) \
 	$(if $(2),--expect $(COMPARE_CASE)/$(2)) > $(COMPARE_DIR)/$(3).log 2>&1
+# implementation_case OLD,NEW,LOG: two of the case's sets, the second a new implementation of the first
+implementation_case = scripts/compare_handoff --new-implementation --old $(COMPARE_CASE)/$(1) --new $(COMPARE_CASE)/$(2) \
+	> $(COMPARE_DIR)/$(3).log 2>&1
 
 handoff-compare:
 	@mkdir -p $(COMPARE_DIR)
+	@case "$(COMPARE_MODE)" in eco|new-implementation) ;; \
+	  *) echo "COMPARE_MODE is eco or new-implementation, not $(COMPARE_MODE)"; exit 2 ;; esac
 	@scripts/compare_handoff --old $(OLD_HANDOFF) --new $(NEW_HANDOFF) $(if $(ECO_CHANGES),--expect $(ECO_CHANGES)) \
-	  > $(COMPARE_DIR)/report.txt; status=$$?; cat $(COMPARE_DIR)/report.txt; exit $$status
+	  $(if $(filter new-implementation,$(COMPARE_MODE)),--new-implementation) > $(COMPARE_DIR)/report.txt; status=$$?; \
+	  if test $(COMPARE_MODE) = new-implementation; then \
+	    grep -v '^  ' $(COMPARE_DIR)/report.txt; echo "full report in $(COMPARE_DIR)/report.txt"; \
+	  else cat $(COMPARE_DIR)/report.txt; fi; \
+	  exit $$status
 	@$(call compare_case,old,,case_same) && grep -q '^differences: none$$' $(COMPARE_DIR)/case_same.log \
 	  || { echo "compare_handoff found a difference between $(COMPARE_CASE)/old and itself"; exit 1; }
 	@$(call compare_case,new,,case_differences) \
@@ -465,7 +481,26 @@ handoff-compare:
 	  test $$status -eq 2 || { echo "compare_handoff gave $$status on $(COMPARE_CASE)/unreadable, not 2"; exit 1; }; \
 	  grep -q 'unreadable/lemur_rpd.lef:17: cannot read VIA' $(COMPARE_DIR)/case_unreadable.log \
 	    || { echo "compare_handoff refused $(COMPARE_CASE)/unreadable without naming its VIA line"; exit 1; }
+	@$(call implementation_case,old,old,case_implementation_same) && grep -q '^differences: none$$' $(COMPARE_DIR)/case_implementation_same.log \
+	  || { echo "compare_handoff found a difference between $(COMPARE_CASE)/old and itself as a new implementation"; exit 1; }
+	@$(call implementation_case,old,implementation,case_implementation) \
+	  || { echo "compare_handoff refused $(COMPARE_CASE)/implementation, which keeps every pin and arc"; exit 1; }
+	@grep '^  ' $(COMPARE_DIR)/case_implementation.log | sed 's/^  //' | diff $(COMPARE_CASE)/implementation_differences.txt - \
+	  || { echo "compare_handoff did not report exactly $(COMPARE_CASE)/implementation_differences.txt"; exit 1; }
+	@grep -Eq '^hdr +setup_rising +3 +-4\.00 +\+2\.00 +hdr_data\[1\] from core_clk setup_rising$$' $(COMPARE_DIR)/case_implementation.log \
+	  && grep -q '^netlist: not compared' $(COMPARE_DIR)/case_implementation.log \
+	  || { echo "compare_handoff gave no table of changes or no netlist line for $(COMPARE_CASE)/implementation"; exit 1; }
+	@for case in old:implementation_moved_pin:'^refused in abstract: pin hdr_valid: shape removed M4 RECT 0 6.48 0.084 6.504$$' \
+	    old:implementation_missing_arc:'^refused in timing slow: arc removed hdr_valid from core_clk hold_rising$$' \
+	    implementation_missing_arc:implementation:'^refused in timing slow: arc added hdr_valid from core_clk hold_rising$$'; do \
+	  old=$${case%%:*}; rest=$${case#*:}; new=$${rest%%:*}; log=case_$${old}_$$new; \
+	  $(call implementation_case,$$old,$$new,$$log); status=$$?; \
+	  test $$status -eq 1 || { echo "compare_handoff gave $$status on $(COMPARE_CASE)/$$new against $$old, not 1"; exit 1; }; \
+	  grep -q "$${rest#*:}" $(COMPARE_DIR)/$$log.log \
+	    || { echo "compare_handoff refused $(COMPARE_CASE)/$$new against $$old without naming its difference"; exit 1; }; \
+	done
 	@echo "compare_handoff reported every difference of $(COMPARE_CASE) and refused its wrong lists of changes, its wrong connections and its unreadable abstract"
+	@echo "compare_handoff passed $(COMPARE_CASE)/implementation with exactly its differences and refused its moved pin, its missing arc and its added arc"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -216,12 +216,23 @@ and names each change that the list lacks or that the difference lacks. The netl
 lines of the report begin with the kind and the name, so they can be checked against
 the list line by line.
 
+``COMPARE_MODE=new-implementation`` compares a set that is built again from ``rtl/``
+for the same slot, such as a speed grade, with the release that it replaces, and fails
+unless the macro, every pin's direction, use and shapes, and every timing arc at each
+corner are kept, with no arc added. The obstructions by layer (area, openings from edge
+to edge such as the reserved M7 tracks, and the open region around each pin) and each
+arc's change, read from the new table at the old table's indices and given by port
+group and arc kind, are reported without failing, and the netlist is not compared.
+
 The target then compares the hand-written sets in ``tests/cases/handoff_compare``
 and fails unless the report gives exactly the differences in their
 ``differences.txt``, the complete list of changes passes, the lists that miss one
 change or hold one too many are refused, and the abstract with a ``VIA`` is refused as
-unreadable. The release 1.1 set compared with itself reports no difference and takes
-about 14 s, most of it in reading the two netlists.
+unreadable. In the mode for a new implementation the case's ``implementation`` set must
+give exactly its ``implementation_differences.txt``, and the same set with a moved pin,
+without an arc or with an extra arc must be refused. The release 1.1 set compared with
+itself reports no difference and takes about 14 s, most of it in reading the two
+netlists.
 
 Release 1.2
 -----------
