@@ -64,18 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=directed",
-      "+test=random +seed=1",
-      "+test=power_up +seed=2 +macro_random",
-      "+test=mixed",
-      "+test=map",
-      "+test=completions",
-      "+test=resets",
-      "+test=transfer",
-      "+test=registers",
-      "+test=aging",
-      "+test=vectors"
+      "+test=workload +release=1.4",
+      "+test=directed +release=1.4",
+      "+test=random +seed=1 +release=1.4",
+      "+test=power_up +seed=2 +macro_random +release=1.4",
+      "+test=mixed +release=1.4",
+      "+test=map,disabled_stalls +release=1.4",
+      "+test=completions +release=1.4",
+      "+test=resets +release=1.4",
+      "+test=transfer +release=1.4",
+      "+test=registers +release=1.4",
+      "+test=aging +release=1.4",
+      "+test=vectors,disabled_status +release=1.4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,6 +60,7 @@ module lemur_rpd
   logic                   init_active;
   logic [7:0]             init_address;
   logic                   core_open;
+  logic                   disabled_offer;
   logic                   queue_high;
   logic                   cpl_high;
 
@@ -176,6 +177,7 @@ module lemur_rpd
     .hdr_ready     (hdr_ready),
     .hdr_data      (hdr_data),
     .enable        (enable),
+    .cfg_reset     (cfg_reset),
     .queue_high    (queue_high),
     .cpl_high      (cpl_high),
     .map_request   (map_request),
@@ -191,7 +193,8 @@ module lemur_rpd
     .init_address  (init_address),
     .core_open     (core_open),
     .event_header  (event_header),
-    .event_stall   (event_stall)
+    .event_stall   (event_stall),
+    .disabled_offer(disabled_offer)
   );
 
   rpd_lookup u_lookup (
@@ -369,6 +372,7 @@ module lemur_rpd
     .read_error    (read_error),
     .core_reset    (core_reset),
     .core_open     (core_open),
+    .disabled_offer(disabled_offer),
     .time_now      (time_now),
     .statistics    (statistics),
     .cmd_request   (cmd_request),

@@ -11,6 +11,7 @@ module rpd_ingress
   input  logic [127:0]          hdr_data,
 
   input  logic                  enable,
+  input  logic                  cfg_reset,
   input  logic                  queue_high,
   input  logic                  cpl_high,
   input  logic                  map_request,
@@ -29,12 +30,14 @@ module rpd_ingress
   output logic                  core_open,
 
   output logic                  event_header,
-  output logic                  event_stall
+  output logic                  event_stall,
+  output logic                  disabled_offer
 );
 
   logic ready_next;
   logic ready;
   logic ready_port;
+  logic ready_taking;
   logic accept;
   logic header_clock;
   logic offered;
@@ -90,18 +93,25 @@ module rpd_ingress
 
   assign map_granted = bubble_map_e0;
 
-  // Ready register, with a copy of its own for the port and the header gate, which sit at the
-  // west edge while the stall inputs come from across the die.
+  // Ready registers. The port copy drives hdr_ready and the header gate at the west edge, and an
+  // equal copy drives the register that takes headers, so that its branch does not slow the port.
+  // The stall copy is also high while the block is disabled, in reset too, so that the stall count
+  // leaves out the headers refused then. The control domain's reset counts as disabled, because
+  // in a joint reset enable keeps its old value until cfg_clk runs again.
   assign ready_next = open_next && enable && !queue_high && !cpl_high && !map_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ready <= 1'b0;
       ready_port <= 1'b0;
+      ready_taking <= 1'b0;
     end else begin
-      ready <= ready_next;
       ready_port <= ready_next;
+      ready_taking <= ready_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready <= (ready_next && !reset) || !enable || cfg_reset;
   end
 
   assign hdr_ready = ready_port && !reset_port;
@@ -135,7 +145,7 @@ module rpd_ingress
       taking <= 1'b0;
       refusing <= 1'b0;
     end else begin
-      taking <= ready && !reset_port;
+      taking <= ready_taking && !reset_port;
       refusing <= !ready;
     end
   end
@@ -144,6 +154,18 @@ module rpd_ingress
   assign event_stall = offered && refusing;
   assign event_header = head_valid_e0;
 
-  ready_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) ready_port == ready);
+  // A header refused while enable was 0 sets STATUS[2] until a core reset. Taking and refusing are
+  // both low for it, as they are on the first edge after a core reset, when they still hold their
+  // reset value; init_active and core_open are both low only there.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      disabled_offer <= 1'b0;
+    end else if (offered && !taking && !refusing && (init_active || core_open)) begin
+      disabled_offer <= 1'b1;
+    end
+  end
+
+  ready_copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) ready_taking == ready_port);
+  ready_covers_port: assert property (@(posedge clk) disable iff (reset !== 1'b0) ready_port |-> ready);
 
 endmodule

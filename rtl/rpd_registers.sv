@@ -17,6 +17,7 @@ module rpd_registers
 
   input  logic                        core_reset,
   input  logic                        core_open,
+  input  logic                        disabled_offer,
   input  logic [TIME_BITS-1:0]        time_now,
   input  logic [STAT_COUNT-1:0][31:0] statistics,
 
@@ -222,6 +223,7 @@ module rpd_registers
     end else if (read_word == WORD_STATUS) begin
       read_data[0] = core_reset;
       read_data[1] = core_open;
+      read_data[2] = disabled_offer;
       read_data[11:8] = 4'(WAYS);
     end else if (read_word == WORD_AGE_TICK) begin
       read_data[15:0] = age_tick;
