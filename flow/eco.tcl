@@ -28,9 +28,13 @@ remove_fillers
 global_route -start_incremental
 
 # shift mode first: the test clock reaches the cfg registers through the mux, a path that the functional
-# constraints do not time, so its hold is repaired under the shift constraints
+# constraints do not time, so its hold is repaired under the shift constraints. Sign-off's extraction
+# read the map macro's write data 3 ps closer to its hold limit than this one (runs r25 and r27), so
+# the repair adds 7 ps of hold uncertainty at that macro alone; a margin for every path took the
+# delay cells onto the completion inputs, whose setup at SS they then broke by 18 ps (run r28)
 read_sdc constraints/lemur_rpd_shift.sdc
 set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold 15 [get_pins u_decision.u_map.u_macro/clk]
 use_hold_cells
 repair_timing -hold -hold_margin 5
 read_sdc $::env(SDC_FILE)
