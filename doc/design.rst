@@ -155,8 +155,8 @@ of the read word's key with the header's key and registers each result. Where th
 bypass matched, it registers the way's compare of the bypass word instead, with the
 bypass word's valid bit and worker. The two halves meet after the register, where
 they form ``hit_e3``. The macro read to these registers is the longest path that
-starts at a macro, and its budget is given in the Floorplan and clocking chapter,
-section Budgets.
+starts at a macro, and its budget is given in the Specification chapter, section
+Timing budgets.
 
 Select and corrections
 ~~~~~~~~~~~~~~~~~~~~~~

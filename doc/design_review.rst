@@ -11,8 +11,11 @@ come from the review of the spare-cell plan of release 1.3 (Floorplan and clocki
 section Spare cells), which worked metal-only changes through the placed and routed layout.
 Rows E-1 to E-9 come from the review of release 1.4's change (ECO chapter), which worked the
 reset and enable edges, the gates, the scan link and the timing of a first routed layout
-through it. Every fix below is in the
-Specification, Design and Interface chapters.
+through it. Rows SG-1 to SG-5 come from the review of the 1.6 GHz grade of release 2.0
+(Specification chapter, section Targets), which recomputed its budgets, held them to
+release 1.3's layout and worked the slot, the software settings and the pending list
+through it. Every fix below is in the Specification, Design, Interface and Integration
+chapters.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +337,57 @@ Specification, Design and Interface chapters.
      - low
      - corrected to what the change does
      - the chapter
+   * - SG-1
+     - The grade's port budgets were first scaled with the cycle, but completions come from
+       across the die and their route outside is as long at 1.6 GHz. With 380 ps outside,
+       225 ps is left inside at 625 ps, and release 1.3's worst ``cpl_valid`` path uses
+       248.7 ps, 23.7 ps over. A budget scaled to 344 ps showed +12.3 ps at the block and
+       moved the gap into the chip.
+     - high
+     - every port budget kept in ps (headers 275, completions 380, decisions 310, AXI4-Lite
+       690, other ports 345), and the completion path closed to 225 ps without another stage
+     - the sign-off's port budgets and slack at SS in func, with the completion path's slack
+       in the grade's run record
+   * - SG-2
+     - The count loop was given one budget of 1,230 ps, but each of its two registers ends a
+       path of one cycle, checked against 605 ps, so a split of 615 and 615 ps misses by
+       10 ps on each. The loop closes at a first packet two slots later, not at the next
+       one, and ``cfg_clk`` paths lose 129.3 ps, not 64.7 ps.
+     - medium
+     - the loop budgeted as two stages of one cycle each, and the ``cfg_clk`` paths given
+       their own loss (Specification chapter, section Timing budgets)
+     - the class table of the grade's timing run record r26, with both loop stages and the
+       ``cfg_clk`` paths as classes of their own, and the sign-off's slack
+   * - SG-3
+     - ``AGE_TICK`` and the statistics counters count ``core_clk`` cycles. With
+       ``AGE_TICK`` 1,450 and ``AGE_LIMIT`` 100 an entry ages after about 101 us at
+       1.45 GHz and about 91.5 us at 1.6 GHz, so a request with packets 95 us apart loses
+       its entry and its next packet leaves as an orphan. A 32-bit counter at one event a
+       cycle wraps in 2.68 s instead of 2.96 s.
+     - medium
+     - the Integration chapter states that both count ``core_clk`` cycles, with 1,600
+       cycles a microsecond, the boot value of ``AGE_TICK`` for the same age and the
+       counters' poll interval, among what the chip changes
+     - the Integration chapter's section Release 2.0, with the ``AGE_TICK`` value for a
+       microsecond and the counters' wrap time at 1.6 GHz
+   * - SG-4
+     - The limits held the die area but not the slot. A die of 300.0 x 208.8 um
+       (62,640 um2) passes the area bound, is not the slot, and cannot carry release 1.2's
+       east pins at x = 315.210 um.
+     - medium
+     - goals on die and core width and height, each to the slot's figure within 0.01 um.
+       The size check allows 1.5 times the cell count of the limits, which they now state,
+       and that count stays at twice the estimate
+     - the sign-off's goals on die and core width and height on the grade's layout, and the
+       hand-off comparison's abstract pins against release 1.4's
+   * - SG-5
+     - The grade's pending list is locked open to any row, so a bench run could stand as
+       pending. An RTL move that shifts the edge at which ``hdr_ready`` falls would fail a
+       stall check, and a listed run would let the grade leave with port behaviour unlike
+       release 1.4's.
+     - medium
+     - the list stays open, so that timing and layout misses can be listed while the grade
+       closes, but no function check (design, bench, gatesim, coverage, mutants, rtl,
+       equiv) is listed for the grade, and a change that fails one is reworked
+     - the grade's pending list at release, which holds no function row, and the locked
+       testbench passing on every run

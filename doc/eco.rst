@@ -15,6 +15,9 @@ Release 1.4 is release 1.3's routed layout (run r24) with a metal-only change bu
 from its spare cells. Every cell of release 1.3 stays where it is, with its master,
 and only wires and vias below M6 change.
 
+From release 2.0 the change is part of ``rtl/``, from which the 1.6 GHz grade is
+implemented again (Integration chapter, section Release 2.0).
+
 Request
 ~~~~~~~
 

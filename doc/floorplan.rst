@@ -360,7 +360,8 @@ typical-only macro views, so the SS and FF figures are estimates. The divider br
 is at 59.8 to 59.9 ps at SS. Because global placement keeps each way's registers in
 its channel, the trees below the taps take one level for 215 taps, two for 23 and four
 for one (run r21). The insertion delays that the chip balances against
-are listed in the Integration chapter, section Clocking.
+are listed in the Integration chapter, section Clocking, and those of the 1.6 GHz grade
+in its section Release 2.0.
 
 Power grid
 ----------
@@ -407,8 +408,9 @@ by 25 um in both directions, as stated in the Integration chapter. Each bump's p
 configuration lists a feed point every 4 um along each such strap
 (``scripts/bump_points``, from the routed DEF).
 
-The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The specification's
-macro powers are 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW. Sign-off adds them to the power
+The limit is 3% static drop per rail at TT (0.7 V), or 21 mV. The macro powers of the
+1.45 GHz releases are 16 x 1.8 + 2 x 0.6 + 2.0 = 32.0 mW, and those of the specification
+for the 1.6 GHz grade 16 x 1.99 + 2 x 0.67 + 2.21 = 35.39 mW. Sign-off adds them to the power
 that the kit's Liberty views of the macros give, so it counts about 117 mW in the
 macros and 30 mW in the cells at the sustained workload's activity (116.7 and
 29.8 mW in run r21), and the grid is sized for that figure. A count macro then draws
@@ -800,48 +802,14 @@ reading of both corners left ``cpl_valid`` too little hold for any of them.
 Budgets
 -------
 
-Port budgets count from the mean clock arrival at the registers. The inside figure
-is what is left at SS for the path inside the block, before setup or the
-clock-to-output delay of its register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 16 56
-
-   * - Path
-     - Outside
-     - Inside (SS)
-   * - ``hdr_data``, ``hdr_valid`` to the accept register
-     - 275 ps
-     - 689.655 - 275 - 20 = 394.7 ps, less setup
-   * - ``hdr_ready`` from its register
-     - 275 ps
-     - 394.7 ps, less clock-to-output
-   * - ``cpl_*`` to the register beside the pins
-     - 380 ps
-     - 689.655 - 380 - 20 = 289.7 ps, less setup
-   * - ``dec_*`` from the decision register
-     - 310 ps
-     - 689.655 - 310 - 20 = 359.7 ps, less clock-to-output
-   * - ``s_axi_*`` inputs and outputs
-     - 690 ps on ``cfg_clk``
-     - 1379.31 - 690 - 20 = 669.3 ps, less setup or clock-to-output
-   * - ``s_axi_*`` input to output
-     - 690 + 690 ps
-     - 1379.31 - 1380 - 20 = -20.7 ps, so no such path exists
-   * - other ports (``cfg_phase``, ``scan_*``) in func
-     - 345 ps
-     - 689.655 - 345 - 20 = 324.7 ps
-   * - macro read to slice register
-     -
-     - 689.655 - 218 x 1.1 - 20 = 429.9 ps for the bypass mux, key compare, local wire,
-       setup and skew
+The port budgets and the macro read budget are derived in the Specification chapter,
+section Timing budgets.
 
 Every AXI output comes from a register. The reset gate on the ready and valid
 outputs is the port copy of the control reset, a ``core_clk`` register, and a path
 launched by it at an edge at which ``cfg_clk`` does not rise has one ``core_clk``
-period to the next ``cfg_clk`` edge, 689.655 - 690 - 20 = -20.3 ps. The control
-reset and its copy therefore change only at edges at which ``cfg_clk`` rises, or
+period to the next ``cfg_clk`` edge, 625 - 690 - 20 = -85 ps (-20.3 ps at 1.45 GHz).
+The control reset and its copy therefore change only at edges at which ``cfg_clk`` rises, or
 while ``cfg_clk`` is held. Their paths to the outputs are timed over two
 ``core_clk`` cycles, and the RTL assertion ``cfg_reset_moves_on_cfg_edge`` checks the
 rule in every simulation.

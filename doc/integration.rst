@@ -5,8 +5,9 @@ Lemur-RPD is delivered as one hardened block, ``lemur_rpd``, placed once for eac
 ingress pipeline. Its outline was fixed at RTL freeze from the frozen netlist by the
 rule of the Floorplan and clocking chapter, section Outline: die 315.252 x 198.720 um
 with a core of 310.932 x 194.400 um (run r10). Signals use M1 to M7 inside the block,
-and M8 and M9 carry its power. The figures below are from run r21, ``make signoff`` on
-a clean checkout, unless another run is named.
+and M8 and M9 carry its power. The figures below are those of the 1.45 GHz releases,
+from run r21, ``make signoff`` on a clean checkout, unless another run is named. Section
+Release 2.0 gives what changes for the 1.6 GHz grade.
 
 Views
 -----
@@ -408,6 +409,311 @@ the kit and every layer below the lowest of them is identical. In run r25 the lo
 changed layer is V1, the cuts from M1 to M2: the new wires reach the cells' M1 pins through
 new cuts and leave M1 itself as it was.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.6 GHz grade of the block, for the chip's faster bin. It takes the
+slot of releases 1.0 to 1.4 (die 315.252 x 198.720 um, core 310.932 x 194.400 um), every
+pin at its place in release 1.2 (section Pins), the six-cycle decision latency and the
+behaviour of release 1.4 at every port, cycle for cycle. For the chip the timing, the
+power, the views and the software settings that count ``core_clk`` cycles change, and
+nothing else. The grade is implemented again from the RTL, which holds release 1.4's
+change (Interface chapter, section Flow control) as release 1.3 holds release 1.2's, and
+one more copy of the ready register, so that the register that drives ``hdr_ready`` has
+no load inside the block. Neither is seen at the ports. The boot step of release 1.2
+stays: software writes the map rows that it uses and then sets ``CONTROL.enable``
+(section Resets). The grade's figures below are from its release run (run FIGURE).
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Releases 1.0 to 1.4
+     - Release 2.0
+   * - ``core_clk`` at SS, 0.63 V, 100 C
+     - 1.45 GHz, 689.655 ps
+     - 1.6 GHz, 625 ps
+   * - ``cfg_clk``, ``core_clk`` divided by 2
+     - 725 MHz, 1379.31 ps
+     - 800 MHz, 1250 ps
+   * - shift mode
+     - ``core_clk`` at 200 MHz, 1.5 ns at every port
+     - the same
+   * - delays outside the block
+     - headers and ``hdr_ready`` 275 ps, completions 380 ps, decisions 310 ps, AXI4-Lite
+       690 ps on ``cfg_clk``, other ports 345 ps
+     - the same in ps
+   * - insertion delay and skew
+     - at most 380 ps on ``core_clk`` and 450 ps on ``cfg_clk``, skew at most 60 ps
+     - the same limits, new figures (below)
+   * - cycle counts at the ports and registers
+     - as in the Interface chapter
+     - the same in cycles
+
+The outside delays stay the same in ps because the chip's routes to the block are as
+long and as slow at the faster bin, so the chip's drivers and receivers meet the same
+figures as before and the block's inside budgets shrink instead, by 64.7 ps on
+``core_clk`` and 129.3 ps on ``cfg_clk`` (Specification chapter, section Timing
+budgets). The AXI master is aligned to ``cfg_clk`` by ``cfg_phase`` as in section
+``cfg_phase`` and the AXI port, and a master on ``core_clk`` has its AXI paths timed over
+two ``core_clk`` cycles, now 1250 ps.
+
+The worst slack of each port group in the grade's sign-off, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Outside
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``hdr_data``, ``hdr_valid``
+     - 275 ps
+     - FIGURE
+     - FIGURE
+   * - ``hdr_ready``
+     - 275 ps
+     - FIGURE
+     - FIGURE
+   * - ``cpl_data``, ``cpl_valid``
+     - 380 ps
+     - FIGURE
+     - FIGURE
+   * - ``dec_data``, ``dec_valid``
+     - 310 ps
+     - FIGURE
+     - FIGURE
+   * - ``s_axi_*`` inputs
+     - 690 ps on ``cfg_clk``
+     - FIGURE
+     - FIGURE
+   * - ``s_axi_*`` outputs
+     - 690 ps on ``cfg_clk``
+     - FIGURE
+     - FIGURE
+   * - ``cfg_phase``, ``scan_*``
+     - 345 ps
+     - FIGURE
+     - FIGURE
+
+The chip must balance the grade's instance against the grade's own insertion delays,
+not those of section Clocking. They are measured in the same way, from the
+``core_clk`` port on the routed layout with extracted parasitics in the functional mode,
+and the limits are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18 20
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+   * - ``core_clk``
+     - TT
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+   * - ``core_clk``
+     - FF
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+   * - ``cfg_clk``
+     - SS
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+   * - ``cfg_clk``
+     - TT
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+   * - ``cfg_clk``
+     - FF
+     - FIGURE
+     - FIGURE
+     - FIGURE
+     - FIGURE
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros' powers scale with the clock. The grade's sign-off takes 1.99 mW per table
+macro, 0.67 mW per count macro and 2.21 mW for the map, 35.39 mW in all against 32.0 mW
+at 1.45 GHz (16 x 1.99 + 2 x 0.67 + 2.21), added to those of the macros' Liberty views,
+with the cells' power at the sustained workload's activity. The bumps are assumed at the
+places of section Power, so the chip's grid must reach the block's M9 straps there, as
+before. The limit is the same 3% per rail. The figures rest on the macros' typical-only
+views and are estimates (section Estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at TT
+     - Release 1.4 (run r25)
+     - Release 2.0
+   * - power at the workload
+     - 146.7 mW
+     - FIGURE
+   * - of which in the macros
+     - 116.7 mW
+     - FIGURE
+   * - static drop on VDD
+     - 1.77%
+     - FIGURE
+   * - static drop on VSS
+     - 1.72%
+     - FIGURE
+   * - worst point of the drop
+     - the north count macro
+     - FIGURE
+
+Software settings
+~~~~~~~~~~~~~~~~~
+
+``AGE_TICK`` and the statistics counters count ``core_clk`` cycles (Interface chapter,
+sections Aging and Registers), so their meaning in time changes with the grade. A
+microsecond is 1,600 cycles at 1.6 GHz, against 1,450 at 1.45 GHz.
+
+An entry is invalidated once its age in ``TIME`` steps exceeds ``AGE_LIMIT``. Since
+its allocation falls within a step, that age is reached between ``AGE_LIMIT`` and
+``AGE_LIMIT`` + 1 steps after the allocation, and the sweep removes the entry when it
+next reaches its set. With ``AGE_TICK`` at 1,450 and ``AGE_LIMIT`` at 100 an entry ages
+after about 101 x 1,450 = 146,450 cycles, which is 101.0 us at 1.45 GHz but 91.5 us at
+1.6 GHz. A request whose packets come 95 us apart would then lose its entry, and its
+next packet would leave as an orphan. The chip's boot value of ``AGE_TICK`` therefore
+becomes 1,600 for the same age, 101 x 1,600 = 161,600 cycles or 101.0 us. In general
+``AGE_TICK`` is 1,600 for each microsecond of a ``TIME`` step. Its 16 bits hold at most
+65,535 cycles, a step of 41.0 us at 1.6 GHz against 45.2 us at 1.45 GHz, so steps of
+whole microseconds go up to 40 us.
+
+The statistics counters are 32 bits wide and wrap. Software takes a counter's increase
+as the difference of two reads modulo 2**32, which is right only while fewer than
+2**32 events fall between the reads. A counter that advances at every edge
+(``HEADERS`` at the full header rate, or ``STALLS`` while the parser is held) wraps after
+2**32 = 4,294,967,296 cycles, 2.96 s at 1.45 GHz and 2.68 s at 1.6 GHz. The
+counters must therefore be read at intervals shorter than 2.68 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Setting or figure
+     - At 1.45 GHz
+     - At 1.6 GHz
+   * - ``AGE_TICK`` for a ``TIME`` step of 1 us
+     - 1,450
+     - 1,600
+   * - age with ``AGE_TICK`` 1,450 and ``AGE_LIMIT`` 100
+     - about 101.0 us
+     - about 91.5 us
+   * - age with ``AGE_TICK`` 1,600 and ``AGE_LIMIT`` 100
+     - about 111.4 us
+     - about 101.0 us
+   * - wrap of a counter at one event an edge
+     - 2.96 s
+     - 2.68 s
+   * - longest poll interval of the statistics counters
+     - under 2.96 s
+     - under 2.68 s
+
+Every other count of the Interface chapter is in cycles and unchanged, so it is shorter
+in time. The 256-cycle initialization takes 160 ns instead of 176.6 ns, a reset of
+8 ``core_clk`` cycles 5.0 ns instead of 5.5 ns, and a map access ends within 16
+``cfg_clk`` cycles, 20 ns instead of 22.1 ns. A wait or a reset pulse that software or
+the chip sized in time for 1.45 GHz is long enough at 1.6 GHz.
+
+Spare cells and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a new implementation, not a metal change of release 1.4, so every mask is
+new, the base layers included, and the mask comparison of section Release 1.4 does not
+apply. Its spare cells follow the plan of the Floorplan and clocking chapter, section
+Spare cells, and stand where the grade's layout put them. Release 1.4's list, and the 18
+spares that its change used, do not apply to the grade, whose own list is written from
+its final routed DEF by the rules of section Spare cells, with no spare used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Spare list
+     - Release 1.4 (runs r24, r25)
+     - Release 2.0
+   * - clusters
+     - 70
+     - FIGURE
+   * - spare gates and flip-flops
+     - 840, 18 of them used
+     - FIGURE, none used
+   * - largest distance from a logic cell to the nearest spare of each type
+     - 23.6 to 25.8 um by type
+     - FIGURE
+   * - nearest ``core_clk`` spare flip-flop of the ``core_clk`` registers beside the
+       register block
+     - 37.1 um
+     - FIGURE
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-compare``, with release 1.4's set in ``OLD_HANDOFF``, compares the two
+sets. Every view but the abstract's pins is new, and the chip team replaces the whole
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - View
+     - Difference from release 1.4
+     - At the chip
+   * - GDS, DEF, database
+     - a new layout, every layer
+     - new masks for every layer, base layers included
+   * - abstract (LEF)
+     - the same size and the same 310 pins with the same shapes, which the comparison
+       must show. The obstructions of the threshold-implant layers follow the new cells
+     - replace; the routes to the pins stand
+   * - timing models
+     - the same ports, with every arc's values from the new layout
+     - replace, and time every port at 625 ps and 1250 ps
+   * - netlists for timing and LVS
+     - new
+     - replace
+   * - SPEF
+     - new
+     - replace
+   * - SDC
+     - ``core_clk`` at 625 ps and ``cfg_clk`` at 1250 ps, the port delays in ps as before,
+       and the reference pins as chosen on the new layout (section Constraints)
+     - replace
+   * - spare cell list
+     - new, with no spare used
+     - replace, and take later changes' spares from it alone
+   * - software and chip tests
+     - ``AGE_TICK`` and the counters' poll interval (section Software settings above)
+     - boot value of ``AGE_TICK`` 1,600 for each microsecond, counters read within 2.68 s
+
 Pins
 ----
 
@@ -680,10 +986,10 @@ chip's grid must therefore reach the block's M9 straps at those places, or close
 no more drop than the chip's limit for the whole path less the block's 3%. Bumps that
 differ in pitch, pad or place change the block's figure, which must then be measured
 again from the new points. The worst drop on both rails is at the north count macro
-(``u_load.u_count_high``, at 308.9, 137.8 um). The figures use the specification's
-macro powers (1.8 mW per table macro, 0.6 mW per count macro and 2.0 mW for the map)
-added to those of the macros' Liberty views, and the cells' power at the sustained
-workload's activity, 146.5 mW in all, of which 116.7 mW are in the macros.
+(``u_load.u_count_high``, at 308.9, 137.8 um). The figures use the macro powers of
+the 1.45 GHz releases (1.8 mW per table macro, 0.6 mW per count macro and 2.0 mW for
+the map) added to those of the macros' Liberty views, and the cells' power at the
+sustained workload's activity, 146.5 mW in all, of which 116.7 mW are in the macros.
 
 Test
 ----

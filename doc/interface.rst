@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.45 GHz
+     - core clock, 1.6 GHz
    * - ``core_rst_n``
      - in
      - 1
@@ -379,21 +379,19 @@ from these causes as they stand there. The ``enable`` that counts is the registe
 value before that edge, so a ``CONTROL`` write or a cfg reset that changes it acts
 on ``hdr_ready`` one edge later.
 
-Offers while disabled (changed in release 1.4). The block is disabled at an edge
-while ``enable`` is 0 or the control domain is in reset, since in a joint reset
-``enable`` keeps its old value until ``cfg_clk`` runs again. Take an edge n, out of
-core reset, at which ``hdr_valid`` is high and ``hdr_ready`` low. If the block was
-disabled when ``hdr_ready`` was decided at edge n - 1, the edge is not counted in
-``STALLS`` and it sets ``STATUS[2]``, whatever other cause also held then. Otherwise
-the edge is counted in ``STALLS`` as before, for whichever other cause held
-(initialization, a queue at its high-water mark, the map slot), and leaves
-``STATUS[2]`` as it is. Every refused offer out of core reset is therefore either
-counted or seen in ``STATUS[2]``, never both. A disabled block is not back-pressure,
-so offers during the initialization after power-up, when ``enable`` is still 0, are
-not counted either, and ``STALLS`` reads 0 after boot. Release 1.3 and earlier
-counted every such edge and had no ``STATUS[2]``, so after boot ``STALLS`` held the
-length of the boot window. A core reset alone keeps ``enable``, so the
-initialization after it is counted as before.
+Offers while disabled. The block is disabled at an edge while ``enable`` is 0 or the
+control domain is in reset, since in a joint reset ``enable`` keeps its old value
+until ``cfg_clk`` runs again. Take an edge n, out of core reset, at which
+``hdr_valid`` is high and ``hdr_ready`` low. If the block was disabled when
+``hdr_ready`` was decided at edge n - 1, the edge is not counted in ``STALLS`` and
+it sets ``STATUS[2]``, whatever other cause also held then. Otherwise the edge is
+counted in ``STALLS`` for whichever other cause held (initialization, a queue at its
+high-water mark, the map slot), and leaves ``STATUS[2]`` as it is. Every refused
+offer out of core reset is therefore either counted or seen in ``STATUS[2]``, never
+both. A disabled block is not back-pressure, so offers during the initialization
+after power-up, when ``enable`` is still 0, are not counted either, and ``STALLS``
+reads 0 after boot. A core reset alone keeps ``enable``, so the initialization after
+it is counted.
 
 - When ``enable`` is set, the edges up to the last one at which ``hdr_ready`` is
   still low for the old value are not counted. ``hdr_ready`` may be high from the
@@ -493,7 +491,7 @@ is not a multiple of 4 is unmapped.
      - RO
      -
      - [0] core in reset, [1] initialization done, [2] header offered while
-       disabled (from release 1.4, see Flow control), [11:8] WAYS
+       disabled (see Flow control), [11:8] WAYS
    * - 0x008
      - AGE_TICK
      - RW
@@ -570,9 +568,9 @@ Statistics are 32-bit counters that wrap. A core reset clears them.
      - saturating count updates
    * - 0x068
      - STALLS
-     - edges at which ``hdr_valid`` is high and ``hdr_ready`` low, out of reset; from
-       release 1.4 not those whose ``hdr_ready`` was decided while the block was
-       disabled (see Flow control)
+     - edges at which ``hdr_valid`` is high and ``hdr_ready`` low, out of reset, except
+       those whose ``hdr_ready`` was decided while the block was disabled (see Flow
+       control)
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -625,9 +623,9 @@ gated ones included, changes only after a rising edge of ``cfg_clk``.
      - 8 ``core_clk`` cycles
      - clears the pipeline, write queues, completion queue, statistics and ``TIME``,
        then clears every valid bit and count in a 256-cycle initialization, and
-       clears ``STATUS[2]`` (from release 1.4). The map
-       keeps its contents. A pending indirect command ends with error. The AXI slave
-       stays up and answers accesses to core resources with SLVERR.
+       clears ``STATUS[2]``. The map keeps its contents. A pending indirect command
+       ends with error. The AXI slave stays up and answers accesses to core resources
+       with SLVERR.
    * - ``cfg_rst_n`` alone
      - 8 ``core_clk`` cycles
      - returns every control register to its reset value and idles the AXI slave.

@@ -18,6 +18,12 @@ This chapter gives the block's targets, organization, pipeline and budgets.
 Targets
 -------
 
+The targets are those of release 2.0, the 1.6 GHz grade of the block for the chip's
+faster bin. The grade takes the slot, the pins and the behaviour at every port of
+releases 1.0 to 1.4, cycle for cycle, so that it can replace them without a change at
+the chip other than its timing, its power, its views and the software settings that
+count ``core_clk`` cycles (Integration chapter, section Release 2.0).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -25,9 +31,9 @@ Targets
    * - Item
      - Target
    * - ``core_clk``
-     - 1.45 GHz (689.655 ps) at SS, 0.63 V, 100 C
+     - 1.6 GHz (625 ps) at SS, 0.63 V, 100 C
    * - ``cfg_clk``
-     - 725 MHz, divided by 2 from ``core_clk`` in the block and synchronous to it
+     - 800 MHz (1250 ps), divided by 2 from ``core_clk`` in the block and synchronous to it
    * - hold
      - met at FF as well as SS
    * - clock uncertainty
@@ -42,25 +48,43 @@ Targets
      - decisions 310 ps, ``hdr_ready`` 275 ps
    * - AXI4-Lite
      - 690 ps on ``cfg_clk``, inputs and outputs
+   * - other ports
+     - 345 ps in the functional mode, and every port 1.5 ns in the shift mode
    * - modes
      - functional, and scan shift at 200 MHz
    * - threshold voltage
      - SLVT at most 25% of cells, LVT unrestricted
    * - outline
-     - rectangle 1.6:1 wide, 62% starting utilization, fixed at RTL freeze
-   * - pin edges
-     - headers west, decisions east, completions north, AXI4-Lite, clocks and scan south
+     - the rectangle of releases 1.0 to 1.4, 1.6:1 wide and fixed at their RTL freeze for
+       62% starting utilization: core 310.932 x 194.400 um and die 315.252 x 198.720 um,
+       each side within 0.01 um
+   * - pins
+     - every pin at its place in release 1.2 (Integration chapter, section Pins): headers
+       west, decisions east, completions north, AXI4-Lite, clocks and scan south
    * - layers
      - signals on M1 to M7, power on M8 and M9
    * - static IR drop
-     - 3% per rail, with 1.8 mW per 256x128 macro, 0.6 mW per 64x64 and 2.0 mW for the 64x256
+     - 3% per rail, with 1.99 mW per 256x128 macro, 0.67 mW per 64x64 and 2.21 mW for the 64x256
    * - latency
-     - at most 8 cycles from acceptance to decision without contention (6 in this design)
+     - exactly 6 cycles from acceptance to decision, within the 8 that the switch slot allows
    * - throughput
      - one header per cycle, sustained while requests average three or more packets
        (``header_rate`` at least 1.0)
    * - ways
-     - planned 8, accepted 4 to 8 after trial synthesis, with the same capacity and macros
+     - 8 (section Sizing), with the capacity and macros below
+   * - spare cells
+     - the clusters of the Floorplan and clocking chapter, section Spare cells
+
+The port delays are those of the earlier releases in ps, not in cycles, because the
+routes outside the block are as long and as slow at the faster bin. The macro powers
+are the earlier figures scaled by 1.6/1.45 and rounded up.
+
+Releases 1.0 to 1.4 were built for 1.45 GHz (689.655 ps) with ``cfg_clk`` at 725 MHz
+(1379.31 ps), 1.8 mW per 256x128 macro, 0.6 mW per 64x64 and 2.0 mW for the 64x256,
+and a latency of at most 8 cycles, which they met with 6. Their other targets were
+those above, except that the outline and the pins were set by the first
+implementations, the number of ways was chosen after trial synthesis, and spare cells
+came with release 1.3.
 
 The chip's manufacturability rules apply to the whole die and are met by script
 at build time, as restrictions on the installed kit only:
@@ -88,10 +112,10 @@ partition edge would cut, and the block fits one sign-off run.
      - Definition
    * - clock
      - ``core_clk``
-     - input port, 689.655 ps in func, 5 ns in shift
+     - input port, 625 ps in func, 5 ns in shift
    * - clock
      - ``cfg_clk``
-     - ``core_clk`` divided by 2 (1379.31 ps), created on the buffer after the divider register
+     - ``core_clk`` divided by 2 (1250 ps), created on the buffer after the divider register
    * - reset
      - ``core_rst_n``
      - active low, asynchronous assertion, core domain
@@ -328,8 +352,69 @@ cycle:
 - the count loop from the least-loaded choice at E5 to the vector of the first packet
   two slots later.
 
-The port budgets and the macro read budget are derived in the Floorplan and
-clocking chapter, section Budgets.
+Port budgets count from the mean clock arrival at the registers. The inside figure is
+what is left at SS for the path inside the block, before the setup or the
+clock-to-output delay of its register, at 625 ps and with 20 ps of uncertainty. The
+last column gives the same figure at 1.45 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 44 16
+
+   * - Path
+     - Outside
+     - Inside (SS)
+     - At 1.45 GHz
+   * - ``hdr_data``, ``hdr_valid`` to the accept register
+     - 275 ps
+     - 625 - 275 - 20 = 330 ps, less setup
+     - 394.7 ps
+   * - ``hdr_ready`` from its register
+     - 275 ps
+     - 330 ps, less clock-to-output
+     - 394.7 ps
+   * - ``cpl_*`` to the first completion register
+     - 380 ps
+     - 625 - 380 - 20 = 225 ps, less setup
+     - 289.7 ps
+   * - ``dec_*`` from the decision register
+     - 310 ps
+     - 625 - 310 - 20 = 295 ps, less clock-to-output
+     - 359.7 ps
+   * - ``s_axi_*`` inputs and outputs
+     - 690 ps on ``cfg_clk``
+     - 1250 - 690 - 20 = 540 ps, less setup or clock-to-output
+     - 669.3 ps
+   * - ``s_axi_*`` input to output
+     - 690 + 690 ps
+     - 1250 - 1380 - 20 = -150 ps, so no such path exists
+     - -20.7 ps
+   * - other ports (``cfg_phase``, ``scan_*``) in func
+     - 345 ps
+     - 625 - 345 - 20 = 260 ps
+     - 324.7 ps
+   * - macro read to slice register
+     -
+     - 625 - 218 x 1.1 - 20 = 365.2 ps for the bypass mux, key compare, local wire,
+       setup and skew
+     - 429.9 ps
+   * - count loop, each of its two stages
+     -
+     - 625 - 20 = 605 ps, less clock-to-output and setup
+     - 669.7 ps
+
+The count loop holds two registers on its way from the least-loaded choice at E5 to the
+vector of the first packet of the same group two slots later. Each stage is a path of
+one cycle and is checked against its own 605 ps, so a budget for the loop as a whole
+does not apply. The completion path keeps its single register, because another stage
+there would change the counts that a choice sees. Release 1.3's worst ``cpl_valid`` path had +41.0 ps at SS (run r24, Floorplan and
+clocking chapter, section Hold repair), so it used 248.7 ps and is 23.7 ps over the
+grade's 225 ps on that layout.
+
+Against 1.45 GHz every ``core_clk`` register-to-register path, and every path between
+the two clocks, loses 689.655 - 625 = 64.7 ps. A ``cfg_clk`` path loses
+1379.31 - 1250 = 129.3 ps. The reset gate of the AXI outputs is derived in the
+Floorplan and clocking chapter, section Budgets.
 
 Sizing
 ------
