@@ -68,11 +68,12 @@ Release 1.4 is release 1.3's routed layout (run r24) with a metal-only change bu
 from its spare cells. Every cell of release 1.3 stays where it is, with its master,
 and only wires and vias below M6 change.
 
-From release 2.0 the change is part of ``rtl/``, and its patch and spare script are
-gone. Releases 1.3 and 1.4 are built from commit a29c665: there ``make signoff`` builds
-release 1.3 and signs it off, and ``make eco-signoff`` then builds release 1.4 on that
-database and signs it off. The sections below describe release 1.4 as built from commit
-a29c665.
+From release 2.0 the change is part of ``rtl/``, from which the 1.6 GHz grade is
+implemented again (Integration chapter, section Release 2.0), and its patch and spare
+script are gone. Releases 1.3 and 1.4 are built from commit 2abd77e: there ``make
+signoff`` builds release 1.3 and signs it off, and ``make eco-signoff`` then builds
+release 1.4 on that database and signs it off. The sections below describe release 1.4
+as built from that commit.
 
 Request
 ~~~~~~~
