@@ -79,7 +79,7 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.stamp $(FLOW_DIR)/2_pins.odb
 	$(call run_flow_stage,pdn,$(FLOW_DIR)/2_pins.odb)
 
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.stamp FORCE
-	@scripts/content_stamp $@ -- $< flow/scan.tcl flow/rules.tcl flow/regions.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ -- $< flow/scan.tcl flow/spare_clusters.tcl flow/rules.tcl flow/regions.tcl $(STAGE_COMMON)
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.stamp $(FLOW_DIR)/3_pdn.odb
 	$(call run_flow_stage,scan,$(FLOW_DIR)/3_pdn.odb)
 
@@ -182,7 +182,9 @@ $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-# floorplan and scan targets on the placed layout, and a wrong targets file that the check must refuse
+# floorplan and scan targets on the placed layout, and wrong targets files that the check must refuse:
+# decision pins on the west edge, no supply strap allowed on M7, and the spare flops named among the
+# flops that stay plain, which puts such a flop on every chain
 CHECK_FLOORPLAN = scripts/check_floorplan --def $(FLOW_DIR)/5_place.def --start-def $(FLOW_DIR)/1_floorplan.def
 
 check-floorplan: $(FLOW_DIR)/5_place.def
@@ -195,25 +197,38 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 	  echo "check_floorplan passed tests/cases/targets_no_macro_straps.toml, which allows no supply strap on M7"; \
 	  exit 1; \
 	fi
+	@if $(CHECK_FLOORPLAN) --targets tests/cases/targets_spares_unscanned.toml > $(FLOW_DIR)/check_floorplan_unscanned_case.log; then \
+	  echo "check_floorplan passed tests/cases/targets_spares_unscanned.toml, which keeps the spare flops off the chains"; \
+	  exit 1; \
+	fi
+	@grep -q "^MISS scan: chain [0-9] holds a synchronizer or divider flop" $(FLOW_DIR)/check_floorplan_unscanned_case.log \
+	  || { cat $(FLOW_DIR)/check_floorplan_unscanned_case.log; echo "check_floorplan refused tests/cases/targets_spares_unscanned.toml for another reason"; exit 1; }
 
 # spare cells against the plan, on the placed layout unless SPARES_DEF names another, and a hand-written
-# layout with a type missing from one cluster, a flop too far from the logic and an input off its tie
-# net, which the check must refuse on each of them. SPARES_USED names a change's list of used spares,
-# and stays empty for a layout as released
+# layout with a type missing from one cluster, a flop too far from the logic, an input off its tie net,
+# a flop on no scan chain and a flop whose D is off its tie net with no used list, which the check must
+# refuse on each of them, while it takes the flop that is on its chain as it should be. SPARES_USED
+# names a change's list of used spares, and stays empty for a layout as released
 SPARES_DEF = $(FLOW_DIR)/5_place.def
 SPARES_USED =
 SPARES_TARGETS = flow/targets.toml
 SPARES_CASE = tests/cases/spares_broken.def
 SPARES_CASE_TARGETS = tests/cases/targets_spares_broken.toml
 SPARES_CASE_FAULTS = 'count: nand: 2 of 3 ' 'mix: cluster 1 has 0 of 1 nand' 'inputs: spare_1_inv_0 A is on data_1,' \
-	'distance: flop: [0-9.]* um from out_buffer '
+	'distance: flop: [0-9.]* um from out_buffer ' 'scan: spare_2_flop SI is on the tie net spare_2_low, not on a scan chain' \
+	'scan: spare_2_flop SE is on the tie net spare_2_low, not on a scan chain' 'scan: spare_2_flop QN drives no scan input' \
+	'inputs: spare_0_flop D is on data_2, not spare_0_low' \
+	'unnamed: spare_0_flop is connected as a used spare (D on data_2) and no used list is given'
+SPARES_CASE_KEPT = spare_1_flop
 
-# a changed layout of the same plan with its used list, whose NAND2 and flop are used as listed
+# a changed layout of the same plan with its used list, whose NAND2 and first flop are used as listed;
+# the second listed flop keeps D on its tie net and the unused flop ends the chain, which must be refused
 SPARES_USED_CASE = tests/cases/spares_used_broken.def
 SPARES_USED_CASE_LIST = tests/cases/spares_used_broken.txt
 SPARES_USED_CASE_FAULTS = 'used: spare_2_inv_0 A is on the tie net spare_2_low' 'inputs: spare_1_inv_1 A is on no net,' \
 	'unnamed: spare_2_nand is connected as a used spare' 'used: .* names spare_4_inv_0, which the layout does not hold' \
-	'used: .* names inverter_3 (.*), which is no spare'
+	'used: .* names inverter_3 (.*), which is no spare' 'used: spare_2_flop D is on the tie net spare_2_low' \
+	'scan: spare_0_flop QN ends a chain'
 SPARES_USED_CASE_KEPT = spare_0_nand spare_1_flop
 
 check-spares: $(SPARES_DEF) $(SPARES_USED)
@@ -224,7 +239,10 @@ check-spares: $(SPARES_DEF) $(SPARES_USED)
 	@for fault in $(SPARES_CASE_FAULTS); do \
 	  grep -q "^miss $$fault" $(FLOW_DIR)/check_spares_case.log || { echo "check_spares missed the fault '$$fault' of $(SPARES_CASE)"; exit 1; }; \
 	done
-	@echo "check_spares refused $(SPARES_CASE) on every planted fault"
+	@for spare in $(SPARES_CASE_KEPT); do \
+	  ! grep '^miss ' $(FLOW_DIR)/check_spares_case.log | grep -qw $$spare || { echo "check_spares refused $$spare of $(SPARES_CASE), which is on its chain"; exit 1; }; \
+	done
+	@echo "check_spares refused $(SPARES_CASE) on every planted fault and passed its chained flop"
 	@scripts/check_spares --def $(SPARES_USED_CASE) --targets $(SPARES_CASE_TARGETS) --used $(SPARES_USED_CASE_LIST) \
 	  > $(FLOW_DIR)/check_spares_used_case.log 2>&1; status=$$?; \
 	  test $$status -eq 1 || { cat $(FLOW_DIR)/check_spares_used_case.log; echo "check_spares gave $$status on $(SPARES_USED_CASE), not 1"; exit 1; }

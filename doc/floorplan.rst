@@ -474,8 +474,9 @@ any unit is built from one or two clusters near it. Every spare is LVT, because 
 metal-only change cannot change a cell's threshold. The gates are of x1 and x2 drive
 and the buffer is a BUFx4f, so that a spare can drive the route to its loads, and the
 ``xp`` sizes are barred by the flow's don't-use list. The flip-flop is the design's scan
-flop, and like every scan flop it has no reset. A used spare flip-flop stays off the
-scan chains.
+flop, and like every scan flop it has no reset. It is on a scan chain from the start, so
+a change that uses it rewires only its ``D`` and its output (section Clocking and scan
+below).
 
 .. list-table::
    :header-rows: 1
@@ -652,18 +653,24 @@ needs a new base (Design review chapter, row S-2).
 Placement and ties
 ~~~~~~~~~~~~~~~~~~
 
-The place stage adds the spares after timing-driven global placement
-(``flow/spares.tcl``), at their grid points. The stage's detailed placement legalizes
-them with the other cells, and they are then fixed, so that no later legalization moves
-them. Legalization moved them by 0.17 um on average and by 1.24 um at most (run r24).
+The scan stage adds the spares at their grid points after its first global placement
+(``flow/spare_clusters.tcl``), before it stitches the chains, and holds them there as
+fixed cells through the place stage's global placement. The place stage
+(``flow/spares.tcl``) then frees them, its detailed placement legalizes them with the
+other cells, and they are fixed again, so that no later legalization moves them.
+Legalization moved them by 0.17 um on average and by 1.24 um at most (run r24).
 
 Each cluster's tie cell drives ``spare_<i>_low``, which ties every input of the cluster
-low, the flip-flop's D, SI and SE included, 26 pins in all. Every output is left open.
-The gates, the tie cells and the tie nets are marked dont_touch in the database, which
-keeps them through every later stage, so repair neither removes, resizes nor buffers
-them. The flip-flops are not marked, because the clock stage moves their clock pins onto the
-tree, and a dont_touch cell refuses that. They lie on no timing path, with D held
-constant and QN open, and repair leaves them as they were placed.
+low, the flip-flop's ``D`` included, 24 pins in all. The flip-flop's ``SI`` and ``SE``
+are on its scan chain, and its ``QN`` drives the next scan input of the chain. Every
+other output is left open. The gates, the tie cells and the tie nets are marked
+dont_touch in the database, which keeps them through every later stage, so repair
+neither removes, resizes nor buffers them. The flip-flops are marked only during the
+place stage's repair, because the clock stage moves their clock pins onto the tree, and
+a dont_touch cell refuses that. Each drives a scan link, and without the mark that repair
+upsized the flip-flop of a long link to an SDFHx2 on a trial placement of the 1.6 GHz
+grade, so the stage marks the flip-flops for its repair and clears the mark when it
+fixes the spares.
 
 Changed layouts
 ~~~~~~~~~~~~~~~
@@ -676,10 +683,11 @@ and a change that takes no spare gives an empty one.
 
 An unused spare keeps every input on its tie net and its output open, as placed. A used
 spare has no input on a tie net, and its output drives the listed net, which must have a
-load and no other driver. A used flop becomes a functional register and joins a scan
-chain, so its ``SE`` and ``SI`` leave the tie net too. The check fails on a
-listed instance that is not a spare of the listed type, and on a spare that is connected as
-used but not listed.
+load and no other driver. A spare flip-flop, used or not, has ``SI`` and ``SE`` on its
+chain, so a used one differs from an unused one in its ``D``, which is off the tie net,
+and in the loads of its ``QN``. The check fails on a listed instance that is not a spare
+of the listed type, on a spare that is connected as used but not listed, and on a spare
+flip-flop off its chain or at the end of one.
 
 The count and mix of the table above still hold with the used spares counted, because a
 metal-only change removes no cell. The bound of 30 um to the nearest spare of each type
@@ -709,12 +717,24 @@ other register, so a spare that is put to use changes no clock net. After routin
 clocks meet the 60 ps skew limit at every corner and in both modes with the spares on the
 tree (``core_clk`` 57.3 ps and ``cfg_clk`` 29.9 ps at SS, run r24).
 
-The spare flip-flops are on no scan chain, so the chains hold the functional scan flops
-alone, as stated in the Integration chapter, section Test. ``scripts/scan_chains``
-passes the flip-flops named ``spare_<i>_flop`` as off the chains and fails on any other
-scan flop that is on no chain, or on a spare that a chain reaches. The floorplan targets
-check passes them in the same way. Equivalence with the RTL needs no setting for the
-spares, since nothing reads them.
+Every spare flip-flop is on a scan chain, stitched with the functional scan flops of
+its clock, so a change that makes one a register moves only its ``D`` off the tie net
+and adds the loads of its ``QN``. The scan stage walks each domain's flops as before and
+puts each spare flip-flop into the link whose two flops are nearest to it, counted
+together, before it cuts the walk into chains of equal length. The chains then keep
+their order by location and stay balanced, and the stitching report counts the spare
+flip-flops of each chain. A chain that the cut would end on a spare flip-flop ends on
+the flop before it instead, because the last flop of a chain drives ``scan_out`` and a
+change may make a spare flip-flop the first stage of a synchronizer.
+
+On a trial placement of the 1.6 GHz grade a link into or out of a spare flip-flop spans
+4.5 um at the median and 73 um at most, from flop to flop, against 2.1 and 273 um for the
+links between functional flops. The Integration chapter, section Test, gives the
+chains. ``scripts/scan_chains`` and the floorplan targets check fail on a scan flop on
+no chain, spare flip-flops included, and ``scripts/scan_chains`` and
+``scripts/check_spares`` on a chain that ends on a spare flip-flop. In the functional
+mode ``scan_en`` is 0 and nothing reads a spare flip-flop, so equivalence with the RTL
+needs no setting for the spares.
 
 Hold repair
 -----------

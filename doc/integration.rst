@@ -696,35 +696,45 @@ operation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 16 20
+   :widths: 14 42 24 20
 
    * - Chains
      - Registers
-     - Flops each
+     - Flops each, spare flops among them
      - Shift clock
-   * - 0 to 6
+   * - 0 to 5
      - ``core_clk`` registers, stitched by location
-     - 3,629, and 3,630 on chain 4 from release 1.4
+     - 3,639, of which 5 to 17 are spare flops
+     - ``core_clk``
+   * - 6
+     - ``core_clk`` registers
+     - 3,636, 11 spare flops
      - ``core_clk``
    * - 7
      - ``cfg_clk`` registers
-     - 417
+     - 420, 3 spare flops
      - ``core_clk`` through the test clock mux
 
-The lengths are those of the scan stage in run r21, and the scan shift simulation of
-that run's routed netlist saw every chain deliver its input at ``scan_out`` after as many
-shifts as it has flops, inverted. Release 1.4 stitches the register of ``STATUS[2]``, the
-spare flop ``spare_46_flop``, into chain 4 between ``u_ingress.init_address[5]`` and
-``u_ingress.init_address[3]``, in metal, so chain 4 holds 3,630 flops and no longer
-inverts. The other chains are as in release 1.3. The registers of the two reset synchronizers and of
-the clock divider (15) stay plain flops and are on no chain, and so are the spare scan
-flops (Floorplan and clocking chapter, section Spare cells), 70 in release 1.3 and 69 in
-release 1.4. ``scan_en`` drives
-the scan enable of every functional scan flop and the test enable of every clock gate,
-so every gated register shifts. In the shift mode every port is timed with 1,500 ps outside at
-200 MHz. Only the functional mode and the shift are constrained, so a capture cycle
-(``scan_mode`` at 1 and ``scan_en`` at 0) has not been timed. ``scan_mode`` may change
-only as the Interface chapter, section Test mode, states.
+The lengths are those of a trial placement of the 1.6 GHz grade (release 2.0), and the
+release run gives the final figures. The scan shift simulation of that placed netlist saw
+every chain deliver its input at ``scan_out`` after as many shifts as it has flops, with
+chains 0 to 5 inverting and chains 6 and 7 not. Every spare flop is on a chain, with
+``SI`` from the chain, ``SE`` on the ``scan_en`` tree and ``D`` on its cluster's tie net,
+and no chain ends on one (Floorplan and clocking chapter, section Spare cells). The
+registers of the two reset synchronizers and of the clock divider (15) stay plain flops
+and are on no chain.
+
+Releases 1.3 and 1.4 kept the 70 spare flops off the chains. Their chains 0 to 6 hold
+3,629 ``core_clk`` flops each and chain 7 holds 417 (run r21). Release 1.4 stitches the
+register of ``STATUS[2]``, the spare flop ``spare_46_flop``, into chain 4 between
+``u_ingress.init_address[5]`` and ``u_ingress.init_address[3]``, in metal, so its chain 4
+holds 3,630 flops and no longer inverts, and 69 spare flops are on no chain.
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of every clock
+gate, so every gated register shifts. In the shift mode every port is timed with 1,500
+ps outside at 200 MHz. Only the functional mode and the shift are constrained, so a
+capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) has not been timed.
+``scan_mode`` may change only as the Interface chapter, section Test mode, states.
 
 Spare cells
 -----------
@@ -738,9 +748,10 @@ more than one of a type (``spare_12_nand_1``). The cluster's tie cell
 ``spare_<index>_tie`` (``TIELOx1_ASAP7_75t_L``) drives its tie net
 ``spare_<index>_low``, which holds every input of the cluster low, and every output is
 open. The spare flip-flop is a scan flop whose ``CLK`` is on the clock tree, on
-``core_clk``, or on ``cfg_clk`` in the clusters beside the register block. Its ``D``,
-``SI`` and ``SE`` are on the tie net, so it is on no scan chain and captures 0 at every
-edge.
+``core_clk``, or on ``cfg_clk`` in the clusters beside the register block. Its ``D`` is
+on the tie net, so it captures 0 at every functional edge, and its ``SI``, ``SE`` and
+``QN`` are on a scan chain (section Test). In releases 1.3 and 1.4 its ``SI`` and ``SE``
+were on the tie net too, and it was on no chain.
 
 ``lemur_rpd_spares.txt`` in the hand-off set lists every spare and tie cell, one a
 row, sorted by cluster. Its first line names the DEF that ``scripts/check_spares``
@@ -772,7 +783,10 @@ wrote it from, which is the final routed DEF.
 
 The same script holds a layout to the plan (``make check-spares``). It checks the count
 of each type, every cluster's mix and tie cell, that every input but the flop's clock
-is on its cluster's tie net and every output is open, and it measures the Manhattan
+and scan pins is on its cluster's tie net and every output but the flop's is open, that
+the flop's ``SI`` comes from a scan flop or ``scan_in`` and its ``SE`` from ``scan_en``
+through buffers, and that its ``QN`` reaches only the next scan input, so that no chain
+ends on it, and it measures the Manhattan
 distance from the centre of every logic cell to the centre of the nearest spare of each
 type. On the final layout of run r24 the largest of these distances is 23.6 to 25.8 um by
 type, against 30 um in the plan. The three clusters beside the register block hold
@@ -789,10 +803,10 @@ stands and the base layers unchanged:
    both inputs of a NAND2 or NOR2 on one signal make an inverter and both inputs of one
    AOI22 or OAI22 pair on one signal make an AOI21 or OAI21. A used gate keeps no input
    on the tie net, so that the check can tell it from a spare that a change left half
-   connected. A used flop becomes a functional register, so it also joins a scan chain
-   in metal, with ``SI`` from the chain's previous flop, ``SE`` on ``scan_en`` and the
-   next flop's ``SI`` from its ``QN``.
-#. Connect the output. A spare flop gives its output inverted, on ``QN``.
+   connected. A used flop is already on its scan chain, so only its ``D`` moves, and
+   its ``SI`` and ``SE`` stay as they are.
+#. Connect the output. A spare flop gives its output inverted, on ``QN``, whose net
+   keeps the next flop's scan input and gains the new loads.
 #. Name the spare in the change's list of used spares, as ``used INSTANCE TYPE NET``
    with the net that its output drives, and give the list to the check and to the
    hand-off list (``SPARES_USED``).
@@ -804,13 +818,13 @@ stands and the base layers unchanged:
 A spare flop needs no clock wiring, since its clock pin is already on the tree. Its
 setup and hold are timed again like those of any register that a change adds. The mix
 has no delay cell, so a new path into a macro pin, which needs about 50 ps of hold,
-takes spare buffers for it. A used flop joins a scan chain, so the scan tests cover it
-as any other register. The plan gives a spare gate about 50 ps of setup slack at SS
-(Floorplan and clocking chapter, section Spare cells). In release 1.4 the ready register
-took a NOR2 and an inverter of the cluster beside it, and its worst setup path at SS
-fell from +104.0 to +53.5 ps in the sign-off's reading. A branch on an existing net also
-slows every path through that net, so a net driven by a weak cell is tapped through a
-spare buffer placed beside one of its pins.
+takes spare buffers for it. A spare flop is on a scan chain from the start, so the scan
+tests cover a used one as any other register. The plan gives a spare gate about 50 ps of
+setup slack at SS (Floorplan and clocking chapter, section Spare cells). In release 1.4
+the ready register took a NOR2 and an inverter of the cluster beside it, and its worst
+setup path at SS fell from +104.0 to +53.5 ps in the sign-off's reading. A branch on an
+existing net also slows every path through that net, so a net driven by a weak cell is
+tapped through a spare buffer placed beside one of its pins.
 
 A change of this kind leaves the hand-off views as follows. ``make handoff-compare``
 with the change's list (section Comparing two hand-off sets) shows the difference.

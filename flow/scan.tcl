@@ -60,9 +60,15 @@ create_placement_regions
 pad_dense_cells
 global_placement -density 0.6
 
+# spare clusters at their grid points, so that each spare flop is stitched by its place like every other
+# scan flop. A metal-only change that takes one then moves only its D off the tie net
+source flow/spare_clusters.tcl
+set spare_names [lmap inst $spare_flops { $inst getName }]
+
 # chains 0 to 6 take the core_clk flops, chain 7 the cfg_clk flops
 set domains [dict create core_clk {} cfg_clk {}]
-foreach name $swapped {
+set spare_domains [dict create core_clk {} cfg_clk {}]
+foreach name [concat $swapped $spare_names] {
   set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_property $clock name }]
   if {"cfg_clk" in $clocks} {
     set domain cfg_clk
@@ -73,7 +79,11 @@ foreach name $swapped {
   }
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  dict lappend domains $domain [list $inst $x $y]
+  if {$name in $spare_names} {
+    dict lappend spare_domains $domain [list $inst $x $y]
+  } else {
+    dict lappend domains $domain [list $inst $x $y]
+  }
 }
 
 # flops are taken in bins of one region and one clock gate (or none), since the clock stage gives each
@@ -137,17 +147,51 @@ proc walk {flops} {
   return $order
 }
 
-proc chains_of {flops count} {
+# Each spare flop goes into the link of the walk whose two flops are nearest to it, counted together,
+# before the walk is cut, so the chains stay balanced. The wire that a link would gain is no measure:
+# a spare inside the box of a long link adds none there and would get two long links.
+# No chain ends on a spare flop. The last flop of a chain drives scan_out, and a change may make a
+# spare flop the first stage of a synchronizer, so a spare that the cut leaves last trades places
+# with the last flop before it that is not a spare.
+proc chains_of {flops spares count} {
   set order [walk $flops]
+  foreach spare $spares {
+    lassign $spare inst x y
+    set best 1
+    set least inf
+    lassign [lindex $order 0] - x0 y0
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      lassign [lindex $order $i] - x1 y1
+      set reach [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y)}]
+      if {$reach < $least} {
+        set least $reach
+        set best $i
+      }
+      set x0 $x1
+      set y0 $y1
+    }
+    set order [linsert $order $best $spare]
+  }
+
   set size [expr {int(ceil(double([llength $order]) / $count))}]
   set result {}
   for {set i 0} {$i < $count} {incr i} {
-    lappend result [lrange $order [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    set chain [lrange $order [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+    for {set k [expr {[llength $chain] - 1}]} {$k > 0} {incr k -1} {
+      if {[[lindex $chain $k 0] getName] ni $::spare_names} break
+    }
+    if {$k != [llength $chain] - 1} {
+      set last [lindex $chain end]
+      lset chain end [lindex $chain $k]
+      lset chain $k $last
+    }
+    lappend result $chain
   }
   return $result
 }
 
-set chains [concat [chains_of [dict get $domains core_clk] 7] [chains_of [dict get $domains cfg_clk] 1]]
+set chains [concat [chains_of [dict get $domains core_clk] [dict get $spare_domains core_clk] 7] \
+  [chains_of [dict get $domains cfg_clk] [dict get $spare_domains cfg_clk] 1]]
 
 # stitch: scan_in[i] to the first SI, each QN to the next SI, the last QN to scan_out[i]; every SE on scan_en
 set enable [[$block findBTerm scan_en] getNet]
@@ -165,8 +209,10 @@ foreach chain $chains {
     $scan_in connect $previous
   }
   set length 0
+  set spares 0
   foreach flop $chain {
     set inst [lindex $flop 0]
+    if {[$inst getName] in $spare_names} { incr spares }
     [$inst findITerm SI] connect $previous
     [$inst findITerm SE] connect $enable
     set output [[$inst findITerm QN] getNet]
@@ -202,7 +248,7 @@ foreach chain $chains {
       odb::dbNet_destroy $tied
     }
   }
-  puts "scan: chain $chain_index holds $length flops"
+  puts "scan: chain $chain_index holds $length flops, $spares of them spare flops"
   incr chain_index
 }
 global_connect

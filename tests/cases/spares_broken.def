@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 0 270 FS DO 834 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 540 N DO 834 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 0 810 FS DO 834 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 0 1080 N DO 834 BY 1 STEP 54 0 ;
-COMPONENTS 28 ;
+COMPONENTS 30 ;
     - tap_west TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 0 270 ) FS ;
     - tap_east TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 44928 270 ) FS ;
     - fill_east FILLER_ASAP7_75t_L + SOURCE DIST + PLACED ( 44928 540 ) N ;
@@ -16,7 +16,8 @@ COMPONENTS 28 ;
     - logic_tie TIEHIx1_ASAP7_75t_L + PLACED ( 44820 1080 ) N ;
     - in_buffer BUFx2_ASAP7_75t_L + PLACED ( 1000 270 ) FS ;
     - and_gate AND2x2_ASAP7_75t_L + PLACED ( 8000 270 ) FS ;
-    - data_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 14000 540 ) N ;
+    - enable_buffer BUFx2_ASAP7_75t_L + PLACED ( 12000 1080 ) N ;
+    - data_flop SDFHx1_ASAP7_75t_L + PLACED ( 14000 540 ) N ;
     - inverter_1 INVx2_ASAP7_75t_L + PLACED ( 20000 540 ) N ;
     - inverter_2 INVx2_ASAP7_75t_L + PLACED ( 26000 270 ) FS ;
     - inverter_3 INVx2_ASAP7_75t_L + PLACED ( 32000 270 ) FS ;
@@ -36,9 +37,10 @@ COMPONENTS 28 ;
     - spare_2_inv_1 INVx2_ASAP7_75t_L + PLACED ( 34506 540 ) N ;
     - spare_2_nand NAND2x1_ASAP7_75t_L + PLACED ( 34776 540 ) N ;
     - spare_2_flop SDFHx1_ASAP7_75t_L + PLACED ( 23976 1080 ) N ;
-    - load_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 30000 1080 ) N ;
+    - load_flop SDFHx1_ASAP7_75t_L + PLACED ( 30000 1080 ) N ;
+    - scan_out_buffer BUFx2_ASAP7_75t_L + PLACED ( 32000 1080 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 6 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
       + PORT
         + LAYER M4 ( -12 0 ) ( 12 48 )
@@ -51,25 +53,42 @@ PINS 3 ;
       + PORT
         + LAYER M4 ( 0 -12 ) ( 48 12 )
         + PLACED ( 45036 945 ) W ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 0 ) ( 12 48 )
+        + PLACED ( 23464 0 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 0 ) ( 12 48 )
+        + PLACED ( 24464 0 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 0 ) ( 12 48 )
+        + PLACED ( 25464 0 ) N ;
 END PINS
-NETS 14 ;
+NETS 20 ;
     - core_clk ( PIN core_clk ) ( data_flop CLK ) ( load_flop CLK ) ( spare_0_flop CLK ) ( spare_1_flop CLK )
       ( spare_2_flop CLK ) + USE CLOCK ;
     - data_in ( PIN data_in ) ( in_buffer A ) + USE SIGNAL ;
     - data_1 ( in_buffer Y ) ( and_gate A ) ( and_gate B ) ( spare_1_inv_0 A ) + USE SIGNAL ;
-    - data_2 ( and_gate Y ) ( data_flop D ) + USE SIGNAL ;
-    - data_3 ( data_flop QN ) ( inverter_1 A ) + USE SIGNAL ;
+    - data_2 ( and_gate Y ) ( data_flop D ) ( spare_0_flop D ) + USE SIGNAL ;
+    - data_3 ( data_flop QN ) ( inverter_1 A ) ( spare_1_flop SI ) + USE SIGNAL ;
     - data_4 ( inverter_1 Y ) ( inverter_2 A ) + USE SIGNAL ;
     - data_5 ( inverter_2 Y ) ( inverter_3 A ) + USE SIGNAL ;
     - data_6 ( inverter_3 Y ) ( inverter_4 A ) ( load_flop D ) + USE SIGNAL ;
     - data_7 ( inverter_4 Y ) ( out_buffer A ) + USE SIGNAL ;
     - data_out ( out_buffer Y ) ( PIN data_out ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( enable_buffer A ) + USE SIGNAL ;
+    - scan_enable ( enable_buffer Y ) ( spare_0_flop SE ) ( data_flop SE ) ( spare_1_flop SE ) ( load_flop SE ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( spare_0_flop SI ) + USE SIGNAL ;
+    - scan_1 ( spare_0_flop QN ) ( data_flop SI ) + USE SIGNAL ;
+    - scan_2 ( spare_1_flop QN ) ( load_flop SI ) + USE SIGNAL ;
+    - load_out ( load_flop QN ) ( scan_out_buffer A ) + USE SIGNAL ;
+    - scan_out[0] ( scan_out_buffer Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - spare_0_low ( spare_0_tie L ) ( spare_0_inv_0 A ) ( spare_0_inv_1 A ) ( spare_0_nand A ) ( spare_0_nand B )
-      ( spare_0_flop D ) ( spare_0_flop SE ) ( spare_0_flop SI ) + USE SIGNAL ;
-    - spare_1_low ( spare_1_tie L ) ( spare_1_inv_1 A ) ( spare_1_flop D ) ( spare_1_flop SE ) ( spare_1_flop SI )
       + USE SIGNAL ;
+    - spare_1_low ( spare_1_tie L ) ( spare_1_inv_1 A ) ( spare_1_flop D ) + USE SIGNAL ;
     - spare_2_low ( spare_2_tie L ) ( spare_2_inv_0 A ) ( spare_2_inv_1 A ) ( spare_2_nand A ) ( spare_2_nand B )
       ( spare_2_flop D ) ( spare_2_flop SE ) ( spare_2_flop SI ) + USE SIGNAL ;
-    - load_out ( load_flop QN ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -1,0 +1,21 @@
+module lemur_rpd (scan_in, scan_out, scan_en, clk);
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  input scan_en;
+  input clk;
+  wire first_q;
+  wire second_q;
+  wire data;
+  wire spare_0_low;
+  wire spare_1_low;
+  wire spare_1_q;
+  SDFHx1_ASAP7_75t_L u_first (.CLK(clk), .D(data), .SE(scan_en), .SI(scan_in[0]), .QN(first_q));
+  SDFHx1_ASAP7_75t_L u_second (.CLK(clk), .D(spare_1_q), .SE(scan_en), .SI(spare_1_q), .QN(second_q));
+  BUFx2_ASAP7_75t_L u_out (.A(second_q), .Y(scan_out[0]));
+  INVx2_ASAP7_75t_L u_data (.A(first_q), .Y(data));
+  TIELOx1_ASAP7_75t_L spare_0_tie (.L(spare_0_low));
+  SDFHx1_ASAP7_75t_L spare_0_flop (.CLK(clk), .D(spare_0_low), .SE(spare_0_low), .SI(spare_0_low), .QN());
+  TIELOx1_ASAP7_75t_L spare_1_tie (.L(spare_1_low));
+  INVx2_ASAP7_75t_L spare_1_inv_0 (.A(spare_1_low), .Y());
+  SDFHx1_ASAP7_75t_L spare_1_flop (.CLK(clk), .D(data), .SE(scan_en), .SI(first_q), .QN(spare_1_q));
+endmodule
