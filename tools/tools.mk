@@ -58,25 +58,35 @@ $(DFT_CELLS): $(DFT_NETLIST) scripts/cell_models $(MACRO_MODELS)
 # check_pass LOG,LINE: the simulation's last line must be its pass line
 check_pass = tail -1 $(1) | grep -qx '$(2)' || { tail -30 $(1); echo "no '$(2)' at the end of $(1)"; exit 1; }
 
-# the case has a spare flop, which stays off the chains, and one other scan flop on no chain, which must
-# be refused; named as used by a change, the spare flop must be on a chain too
+# The first case has a chain that ends on a spare flop, a spare flop on no chain and one other scan
+# flop on no chain, each of which must be refused, and with its list naming the stray spare flop as used
+# that one must be refused as a used flop too. The second is a base whose spare flops are on no chain,
+# as in release 1.3, with a used spare flop stitched in metal as in release 1.4: it must pass with the
+# change's list and be refused without it.
 SCAN_CASE = tests/cases/scan_unstitched
+SCAN_CASE_FAULTS = 'chain 0: ends on the spare flop spare_2_flop' '1 scan flops are on no chain, such as u_stray' \
+  '1 spare flops are on no chain, such as spare_0_flop'
+SCAN_METAL_CASE = tests/cases/scan_joined_in_metal
+scan_case = scripts/scan_chains --netlist $(1)/netlist.v --report $(1)/scan.log --chains 1 --arguments $(DFT_DIR)/scan_case.args
 
 scan-sim: $(DFT_CELLS)
 	scripts/scan_chains --netlist $(DFT_NETLIST) --report $(SCAN_REPORT) --arguments $(DFT_DIR)/chains.args \
 	  $(addprefix --used ,$(SPARES_USED))
-	@if scripts/scan_chains --netlist $(SCAN_CASE)/netlist.v --report $(SCAN_CASE)/scan.log --chains 1 \
-	  --arguments $(DFT_DIR)/scan_case.args > $(DFT_DIR)/scan_case.log 2>&1; then \
-	  echo "scan_chains passed $(SCAN_CASE), which has a scan flop on no chain"; \
-	  exit 1; \
-	fi
-	@grep -q "1 scan flops are on no chain, such as u_stray" $(DFT_DIR)/scan_case.log \
-	  || { cat $(DFT_DIR)/scan_case.log; echo "scan_chains refused $(SCAN_CASE) for another reason than u_stray"; exit 1; }
-	@if scripts/scan_chains --netlist $(SCAN_CASE)/netlist.v --report $(SCAN_CASE)/scan.log --chains 1 --used $(SCAN_CASE)/used.txt \
-	  --arguments $(DFT_DIR)/scan_case.args > $(DFT_DIR)/scan_used_case.log 2>&1 \
-	  || ! grep -q "spare_0_flop" $(DFT_DIR)/scan_used_case.log; then \
-	  cat $(DFT_DIR)/scan_used_case.log; echo "scan_chains did not refuse the used spare flop of $(SCAN_CASE), which is on no chain and drives nothing"; exit 1; \
-	fi
+	@! $(call scan_case,$(SCAN_CASE)) > $(DFT_DIR)/scan_case.log 2>&1 || { cat $(DFT_DIR)/scan_case.log; echo "scan_chains passed $(SCAN_CASE)"; exit 1; }
+	@for fault in $(SCAN_CASE_FAULTS); do \
+	  grep -qF "scan_chains: $$fault" $(DFT_DIR)/scan_case.log || { cat $(DFT_DIR)/scan_case.log; echo "scan_chains missed '$$fault' in $(SCAN_CASE)"; exit 1; }; \
+	done
+	@! $(call scan_case,$(SCAN_CASE)) --used $(SCAN_CASE)/used.txt > $(DFT_DIR)/scan_used_case.log 2>&1 \
+	  || { cat $(DFT_DIR)/scan_used_case.log; echo "scan_chains passed $(SCAN_CASE) with its used list"; exit 1; }
+	@grep -qF "scan_chains: the used spare flop spare_0_flop is on no chain" $(DFT_DIR)/scan_used_case.log \
+	  || { cat $(DFT_DIR)/scan_used_case.log; echo "scan_chains did not refuse the used spare flop of $(SCAN_CASE), which is on no chain"; exit 1; }
+	@$(call scan_case,$(SCAN_METAL_CASE)) --used $(SCAN_METAL_CASE)/used.txt > $(DFT_DIR)/scan_metal_case.log 2>&1 \
+	  || { cat $(DFT_DIR)/scan_metal_case.log; echo "scan_chains refused $(SCAN_METAL_CASE) with its used list"; exit 1; }
+	@! $(call scan_case,$(SCAN_METAL_CASE)) > $(DFT_DIR)/scan_metal_unlisted_case.log 2>&1 \
+	  || { cat $(DFT_DIR)/scan_metal_unlisted_case.log; echo "scan_chains passed $(SCAN_METAL_CASE) without its used list"; exit 1; }
+	@grep -qF "scan_chains: chain 0: spare flop spare_1_flop is on the chain" $(DFT_DIR)/scan_metal_unlisted_case.log \
+	  || { cat $(DFT_DIR)/scan_metal_unlisted_case.log; echo "scan_chains refused $(SCAN_METAL_CASE) without its list for another reason"; exit 1; }
+	@echo "scan_chains refused $(SCAN_CASE) on every planted fault, and took the chain of $(SCAN_METAL_CASE) with its used list only"
 	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(DFT_CELLS) $(MACRO_MODELS) $(DFT_NETLIST) sim/scan_shift_tb.sv \
 	  --top scan_shift_tb -f $(DFT_DIR)/chains.args > $(DFT_DIR)/scan_sim.log 2>&1 \
 	  || { tail -30 $(DFT_DIR)/scan_sim.log; exit 1; }
