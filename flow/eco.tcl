@@ -37,6 +37,7 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold 15 [get_pins u_decision.u_map.u_macro/clk]
 use_hold_cells
 repair_timing -hold -hold_margin 5
+hold_completion_nets 0
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
@@ -67,6 +68,7 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 15
 use_hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 15
+hold_completion_nets 0
 
 # hold cells are slow: one drove its load 3 ps over its slew limit at sign-off (run r12b), so slews
 # within 10% of a limit are repaired once more after the hold repair, and hold after that
@@ -75,6 +77,7 @@ unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
 repair_design -slew_margin 10
 use_hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 15
+hold_completion_nets 0
 
 # the last round takes out the delay cells that the final layout no longer needs
 if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) eq "1"} {

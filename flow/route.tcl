@@ -43,6 +43,7 @@ repair_design
 repair_timing -setup -setup_margin 0
 use_hold_cells
 repair_timing -hold -hold_margin 5
+hold_completion_nets 0
 pad_dense_cells
 detailed_placement
 check_placement

@@ -76,9 +76,51 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SD
 proc use_hold_cells {} {
   unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*xp67_ASAP7_75t_*}]
   set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L BUFx*_ASAP7_75t_SL}]
+  hold_completion_nets 1
 }
 
 proc save_stage {} {
   write_db $::stage_output.odb
   write_def $::stage_output.def
+}
+
+# Hold repair leaves alone the completion inputs' nets that fan out to several loads, so that each
+# register's own input takes the delay. One slow hold cell on cpl_valid's net drove 17 loads and cost
+# 152 ps of setup at SS (run r32), where the completion path has about 20 ps between its setup at SS
+# and its hold at FF. The nets are held only while hold is repaired
+proc completion_fanout_nets {} {
+  set found {}
+  set nets {}
+  foreach port [get_ports cpl_*] {
+    lappend nets [[sta::sta_to_db_port $port] getNet]
+  }
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { lappend loads $term }
+      }
+      if {[llength $loads] > 4} { lappend found $net }
+      foreach term $loads {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  lsort -unique $found
+}
+
+proc hold_completion_nets {held} {
+  set nets [completion_fanout_nets]
+  foreach net $nets {
+    $net setDoNotTouch $held
+  }
+  if {$held} {
+    puts "hold repair: [llength $nets] completion nets of more than 4 loads held: [join [lmap net $nets {$net getName}] {, }]"
+  }
 }
