@@ -15,7 +15,8 @@ through it. Rows SG-1 to SG-5 come from the review of the 1.6 GHz grade of relea
 (Specification chapter, section Targets), which recomputed its budgets, held them to
 release 1.3's layout and worked the slot, the software settings and the pending list
 through it. Every fix below is in the Specification, Design, Interface and Integration
-chapters.
+chapters. Rows G-1 to G-4 come from the implementation of the grade (runs r27 to r33)
+and from findings of release 1.3 and 1.4 that it fixes at their cause.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +392,39 @@ chapters.
        equiv) is listed for the grade, and a change that fails one is reworked
      - the grade's pending list at release, which holds no function row, and the locked
        testbench passing on every run
+   * - G-1
+     - In release 1.4 the taking register loaded the net of ``hdr_ready``'s driver, so the
+       port's clock-to-output arc was 63.6 ps slower at SS than in release 1.3.
+     - medium
+     - the taking logic has a ready register of its own, with the next state and reset of
+       the port's copy, and the assertion ``ready_copies_agree`` holds the two equal; the
+       port's register drives only ``hdr_ready`` and the header gate
+     - the bench with the assertion on (seen to fail on a copy without the map slot's term),
+       and the hand-off comparison of ``hdr_ready``'s arcs with release 1.4's
+   * - G-2
+     - Shift-mode hold at FF at the map macro's write data was +2.9 ps in release 1.4 and
+       +2.2 ps in the grade's first layout (run r27), because the sign-off's extraction reads
+       those pins about 3 ps lower than the flow's. A 12 ps margin on every shift path broke
+       the completion inputs' setup by 18 ps (run r28).
+     - medium
+     - the shift-mode hold repair adds 7 ps of hold uncertainty at the map macro's clock pin
+       only
+     - sign-off hold at FF in the shift mode, and the map macro's worst shift hold read on
+       the sign-off's FF parasitics (+19.7 ps in run r29)
+   * - G-3
+     - Each ps of delay that the completion path needs for hold at FF costs about 2.8 ps of
+       setup at SS, which leaves that path about 20 ps between its two limits. A hold cell
+       put on ``cpl_valid``'s net of 17 loads cost 152 ps of setup at SS (run r32).
+     - high
+     - hold repair leaves alone the completion inputs' nets of more than four loads, so each
+       register's own input takes the delay
+     - sign-off setup at SS and hold at FF on the completion inputs (run r33 and the
+       release run), and the flow's line naming the nets it held
+   * - G-4
+     - Release 1.3's spare flip-flops were on no scan chain, so release 1.4 had to stitch
+       its used flop into a chain in metal, and unused spares were never shifted.
+     - low
+     - the scan stage stitches every spare flop into the chain link nearest to it, D on its
+       cluster's tie net, so that a metal-only change rewires only D
+     - ``make scan-sim`` through every chain, and the spare, chain and floorplan checks with
+       their cases of a spare flop on no chain and one at a chain's end
