@@ -118,10 +118,10 @@ Release 1.4
 
 Release 1.4 changes how offers made while ``CONTROL.enable`` is 0 are counted
 (Interface chapter, Flow control, "Offers while disabled"). The rule is selected by the
-plusarg ``+release=1.4``, which the ECO's design description gives every run
-(``ECO_PLUSARGS`` in ``eco.mk``). Without it the testbench and the cycle model keep
-release 1.3's rule, so every run of the block on ``rtl/`` is unchanged. The logs of its
-twelve runs in the simulator are the same as with release 1.3's testbench.
+plusarg ``+release=1.4``. Release 1.4's ECO gave it to every run of its own design
+description, and from release 2.0, whose RTL holds the change, every run of
+``design.json`` takes it. Without it the testbench and the cycle model keep release 1.3's
+rule.
 
 With the plusarg the scoreboard follows ``CONTROL.enable`` edge by edge from the ports.
 It takes the address and data that the AXI slave accepts, and a ``CONTROL`` write changes
@@ -197,12 +197,25 @@ the block known to be disabled at every edge.
        (``STATUS 0x00000800 during the initialization after both resets: STATUS[2] is
        0, expected 1``)
 
-``make eco-bench`` runs the sign-off's bench check on the ECO's configuration, and
-``make eco-bench-sim`` the same runs in the simulator. ``make eco-bench-fail`` runs the
-two runs of the change on ``rtl/`` and passes only if each ends with its fail line and
-its first error comes after the line that starts the change's test. It must also refuse
-``tests/cases/eco_fail_early.runs``, whose run fails before that line. All three are CI
-steps. On the ECO's configuration the sign-off's bench check took 23 s with its build.
+For release 1.4, ``make eco-bench`` ran the sign-off's bench check on the ECO's
+configuration, and ``make eco-bench-sim`` the same runs in the simulator. ``make
+eco-bench-fail`` ran the two runs of the change on release 1.3's RTL and passed only if
+each ended with its fail line and its first error came after the line that starts the
+change's test. It must also refuse ``tests/cases/eco_fail_early.runs``, whose run fails
+before that line. From release 2.0 the two runs are among the twelve of ``design.json``,
+so the bench check and ``make bench-sim`` run them in CI, and the three targets wait for
+the next change.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 runs the same testbench, locked with its vectors, on the RTL with release
+1.4's change folded in. The RTL adds one register, the taking logic's own copy of the
+ready register, and the assertion ``ready_copies_agree`` holds it equal to the port's copy
+at every edge. On a copy of the RTL whose taking copy leaves out the map slot's term, the
+``map,disabled_stalls`` run fails on that assertion. The mutant draw numbers the survivor
+of the load unit's ``valid_e3`` 109 where the earlier draw gave 108, and the figures below
+are the grade's.
 
 Runs in the simulator
 ~~~~~~~~~~~~~~~~~~~~~

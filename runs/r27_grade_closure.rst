@@ -11,9 +11,9 @@ The repair at 625 ps
 --------------------
 
 Run r27 (commit 8e3ea94, release 1.4's RTL at that time still without the change) changed
-nothing but the period. Release 1.4's layout timed at 625 ps misses by far on every class of
-path (run r26), but the flow's repair, given the shorter period from synthesis on, closed all
-of them: the setup repair at placement and after the clock tree sized and swapped the cells on
+nothing but the period. Release 1.4's layout timed at 625 ps misses on 73 of its 54,576
+endpoints, by up to 44.2 ps and 993.2 ps in all (run r26), and the flow's repair, given the
+shorter period from synthesis on, closed all of them: the setup repair at placement and after the clock tree sized and swapped the cells on
 the failing paths, the SLVT share rose from 4.5% to 8.9% of cells, and the sign-off read
 +10.0 ps of setup and +2.2 ps of hold::
 
