@@ -27,6 +27,7 @@ endif
 
 .PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan check-spares views handoff abstract-trial clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc handoff-compare
+.PHONY: timing-classes timing-classes-hold
 .DELETE_ON_ERROR:
 
 all: place
@@ -174,6 +175,25 @@ clock-report: $(FINAL_DIR)/lemur_rpd.def
 	  > $(FINAL_DIR)/clock_report_$$(basename $$sdc .sdc)_$$corner.log 2>&1 || missed=1; \
 	  grep -h -A2 "^clock_report" $(FINAL_DIR)/clock_report_$$(basename $$sdc .sdc)_$$corner.log; done; done; \
 	  exit $$missed
+
+# failing endpoints sorted into classes by the names of their worst path's start and end, with the
+# make-up of each class's worst path: setup at SS in the functional mode, and hold at FF in both modes
+# (timing-classes-hold). The netlist is the final one, and CLASS_SPEF and CLASS_HOLD_SPEF name the
+# extractions
+CLASS_SPEF = $(FINAL_DIR)/lemur_rpd.spef
+CLASS_HOLD_SPEF = $(CLASS_SPEF)
+
+# class_timing SDC,CORNER,CHECK,SPEF,LOG
+class_timing = mkdir -p $(FINAL_DIR) && CLASS_NETLIST=$(FINAL_DIR)/lemur_rpd.v CLASS_SPEF=$(4) CLASS_SDC=$(1) \
+	CLASS_CORNER=$(2) CLASS_CHECK=$(3) sta -no_init -no_splash -threads $(THREADS) -exit scripts/timing_classes.tcl \
+	> $(5) 2>&1; status=$$?; sed -n '/^timing_classes/p; /^class  /,/^$$/p' $(5); test $$status -eq 0
+
+timing-classes:
+	@$(call class_timing,$(SDC_FUNC),slow,setup,$(CLASS_SPEF),$(FINAL_DIR)/timing_classes.log)
+
+timing-classes-hold:
+	@$(call class_timing,$(SDC_FUNC),fast,hold,$(CLASS_HOLD_SPEF),$(FINAL_DIR)/timing_classes_hold_func.log)
+	@$(call class_timing,constraints/lemur_rpd_shift.sdc,fast,hold,$(CLASS_HOLD_SPEF),$(FINAL_DIR)/timing_classes_hold_shift.log)
 
 # picture of the placed layout, by OpenROAD from the DEF
 picture: $(FLOW_DIR)/5_place.png

@@ -286,3 +286,11 @@ out the macros (24,496 um2).
      - 1 track on one edge in the ECO's second pass, held nets
      - 0
      - 16,054
+   * - r26
+     - grade timing, release 1.4 at 625 ps
+     - timing only (release 1.4's layout with the 1.6 GHz grade's constraints)
+     - -44.2 / -993.2 (73 endpoints)
+     - +7.8 (functional mode), +2.9 (shift mode)
+     -
+     -
+     - as r25
