@@ -252,7 +252,8 @@ SPARES_USED_CASE_FAULTS = 'used: spare_2_inv_0 A is on the tie net spare_2_low' 
 SPARES_USED_CASE_KEPT = spare_0_nand spare_1_flop
 
 check-spares: $(SPARES_DEF) $(SPARES_USED)
-	scripts/check_spares --def $(SPARES_DEF) --targets $(SPARES_TARGETS) $(addprefix --used ,$(SPARES_USED))
+	scripts/check_spares --def $(SPARES_DEF) --targets $(SPARES_TARGETS) $(addprefix --used ,$(SPARES_USED)) \
+	  --scan-report $(SCAN_REPORT)
 	@mkdir -p $(FLOW_DIR)
 	@scripts/check_spares --def $(SPARES_CASE) --targets $(SPARES_CASE_TARGETS) > $(FLOW_DIR)/check_spares_case.log 2>&1; status=$$?; \
 	  test $$status -eq 1 || { cat $(FLOW_DIR)/check_spares_case.log; echo "check_spares gave $$status on $(SPARES_CASE), not 1"; exit 1; }
@@ -388,7 +389,8 @@ $(HANDOFF_DIR)/lemur_rpd_lvs.v: $(LAST_ECO) scripts/write_netlist.tcl
 # signoff/pending lists it
 $(HANDOFF_DIR)/lemur_rpd_spares.txt: $(FINAL_DIR)/lemur_rpd.def $(SPARES_TARGETS) scripts/check_spares $(SPARES_USED)
 	@mkdir -p $(@D)
-	scripts/check_spares --def $< --targets $(SPARES_TARGETS) $(addprefix --used ,$(SPARES_USED)) --list $@ \
+	scripts/check_spares --def $< --targets $(SPARES_TARGETS) $(addprefix --used ,$(SPARES_USED)) \
+	  --scan-report $(SCAN_REPORT) --list $@ \
 	  || { test $$? -eq 1 && scripts/pending_listed spares; }
 
 # the manifest is written on every call, because the commit can change while the files stay

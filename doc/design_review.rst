@@ -424,7 +424,9 @@ and from findings of release 1.3 and 1.4 that it fixes at their cause.
      - Release 1.3's spare flip-flops were on no scan chain, so release 1.4 had to stitch
        its used flop into a chain in metal, and unused spares were never shifted.
      - low
-     - the scan stage stitches every spare flop into the chain link nearest to it, D on its
-       cluster's tie net, so that a metal-only change rewires only D
+     - the scan stage stitches every ``core_clk`` spare flop into the chain link nearest to
+       it, D on its cluster's tie net, so that a metal-only change rewires only D; the three
+       ``cfg_clk`` spare flops stay wholly tied, since on the chain the sign-off's
+       equivalence check left their next state undecided (run r34)
      - ``make scan-sim`` through every chain, and the spare, chain and floorplan checks with
        their cases of a spare flop on no chain and one at a chain's end

@@ -685,11 +685,13 @@ and a change that takes no spare gives an empty one.
 
 An unused spare keeps every input on its tie net and its output open, as placed. A used
 spare has no input on a tie net, and its output drives the listed net, which must have a
-load and no other driver. A spare flip-flop, used or not, has ``SI`` and ``SE`` on its
-chain, so a used one differs from an unused one in its ``D``, which is off the tie net,
-and in the loads of its ``QN``. The check fails on a listed instance that is not a spare
-of the listed type, on a spare that is connected as used but not listed, and on a spare
-flip-flop off its chain or at the end of one.
+load and no other driver. A ``core_clk`` spare flip-flop, used or not, has ``SI`` and
+``SE`` on its chain, so a used one differs from an unused one in its ``D``, which is off
+the tie net, and in the loads of its ``QN``. The ``cfg_clk`` spare flip-flops that the
+scan stage names as off the chains are tied like the gates. The check fails on a listed
+instance that is not a spare of the listed type, on a spare that is connected as used but
+not listed, on a spare flip-flop off its chain or at the end of one, and on a flip-flop
+named as off the chains that is not tied.
 
 The count and mix of the table above still hold with the used spares counted, because a
 metal-only change removes no cell. The bound of 30 um to the nearest spare of each type
@@ -719,9 +721,12 @@ other register, so a spare that is put to use changes no clock net. After routin
 clocks meet the 60 ps skew limit at every corner and in both modes with the spares on the
 tree (``core_clk`` 57.3 ps and ``cfg_clk`` 29.9 ps at SS, run r24).
 
-Every spare flip-flop is on a scan chain, stitched with the functional scan flops of
-its clock, so a change that makes one a register moves only its ``D`` off the tie net
-and adds the loads of its ``QN``. The scan stage walks each domain's flops as before and
+Every ``core_clk`` spare flip-flop is on a scan chain, stitched with the functional scan
+flops of its clock, so a change that makes one a register moves only its ``D`` off the
+tie net and adds the loads of its ``QN``. The three ``cfg_clk`` spare flip-flops stay off
+the chains, wholly tied, because on chain 7 the sign-off's equivalence check left their
+next state undecided (run r34). The scan stage names them in its report, and the checks
+hold the layout to that list. The scan stage walks each domain's flops as before and
 puts each spare flip-flop into the link whose two flops are nearest to it, counted
 together, before it cuts the walk into chains of equal length. The chains then keep
 their order by location and stay balanced, and the stitching report counts the spare
@@ -733,7 +738,8 @@ On a trial placement of the 1.6 GHz grade a link into or out of a spare flip-flo
 4.5 um at the median and 73 um at most, from flop to flop, against 2.1 and 273 um for the
 links between functional flops. The Integration chapter, section Test, gives the
 chains. ``scripts/scan_chains`` and the floorplan targets check fail on a scan flop on
-no chain, spare flip-flops included, and ``scripts/scan_chains`` and
+no chain, ``core_clk`` spare flip-flops included, and on a ``cfg_clk`` spare on a chain,
+and ``scripts/scan_chains`` and
 ``scripts/check_spares`` on a chain that ends on a spare flip-flop. In the functional
 mode ``scan_en`` is 0 and nothing reads a spare flip-flop, so equivalence with the RTL
 needs no setting for the spares.
@@ -833,3 +839,86 @@ The control reset and its copy therefore change only at edges at which ``cfg_clk
 while ``cfg_clk`` is held. Their paths to the outputs are timed over two
 ``core_clk`` cycles, and the RTL assertion ``cfg_reset_moves_on_cfg_edge`` checks the
 rule in every simulation.
+
+Timing at 625 ps
+----------------
+
+Release 1.4's routed layout, timed at 625 ps with the grade's constraints and nothing
+changed, misses on 73 of its 54,576 setup endpoints at SS, by up to 44.2 ps and 993.2 ps
+in all (run r26). Hold at FF meets in both modes. The table gives each class of path with
+its cause, the fix that the plan takes and the gain expected from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 34 26 12
+
+   * - Class
+     - Worst (ps)
+     - Cause
+     - Fix
+     - Gain (ps)
+   * - control to table macro addresses (33 endpoints)
+     - -44.2
+     - the bank address mux, 13 to 15 levels behind ``init_active`` and the engine's
+       registers, with a hold cell of 87 ps after it for the short paths
+     - repair at 625 ps from synthesis on (sizing, buffering, SLVT); hold delay on the
+       short branches only
+     - 60 to 80
+   * - completion inputs (16)
+     - -23.9
+     - 225 ps inside, with hold cells on the port nets and on the net of ``cpl_valid``
+       that fans out to 16 registers, and capture 38 ps before the reference register
+     - hold delay at each register's own input, never on a net of several loads; no
+       added stage
+     - 20 to 40
+   * - scan inputs in the functional mode (2)
+     - -38.2
+     - delay cells for hold on ``SI`` paths with 27 to 51 ps of hold to spare
+     - hold repair in the layout of the grade
+     - 30 to 80
+   * - age compare (6)
+     - -31.6
+     - ``age_limit_core`` fans out to every way's compare
+     - sizing and buffering at 625 ps
+     - 30 to 60
+   * - engine word from the table macros (1)
+     - -16.9
+     - 90 ps of wire from the macro's read data
+     - SLVT on the path's LVT cells, buffering
+     - 50 to 80
+   * - select (2)
+     - -17.4
+     - one long wire into an OA211
+     - buffering and sizing of that net
+     - 40 to 60
+   * - hash to macro address (5), write queues (5)
+     - -7.9, -8.5
+     - the hash's fan-out to 17 set copies, a hold cell on ``init_active``'s tree
+     - buffering, hold delay off the shared nets
+     - 30 to 60
+   * - count loop, stage 1 and stage 2
+     - -1.4, +19.1
+     - ``row_e4`` drives 26 loads, so its clock-to-output is 121 ps
+     - sizing and SLVT on each stage alone, both stages within one cycle each
+     - about 30
+   * - between the clocks (1)
+     - -0.7
+     - four weak inverters across the die
+     - repeater sizing
+     - about 100
+
+The fixes that rest on the repair were judged first, since the flow had repaired at 689.655
+ps only. Given 625 ps from synthesis on, the repair closed every class (run r27) with the
+floorplan, the regions, the macro places and the clock tree of release 1.4, and the SLVT
+share rose from 4.5% to 9.8% of cells. Two limits remained, both met at their cause
+(runs r29 and r33): the map macro's write data in the shift mode, whose hold repair now
+adds 7 ps of uncertainty at that macro alone (Hold repair), and the completion inputs,
+whose nets of more than four loads are left alone by hold repair.
+
+The completion path is the narrowest of the block. Its capture registers sit on an
+ungated branch of the tree, which at SS is earlier than the mean arrival that the port
+budgets count from and at FF later, so setup at SS and hold at FF bind the same path.
+Each ps of delay that hold needs at FF costs about 2.8 ps at SS there, and the path has
+about 20 ps between its two limits. The RTL moves that the plan allows (loading
+``arrival_data`` at every edge, a register copy of ``init_active`` per way, a per-way copy
+of ``age_limit_core``) were not needed for 625 ps and are not made.

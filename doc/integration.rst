@@ -1035,9 +1035,10 @@ operation.
 The lengths are those of a trial placement of the 1.6 GHz grade (release 2.0), and the
 release run gives the final figures. The scan shift simulation of that placed netlist saw
 every chain deliver its input at ``scan_out`` after as many shifts as it has flops, with
-chains 0 to 5 inverting and chains 6 and 7 not. Every spare flop is on a chain, with
-``SI`` from the chain, ``SE`` on the ``scan_en`` tree and ``D`` on its cluster's tie net,
-and no chain ends on one (Floorplan and clocking chapter, section Spare cells). The
+chains 0 to 5 inverting and chains 6 and 7 not. Every ``core_clk`` spare flop is on a
+chain, with ``SI`` from the chain, ``SE`` on the ``scan_en`` tree and ``D`` on its
+cluster's tie net, and no chain ends on one. The three ``cfg_clk`` spare flops stay off
+the chains, wholly tied, and a change that uses one stitches it into chain 7 in metal (Floorplan and clocking chapter, section Spare cells). The
 registers of the two reset synchronizers and of the clock divider (15) stay plain flops
 and are on no chain.
 
@@ -1135,8 +1136,8 @@ stands and the base layers unchanged:
 A spare flop needs no clock wiring, since its clock pin is already on the tree. Its
 setup and hold are timed again like those of any register that a change adds. The mix
 has no delay cell, so a new path into a macro pin, which needs about 50 ps of hold,
-takes spare buffers for it. A spare flop is on a scan chain from the start, so the scan
-tests cover a used one as any other register. The plan gives a spare gate about 50 ps of
+takes spare buffers for it. A ``core_clk`` spare flop is on a scan chain from the start,
+so the scan tests cover a used one as any other register. The plan gives a spare gate about 50 ps of
 setup slack at SS (Floorplan and clocking chapter, section Spare cells). In release 1.4
 the ready register took a NOR2 and an inverter of the cluster beside it, and its worst
 setup path at SS fell from +104.0 to +53.5 ps in the sign-off's reading. A branch on an

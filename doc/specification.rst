@@ -331,14 +331,20 @@ to 6 hold ``core_clk`` registers and chain 7 holds the ``cfg_clk`` registers, so
 chain crosses a clock. In shift mode the test clock mux clocks the ``cfg_clk``
 registers from ``core_clk``.
 
-From the 1.6 GHz grade (release 2.0) on, the spare flip-flops are on the chains too.
-Each is stitched in its domain's chains beside the flops nearest to it, with ``SI``
+From the 1.6 GHz grade (release 2.0) on, the ``core_clk`` spare flip-flops are on the
+chains too. Each is stitched in its chains beside the flops nearest to it, with ``SI``
 from the chain, ``SE`` on the ``scan_en`` tree and ``D`` on its cluster's tie net, and
 no chain ends on a spare flip-flop. A metal-only change that makes a spare flip-flop a
 register then rewires only its ``D`` and its output's new loads, and the scan tests
 cover it as they cover every other register. In releases 1.3 and 1.4 the spare
 flip-flops were on no chain, and release 1.4 stitched its used one into chain 4 in
 metal.
+
+The ``cfg_clk`` spare flip-flops, three in the clusters beside the register block, stay
+off the chains with ``D``, ``SI`` and ``SE`` on their tie net, as in release 1.3. On
+chain 7 the sign-off's equivalence check left their next state undecided, where it
+decides it for the ``core_clk`` spares and for a wholly tied flop (run r34). A change that
+uses one stitches it into chain 7 in metal, as release 1.4 did on chain 4.
 
 Clock gates stand behind a wrapper of the kit's integrated clock gate, with its
 scan enable driven by ``scan_en``. They gate each write-queue entry, each way's

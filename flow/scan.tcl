@@ -60,7 +60,7 @@ create_placement_regions
 pad_dense_cells
 global_placement -density 0.6
 
-# spare clusters at their grid points, so that each spare flop is stitched by its place like every other
+# spare clusters at their grid points, so that each core_clk spare flop is stitched by its place like every other
 # scan flop. A metal-only change that takes one then moves only its D off the tie net
 source flow/spare_clusters.tcl
 set spare_names [lmap inst $spare_flops { $inst getName }]
@@ -68,6 +68,7 @@ set spare_names [lmap inst $spare_flops { $inst getName }]
 # chains 0 to 6 take the core_clk flops, chain 7 the cfg_clk flops
 set domains [dict create core_clk {} cfg_clk {}]
 set spare_domains [dict create core_clk {} cfg_clk {}]
+set spares_off_chains {}
 foreach name [concat $swapped $spare_names] {
   set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] { get_property $clock name }]
   if {"cfg_clk" in $clocks} {
@@ -79,7 +80,9 @@ foreach name [concat $swapped $spare_names] {
   }
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  if {$name in $spare_names} {
+  if {$name in $spare_names && $domain eq "cfg_clk"} {
+    lappend spares_off_chains $name
+  } elseif {$name in $spare_names} {
     dict lappend spare_domains $domain [list $inst $x $y]
   } else {
     dict lappend domains $domain [list $inst $x $y]
@@ -189,6 +192,8 @@ proc chains_of {flops spares count} {
   }
   return $result
 }
+
+puts "scan: spare flops off the chains: [llength $spares_off_chains] [join [lsort $spares_off_chains]]"
 
 set chains [concat [chains_of [dict get $domains core_clk] [dict get $spare_domains core_clk] 7] \
   [chains_of [dict get $domains cfg_clk] [dict get $spare_domains cfg_clk] 1]]

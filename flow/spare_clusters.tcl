@@ -5,7 +5,9 @@ set spare_pitch [expr {round(25.0 * $dbu)}]
 set spare_halo [expr {round(1.08 * $dbu)}]
 
 # cluster of spares, as two rows of cells, lower row first; every input is tied low and every output
-# left open, but for the flop's SI, SE and QN, which the scan stitch puts on a chain
+# left open, but for the SI, SE and QN of a core_clk flop, which the scan stitch puts on a chain. A
+# cfg_clk spare flop stays off the chains and wholly tied, as in release 1.3: on the chain, the
+# sign-off's equivalence check left its next state undecided (run r34)
 set spare_rows {
   {inv_0 INVx2 inv_1 INVx2 nand_0 NAND2x1 nand_1 NAND2x1 nor_0 NOR2x1 nor_1 NOR2x1 buf BUFx4f tie TIELOx1}
   {aoi AOI22x1 oai OAI22x1 xor XOR2x1 xnor XNOR2x1 flop SDFHx1}
@@ -165,7 +167,7 @@ foreach point $points {
           if {$type eq "tie"} { $term connect $low }
         } elseif {$type eq "flop" && [$mterm getName] eq "CLK"} {
           $term connect $clock_net
-        } elseif {$type eq "flop" && [$mterm getName] in {SI SE}} {
+        } elseif {$type eq "flop" && [$mterm getName] in {SI SE} && $clock_net ne $cfg_clock_net} {
           continue
         } else {
           $term connect $low
