@@ -66,6 +66,33 @@ set_case_analysis 0 [get_ports scan_mode]
 # sign-off's extraction read a table macro's address input up to 9 ps later than this one (run r19),
 # so setup keeps a margin, which the hold repair that follows must leave standing
 repair_timing -setup -setup_margin 15
+
+# useful skew for what the repair leaves: a register whose data input still misses setup at SS on a
+# path from a register or macro, and whose own paths keep 40 ps, is clocked about 15 ps later through a
+# buffer of its own. The misses left were captured 55 to 75 ps before their launch, a macro read and
+# the stall register among them (runs r35 and r37), and the tree keeps its skew bound, since these
+# registers are among its earliest. Paths from input ports are left out: a later capture there costs
+# hold at FF against the port's minimum delay, and on the completion inputs it took more hold than it
+# gave setup (run r38)
+set late_clocked 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+  if {[get_property [get_property $path startpoint] is_port]} continue
+  set register [get_cells -of_objects $pin]
+  set name [get_full_name $register]
+  if {![string match SDFH* [get_property $register ref_name]] || [string match spare_* $name]} continue
+  set clock_pin [get_pins $name/CLK]
+  if {[string match clock_skew_delay* [get_full_name [get_nets -of_objects $clock_pin]]]} continue
+  if {[get_property [get_pins $name/QN] slack_max] < 40} continue
+  set box [[sta::sta_to_db_inst $register] getBBox]
+  set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name clock_skew_delay -net_name clock_skew_delay]
+  incr late_clocked
+}
+puts "useful skew: $late_clocked registers clocked later through a buffer of their own"
+
 use_hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 15
 hold_completion_nets 0

@@ -294,3 +294,59 @@ out the macros (24,496 um2).
      -
      -
      - as r25
+   * - r27
+     - grade closure: 625 ps, flow unchanged
+     - slack and electrical sign-off
+     - +10.0 / 0 (sign-off)
+     - +2.2 (sign-off, shift mode, map macro)
+     - 0
+     - 0
+     -
+   * - r28
+     - grade closure: shift hold margin 12 ps
+     - routing
+     - -17.6 (flow)
+     - not run
+     - 0
+     - 0
+     - 16,419
+   * - r29
+     - grade closure: hold uncertainty at the map macro
+     - slack and electrical sign-off
+     - +9.9 / 0 (sign-off)
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 16,405
+   * - r30
+     - grade closure: stage margins
+     - routing
+     - -3.7 (flow)
+     - not run
+     - 0
+     - 0
+     - 16,456
+   * - r31
+     - grade closure: folded RTL
+     - slack and electrical sign-off
+     - -0.02 / -0.02 (sign-off)
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 16,358
+   * - r32
+     - grade closure: spare flops on the chains
+     - routing
+     - -152.1 (flow)
+     - not run
+     - 0
+     - 0
+     - 16,355
+   * - r33
+     - grade closure: completion nets held in hold repair
+     - slack and electrical sign-off
+     - +5.1 / 0 (sign-off)
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 16,358

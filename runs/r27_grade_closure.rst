@@ -1,7 +1,7 @@
-Closing the 1.6 GHz grade, runs r27 to r33
+Closing the 1.6 GHz grade, runs r27 to r39
 ==========================================
 
-Runs r27 to r33 took the block from release 1.4's flow, unchanged but for the 625 ps clock,
+Runs r27 to r39 took the block from release 1.4's flow, unchanged but for the 625 ps clock,
 to a layout whose sign-off slack passes at 625 ps in both modes and at every corner. Each ran
 the whole flow from synthesis (or from the first stage that its change touched) with eight
 threads and then ``signoff run --only slack,electrical`` on its routed DEF. Setup is read at
@@ -80,6 +80,42 @@ read::
     setup/func/SS 0.005088 ns (at least 0), cpl_valid to u_load.arrival_data[6]$_DFFE_PP_/D
     hold/func/FF 0.005613 ns (at least 0), cpl_data[11] to u_load.arrival_data[11]$_DFFE_PP_/D
     hold/shift/FF 0.005199 ns (at least 0), cpl_data[11] to u_load.arrival_data[11]$_DFFE_PP_/D
+
+Tied spare flops of cfg_clk
+---------------------------
+
+Run r34 was the first try at the release from a clean checkout of commit 3905625. The
+sign-off's equivalence check stopped on three registers::
+
+    ERROR equiv        5 of 6 items passed, 205 s
+            error registers: 3 of 25903 registers' next states are undecided: spare_50_flop, spare_51_flop, spare_59_flop
+
+They are the three spare flops of ``cfg_clk``, beside the register block, on chain 7. The
+same flops, wholly tied in release 1.3, and the 67 ``core_clk`` spares on their chains were
+decided. The run was stopped, and since no function check may stand as pending for the
+grade, the change was reworked: the ``cfg_clk`` spare flops stay off the chains with ``D``,
+``SI`` and ``SE`` on their tie net (commit 2a82f75). Run r35 on that commit passed
+equivalence (6 of 6) and slack, +2.3 ps of setup and +3.3 ps of hold. Its flow, though, read
+-2.2 ps at the stall register ``u_ingress.ready``, which CI holds the flow's own reading to,
+so run r36, a second try at the release, was stopped as well.
+
+Useful skew in the ECO rounds
+-----------------------------
+
+The last misses of the flow's reading change from layout to layout (the stall register in
+run r35, the engine's read word from a table macro in run r37), and each is captured 55 to
+75 ps before its launch at SS, while its own paths keep 400 ps or more. Run r37 clocked the
+stall register later through a buffer of its own in the clock stage, and the macro read
+then missed by 5.5 ps instead. Run r38 moved this into the ECO rounds: after each round's
+setup repair, a register whose data input still misses and whose own paths keep 40 ps gets
+a buffer of its own on its clock pin, about 15 ps at SS. The flow then read +0.2 ps of setup,
+but the sign-off read -1.9 ps of hold::
+
+    figures: period_ns=0.625 setup_slack_ns=0.001545 hold_slack_ns=-0.0019
+
+Of the 19 registers clocked later, 17 were the completion registers, whose window between
+setup at SS and hold at FF a later capture narrows. Run r39 leaves paths from input ports
+out of this step.
 
 Results
 -------
