@@ -264,6 +264,10 @@ check-spares: $(SPARES_DEF) $(SPARES_USED)
 	  ! grep '^miss ' $(FLOW_DIR)/check_spares_case.log | grep -qw $$spare || { echo "check_spares refused $$spare of $(SPARES_CASE), which is on its chain"; exit 1; }; \
 	done
 	@echo "check_spares refused $(SPARES_CASE) on every planted fault and passed its chained flop"
+	@scripts/check_spares --def $(SPARES_CASE) --targets $(SPARES_CASE_TARGETS) --scan-report tests/cases/spares_kept_off.log \
+	  > $(FLOW_DIR)/check_spares_kept_off_case.log 2>&1; \
+	  grep -q "^miss inputs: spare_1_flop SI is on data_3, not spare_1_low" $(FLOW_DIR)/check_spares_kept_off_case.log \
+	  || { cat $(FLOW_DIR)/check_spares_kept_off_case.log; echo "check_spares took the chained spare_1_flop, which tests/cases/spares_kept_off.log names as off the chains"; exit 1; }
 	@scripts/check_spares --def $(SPARES_USED_CASE) --targets $(SPARES_CASE_TARGETS) --used $(SPARES_USED_CASE_LIST) \
 	  > $(FLOW_DIR)/check_spares_used_case.log 2>&1; status=$$?; \
 	  test $$status -eq 1 || { cat $(FLOW_DIR)/check_spares_used_case.log; echo "check_spares gave $$status on $(SPARES_USED_CASE), not 1"; exit 1; }
