@@ -86,6 +86,12 @@ scan-sim: $(DFT_CELLS)
 	  || { cat $(DFT_DIR)/scan_metal_unlisted_case.log; echo "scan_chains passed $(SCAN_METAL_CASE) without its used list"; exit 1; }
 	@grep -qF "scan_chains: chain 0: spare flop spare_1_flop is on the chain" $(DFT_DIR)/scan_metal_unlisted_case.log \
 	  || { cat $(DFT_DIR)/scan_metal_unlisted_case.log; echo "scan_chains refused $(SCAN_METAL_CASE) without its list for another reason"; exit 1; }
+	@! scripts/scan_chains --netlist $(SCAN_CASE)/netlist.v --report $(SCAN_CASE)/scan_kept_off.log --chains 1 \
+	  --arguments $(DFT_DIR)/scan_case.args > $(DFT_DIR)/scan_kept_off_case.log 2>&1 \
+	  || { cat $(DFT_DIR)/scan_kept_off_case.log; echo "scan_chains passed $(SCAN_CASE) with a report that keeps a chained spare off"; exit 1; }
+	@grep -qF "scan_chains: chain 0: spare flop spare_1_flop is on the chain, which the report keeps off" $(DFT_DIR)/scan_kept_off_case.log \
+	  && ! grep -qF "spare flops are on no chain" $(DFT_DIR)/scan_kept_off_case.log \
+	  || { cat $(DFT_DIR)/scan_kept_off_case.log; echo "scan_chains did not hold $(SCAN_CASE) to the spare flops that its report keeps off"; exit 1; }
 	@echo "scan_chains refused $(SCAN_CASE) on every planted fault, and took the chain of $(SCAN_METAL_CASE) with its used list only"
 	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(DFT_CELLS) $(MACRO_MODELS) $(DFT_NETLIST) sim/scan_shift_tb.sv \
 	  --top scan_shift_tb -f $(DFT_DIR)/chains.args > $(DFT_DIR)/scan_sim.log 2>&1 \
