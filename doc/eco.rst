@@ -30,9 +30,9 @@ so there is no change to build``, and CI runs no ECO step. The next change on re
   description gives ``+release=1.4`` to every run
 
 The ECO starts from release 2.0's final routed database. Its DEF must be the one that was
-signed off, so the start checksum (``ECO_START_DEF_SHA256``) follows the grade's DEF. It
-is empty until the grade's layout is signed off, and the layout rules stop on
-``eco: no checksum of the released routed DEF is set`` until then.
+signed off, so the start checksum (``ECO_START_DEF_SHA256``) follows the grade's DEF,
+SHA-256 ``f548b27bc55b7898e5b735d91e3ae34edd485f53aed47456fd0e5c11ed958682`` from run r40.
+The layout rules stop on any other start.
 
 The ECO's sign-off configuration is ``signoff/lemur_rpd_1g6_eco.toml``. It includes the
 grade's locked limits (``signoff/lemur_rpd_1g6.limits.toml``), because the ECO is held

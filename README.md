@@ -166,9 +166,9 @@ The tests run with
 
     make ci
 
-which runs the sign-off command's lock, design, bench and mutant checks, every bench run in the
-simulator in four states with assertions on, release 1.4's bench runs both ways and its two
-change tests on release 1.3's RTL, the flow at full size through detailed routing, the
+which runs the sign-off command's lock, design, bench, mutant and coverage checks, every bench
+run in the simulator in four states with assertions on, the model's vector checks, the flow at
+full size through detailed routing, the
 routed result against `signoff/pending`, the early sign-off on the placed layout, the floorplan
 targets and the spare cells on the placed layout, and equivalence of the routed netlist with the
 RTL, and closes with a line `N passed, N failed`.
@@ -184,9 +184,10 @@ RTL, and closes with a line `N passed, N failed`.
 | `make handoff-compare` | the differences between two hand-off sets (`OLD_HANDOFF`, `NEW_HANDOFF`) in abstract, timing models and netlist, held to the ECO's list of changes in `ECO_CHANGES` if it is given, or with `COMPARE_MODE=new-implementation` for a set built again from `rtl/`, with pins and arcs held and the netlist not compared |
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make bench-sim` | the same twelve runs in the simulator, in four states with the RTL's assertions on |
-| `make eco-rtl`, `make eco-layout`, `make eco-signoff`, `make eco-handoff` | release 1.4 on release 1.3's routed database: the change's RTL patch in `eco/` on a copy of `rtl/`, the metal-only ECO stage from the spare patch in `eco/` to GDS, its sign-off with the own checks, and its hand-off set (doc/eco.rst) |
-| `make eco-bench`, `make eco-bench-sim`, `make eco-bench-fail` | release 1.4's bench runs through the sign-off command and in the simulator, and its two change tests on release 1.3's RTL, where each must fail |
-| `make eco-spare-paths`, `make eco-masks`, `make check-masks-case` | the worst paths through the used spares from the ECO's sign-off, the layer-by-layer comparison of release 1.3's and 1.4's GDS, and a release GDS with a moved cell that the comparison must refuse |
+| `make eco-rtl`, `make eco-layout`, `make eco-signoff`, `make eco-handoff` | the next change on release 2.0's routed database: its RTL patch in `eco/` on a copy of `rtl/`, the ECO stage (cells added, or spares wired in metal) to GDS, its sign-off with the own checks, and its hand-off set; with `eco/` empty they stop at their first check (doc/eco.rst) |
+| `make eco-bench`, `make eco-bench-sim`, `make eco-bench-fail` | the change's bench runs through the sign-off command and in the simulator, and its tests on the release's RTL, where each must fail |
+| `make eco-spare-paths`, `make eco-masks`, `make check-masks-case` | the worst paths through the used spares from the ECO's sign-off, the layer-by-layer comparison of the two GDS files, and a release GDS with a moved cell that the comparison must refuse |
+| `make timing-classes`, `make timing-classes-hold` | the failing endpoints of the final layout by class of path, with the make-up of each class's worst path, on the SPEF that `CLASS_SPEF` names |
 | `make signoff` | layout to GDS, the whole sign-off and the project's own checks |
 | `make model`, `make vectors` | Murphi models (outside CI) and the model's vector files |
 | `make clock-report`, `make check-manufacturability` | insertion and skew at every corner and mode, and the yield rules |
@@ -211,7 +212,7 @@ result and is never committed.
 | `flow/` | layout stages (floorplan, pins, power grid, rules, scan, placement, clock, route, ECO) |
 | `tools/` | the tool layer: make include, synthesis script, hooks, versions |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration of the block, the locked limits of the block and of an ECO, open items |
+| `signoff/` | sign-off configurations of the 1.6 GHz grade and of its next ECO, the locked limits (the grade's, and those of the 1.45 GHz block and its ECO, which releases 1.3 and 1.4 took), open items |
 | `doc/` | the specification as a reference manual, with the review table |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | inputs the project wrote for its tests |
