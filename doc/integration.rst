@@ -433,7 +433,7 @@ change (Interface chapter, section Flow control) as release 1.3 holds release 1.
 one more copy of the ready register, so that the register that drives ``hdr_ready`` has
 no load inside the block. Neither is seen at the ports. The boot step of release 1.2
 stays: software writes the map rows that it uses and then sets ``CONTROL.enable``
-(section Resets). The grade's figures below are from its release run (run FIGURE).
+(section Resets). The grade's figures below are from its release run (run r40).
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -473,7 +473,8 @@ budgets). The AXI master is aligned to ``cfg_clk`` by ``cfg_phase`` as in sectio
 ``cfg_phase`` and the AXI port, and a master on ``core_clk`` has its AXI paths timed over
 two ``core_clk`` cycles, now 1250 ps.
 
-The worst slack of each port group in the grade's sign-off, in the functional mode:
+The worst slack of each port group in the functional mode, read on the grade's routed
+netlist with the sign-off's own extraction (run r40's layout), in a timing session a corner:
 
 .. list-table::
    :header-rows: 1
@@ -485,32 +486,32 @@ The worst slack of each port group in the grade's sign-off, in the functional mo
      - Hold at FF (ps)
    * - ``hdr_data``, ``hdr_valid``
      - 275 ps
-     - FIGURE
-     - FIGURE
+     - +43.8
+     - +10.1
    * - ``hdr_ready``
      - 275 ps
-     - FIGURE
-     - FIGURE
+     - +84.3
+     - +97.8
    * - ``cpl_data``, ``cpl_valid``
      - 380 ps
-     - FIGURE
-     - FIGURE
+     - +11.6
+     - +4.6
    * - ``dec_data``, ``dec_valid``
      - 310 ps
-     - FIGURE
-     - FIGURE
+     - +80.6
+     - +56.7
    * - ``s_axi_*`` inputs
      - 690 ps on ``cfg_clk``
-     - FIGURE
-     - FIGURE
+     - +144.6
+     - +24.5
    * - ``s_axi_*`` outputs
      - 690 ps on ``cfg_clk``
-     - FIGURE
-     - FIGURE
+     - +308.2
+     - +50.5
    * - ``cfg_phase``, ``scan_*``
      - 345 ps
-     - FIGURE
-     - FIGURE
+     - +63.3
+     - +24.2
 
 The chip must balance the grade's instance against the grade's own insertion delays,
 not those of section Clocking. They are measured in the same way, from the
@@ -584,19 +585,19 @@ views and are estimates (section Estimates).
      - Release 2.0
    * - power at the workload
      - 146.7 mW
-     - FIGURE
+     - 161.6 mW
    * - of which in the macros
      - 116.7 mW
-     - FIGURE
+     - 128.5 mW
    * - static drop on VDD
      - 1.77%
-     - FIGURE
+     - 1.93%
    * - static drop on VSS
      - 1.72%
-     - FIGURE
+     - 1.90%
    * - worst point of the drop
      - the north count macro
-     - FIGURE
+     - the east count macro (``u_load.u_count_high``)
 
 Software settings
 ~~~~~~~~~~~~~~~~~
@@ -672,17 +673,16 @@ its final routed DEF by the rules of section Spare cells, with no spare used.
      - Release 2.0
    * - clusters
      - 70
-     - FIGURE
+     - 70
    * - spare gates and flip-flops
      - 840, 18 of them used
-     - FIGURE, none used
+     - 840, none used
+   * - spare flip-flops on the scan chains
+     - none, but the one that release 1.4 used
+     - 67, all of ``core_clk``
    * - largest distance from a logic cell to the nearest spare of each type
      - 23.6 to 25.8 um by type
-     - FIGURE
-   * - nearest ``core_clk`` spare flip-flop of the ``core_clk`` registers beside the
-       register block
-     - 37.1 um
-     - FIGURE
+     - 23.7 to 25.8 um by type (run r40)
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1021,25 +1021,24 @@ operation.
      - Shift clock
    * - 0 to 5
      - ``core_clk`` registers, stitched by location
-     - 3,639, of which 5 to 17 are spare flops
+     - 3,639, of which 4 to 16 are spare flops
      - ``core_clk``
    * - 6
      - ``core_clk`` registers
-     - 3,636, 11 spare flops
+     - 3,638, 10 spare flops
      - ``core_clk``
    * - 7
      - ``cfg_clk`` registers
-     - 420, 3 spare flops
+     - 417, no spare flop
      - ``core_clk`` through the test clock mux
 
-The lengths are those of a trial placement of the 1.6 GHz grade (release 2.0), and the
-release run gives the final figures. The scan shift simulation of that placed netlist saw
-every chain deliver its input at ``scan_out`` after as many shifts as it has flops, with
-chains 0 to 5 inverting and chains 6 and 7 not. Every ``core_clk`` spare flop is on a
+The lengths are those of release 2.0 (run r40). The scan shift simulation of its routed
+netlist saw every chain deliver its input at ``scan_out`` after as many shifts as it has
+flops, with chains 0 to 5 and 7 inverting and chain 6 not. Every ``core_clk`` spare flop is on a
 chain, with ``SI`` from the chain, ``SE`` on the ``scan_en`` tree and ``D`` on its
 cluster's tie net, and no chain ends on one. The three ``cfg_clk`` spare flops stay off
-the chains, wholly tied, and a change that uses one stitches it into chain 7 in metal (Floorplan and clocking chapter, section Spare cells). The
-registers of the two reset synchronizers and of the clock divider (15) stay plain flops
+the chains, wholly tied, and a change that uses one stitches it into chain 7 in metal
+(Floorplan and clocking chapter, section Spare cells). The registers of the two reset synchronizers and of the clock divider (15) stay plain flops
 and are on no chain.
 
 Releases 1.3 and 1.4 kept the 70 spare flops off the chains. Their chains 0 to 6 hold

@@ -350,3 +350,51 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,358
+   * - r34
+     - first try at the grade's release, stopped
+     - whole sign-off, stopped after equivalence failed on three spare flops
+     -
+     -
+     - 0
+     - 0
+     -
+   * - r35
+     - grade closure: cfg_clk spare flops tied
+     - equivalence, slack and electrical sign-off
+     - +2.3 / 0 (sign-off), -2.2 (flow)
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - not kept
+   * - r36
+     - second try at the grade's release, stopped
+     - routing, stopped on the flow's reading of r35
+     -
+     -
+     - 0
+     - 0
+     -
+   * - r37
+     - grade closure: stall register clocked later in the clock stage
+     - routing
+     - -5.5 (flow)
+     - not run
+     - 0
+     - 0
+     -
+   * - r38
+     - grade closure: useful skew in the ECO rounds
+     - equivalence, slack and electrical sign-off
+     - +1.5 / 0 (sign-off)
+     - -1.9 (sign-off)
+     - 0
+     - 0
+     -
+   * - r39
+     - grade closure: useful skew for register paths only
+     - equivalence, slack and electrical sign-off
+     - +2.1 / 0 (sign-off), +5.4 (flow)
+     - +3.0 (sign-off)
+     - 0
+     - 0
+     - 16,392

@@ -116,6 +116,10 @@ but the sign-off read -1.9 ps of hold::
 Of the 19 registers clocked later, 17 were the completion registers, whose window between
 setup at SS and hold at FF a later capture narrows. Run r39 leaves paths from input ports
 out of this step.
+Run r39 took one register, and the flow read +5.4 ps of setup and +3.7 ps of hold, the
+sign-off::
+
+    figures: period_ns=0.625 setup_slack_ns=0.002083 hold_slack_ns=0.002985
 
 Results
 -------
@@ -171,9 +175,33 @@ Results
      - +5.2
      - 9.8%
      - 40,854
+   * - r35
+     - ``cfg_clk`` spare flops tied
+     - +2.3 (flow -2.2)
+     - +3.3
+     -
+     -
+   * - r37
+     - stall register clocked later in the clock stage
+     - -5.5 (flow)
+     - not run
+     -
+     -
+   * - r38
+     - useful skew in the ECO rounds
+     - +1.5
+     - -1.9
+     -
+     -
+   * - r39
+     - useful skew on register paths only
+     - +2.1 (flow +5.4)
+     - +3.0
+     -
+     - 40,888
 
 Runs r27 and r29 were built on release 1.4's RTL before its change was folded in, so their
-figures do not carry over to the grade's RTL. The margins that run r33 leaves are small on
-both sides of the completion path, which its window sets, and the release run (r34) is judged
-on its own sign-off. Runs r28, r30 and r32 had no sign-off run, since the flow's own reading
-already missed.
+figures do not carry over to the grade's RTL. The margins that run r39 leaves are small, a
+few ps on each side of the completion path, which its window sets, and the release run (r40)
+is judged on its own sign-off. Runs r28, r30, r32 and r37 had no sign-off run, since the
+flow's own reading already missed. The design areas of runs r27, r35, r37 and r38 were not kept.
