@@ -530,40 +530,44 @@ and the limits are the same.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 306.3
+     - 328.2
+     - 361.5
+     - 55.2
    * - ``core_clk``
      - TT
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 219.7
+     - 240.8
+     - 270.1
+     - 50.4
    * - ``core_clk``
      - FF
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 171.6
+     - 192.5
+     - 220.0
+     - 48.4
    * - ``cfg_clk``
      - SS
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 329.7
+     - 344.0
+     - 358.5
+     - 28.8
    * - ``cfg_clk``
      - TT
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 239.7
+     - 250.1
+     - 258.6
+     - 18.9
    * - ``cfg_clk``
      - FF
-     - FIGURE
-     - FIGURE
-     - FIGURE
-     - FIGURE
+     - 188.2
+     - 196.5
+     - 202.0
+     - 13.8
+
+The earliest, latest and skew are those of the project's clock report, which leaves out
+the clock divider's four registers, early by design; the mean is that of every register,
+which the hand-off SDC takes as the port budgets' reference (``make handoff``).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -687,9 +691,16 @@ its final routed DEF by the rules of section Spare cells, with no spare used.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff-compare``, with release 1.4's set in ``OLD_HANDOFF``, compares the two
-sets. Every view but the abstract's pins is new, and the chip team replaces the whole
-set.
+``make handoff-compare``, with release 1.4's set in ``OLD_HANDOFF`` and
+``COMPARE_MODE=new-implementation``, compares the two sets. Every view but the abstract's
+pins is new, and the chip team replaces the whole set. In run r40 the abstract's macro and
+its 310 pins were identical, of the 15 obstruction layers only the six threshold-implant
+layers changed, which follow the new cells, while M1 to M9 kept their shapes and areas,
+every pin's way in stood as before, and every one of the 556 arcs
+of each timing model was kept, none added. The comparison reads each new table at the old
+table's index points and extrapolates beyond its ends, which overstates the change of
+transition tables and of arcs whose load indices moved. Read at the first point of the
+table, ``hdr_ready``'s clock-to-output rises from 490.8 to 505.6 ps at SS.
 
 .. list-table::
    :header-rows: 1

@@ -513,8 +513,10 @@ sweep's read showed its sweep one edge behind the design's. The equivalence tool
 decided neither 3 nor 108 from a reset of both pins within its budget, and from any
 start state it found the difference of 108 on ``dec_data`` while ``dec_valid`` was low.
 
-All runs together cover every line of the RTL (918 of 918) and 322 of its 323
-branches (runs r20 and r23). The branch that is never taken is the fall-through of the control register
+All runs together cover every line of the RTL (926 of 926) and 325 of its 326
+branches in release 2.0 (run r40), as they covered 918 of 918 and 322 of 323 before
+(runs r20 and r23). The mutant draw of run r40 catches 27 of 30 and 19 of 20, with the
+same four survivors and one mutant proved equivalent. The branch that is never taken is the fall-through of the control register
 block in ``rpd_registers``, after its test of a write to ``AGE_LIMIT``. That block is
 clocked through a gate that opens only in reset or for an accepted write of
 ``CONTROL``, ``AGE_TICK`` or ``AGE_LIMIT``, so one of its branches is always taken.

@@ -398,3 +398,12 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,392
+   * - r40
+     - release 2.0, the 1.6 GHz grade
+     - whole sign-off with the record, release run, own checks, hand-off, comparison with
+       release 1.4's set, abstract trial, hand-off SDC reading, timing classes
+     - +2.1 / 0 (sign-off)
+     - +3.0 (sign-off, both modes)
+     - 0
+     - 0
+     - 16,138

@@ -15,6 +15,22 @@ lemur_rpd,setup_slack_ns,0.020634
 lemur_rpd,synth_cells,73047
 lemur_rpd,timed_endpoints,109156
 lemur_rpd,wire_length_um,989397
+lemur_rpd_1g6,bench_cycles,16925
+lemur_rpd_1g6,bench_header_rate,1
+lemur_rpd_1g6,cell_area_um2,16138.2
+lemur_rpd_1g6,core_area_um2,60445.2
+lemur_rpd_1g6,die_area_um2,62646.9
+lemur_rpd_1g6,excepted_endpoints,34
+lemur_rpd_1g6,exceptions,10
+lemur_rpd_1g6,hold_slack_ns,0.002985
+lemur_rpd_1g6,max_delays_ns,0.625
+lemur_rpd_1g6,multicycles,3
+lemur_rpd_1g6,period_ns,0.625
+lemur_rpd_1g6,power_mw,161.56
+lemur_rpd_1g6,setup_slack_ns,0.002083
+lemur_rpd_1g6,synth_cells,73184
+lemur_rpd_1g6,timed_endpoints,109314
+lemur_rpd_1g6,wire_length_um,979050
 lemur_rpd_eco,bench_cycles,16925
 lemur_rpd_eco,bench_header_rate,1
 lemur_rpd_eco,cell_area_um2,16054.4

@@ -77,7 +77,11 @@ grid's feed points, the clock insertion the chip must balance against, the reset
 sequence, the scan chains, the spare cells and the timing models' caveats.
 
 `make handoff-compare OLD_HANDOFF=<release 1.4's set> NEW_HANDOFF=build/handoff
-COMPARE_MODE=new-implementation` compares the grade's set with release 1.4's (run r40): «COMPARE»
+COMPARE_MODE=new-implementation` compares the grade's set with release 1.4's (run r40): the
+abstract's macro and its 310 pins are identical, only the six threshold-implant layers of its
+obstructions changed, and all 556 arcs of each timing model are kept, none added, with their
+new values (`hdr_ready`'s clock-to-output 505.6 ps at SS at the first table point, against
+490.8). The netlist is not compared, since every cell is new.
 Every mask is new, since the grade is a new implementation, and the boot step of release 1.2
 stays (doc/integration.rst, section Release 2.0).
 
@@ -136,7 +140,9 @@ Left as they are, and written down:
 - four mutants survive, each changing a port only where the specification leaves its value
   free (doc/verification.rst, run r20), and a fifth was proved equivalent by the sign-off
 - the comparison of hand-off sets reads the abstract, the timing models and, for an ECO, the
-  netlist for timing, not the DEF, SPEF, SDC or GDS
+  netlist for timing, not the DEF, SPEF, SDC or GDS. For a new implementation it reads each
+  new table at the old table's index points and extrapolates beyond its ends, which
+  overstates the change of transition tables and of arcs whose indices moved
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
