@@ -825,6 +825,20 @@ reading of both corners left ``cpl_valid`` too little hold for any of them.
      - +48.5
      - +41.0
 
+From release 2.0 three rules bind hold repair more tightly, each from a run of the grade
+(Design review chapter, rows G-2 and G-3). The completion inputs' nets that fan out to more
+than four loads are held while hold is repaired, in the route stage and in each ECO round, so
+that every register's own input takes the delay: a cell on ``cpl_valid``'s net of 17 loads
+had cost 152 ps of setup at SS (run r32). The shift-mode repair adds 7 ps of hold
+uncertainty at the map macro's clock pin, where the sign-off read the write data 3 ps lower
+than the flow (runs r27 and r29). After each round's setup repair, a register whose data
+input still misses setup on a path from a register or macro, with 40 ps left on its own
+paths, is clocked about 15 ps later through a BUFx2 of its own, as the clock tree captures
+such paths 55 to 75 ps before their launch at SS. Input ports are left out of that step,
+since a later capture there costs hold at FF against the port's minimum delay (run r38).
+In release 2.0 one register was clocked later, and the removal step took out 3,186 of 7,476
+delay cells (run r40).
+
 Budgets
 -------
 

@@ -35,7 +35,8 @@ Sign-off
 
 The release run on the same build::
 
-«RELEASE»
+    SIGNOFF PASS lemur_rpd_1g6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release exit 0
 
 Slack against release 1.4
 -------------------------
@@ -99,7 +100,9 @@ The completion inputs keep +11.6 ps of setup, within the 225 ps that the grade l
 with no stage added. The map macro's inputs keep +19.1 ps of hold at FF in the shift mode
 (+2.9 ps at its write data in release 1.4). ``make timing-classes`` on the sign-off's SS
 extraction finds no failing endpoint in any class of run r26, the completion inputs the
-closest at +11.6 ps and the table macros' addresses at +13.3 ps. The ECO rounds clocked one
+closest at +11.6 ps and the table macros' addresses at +13.3 ps, and ``make
+timing-classes-hold`` on its FF extraction none either (worst +4.6 ps in the functional mode
+and +3.1 ps in the shift mode, by its own reference pins). The ECO rounds clocked one
 register later through a buffer of its own.
 
 Hand-off
@@ -125,7 +128,17 @@ point rises from 490.8 to 505.6 ps at SS. The abstract trial routed every net::
     trial: 0 router violations
     trial: 316 of 316 nets reach every pin
 
-«SDC»
+``make handoff-sdc`` read the hand-off netlist, SPEF and SDC of both modes alone at SS and
+FF, at 625 ps::
+
+    warnings and errors in reading the hand-off set: 0
+    func   setup  cpl_valid           13.7      12.1       1.6
+    func   hold   cpl_valid            6.5       5.0       1.5
+    func   setup  hdr_ready           79.1      80.7      -1.6
+
+The hand-off SDC's port slacks differ from those of the block's own constraints by up to
+1.6 ps in the functional mode and 1.4 ps in the shift mode, since it names fixed reference
+pins for the port budgets (Integration chapter, section Constraints).
 
 Not run
 -------

@@ -14,8 +14,8 @@ in the same slot of the chip: the same outline and pins, the same six-cycle deci
 same behaviour at every port, implemented again from `rtl/`, which now holds release 1.4's
 change. On a clean checkout of commit 21e73e6 with `build/` empty (run r40), `make signoff
 SIGNOFF_FLAGS=--record` built the layout and gave `SIGNOFF PASS lemur_rpd_1g6` (28 checks, the rest not applicable),
-with all eight of the project's own checks passing, and the release run on the same build
-passed too. The hand-off set compares with release 1.4's as a drop-in: every abstract pin is
+with all eight of the project's own checks passing, and the release run on the same build,
+in a run of its own, gave `SIGNOFF PASS` with 29 checks. The hand-off set compares with release 1.4's as a drop-in: every abstract pin is
 identical and every timing-model arc is kept (runs/r40_release.rst, RELEASE.rst). The picture is
 drawn by `make readme-picture` from the final DEF.
 
@@ -134,8 +134,10 @@ Left as they are, and written down:
 - the timing models must be read with propagated clocks and the chip's derates, and the
   hand-off SDC names fixed reference pins for the port budgets, chosen on the flow's SPEF
   (doc/integration.rst, section Constraints; runs r15 to r24)
-- the second reader of the sign-off's RTL comparison still refuses the RTL, while the first
-  reader takes it and the check passes; OpenROAD's own router, tried on the abstract beside the
+- the sign-off's RTL comparison rests 161 of its 80,427 compare points (the hash's set
+  copies) on 20,000 random cycles rather than a proof, as in releases 1.3 and 1.4; the second
+  reader of that comparison still refuses the RTL, while the first reader takes it and the
+  check passes; OpenROAD's own router, tried on the abstract beside the
   team's, counts no capacity on the reserved M7 tracks (run r18)
 - four mutants survive, each changing a port only where the specification leaves its value
   free (doc/verification.rst, run r20), and a fifth was proved equivalent by the sign-off
