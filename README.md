@@ -13,15 +13,18 @@ an AXI4-Lite control port at half the core clock.
 in the same slot of the chip: the same outline and pins, the same six-cycle decision slot and the
 same behaviour at every port, implemented again from `rtl/`, which now holds release 1.4's
 change. On a clean checkout of commit 21e73e6 with `build/` empty (run r40), `make signoff
-SIGNOFF_FLAGS=--record` built the layout and gave `SIGNOFF PASS lemur_rpd_1g6` (28 checks, the rest not applicable),
-with all eight of the project's own checks passing, and the release run on the same build,
-in a run of its own, gave `SIGNOFF PASS` with 29 checks. The hand-off set compares with release 1.4's as a drop-in: every abstract pin is
-identical and every timing-model arc is kept (runs/r40_release.rst, RELEASE.rst). The picture is
-drawn by `make readme-picture` from the final DEF.
+SIGNOFF_FLAGS=--record` built the layout and gave `SIGNOFF PASS lemur_rpd_1g6` (28 checks, the
+rest not applicable), with all eight of the project's own checks passing, and the release run on
+the same build, in a run of its own, gave `SIGNOFF PASS` with 29 checks. The hand-off set
+compares with release 1.4's as a drop-in: every abstract pin is identical and every timing-model
+arc is kept (runs/r40_release.rst, RELEASE.rst). The picture is drawn by `make readme-picture`
+from the final DEF.
 
 `make signoff` builds release 2.0. Releases 1.3 and 1.4 are built from commit 2abd77e, where
 `make signoff` builds and signs off release 1.3 and `make eco-signoff` then builds release 1.4 on
-its database (run r25); releases 1.1 and 1.2 from commit 906d3de (runs r21 and r22).
+its database (run r25 built them from commit 8d72326 and 8dd78f6; commit 2abd77e adds only
+documents and the grade's locked limits, which the lock check asks for, and its build was not
+run again); releases 1.1 and 1.2 from commit 906d3de (runs r21 and r22).
 
 ## Targets and results
 
@@ -81,9 +84,9 @@ COMPARE_MODE=new-implementation` compares the grade's set with release 1.4's (ru
 abstract's macro and its 310 pins are identical, only the six threshold-implant layers of its
 obstructions changed, and all 556 arcs of each timing model are kept, none added, with their
 new values (`hdr_ready`'s clock-to-output 505.6 ps at SS at the first table point, against
-490.8). The netlist is not compared, since every cell is new.
-Every mask is new, since the grade is a new implementation, and the boot step of release 1.2
-stays (doc/integration.rst, section Release 2.0).
+490.8). The netlist is not compared, since every cell is new. Every mask is new, since the grade
+is a new implementation, and the boot step of release 1.2 stays (doc/integration.rst, section
+Release 2.0).
 
 ## Closed and open
 
