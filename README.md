@@ -22,9 +22,9 @@ from the final DEF.
 
 `make signoff` builds release 2.0. Releases 1.3 and 1.4 are built from commit 2abd77e, where
 `make signoff` builds and signs off release 1.3 and `make eco-signoff` then builds release 1.4 on
-its database (run r25 built them from commit 8d72326 and 8dd78f6; commit 2abd77e adds only
-documents and the grade's locked limits, which the lock check asks for, and its build was not
-run again); releases 1.1 and 1.2 from commit 906d3de (runs r21 and r22).
+its database (run r25 built them from commits 8d72326 and 8dd78f6; commit 2abd77e is release
+1.4's last commit with the grade's locked limits added, which the lock check asks for, and its
+build was not run again); releases 1.1 and 1.2 from commit 906d3de (runs r21 and r22).
 
 ## Targets and results
 
