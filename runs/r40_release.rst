@@ -140,6 +140,13 @@ The hand-off SDC's port slacks differ from those of the block's own constraints 
 1.6 ps in the functional mode and 1.4 ps in the shift mode, since it names fixed reference
 pins for the port budgets (Integration chapter, section Constraints).
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit 1c52b59 passed all its steps
+(``8 passed, 0 failed``, exit 0, about 18 minutes), and its flow wrote the same routed DEF,
+SHA-256 ``f548b27b...``.
+
 Not run
 -------
 
