@@ -19,7 +19,7 @@ the same build, in a run of its own, gave `SIGNOFF PASS` with 29 checks. The han
 compares with release 1.4's as a drop-in: every abstract pin is identical and every timing-model
 arc is kept (runs/r40_release.rst, RELEASE.rst). The picture is drawn by `make readme-picture`
 from the final DEF. CI (`.ci/run`, empty `HOME`) passed on a clean clone of commit 1c52b59, and
-its flow wrote the same routed DEF; later commits change this README only.
+its flow wrote the same routed DEF; later commits change documents only.
 
 `make signoff` builds release 2.0. Releases 1.3 and 1.4 are built from commit 2abd77e, where
 `make signoff` builds and signs off release 1.3 and `make eco-signoff` then builds release 1.4 on
