@@ -1,6 +1,10 @@
 THREADS = 8
 
-BUILD = build
+# the slot: the current chip's (release 2.0) unless SLOT names a derivative, whose outline, zone
+# widths, pins, targets and sign-off configuration stand in flow/SLOT/slot.mk (narrow: release 3.0).
+# A derivative builds in a folder of its own
+SLOT =
+BUILD = build$(if $(SLOT),/$(SLOT))
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 NETLIST = $(SYNTH_DIR)/lemur_rpd.v
@@ -14,6 +18,22 @@ SDC_FUNC = constraints/lemur_rpd_func.sdc
 # netlist for 62% starting utilization at 1.6:1 (run r10); an empty CORE_SIZE computes it again
 CORE_SIZE = 310.932 194.4
 
+# west and east zone widths in um, halos included; empty, the floorplan stage sizes them from their logic
+ZONE_WIDTHS =
+
+# pins in um, kept from release 1.2 (flow/pin_places.txt, written by scripts/pin_places from its
+# routed DEF); an empty PIN_PLACES lets the pin stage place them again
+PIN_PLACES = flow/pin_places.txt
+
+FLOORPLAN_TARGETS = flow/targets.toml
+SIGNOFF_CONFIG = signoff/lemur_rpd_1g6.toml
+POWER_SOURCES = signoff/power_sources.toml
+README_PICTURE = doc/layout.png
+
+ifneq ($(SLOT),)
+include flow/$(SLOT)/slot.mk
+endif
+
 # scripted ECO rounds after routing, each from the database of the one before
 ECO_ROUNDS = 3
 ECO_STAGES = $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(FLOW_DIR)/8_eco$(round).odb)
@@ -25,7 +45,7 @@ ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
 
-.PHONY: all synth floorplan pins pdn scan place placed picture check-floorplan check-spares views handoff abstract-trial clean-flow FORCE
+.PHONY: all synth floorplan pins derive-pins pdn scan place placed picture check-floorplan check-spares views handoff abstract-trial clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc handoff-compare
 .PHONY: timing-classes timing-classes-hold
 .DELETE_ON_ERROR:
@@ -57,17 +77,18 @@ placed: $(FLOW_DIR)/5_place.def
 # run_flow_stage NAME,INPUT[,CORNERS]
 run_flow_stage = @mkdir -p $(FLOW_DIR) && \
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) SDC_FILE=$(SDC_FUNC) CORE_SIZE="$(CORE_SIZE)" CORNERS="$(3)" \
-	PIN_PLACES="$(PIN_PLACES)" $(call run_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
+	ZONE_WIDTHS="$(ZONE_WIDTHS)" PIN_PLACES="$(PIN_PLACES)" $(call run_stage,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 
 $(FLOW_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
-	@scripts/content_stamp $@ "$(CORE_SIZE)" -- $(LAYOUT_NETLIST) flow/floorplan.tcl flow/regions.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ "$(strip $(CORE_SIZE) $(ZONE_WIDTHS))" -- $(LAYOUT_NETLIST) flow/floorplan.tcl flow/regions.tcl $(STAGE_COMMON)
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_flow_stage,floorplan,$(LAYOUT_NETLIST))
 
-# pins in um, kept from release 1.2 (flow/pin_places.txt, written by scripts/pin_places from its
-# routed DEF); an empty PIN_PLACES lets the pin stage place them again
-PIN_PLACES = flow/pin_places.txt
+# the narrow slot's pin table from this slot's by the derivative's pin rule, committed
+derive-pins:
+	scripts/derive_pin_places --source flow/pin_places.txt --die 315.252 198.72 --narrow-by 27.54 \
+	  --out flow/narrow/pin_places.txt
 
 $(FLOW_DIR)/pins.stamp: $(FLOW_DIR)/floorplan.stamp FORCE
 	@scripts/content_stamp $@ "$(PIN_PLACES)" -- $< flow/pins.tcl $(PIN_PLACES) $(STAGE_COMMON)
@@ -208,7 +229,7 @@ $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def scripts/layout_picture.tcl
 CHECK_FLOORPLAN = scripts/check_floorplan --def $(FLOW_DIR)/5_place.def --start-def $(FLOW_DIR)/1_floorplan.def
 
 check-floorplan: $(FLOW_DIR)/5_place.def
-	$(CHECK_FLOORPLAN) --targets flow/targets.toml
+	$(CHECK_FLOORPLAN) --targets $(FLOORPLAN_TARGETS)
 	@if $(CHECK_FLOORPLAN) --targets tests/cases/targets_decisions_west.toml > $(FLOW_DIR)/check_floorplan_case.log; then \
 	  echo "check_floorplan passed tests/cases/targets_decisions_west.toml, which puts the decision pins on the wrong edge"; \
 	  exit 1; \
@@ -231,7 +252,7 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 # names a change's list of used spares, and stays empty for a layout as released
 SPARES_DEF = $(FLOW_DIR)/5_place.def
 SPARES_USED =
-SPARES_TARGETS = flow/targets.toml
+SPARES_TARGETS = $(FLOORPLAN_TARGETS)
 SPARES_CASE = tests/cases/spares_broken.def
 SPARES_CASE_TARGETS = tests/cases/targets_spares_broken.toml
 SPARES_CASE_FAULTS = 'count: nand: 2 of 3 ' 'mix: cluster 1 has 0 of 1 nand' 'inputs: spare_1_inv_0 A is on data_1,' \

@@ -1,6 +1,5 @@
 # bench, sign-off and CI targets
 
-SIGNOFF_CONFIG = signoff/lemur_rpd_1g6.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 8
 # --record writes the run's figures to runs/signoff.csv, for a run that sets the record
@@ -65,7 +64,7 @@ own-checks:
 
 # assumed bump points for the sign-off's IR drop, from the routed DEF; the file is committed
 power-sources: $(FINAL_DIR)/lemur_rpd.def
-	scripts/bump_points --def $< --out signoff/power_sources.toml
+	scripts/bump_points --def $< --out $(POWER_SOURCES)
 
 # the grid tool's own drop analysis with the cell powers of the last whole sign-off, to judge a grid
 # in minutes; the sign-off's ir check stays the verdict
@@ -80,6 +79,6 @@ ir-estimate: $(FINAL_DIR)/lemur_rpd.def
 
 # the README's small picture of the routed floorplan, committed
 readme-picture: $(FINAL_DIR)/lemur_rpd.def scripts/floorplan_picture
-	$(PYTHON_EXE) scripts/floorplan_picture --def $< --sdc $(SDC_FUNC) --regions $(FLOW_DIR)/scan.log --out doc/layout.png \
+	$(PYTHON_EXE) scripts/floorplan_picture --def $< --sdc $(SDC_FUNC) --regions $(FLOW_DIR)/scan.log --out $(README_PICTURE) \
 	  $(addprefix --used ,$(SPARES_USED)) \
 	  > $(FINAL_DIR)/readme_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/readme_picture.log; exit 1; }

@@ -109,6 +109,12 @@ set east_macros [expr {max($map_width, $count_width) + $halo}]
 set free_width [expr {($core_x1 - $core_x0) - 8 * $bank_width - 3 * $halo - $east_macros}]
 set west_width [expr {max($least_row + $halo, $west_area / $core_height / $zone_density) + $halo}]
 set east_width [expr {max($least_row + $halo, $east_area / $core_height / $zone_density) + 2 * $halo}]
+
+# a narrower slot gives the zone widths instead, the west zone down to the halo alone, whose logic
+# then sits in the west end of the central band beside the header pins
+if {[info exists ::env(ZONE_WIDTHS)] && [string trim $::env(ZONE_WIDTHS)] ne ""} {
+  lassign $::env(ZONE_WIDTHS) west_width east_width
+}
 set channel_width [expr {($free_width - $west_width - $east_width) / 4}]
 set band_third [expr {($core_height - 2 * $bank_height) / 3}]
 set way_room [expr {($channel_width - 2 * $halo) * $bank_height + (2 * $bank_width + $channel_width + $halo) * $band_third}]
@@ -116,7 +122,7 @@ puts [format "logic: way %.0f um2 (%.0f%% of its channel and band), west %.0f, e
   $way_area [expr {100 * $way_area / $way_room}] $west_area $east_area]
 foreach {zone width} [list west [expr {$west_width - $halo}] channel [expr {$channel_width - 2 * $halo}] \
     east [expr {$east_width - 2 * $halo}] band [expr {($core_y1 - $core_y0) - 2 * $bank_height - 2 * $halo}]] {
-  if {$width < $least_row} {
+  if {$width > 0.01 && $width < $least_row} {
     error [format "floorplan: rows of the %s zone would be %.2f um, under %.1f um" $zone $width $least_row]
   }
 }

@@ -60,6 +60,10 @@ set rows [lmap row [$block getRows] { $row getBBox }]
 set points {}
 foreach zone $zones {
   lassign $zone name x0 y0 x1 y1
+  if {$x1 - $x0 < $spare_pitch / 10 || $y1 - $y0 < $spare_pitch / 10} {
+    puts "spares: $name, no room"
+    continue
+  }
   set columns [expr {int(ceil(double($x1 - $x0) / $spare_pitch))}]
   set lines [expr {int(ceil(double($y1 - $y0) / $spare_pitch))}]
   set width [expr {double($x1 - $x0) / $columns}]
