@@ -45,7 +45,7 @@ ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
 
-.PHONY: all synth floorplan pins derive-pins pdn scan place placed picture check-floorplan check-spares views handoff abstract-trial clean-flow FORCE
+.PHONY: all synth floorplan pins derive-pins pdn scan place placed picture check-floorplan check-pins check-spares views handoff abstract-trial clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc handoff-compare
 .PHONY: timing-classes timing-classes-hold
 .DELETE_ON_ERROR:
@@ -244,6 +244,30 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 	fi
 	@grep -q "^MISS scan: chain [0-9] holds a synchronizer or divider flop" $(FLOW_DIR)/check_floorplan_unscanned_case.log \
 	  || { cat $(FLOW_DIR)/check_floorplan_unscanned_case.log; echo "check_floorplan refused tests/cases/targets_spares_unscanned.toml for another reason"; exit 1; }
+	@$(MAKE) --no-print-directory check-pins
+
+# signal pins against the reference pin table by the pin rule of the targets file, and small layouts
+# that the check must refuse on the named pin: one off its track, one on the wrong edge and two swapped
+# in order, and one with a shape that it cannot read. It must pass the correct one
+PINS_DEF = $(FLOW_DIR)/5_place.def
+PINS_CASES = tests/cases/pins
+PINS_CASE_FAULTS = off_track:'tracks: cpl_data\[0\] ' wrong_edge:'edges: dec_data\[1\] is on the north edge' \
+	swapped:'order: 2 pins of the west edge .*hdr_data\[0\] at place 2 (reference 3), hdr_ready at place 3 (reference 2)'
+
+check-pins: $(PINS_DEF)
+	scripts/check_pins --def $(PINS_DEF) --targets $(FLOORPLAN_TARGETS)
+	@mkdir -p $(FLOW_DIR)
+	@scripts/check_pins --def $(PINS_CASES)/correct.def --targets $(PINS_CASES)/targets.toml > $(FLOW_DIR)/check_pins_correct.log 2>&1 \
+	  || { cat $(FLOW_DIR)/check_pins_correct.log; echo "check_pins refused $(PINS_CASES)/correct.def"; exit 1; }
+	@for fault in $(PINS_CASE_FAULTS); do \
+	  name=$${fault%%:*}; miss=$${fault#*:}; log=$(FLOW_DIR)/check_pins_$$name.log; \
+	  scripts/check_pins --def $(PINS_CASES)/$$name.def --targets $(PINS_CASES)/targets.toml > $$log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $$log; echo "check_pins gave $$status on $(PINS_CASES)/$$name.def, not 1"; exit 1; }; \
+	  grep -q "^miss $$miss" $$log || { cat $$log; echo "check_pins refused $(PINS_CASES)/$$name.def for another reason"; exit 1; }; \
+	done
+	@scripts/check_pins --def $(PINS_CASES)/unreadable.def --targets $(PINS_CASES)/targets.toml > $(FLOW_DIR)/check_pins_unreadable.log 2>&1; \
+	  status=$$?; test $$status -eq 2 || { cat $(FLOW_DIR)/check_pins_unreadable.log; echo "check_pins gave $$status on $(PINS_CASES)/unreadable.def, not 2"; exit 1; }
+	@echo "check_pins refused every pin case on its pin and passed the correct one"
 
 # spare cells against the plan, on the placed layout unless SPARES_DEF names another, and a hand-written
 # layout with a type missing from one cluster, a flop too far from the logic, an input off its tie net,

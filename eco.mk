@@ -223,7 +223,7 @@ eco-own-checks: $(ECO_FINAL_DIR)/lemur_rpd.def $(ECO_PLACED) $(ECO_NETLIST)
 	scripts/run_steps \
 	  clock-report "$(call eco_make,clock-report)" \
 	  manufacturability "$(call eco_make,check-manufacturability)" \
-	  floorplan "$(call eco_make,check-floorplan) CHECK_FLOORPLAN='scripts/check_floorplan --def $(ECO_FINAL_DIR)/lemur_rpd.def --start-def $(FLOW_DIR)/1_floorplan.def $(addprefix --used ,$(ECO_SPARES_USED))'" \
+	  floorplan "$(call eco_make,check-floorplan) PINS_DEF=$(ECO_FINAL_DIR)/lemur_rpd.def CHECK_FLOORPLAN='scripts/check_floorplan --def $(ECO_FINAL_DIR)/lemur_rpd.def --start-def $(FLOW_DIR)/1_floorplan.def $(addprefix --used ,$(ECO_SPARES_USED))'" \
 	  spares "$(call eco_make,check-spares) SPARES_DEF=$(ECO_FINAL_DIR)/lemur_rpd.def" \
 	  vt-share "$(call eco_make,vt-share DFT_STAGE=final)" \
 	  scan-sim "$(call eco_make,scan-sim DFT_STAGE=final)" \
