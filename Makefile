@@ -85,10 +85,13 @@ $(FLOW_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_flow_stage,floorplan,$(LAYOUT_NETLIST))
 
-# the narrow slot's pin table from this slot's by the derivative's pin rule, committed
+# the narrow slot's pin table from this slot's by the derivative's pin rule, and the hand-off
+# comparison case's from its wide set's, both committed
 derive-pins:
 	scripts/derive_pin_places --source flow/pin_places.txt --die 315.252 198.72 --narrow-by 27.54 \
 	  --out flow/narrow/pin_places.txt
+	scripts/derive_pin_places --source $(COMPARE_CASE)/wide_pin_places.txt --die 20.16 12.96 --narrow-by 2.7 \
+	  --out $(COMPARE_CASE)/narrow_pin_places.txt
 
 $(FLOW_DIR)/pins.stamp: $(FLOW_DIR)/floorplan.stamp FORCE
 	@scripts/content_stamp $@ "$(PIN_PLACES)" -- $< flow/pins.tcl $(PIN_PLACES) $(STAGE_COMMON)
@@ -516,9 +519,18 @@ handoff-sdc: $(addprefix $(HANDOFF_DIR)/,lemur_rpd.v lemur_rpd.spef $(HANDOFF_CO
 # and the netlist is not compared. The case's new implementation must then pass with exactly its
 # differences, and the same set with a moved pin, with a missing arc and with an added arc must be
 # refused. Only the summary and the tables are printed in that mode, the full report stays in
-# COMPARE_DIR
-OLD_HANDOFF = $(HANDOFF_DIR)
-NEW_HANDOFF = $(BUILD)/eco/handoff
+# COMPARE_DIR.
+# COMPARE_MODE=derivative compares a slot's set (SLOT=narrow, in NEW_HANDOFF by default) with
+# release 2.0's, which OLD_HANDOFF must name: pins, edges and order and every arc must stay, each
+# signal pin must sit at its place in the slot's PIN_PLACES and the abstract must have the slot's
+# die, the core with the floorplan's margin of 2.16 um on each side. The obstructions and the arcs'
+# changes are reported and the netlist is not compared. The case's narrow set must then pass with
+# exactly its differences, and the same set with a pin off its place, with two pins swapped in the
+# abstract and its pin table and with a missing arc must be refused. For example
+#   make handoff-compare COMPARE_MODE=derivative SLOT=narrow OLD_HANDOFF=<release 2.0's set>
+OLD_HANDOFF = $(if $(filter derivative,$(COMPARE_MODE)),,$(HANDOFF_DIR))
+NEW_HANDOFF = $(if $(filter derivative,$(COMPARE_MODE)),$(HANDOFF_DIR),$(BUILD)/eco/handoff)
+COMPARE_SIZE = $(shell echo $(CORE_SIZE) | awk '{ printf "%.3f %.3f", $$1 + 4.32, $$2 + 4.32 }')
 ECO_CHANGES =
 COMPARE_MODE = eco
 COMPARE_DIR = $(BUILD)/handoff_compare
@@ -530,14 +542,21 @@ compare_case = scripts/compare_handoff --old $(COMPARE_CASE)/old --new $(COMPARE
 # implementation_case OLD,NEW,LOG: two of the case's sets, the second a new implementation of the first
 implementation_case = scripts/compare_handoff --new-implementation --old $(COMPARE_CASE)/$(1) --new $(COMPARE_CASE)/$(2) \
 	> $(COMPARE_DIR)/$(3).log 2>&1
+# derivative_case OLD,NEW,TABLE,SIZE,LOG: two of the case's sets, the second a derivative of the first
+derivative_case = scripts/compare_handoff --derivative --old $(COMPARE_CASE)/$(1) --new $(COMPARE_CASE)/$(2) \
+	--pin-places $(COMPARE_CASE)/$(3) --size $(4) > $(COMPARE_DIR)/$(5).log 2>&1
 
 handoff-compare:
 	@mkdir -p $(COMPARE_DIR)
 	@case "$(COMPARE_MODE)" in eco|new-implementation) ;; \
-	  *) echo "COMPARE_MODE is eco or new-implementation, not $(COMPARE_MODE)"; exit 2 ;; esac
+	  derivative) test -n "$(SLOT)" -a -n "$(OLD_HANDOFF)" \
+	    || { echo "COMPARE_MODE=derivative takes the derivative's SLOT and release 2.0's set in OLD_HANDOFF"; exit 2; } ;; \
+	  *) echo "COMPARE_MODE is eco, new-implementation or derivative, not $(COMPARE_MODE)"; exit 2 ;; esac
 	@scripts/compare_handoff --old $(OLD_HANDOFF) --new $(NEW_HANDOFF) $(if $(ECO_CHANGES),--expect $(ECO_CHANGES)) \
-	  $(if $(filter new-implementation,$(COMPARE_MODE)),--new-implementation) > $(COMPARE_DIR)/report.txt; status=$$?; \
-	  if test $(COMPARE_MODE) = new-implementation; then \
+	  $(if $(filter new-implementation,$(COMPARE_MODE)),--new-implementation) \
+	  $(if $(filter derivative,$(COMPARE_MODE)),--derivative --pin-places $(PIN_PLACES) --size $(COMPARE_SIZE)) \
+	  > $(COMPARE_DIR)/report.txt; status=$$?; \
+	  if test $(COMPARE_MODE) != eco; then \
 	    grep -v '^  ' $(COMPARE_DIR)/report.txt; echo "full report in $(COMPARE_DIR)/report.txt"; \
 	  else cat $(COMPARE_DIR)/report.txt; fi; \
 	  exit $$status
@@ -588,8 +607,32 @@ handoff-compare:
 	  grep -q "$${rest#*:}" $(COMPARE_DIR)/$$log.log \
 	    || { echo "compare_handoff refused $(COMPARE_CASE)/$$new against $$old without naming its difference"; exit 1; }; \
 	done
+	@$(call derivative_case,wide,wide,wide_pin_places.txt,20.16 12.96,case_derivative_same) \
+	  && grep -q '^differences: none$$' $(COMPARE_DIR)/case_derivative_same.log \
+	  || { echo "compare_handoff found a difference between $(COMPARE_CASE)/wide and itself as a derivative"; exit 1; }
+	@$(call derivative_case,wide,narrow,narrow_pin_places.txt,17.46 12.96,case_derivative) \
+	  || { echo "compare_handoff refused $(COMPARE_CASE)/narrow, which keeps every pin's edge and order at the rule's places and every arc"; exit 1; }
+	@grep '^  ' $(COMPARE_DIR)/case_derivative.log | sed 's/^  //' | diff $(COMPARE_CASE)/narrow_differences.txt - \
+	  || { echo "compare_handoff did not report exactly $(COMPARE_CASE)/narrow_differences.txt"; exit 1; }
+	@grep -q '^abstract size of lemur_rpd: 20.16 x 12.96 um old, 17.46 x 12.96 um new, the slot.s 17.46 x 12.96 um$$' $(COMPARE_DIR)/case_derivative.log \
+	  && grep -Eq '^south +-2\.688 +\+0 +2 +cfg_rst_n and 1 more$$' $(COMPARE_DIR)/case_derivative.log \
+	  && grep -Eq '^hdr +setup_rising +3 +-1\.80 +\+0\.00 +hdr_data\[1\] from core_clk setup_rising$$' $(COMPARE_DIR)/case_derivative.log \
+	  && grep -q '^netlist: not compared' $(COMPARE_DIR)/case_derivative.log \
+	  || { echo "compare_handoff gave no size, no table of moves or changes or no netlist line for $(COMPARE_CASE)/narrow"; exit 1; }
+	@for case in narrow_moved_pin:narrow_pin_places.txt:'^refused in abstract: pin cpl_valid: M5 RECT 12.66 12.876 12.684 12.96 where the pin table places M5 RECT 12.672 12.876 12.696 12.96$$' \
+	    narrow_swapped_pins:narrow_swapped_pin_places.txt:'^refused in abstract: south edge order: scan_in\[1\] at place 1 of 5, where the old abstract has scan_in\[0\]$$' \
+	    narrow_missing_arc:narrow_pin_places.txt:'^refused in timing slow: arc removed hdr_valid from core_clk hold_rising$$'; do \
+	  new=$${case%%:*}; rest=$${case#*:}; table=$${rest%%:*}; \
+	  $(call derivative_case,wide,$$new,$$table,17.46 12.96,case_$$new); status=$$?; \
+	  test $$status -eq 1 || { echo "compare_handoff gave $$status on $(COMPARE_CASE)/$$new as a derivative, not 1"; exit 1; }; \
+	  grep -q "$${rest#*:}" $(COMPARE_DIR)/case_$$new.log \
+	    || { echo "compare_handoff refused $(COMPARE_CASE)/$$new as a derivative without naming its difference"; exit 1; }; \
+	done
+	@grep -q '^derivative: 2 differences refused' $(COMPARE_DIR)/case_narrow_swapped_pins.log \
+	  || { echo "compare_handoff refused $(COMPARE_CASE)/narrow_swapped_pins for more than the order of its two pins"; exit 1; }
 	@echo "compare_handoff reported every difference of $(COMPARE_CASE) and refused its wrong lists of changes, its wrong connections and its unreadable abstract"
 	@echo "compare_handoff passed $(COMPARE_CASE)/implementation with exactly its differences and refused its moved pin, its missing arc and its added arc"
+	@echo "compare_handoff passed $(COMPARE_CASE)/narrow as a derivative with exactly its differences and refused its pin off its place, its swapped pins and its missing arc"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -225,13 +225,29 @@ to edge such as the reserved M7 tracks, and the open region around each pin) and
 arc's change, read from the new table at the old table's indices and given by port
 group and arc kind, are reported without failing, and the netlist is not compared.
 
+``COMPARE_MODE=derivative`` compares the set of a derivative in another slot
+(``SLOT=narrow``, release 3.0) with release 2.0's set, which ``OLD_HANDOFF`` must name.
+It fails unless every pin keeps its name, direction, use and layers, every signal pin
+keeps its edge and its place in the order along that edge, each signal pin's shape is
+exactly the one that the slot's pin table (``PIN_PLACES``) gives, the macro has the
+slot's die as its size, and every timing arc at each corner is kept with no arc added.
+Edges and order are taken from the two abstracts alone, so a pin table that breaks the
+order is refused too. The report gives both sizes and a table of the signal pins'
+moves by edge, which shows the pin rule of release 3.0 (the north and south pins
+27.504 um west, the scan pins in place and core_clk on its own track). The power pins,
+the obstructions and each arc's change are reported as for a new implementation,
+and the netlist is not compared.
+
 The target then compares the hand-written sets in ``tests/cases/handoff_compare``
 and fails unless the report gives exactly the differences in their
 ``differences.txt``, the complete list of changes passes, the lists that miss one
 change or hold one too many are refused, and the abstract with a ``VIA`` is refused as
 unreadable. In the mode for a new implementation the case's ``implementation`` set must
 give exactly its ``implementation_differences.txt``, and the same set with a moved pin,
-without an arc or with an extra arc must be refused. The release 1.1 set compared with
+without an arc or with an extra arc must be refused. As a derivative of the case's
+``wide`` set, its ``narrow`` set must give exactly its ``narrow_differences.txt``, and
+the same set with a pin off its place, with two pins swapped in the abstract and in its
+pin table, or without an arc must be refused. The release 1.1 set compared with
 itself reports no difference and takes about 14 s, most of it in reading the two
 netlists.
 
