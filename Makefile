@@ -47,7 +47,7 @@ endif
 
 .PHONY: all synth floorplan pins derive-pins pdn scan place placed picture check-floorplan check-pins check-spares views handoff abstract-trial clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc handoff-compare
-.PHONY: timing-classes timing-classes-hold
+.PHONY: timing-classes timing-classes-hold way-density congestion-picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -225,6 +225,43 @@ picture: $(FLOW_DIR)/5_place.png
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# cell density of each placement region and free zone, on the placed database unless DENSITY_DB names
+# another, and a floorplan of one way and a file that is no database, both of which must be refused
+DENSITY_DB = $(FLOW_DIR)/5_place.odb
+DENSITY_CASE = tests/cases/way_density_one_way.def
+
+# way_density DATABASE,LOG
+way_density = DENSITY_DB=$(1) $(call run_stage,scripts/way_density.tcl,$(2)) > /dev/null 2>&1
+
+way-density: $(DENSITY_DB) scripts/way_density.tcl flow/regions.tcl
+	@mkdir -p $(FLOW_DIR)
+	$(call way_density,$(DENSITY_DB),$(FLOW_DIR)/way_density.log) || { tail -20 $(FLOW_DIR)/way_density.log; exit 1; }
+	@grep '^way_density:' $(FLOW_DIR)/way_density.log
+	@if $(call way_density,$(DENSITY_CASE),$(FLOW_DIR)/way_density_case.log); then \
+	  echo "way_density passed $(DENSITY_CASE), which holds one way"; exit 1; fi
+	@grep -q '^way_density: missing regions way_1, ' $(FLOW_DIR)/way_density_case.log \
+	  || { tail -20 $(FLOW_DIR)/way_density_case.log; echo "way_density refused $(DENSITY_CASE) for another reason"; exit 1; }
+	@cp $(DENSITY_CASE) $(FLOW_DIR)/way_density_case.odb
+	@if $(call way_density,$(FLOW_DIR)/way_density_case.odb,$(FLOW_DIR)/way_density_case_odb.log); then \
+	  echo "way_density passed $(FLOW_DIR)/way_density_case.odb, which is no database"; exit 1; fi
+	@grep -q '^way_density: .* is no readable database' $(FLOW_DIR)/way_density_case_odb.log \
+	  || { tail -20 $(FLOW_DIR)/way_density_case_odb.log; echo "way_density refused $(FLOW_DIR)/way_density_case.odb for another reason"; exit 1; }
+	@echo "way_density refused $(DENSITY_CASE), which holds one way, and the same file as a database"
+
+# heat map of global routing use per gcell: a routed database's own global routes, or a global route
+# made here on a placed one
+CONGESTION_DB = $(FLOW_DIR)/7_route.odb
+
+congestion-picture: $(FLOW_DIR)/congestion.png
+
+$(FLOW_DIR)/congestion.png: $(CONGESTION_DB) scripts/congestion_map.tcl scripts/congestion_picture.py FORCE
+	@mkdir -p $(FLOW_DIR)
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_TABLE=$(FLOW_DIR)/congestion.txt \
+	  $(call run_stage,scripts/congestion_map.tcl,$(FLOW_DIR)/congestion.log) > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/congestion.log; exit 1; }
+	@grep '^congestion_map:' $(FLOW_DIR)/congestion.log
+	$(PYTHON_EXE) scripts/congestion_picture.py --table $(FLOW_DIR)/congestion.txt --out $@
 
 # floorplan and scan targets on the placed layout, and wrong targets files that the check must refuse:
 # decision pins on the west edge, no supply strap allowed on M7, and the spare flops named among the
