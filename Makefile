@@ -26,6 +26,8 @@ ZONE_WIDTHS =
 PIN_PLACES = flow/pin_places.txt
 
 FLOORPLAN_TARGETS = flow/targets.toml
+# the other slot's targets, which the floorplan and spare checks must refuse on this slot's layout
+OTHER_SLOT_TARGETS = flow/narrow/targets.toml
 SIGNOFF_CONFIG = signoff/lemur_rpd_1g6.toml
 POWER_SOURCES = signoff/power_sources.toml
 README_PICTURE = doc/layout.png
@@ -284,6 +286,12 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 	fi
 	@grep -q "^MISS scan: chain [0-9] holds a synchronizer or divider flop" $(FLOW_DIR)/check_floorplan_unscanned_case.log \
 	  || { cat $(FLOW_DIR)/check_floorplan_unscanned_case.log; echo "check_floorplan refused tests/cases/targets_spares_unscanned.toml for another reason"; exit 1; }
+	@if $(CHECK_FLOORPLAN) --targets $(OTHER_SLOT_TARGETS) > $(FLOW_DIR)/check_floorplan_other_slot_case.log; then \
+	  echo "check_floorplan passed $(OTHER_SLOT_TARGETS), the other slot's targets"; \
+	  exit 1; \
+	fi
+	@grep -q "^MISS outline: core .* is [0-9.]*:1, not" $(FLOW_DIR)/check_floorplan_other_slot_case.log \
+	  || { cat $(FLOW_DIR)/check_floorplan_other_slot_case.log; echo "check_floorplan refused $(OTHER_SLOT_TARGETS) for another reason"; exit 1; }
 	@$(MAKE) --no-print-directory check-pins
 
 # signal pins against the reference pin table by the pin rule of the targets file, and small layouts
@@ -363,6 +371,12 @@ check-spares: $(SPARES_DEF) $(SPARES_USED)
 	  ! grep '^miss ' $(FLOW_DIR)/check_spares_used_case.log | grep -qw $$spare || { echo "check_spares refused $$spare of $(SPARES_USED_CASE), which is used as listed"; exit 1; }; \
 	done
 	@echo "check_spares refused $(SPARES_USED_CASE) on every planted fault and passed its used spares"
+	@scripts/check_spares --def $(SPARES_DEF) --targets $(OTHER_SLOT_TARGETS) $(addprefix --used ,$(SPARES_USED)) \
+	  --scan-report $(SCAN_REPORT) > $(FLOW_DIR)/check_spares_other_slot_case.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { cat $(FLOW_DIR)/check_spares_other_slot_case.log; echo "check_spares gave $$status with $(OTHER_SLOT_TARGETS), the other slot's targets, not 1"; exit 1; }
+	@grep -q "^miss count: [0-9]* clusters, the plan has" $(FLOW_DIR)/check_spares_other_slot_case.log \
+	  || { cat $(FLOW_DIR)/check_spares_other_slot_case.log; echo "check_spares refused $(OTHER_SLOT_TARGETS) for another reason"; exit 1; }
+	@echo "check_spares refused this layout against $(OTHER_SLOT_TARGETS), the other slot's targets"
 
 # hand-off views from the routed database: abstract, a timing model for each corner, constraints.
 # The models are written without the input driving cells, which would else count into every arc

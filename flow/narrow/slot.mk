@@ -5,6 +5,7 @@ CORE_SIZE = 283.392 194.4
 ZONE_WIDTHS = 1.08 16.16
 PIN_PLACES = flow/narrow/pin_places.txt
 FLOORPLAN_TARGETS = flow/narrow/targets.toml
+OTHER_SLOT_TARGETS = flow/targets.toml
 SIGNOFF_CONFIG = signoff/lemur_rpd_narrow.toml
 POWER_SOURCES = signoff/power_sources_narrow.toml
 README_PICTURE = doc/layout_narrow.png
