@@ -32,7 +32,7 @@ check-flow: $(LAST_ECO)
 	  exit 1; \
 	fi
 
-# every CI step runs, and the tally closes the log
+# every CI step runs, for release 2.0's slot and then the narrow slot's, and the tally closes the log
 ci:
 	scripts/run_steps \
 	  function "$(MAKE) --no-print-directory function" \
@@ -42,7 +42,12 @@ ci:
 	  check-flow "$(MAKE) --no-print-directory check-flow" \
 	  early "$(MAKE) --no-print-directory early" \
 	  floorplan "$(MAKE) --no-print-directory check-floorplan && $(MAKE) --no-print-directory check-spares" \
-	  equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final || scripts/pending_listed equivalence"
+	  equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final || scripts/pending_listed equivalence" \
+	  narrow-route "$(MAKE) --no-print-directory routed SLOT=narrow THREADS=$(THREADS)" \
+	  narrow-check-flow "$(MAKE) --no-print-directory check-flow SLOT=narrow" \
+	  narrow-early "$(MAKE) --no-print-directory early SLOT=narrow" \
+	  narrow-floorplan "$(MAKE) --no-print-directory check-floorplan SLOT=narrow && $(MAKE) --no-print-directory check-spares SLOT=narrow" \
+	  narrow-equivalence "$(MAKE) --no-print-directory equiv DFT_STAGE=final SLOT=narrow || scripts/pending_listed equivalence"
 
 # the whole sign-off: layout to GDS, the sign-off command, then the project's own checks
 signoff: final
