@@ -31,6 +31,7 @@ OTHER_SLOT_TARGETS = flow/narrow/targets.toml
 SIGNOFF_CONFIG = signoff/lemur_rpd_1g6.toml
 POWER_SOURCES = signoff/power_sources.toml
 README_PICTURE = doc/layout.png
+DOC_CONGESTION = doc/congestion.png
 
 ifneq ($(SLOT),)
 include flow/$(SLOT)/slot.mk
@@ -49,7 +50,7 @@ endif
 
 .PHONY: all synth floorplan pins derive-pins pdn scan place placed picture check-floorplan check-pins check-spares views handoff abstract-trial clean-flow FORCE
 .PHONY: cts route routed final eco route-picture check-manufacturability clock-report handoff-sdc handoff-compare
-.PHONY: timing-classes timing-classes-hold way-density congestion-picture
+.PHONY: timing-classes timing-classes-hold way-density congestion-picture doc-congestion
 .DELETE_ON_ERROR:
 
 all: place
@@ -264,6 +265,10 @@ $(FLOW_DIR)/congestion.png: $(CONGESTION_DB) scripts/congestion_map.tcl scripts/
 	  || { tail -20 $(FLOW_DIR)/congestion.log; exit 1; }
 	@grep '^congestion_map:' $(FLOW_DIR)/congestion.log
 	$(PYTHON_EXE) scripts/congestion_picture.py --table $(FLOW_DIR)/congestion.txt --out $@
+
+# the Floorplan chapter's copy of the congestion map of this slot's routed layout, committed
+doc-congestion: $(FLOW_DIR)/congestion.png
+	cp $< $(DOC_CONGESTION)
 
 # floorplan and scan targets on the placed layout, and wrong targets files that the check must refuse:
 # decision pins on the west edge, no supply strap allowed on M7, and the spare flops named among the

@@ -16,7 +16,11 @@ through it. Rows SG-1 to SG-5 come from the review of the 1.6 GHz grade of relea
 release 1.3's layout and worked the slot, the software settings and the pending list
 through it. Every fix below is in the Specification, Design, Interface and Integration
 chapters. Rows G-1 to G-4 come from the implementation of the grade (runs r27 to r33)
-and from findings of release 1.3 and 1.4 that it fixes at their cause.
+and from findings of release 1.3 and 1.4 that it fixes at their cause. Rows NS-1 to NS-5
+come from the review of release 3.0, the grade in the next chip's narrower slot
+(Floorplan and clocking chapter, section Narrow slot), which worked the column widths, the
+pin rule, the targets, the record of the 1.45 GHz bin and the build of both products
+through it.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +434,56 @@ and from findings of release 1.3 and 1.4 that it fixes at their cause.
        equivalence check left their next state undecided (run r34)
      - ``make scan-sim`` through every chain, and the spare, chain and floorplan checks with
        their cases of a spare flop on no chain and one at a chain's end
+   * - NS-1
+     - Taking all 27.54 um from the four channels leaves each 16.2 um of rows, about
+       1,350 um2 in its macro row, which a way's synthesized logic (1,352 um2) fills
+       alone. With release 2.0's growth from synthesis to the final layout a way would need
+       about 99% of its fence.
+     - high
+     - the zones give their width first, the west zone down to its halo, since the header
+       pins enter the central band, and the east zone down to its least row of 14 um, so
+       each channel loses 1.53 um only
+     - each way's density at placement, routing and in the final layout (``make
+       way-density``), 71.8 to 73.8% final in run r42, the congestion map, and the
+       timing classes against release 2.0's, all read before the sign-off run r43
+   * - NS-2
+     - Moving the north and south pins west by 27.54 um puts each of them 0.012 um off its
+       M5 track (573.75 pitches; ``cpl_data[0]`` at 257.880 um), and ``scan_in`` at 51.29
+       um, outside the middle half of the south edge.
+     - medium
+     - north and south pins move by 573 pitches (27.504 um); the scan pins that would leave
+       the middle half keep their place, which lies in it; ``core_clk`` takes the
+       unreserved M7 track nearest the middle of the south edge; the pin table is written
+       by ``scripts/derive_pin_places`` from release 2.0's
+     - ``scripts/check_pins`` on the slot's layout (edge, track, order, place, middle half),
+       with cases off track, on the wrong edge and swapped, and the hand-off comparison as
+       a derivative with its cases
+   * - NS-3
+     - Release 2.0's floorplan targets hold 1.6:1, 62% and 70 spare clusters, which CI
+       checks; the slot is 1.458:1 at 68%, and its spare grid gives another count.
+     - medium
+     - the slot has targets of its own (``flow/narrow/targets.toml``: 1.458:1, 68%, 56
+       clusters, every spare type within 30 um of every logic cell), its outline from its
+       locked limits
+     - the floorplan and spare checks on the slot's layout, each seen to refuse that
+       layout against release 2.0's targets (and release 2.0's layout against the slot's)
+   * - NS-4
+     - The sign-off record's ``lemur_rpd`` rows were release 1.3's (0.689655 ns, 146.7 mW,
+       +20.6 ps), and the tree had no ``lemur_rpd`` configuration, so the 1.45 GHz bin could
+       not be signed off on release 2.0's layout.
+     - medium
+     - ``signoff/lemur_rpd.toml`` includes the block's own locked limits and runs on release
+       2.0's build with ``--record``, the grade's constraints at 625 ps standing for the
+       bin's, since the port budgets are the same in ps
+     - ``SIGNOFF PASS lemur_rpd`` on release 2.0's build from a clean checkout (run r41), and
+       its rows in the record
+   * - NS-5
+     - The slot changes the column widths, pins, targets and spare grid; carried in a
+       shared flow file they would change release 2.0's routed DEF, which the ECO rules
+       check by its SHA-256.
+     - medium
+     - the slot's values stand in ``flow/narrow/`` and are read through make variables whose
+       defaults are release 2.0's; the shared scripts change only where the slot needs a
+       case of its own (zone widths given, a zone with no room for spares)
+     - a build of release 2.0 from the final tree whose routed DEF has SHA-256
+       ``f548b27b...`` (run r44)

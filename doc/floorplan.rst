@@ -936,3 +936,187 @@ Each ps of delay that hold needs at FF costs about 2.8 ps at SS there, and the p
 about 20 ps between its two limits. The RTL moves that the plan allows (loading
 ``arrival_data`` at every edge, a register copy of ``init_active`` per way, a per-way copy
 of ``age_limit_core``) were not needed for 625 ps and are not made.
+
+Narrow slot (release 3.0)
+-------------------------
+
+The next chip gives each copy of the block 27.54 um less width at the same height, and
+release 3.0 fits release 2.0's design into that slot. The height stays, because the two
+rows of table macros take 168 of the core's 194.4 um, so the width comes out of the
+columns. Every script above serves both slots, since each position is computed from the
+outline, the macros and the pins. The slot's own values stand in ``flow/narrow/``
+(``slot.mk`` with the outline and the zone widths, the pin table and the targets), and
+``make SLOT=narrow`` builds it in ``build/narrow``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Step
+     - Figure
+     - Run
+   * - core area at 68%
+     - (12,964.3 + 24,495.9) / 0.68 = 55,088.5 um2
+     -
+   * - width at release 2.0's height
+     - 55,088.5 / 194.4 = 283.38 um, rounded up to 5,248 sites: 283.392 um
+     -
+   * - core
+     - 283.392 x 194.400 um = 55,091.4 um2, aspect 1.458, 68.0% at the floorplan
+     - r42
+   * - die
+     - 287.712 x 198.720 um = 57,174.1 um2, 8.7% less than release 2.0's 62,646.9 um2
+     - r42
+
+Taking the whole 27.54 um from the four channels would leave each 16.2 um of rows, which a
+way's synthesized logic fills alone before scan flops, padding, the tree and repair. The
+zones therefore give their width first. The west zone shrinks to the halo beside the
+first bank, because the header pins (y 88.8 to 101.2 um) enter the central band, whose west
+end takes the input register and the hash (257 um2). The east zone shrinks to the least
+row of 14 um between two halos. The channels take the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Column
+     - Release 2.0 (um)
+     - Release 3.0 (um)
+   * - west zone
+     - 16.16
+     - 1.08, the halo only
+   * - table macros, 8 x 16.72
+     - 133.76
+     - 133.76
+   * - halos between ways, 3 x 1.08
+     - 3.24
+     - 3.24
+   * - channels, 4 of
+     - 25.24 (23.08 of rows)
+     - 23.71 (21.55 of rows)
+   * - east zone
+     - 22.50
+     - 16.16 (14.00 of rows)
+   * - map and count macros with their halo
+     - 34.33
+     - 34.33
+
+A way's fence is its channel and the outer third of the central band beside its two banks,
+2,273.9 um2 of rows against release 2.0's 2,414.5 to 2,419.1. The table gives each way's
+density, the area of the standard cells whose centre lies in its fence over the area of
+its rows, with the scan flops in from placement on and the tree, hold cells and repair
+added later (``make way-density``, runs r40 and r42).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Zone
+     - Placed
+     - Routed
+     - Final
+   * - ways, release 3.0
+     - 69.0 to 71.1%
+     - 72.3 to 74.3%
+     - 71.8 to 73.8%
+   * - ways, release 2.0
+     - 65.3 to 67.0%
+     - 68.1 to 70.0%
+     - 67.5 to 69.6%
+   * - table-read fences, release 3.0
+     - 75.8 to 77.0%
+     - 78.2 to 83.7%
+     - 77.7 to 81.1%
+   * - free band, west and east of the read fences, release 3.0
+     - 47.7%, 38.5%
+     - 53.2%, 42.2%
+     - 52.0%, 41.1%
+   * - east zone outside its fences, release 3.0
+     - 25.5%
+     - 27.3%
+     - 26.9%
+
+The ways grow from placement to the final layout by about 2.8 points in both slots, so
+no way approaches the 79% that the plan allowed. The spare grid of the slot has 56
+clusters, since the west zone holds none and the channels are narrower, and every spare
+type stays within 30 um of every logic cell.
+
+Global routing of release 3.0 (run r42) uses 22.0% of the slot's capacity, against
+19.4% in release 2.0, and leaves no gcell over the capacity of a layer. The tightest area
+lies in the central band west of the table-read fences, at 114% of what the detailed
+router can fill there, and 2.6% of the die is above 100% (2.2% in release 2.0). The
+detailed route had no violation. The picture gives the use of each gcell in its fuller
+direction from the database's own global routes (``make congestion-picture``), macros
+dimmed, fences outlined.
+
+.. image:: congestion_narrow.png
+   :alt: routing use per gcell of release 3.0's routed layout, hottest along the central band and beside the map macro
+   :width: 100%
+
+Timing was judged at each stage against release 2.0's run of the same flow. Setup at SS
+in the functional mode was worse before repair and better after it, since the east-west
+paths from the hash to the ways' addresses and from way 0's words to the select shortened
+by up to 27.5 um, while the completion path kept its length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Release 3.0, WNS / TNS (ps)
+     - Release 2.0, WNS / TNS (ps)
+   * - placement, ideal clocks
+     - -31.9 / -575.1
+     - -0.4 / -0.7
+   * - global route, before repair
+     - -99.5 / -5,538.5
+     - -57.5 / -962.8
+   * - global route, after repair
+     - -21.6 / -96.0
+     - -26.2 / -460.8
+   * - detailed route, extracted
+     - -33.3 / -239.3
+     - -29.7 / -544.6
+   * - after the ECO rounds
+     - +6.6 / 0, hold +8.3
+     - +5.4 / 0, hold +3.7
+
+The classes of path (Timing at 625 ps) all pass on the slot's final layout with the
+flow's extraction (``make timing-classes``). The table gives the worst slack in ps of the
+classes that moved by more than 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Release 3.0
+     - Release 2.0
+   * - headers in
+     - 10.1
+     - 44.4
+   * - scan, reset and cfg_phase ports
+     - 23.3
+     - 3.9
+   * - between the clocks
+     - 22.1
+     - 47.8
+   * - macro read to slice register
+     - 36.2
+     - 48.4
+   * - macro read to engine word
+     - 8.8
+     - 22.9
+   * - count loop, stage 1 and stage 2
+     - 23.6, 31.6
+     - 13.1, 44.8
+   * - select
+     - 18.1
+     - 37.4
+   * - write queues
+     - 8.2
+     - 16.9
+
+The headers lose most, because ``hdr_valid`` now reaches the header clock gate across
+44 ps of wire, the gate's tree branch being early by 168 ps against the mean arrival. The
+completion inputs keep their margin (9.3 against 10.6 ps).
