@@ -1,20 +1,20 @@
 name,figure,value
 lemur_rpd,bench_cycles,16925
 lemur_rpd,bench_header_rate,1
-lemur_rpd,cell_area_um2,16054.4
+lemur_rpd,cell_area_um2,16138.2
 lemur_rpd,core_area_um2,60445.2
 lemur_rpd,die_area_um2,62646.9
 lemur_rpd,excepted_endpoints,34
 lemur_rpd,exceptions,10
-lemur_rpd,hold_slack_ns,0.003058
-lemur_rpd,max_delays_ns,0.689655
+lemur_rpd,hold_slack_ns,0.002985
+lemur_rpd,max_delays_ns,0.625
 lemur_rpd,multicycles,3
-lemur_rpd,period_ns,0.689655
-lemur_rpd,power_mw,146.731
-lemur_rpd,setup_slack_ns,0.020634
-lemur_rpd,synth_cells,73047
-lemur_rpd,timed_endpoints,109156
-lemur_rpd,wire_length_um,989397
+lemur_rpd,period_ns,0.625
+lemur_rpd,power_mw,158.17
+lemur_rpd,setup_slack_ns,0.002083
+lemur_rpd,synth_cells,73184
+lemur_rpd,timed_endpoints,109314
+lemur_rpd,wire_length_um,979050
 lemur_rpd_1g6,bench_cycles,16925
 lemur_rpd_1g6,bench_header_rate,1
 lemur_rpd_1g6,cell_area_um2,16138.2
