@@ -407,3 +407,11 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,138
+   * - r41
+     - the 1.45 GHz bin on release 2.0's build
+     - whole sign-off of ``lemur_rpd`` with the record, own checks 8 of 8
+     - +2.1 / 0 (sign-off, at 625 ps)
+     - +3.0 (sign-off, both modes)
+     - 0
+     - 0
+     - 16,138
