@@ -22,7 +22,9 @@ The targets are those of release 2.0, the 1.6 GHz grade of the block for the chi
 faster bin. The grade takes the slot, the pins and the behaviour at every port of
 releases 1.0 to 1.4, cycle for cycle, so that it can replace them without a change at
 the chip other than its timing, its power, its views and the software settings that
-count ``core_clk`` cycles (Integration chapter, section Release 2.0).
+count ``core_clk`` cycles (Integration chapter, section Release 2.0). Release 3.0 is the
+same grade in the next chip's slot, 27.54 um narrower at the same height, with the targets
+below but for the outline and the pin places, which the table gives for both.
 
 .. list-table::
    :header-rows: 1
@@ -57,10 +59,13 @@ count ``core_clk`` cycles (Integration chapter, section Release 2.0).
    * - outline
      - the rectangle of releases 1.0 to 1.4, 1.6:1 wide and fixed at their RTL freeze for
        62% starting utilization: core 310.932 x 194.400 um and die 315.252 x 198.720 um,
-       each side within 0.01 um
+       each side within 0.01 um. Release 3.0: core 283.392 x 194.400 um and die 287.712 x
+       198.720 um, 68% of the same cells and macros, each side within 0.01 um
    * - pins
      - every pin at its place in release 1.2 (Integration chapter, section Pins): headers
-       west, decisions east, completions north, AXI4-Lite, clocks and scan south
+       west, decisions east, completions north, AXI4-Lite, clocks and scan south. Release
+       3.0: the same names, layers, edges and order at the places of the Integration
+       chapter, section Release 3.0
    * - layers
      - signals on M1 to M7, power on M8 and M9
    * - static IR drop

@@ -415,3 +415,11 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,138
+   * - r42
+     - the narrow slot's first layout
+     - routing and ECO rounds, own checks
+     - +6.6 / 0 (flow)
+     - +8.3 (flow)
+     - 0
+     - 0
+     - 16,076
