@@ -235,7 +235,7 @@ DENSITY_DB = $(FLOW_DIR)/5_place.odb
 DENSITY_CASE = tests/cases/way_density_one_way.def
 
 # way_density DATABASE,LOG
-way_density = DENSITY_DB=$(1) $(call run_stage,scripts/way_density.tcl,$(2)) > /dev/null 2>&1
+way_density = DENSITY_DB=$(1) ZONE_WIDTHS="$(ZONE_WIDTHS)" $(call run_stage,scripts/way_density.tcl,$(2)) > /dev/null 2>&1
 
 way-density: $(DENSITY_DB) scripts/way_density.tcl flow/regions.tcl
 	@mkdir -p $(FLOW_DIR)

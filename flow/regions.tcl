@@ -85,6 +85,15 @@ proc region_boxes {} {
     }
   }
 
+  # headers: where a narrower slot leaves no west zone, the header registers and their clock gate
+  # get a box at the west end of the band's free middle third, beside their pins. Placed freely
+  # there, the group, tag and first bits went 160 to 200 um east toward their loads, and the gate's
+  # branch then reached them 34 ps after the mean arrival at FF, over the port skew limit (run r43)
+  if {[west_zone_is_halo]} {
+    set header_width [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+    dict set regions header [list [list $core_x0 $strip_y0 [expr {$core_x0 + $header_width}] $strip_y1]]
+  }
+
   # completion: the arrival registers under the completion pins, so that the port paths, which have
   # the least budget of any, keep a short wire whatever the registers' names
   set pins_x0 $core_x1
@@ -114,10 +123,16 @@ proc region_boxes {} {
   return $regions
 }
 
+# a slot that gives the west zone only its halo (ZONE_WIDTHS) has no rows beside the header pins
+proc west_zone_is_halo {} {
+  expr {[info exists ::env(ZONE_WIDTHS)] && [llength $::env(ZONE_WIDTHS)] == 2 && [lindex $::env(ZONE_WIDTHS) 0] < 14.0}
+}
+
 # zones by instance path: ways and control are regions, west and east are free zones. The hash's
 # per-way copies of the set index and the initialization sweep, which drives every bank, have none and
 # follow their loads.
 proc zone_of_instance {name} {
+  if {[west_zone_is_halo] && [regexp {^u_ingress\.(head_|offered|u_header_gate\.)} $name]} { return header }
   if {[regexp {^u_lookup\.g_way\\?\[([0-9]+)\\?\]\.} $name -> way]} { return way_$way }
   if {[regexp {^u_lookup\.row_data\\?\[([0-9]+)\\?\]} $name -> row]} { return read_row_$row }
   if {[regexp {^(u_lookup\.u_hash\.(way|queue)_|u_ingress\.init_)} $name]} { return "" }
@@ -141,7 +156,10 @@ proc vote {inst labels} {
     if {[llength $terms] > 24} continue
     foreach other $terms {
       set name [[$other getInst] getName]
-      if {[dict exists $labels $name]} { dict incr votes [dict get $labels $name] }
+      if {![dict exists $labels $name]} continue
+      # only the header registers themselves take their box; their logic votes as the west zone's
+      set label [dict get $labels $name]
+      dict incr votes [expr {$label eq "header" ? "west" : $label}]
     }
   }
   set best ""
