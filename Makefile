@@ -33,12 +33,13 @@ POWER_SOURCES = signoff/power_sources.toml
 README_PICTURE = doc/layout.png
 DOC_CONGESTION = doc/congestion.png
 
+# scripted ECO rounds after routing, each from the database of the one before
+ECO_ROUNDS = 3
+
 ifneq ($(SLOT),)
 include flow/$(SLOT)/slot.mk
 endif
 
-# scripted ECO rounds after routing, each from the database of the one before
-ECO_ROUNDS = 3
 ECO_STAGES = $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(FLOW_DIR)/8_eco$(round).odb)
 LAST_ECO = $(lastword $(ECO_STAGES))
 

@@ -27,6 +27,28 @@ report_tns -min
 remove_fillers
 global_route -start_incremental
 
+# a clock buffer that drives no load leaves with its net, and the trunk that fed it is routed again:
+# the narrow slot's west zone is only a halo, so the clock stage's west column there has no register
+# or gate (run r45)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clock_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL"} continue
+  set net [$output getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+  set feed [$input getNet]
+  puts "clock: [$inst getName] drives no load and is removed"
+  $inst setDoNotTouch 0
+  set held [expr {$feed ne "NULL" && [$feed isDoNotTouch]}]
+  if {$held} { $feed setDoNotTouch 0 }
+  if {$net ne "NULL"} { $net setDoNotTouch 0 }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  if {$held} { $feed setDoNotTouch 1 }
+  if {$feed ne "NULL" && [$feed getWire] ne "NULL"} { odb::dbWire_destroy [$feed getWire] }
+}
+
 # shift mode first: the test clock reaches the cfg registers through the mux, a path that the functional
 # constraints do not time, so its hold is repaired under the shift constraints. Sign-off's extraction
 # read the map macro's write data 3 ps closer to its hold limit than this one (runs r25 and r27), so

@@ -10,3 +10,4 @@ SIGNOFF_CONFIG = signoff/lemur_rpd_narrow.toml
 POWER_SOURCES = signoff/power_sources_narrow.toml
 README_PICTURE = doc/layout_narrow.png
 DOC_CONGESTION = doc/congestion_narrow.png
+
