@@ -20,7 +20,7 @@ and from findings of release 1.3 and 1.4 that it fixes at their cause. Rows NS-1
 come from the review of release 3.0, the grade in the next chip's narrower slot
 (Floorplan and clocking chapter, section Narrow slot), which worked the column widths, the
 pin rule, the targets, the record of the 1.45 GHz bin and the build of both products
-through it.
+through it. Rows N-1 and N-2 come from the slot's first sign-offs (runs r43 and r45).
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +444,8 @@ through it.
        pins enter the central band, and the east zone down to its least row of 14 um, so
        each channel loses 1.53 um only
      - each way's density at placement, routing and in the final layout (``make
-       way-density``), 71.8 to 73.8% final in run r42, the congestion map, and the
-       timing classes against release 2.0's, all read before the sign-off run r43
+       way-density``), 71.8 to 73.8% final in runs r42 and r44, the congestion map, and the
+       timing classes against release 2.0's, all read before the sign-off runs r43, r45 and r46
    * - NS-2
      - Moving the north and south pins west by 27.54 um puts each of them 0.012 um off its
        M5 track (573.75 pitches; ``cpl_data[0]`` at 257.880 um), and ``scan_in`` at 51.29
@@ -486,4 +486,25 @@ through it.
        defaults are release 2.0's; the shared scripts change only where the slot needs a
        case of its own (zone widths given, a zone with no room for spares)
      - a build of release 2.0 from the final tree whose routed DEF has SHA-256
-       ``f548b27b...`` (run r44)
+       ``f548b27b...`` (run r47)
+   * - N-1
+     - With no west zone, global placement took eleven of the 108 header registers 160 to
+       200 um east of their pins toward their loads, on the header gate's branch, whose far
+       end then arrived 35.0 ps after the mean at TT and 39.4 ps at FF, over the port skew
+       limit of 31.25 ps (run r43).
+     - medium
+     - where a slot gives the west zone only its halo, the header registers, ``offered``
+       and the header clock gate have a fence 12 um wide at the west end of the band's
+       middle third, beside the header pins; only these cells take it
+     - the sign-off's port skew on the slot's layout (runs r45 and r46), within 12 ps of
+       the mean at TT and FF with the flow's extraction (runs r44 and r46)
+   * - N-2
+     - With the header registers in their fence, no register or gate lay in the slot's west
+       zone, so the clock stage's west column buffer drove a net with no load, which the router
+       left without wire and the trunk rule refused (run r45).
+     - low
+     - the ECO rounds take out a clock buffer that drives no load, with its net, and route the
+       trunk that fed it again; the clock stage itself is unchanged, since leaving the column
+       out there gave another tree, whose ECO rounds ended 6 ps poorer in setup
+     - ``make check-manufacturability`` on the slot's layout (run r46), and release 2.0's
+       layout, which has no such buffer, rebuilt byte for byte (run r47)

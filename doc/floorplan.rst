@@ -188,7 +188,10 @@ path, and the synthesized logic by the cells on its nets of up to 24 pins, where
 four fifths of them must agree, and the widths above follow from the labelled
 logic. Global placement keeps each way's cells in a fence
 over its channel and the outer third of the central band on its side, and the
-control block in a fence below the count macros. Each row's table-read register
+control block in a fence below the count macros. Where a slot gives the west zone only its
+halo (release 3.0), the header registers, ``offered`` and the header clock gate have a
+fence 12 um wide at the west end of the band's middle third, beside the header pins, which
+the west zone otherwise gives them. Each row's table-read register
 (``row_data``), with the gates that join its row's four ways, has a fence 24 um wide
 in the middle of the band's middle third, on its row's side, so that no way's word
 crosses more than half the row. Placed freely, the register went to the east end of
@@ -1005,7 +1008,7 @@ A way's fence is its channel and the outer third of the central band beside its 
 2,273.9 um2 of rows against release 2.0's 2,414.5 to 2,419.1. The table gives each way's
 density, the area of the standard cells whose centre lies in its fence over the area of
 its rows, with the scan flops in from placement on and the tree, hold cells and repair
-added later (``make way-density``, runs r40 and r42).
+added later (``make way-density``, runs r40, r44 and r46).
 
 .. list-table::
    :header-rows: 1
@@ -1016,35 +1019,35 @@ added later (``make way-density``, runs r40 and r42).
      - Routed
      - Final
    * - ways, release 3.0
-     - 69.0 to 71.1%
-     - 72.3 to 74.3%
+     - 69.2 to 71.3%
+     - 72.1 to 74.5%
      - 71.8 to 73.8%
    * - ways, release 2.0
      - 65.3 to 67.0%
      - 68.1 to 70.0%
      - 67.5 to 69.6%
    * - table-read fences, release 3.0
-     - 75.8 to 77.0%
-     - 78.2 to 83.7%
-     - 77.7 to 81.1%
+     - 74.1 to 74.5%
+     - 76.7 to 76.9%
+     - 75.9 to 76.7%
    * - free band, west and east of the read fences, release 3.0
-     - 47.7%, 38.5%
-     - 53.2%, 42.2%
-     - 52.0%, 41.1%
+     - 48.3%, 37.2%
+     - 53.8%, 40.3%
+     - 52.0%, 39.8%
    * - east zone outside its fences, release 3.0
-     - 25.5%
-     - 27.3%
-     - 26.9%
+     - 25.7%
+     - 27.2%
+     - 27.0%
 
-The ways grow from placement to the final layout by about 2.8 points in both slots, so
+The ways grow from placement to the final layout by about 2.5 points in both slots, so
 no way approaches the 79% that the plan allowed. The spare grid of the slot has 56
 clusters, since the west zone holds none and the channels are narrower, and every spare
 type stays within 30 um of every logic cell.
 
-Global routing of release 3.0 (run r42) uses 22.0% of the slot's capacity, against
+Global routing of release 3.0 (run r44) uses 21.7% of the slot's capacity, against
 19.4% in release 2.0, and leaves no gcell over the capacity of a layer. The tightest area
-lies in the central band west of the table-read fences, at 114% of what the detailed
-router can fill there, and 2.6% of the die is above 100% (2.2% in release 2.0). The
+lies in the central band west of the table-read fences, at 116% of what the detailed
+router can fill there, and 2.5% of the die is above 100% (2.2% in release 2.0). The
 detailed route had no violation. The picture gives the use of each gcell in its fuller
 direction from the database's own global routes (``make congestion-picture``), macros
 dimmed, fences outlined.
@@ -1053,10 +1056,16 @@ dimmed, fences outlined.
    :alt: routing use per gcell of release 3.0's routed layout, hottest along the central band and beside the map macro
    :width: 100%
 
-Timing was judged at each stage against release 2.0's run of the same flow. Setup at SS
-in the functional mode was worse before repair and better after it, since the east-west
-paths from the hash to the ways' addresses and from way 0's words to the select shortened
-by up to 27.5 um, while the completion path kept its length.
+Timing was judged at each stage against release 2.0's run of the same flow. The first
+layout of the slot (run r42) met every class after the ECO rounds, but its sign-off (run
+r43) failed on the port skew of eleven header registers, which placement had taken 160 to
+200 um east of their pins on the header gate's branch. Where the slot leaves no west zone,
+the header registers and their gate now have a fence 12 um wide at the west end of the
+band's middle third, beside the header pins (section Zones), and the figures below are of
+that layout (run r44), whose ECO rounds also take out the west column's clock buffer, left
+without a load (run r46). The east-west paths from the hash to the ways' addresses and from
+way 0's words to the select shortened by up to 27.5 um, while the completion path kept its
+length.
 
 .. list-table::
    :header-rows: 1
@@ -1066,24 +1075,24 @@ by up to 27.5 um, while the completion path kept its length.
      - Release 3.0, WNS / TNS (ps)
      - Release 2.0, WNS / TNS (ps)
    * - placement, ideal clocks
-     - -31.9 / -575.1
+     - +25.8 / 0
      - -0.4 / -0.7
    * - global route, before repair
-     - -99.5 / -5,538.5
+     - -28.5 / -131.9
      - -57.5 / -962.8
    * - global route, after repair
-     - -21.6 / -96.0
+     - -7.9 / -19.6
      - -26.2 / -460.8
    * - detailed route, extracted
-     - -33.3 / -239.3
+     - -16.9 / -342.7
      - -29.7 / -544.6
    * - after the ECO rounds
-     - +6.6 / 0, hold +8.3
+     - +6.6 / 0, hold +8.7
      - +5.4 / 0, hold +3.7
 
 The classes of path (Timing at 625 ps) all pass on the slot's final layout with the
-flow's extraction (``make timing-classes``). The table gives the worst slack in ps of the
-classes that moved by more than 10 ps.
+flow's extraction (``make timing-classes``). The table gives the worst slack in ps of each
+class in both slots.
 
 .. list-table::
    :header-rows: 1
@@ -1093,30 +1102,51 @@ classes that moved by more than 10 ps.
      - Release 3.0
      - Release 2.0
    * - headers in
-     - 10.1
+     - 10.3
      - 44.4
-   * - scan, reset and cfg_phase ports
-     - 23.3
+   * - ``hdr_ready`` out
+     - 124.0
+     - 80.7
+   * - completions in
+     - 9.1
+     - 10.6
+   * - decisions out
+     - 93.2
+     - 80.3
+   * - scan, reset and ``cfg_phase`` ports
+     - 11.8
      - 3.9
    * - between the clocks
-     - 22.1
+     - 66.0
      - 47.8
    * - macro read to slice register
-     - 36.2
+     - 54.2
      - 48.4
    * - macro read to engine word
-     - 8.8
+     - 5.7
      - 22.9
    * - count loop, stage 1 and stage 2
-     - 23.6, 31.6
+     - 40.7, 39.8
      - 13.1, 44.8
    * - select
-     - 18.1
+     - 23.6
      - 37.4
+   * - hash to macro address
+     - 31.6
+     - 28.6
    * - write queues
-     - 8.2
+     - 12.8
      - 16.9
+   * - control to table macro inputs
+     - 14.6
+     - 11.0
+   * - load and least-loaded
+     - 43.3
+     - 78.4
 
-The headers lose most, because ``hdr_valid`` now reaches the header clock gate across
-44 ps of wire, the gate's tree branch being early by 168 ps against the mean arrival. The
-completion inputs keep their margin (9.3 against 10.6 ps).
+The header inputs keep little margin in both slots. Their capture registers sit on the
+gated header branch, 55 ps earlier at SS than the mean arrival that the port budgets count
+from, so their input paths carry hold delay (245 ps of cells on ``hdr_data[18]``, against
+201 ps on release 2.0's worst). The table words' path to the engine is the slot's closest
+class, 17 ps below release 2.0's, its worst from way 0's first bank to the table-read
+register, launched 67.5 ps after that register's clock.

@@ -752,6 +752,270 @@ table, ``hdr_ready``'s clock-to-output rises from 490.8 to 505.6 ps at SS.
      - ``AGE_TICK`` and the counters' poll interval (section Software settings above)
      - boot value of ``AGE_TICK`` 1,600 for each microsecond, counters read within 2.68 s
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's 1.6 GHz grade in the next chip's slot, which gives each copy
+of the block 27.54 um less width at the same height. The RTL, the function, the port
+budgets in ps, the six-cycle decision latency, the clock limits, the software settings of
+section Release 2.0 and the boot step of release 1.2 are release 2.0's. The slot, the pin
+places and every mask are new. Release 2.0 stays the block of the current chip. The
+figures below are from the release run of the slot (run r46).
+
+Slot and area
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - die
+     - 315.252 x 198.720 um, 62,646.9 um2
+     - 287.712 x 198.720 um, 57,174.1 um2
+   * - core
+     - 310.932 x 194.400 um
+     - 283.392 x 194.400 um (5,248 sites by 720 rows)
+   * - area recovered
+     -
+     - 5,472.8 um2 a copy (8.7%), 43,782.4 um2 on a chip of eight copies
+   * - layers
+     - signals on M1 to M7, supply on M8 and M9
+     - the same
+
+Pins
+~~~~
+
+Every pin keeps its name, direction, layer, edge and order. West and east pins keep their
+y, and the east pins lie on the new east edge at x = 287.670 um. North and south pins move
+west by 573 M5 track pitches (27.504 um), so they stay on their tracks and keep their
+distance from the east edge to within 0.036 um. The eight ``scan_in`` pins would leave
+the middle half of the south edge that the floorplan asks of the scan pins (71.93 to
+215.78 um), so they keep release 2.0's places (78.828 to 79.500 um). ``core_clk`` takes the
+unreserved M7 track nearest the middle of the south edge, at x = 143.824 um, next to the
+reserved track at 143.888 um. The table is ``flow/narrow/pin_places.txt``, which
+``scripts/derive_pin_places`` writes from release 2.0's (``make derive-pins``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Pins
+     - Edge
+     - Release 2.0 (um)
+     - Release 3.0 (um)
+   * - ``hdr_*`` (130)
+     - west
+     - x 0.042, y 88.8 to 101.2
+     - the same
+   * - ``dec_*`` (33)
+     - east
+     - x 315.210
+     - x 287.670, the same y
+   * - ``cpl_*`` (17)
+     - north
+     - x 283.884 to 285.996
+     - x 256.380 to 258.492
+   * - ``s_axi_*``, resets, ``cfg_phase``, ``scan_en``, ``scan_mode``, ``scan_out``
+     - south
+     - as in section Pins
+     - 27.504 um west of release 2.0's
+   * - ``scan_in`` (8)
+     - south
+     - x 78.828 to 79.500
+     - the same
+   * - ``core_clk``
+     - south, M7
+     - x 157.584
+     - x 143.824
+
+Clocks, budgets and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks and the outside delays are release 2.0's (section Release 2.0). The chip must
+balance release 3.0's instances against its own insertion delays, measured as in section
+Release 2.0 on the slot's routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18 20
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 306.8
+     - 334.2
+     - 360.9
+     - 54.1
+   * - ``core_clk``
+     - TT
+     - 223.9
+     - 245.2
+     - 274.1
+     - 50.2
+   * - ``core_clk``
+     - FF
+     - 174.2
+     - 196.0
+     - 229.8
+     - 55.6
+   * - ``cfg_clk``
+     - SS
+     - 335.6
+     - 358.2
+     - 373.6
+     - 38.0
+   * - ``cfg_clk``
+     - TT
+     - 244.0
+     - 258.5
+     - 268.4
+     - 24.4
+   * - ``cfg_clk``
+     - FF
+     - 191.8
+     - 201.7
+     - 208.6
+     - 16.8
+
+The macros' powers, the workload and the assumed bumps are those of release 2.0 (section
+Release 2.0), with the bumps at the same pitch over the narrower die
+(``signoff/power_sources_narrow.toml``). The same power in 8.7% less area raises the
+static drop on VDD, at the east count macro, and the limit of 3% per rail still holds. The
+figures rest on the macros' typical-only views and are estimates (section Estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at TT
+     - Release 2.0 (run r40)
+     - Release 3.0 (run r46)
+   * - power at the workload
+     - 161.6 mW
+     - 161.2 mW
+   * - of which in the macros
+     - 128.5 mW
+     - 128.5 mW
+   * - static drop on VDD
+     - 1.93%
+     - 2.15%, at the east count macro (``u_load.u_count_high``)
+   * - static drop on VSS
+     - 1.90%
+     - 1.63%, at a clock buffer beside it
+
+The worst port slacks of the functional mode, read on release 3.0's routed netlist with the
+sign-off's own extraction, in a timing session a corner (``make timing-classes`` and
+``make timing-classes-hold``, run r46):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Outside
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``hdr_data``, ``hdr_valid``
+     - 275 ps
+     - +19.0
+     - +8.4
+   * - ``hdr_ready``
+     - 275 ps
+     - +120.9
+     - +91.8
+   * - ``cpl_data``, ``cpl_valid``
+     - 380 ps
+     - +18.7
+     - +6.4
+   * - ``dec_data``, ``dec_valid``
+     - 310 ps
+     - +91.9
+     - +53.7
+   * - ``s_axi_*`` inputs
+     - 690 ps on ``cfg_clk``
+     - +305.9
+     - +21.2
+   * - ``s_axi_*`` outputs
+     - 690 ps on ``cfg_clk``
+     - +288.9
+     - +49.0
+   * - ``cfg_phase``, ``scan_*``
+     - 345 ps
+     - +11.2
+     - +21.6
+
+Spare cells and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is a new layout, so every mask is new, the base layers included, and no
+change made for release 2.0 can be carried over as a metal change. Its spare cells
+follow the plan of the Floorplan and clocking chapter on the slot's own grid, and its
+list is written from the slot's final routed DEF with no spare used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Spare list
+     - Release 2.0 (run r40)
+     - Release 3.0 (run r46)
+   * - clusters
+     - 70
+     - 56, none in the west zone, which is a halo only
+   * - spare gates and flip-flops
+     - 840, none used
+     - 672, none used
+   * - spare flip-flops on the scan chains
+     - 67, all of ``core_clk``
+     - 53, all of ``core_clk``; the three of ``cfg_clk`` stay off, wholly tied
+   * - largest distance from a logic cell to the nearest spare of each type
+     - 23.7 to 25.8 um by type
+     - 23.8 to 25.5 um by type
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-compare SLOT=narrow COMPARE_MODE=derivative`` with release 2.0's set in
+``OLD_HANDOFF`` compares the two sets (section Comparing two hand-off sets). In run r46 the
+310 pins kept their names, directions, layers, edges and order, every signal pin stood at
+its place in the slot's pin table, and all 556 arcs of each timing model were kept, none
+added. Every obstruction layer changed with the outline. Read at the first point of each
+table, ``hdr_ready``'s clock-to-output at SS falls from 505.6 to 467.7 ps and
+``dec_data[26]``'s from 479.5 to 406.5 ps. The comparison's own table reads each new table
+at the old table's index points and extrapolates beyond its ends, which overstates the
+change of arcs whose indices moved (up to +1,549.7 ps on ``dec_data[26]`` at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - View
+     - Difference from release 2.0
+     - At the chip
+   * - GDS, DEF, database
+     - a new layout in the narrower slot
+     - new masks for every layer
+   * - abstract (LEF)
+     - 27.54 um narrower, the pins at the places above, new obstructions
+     - replace, and route to the new places
+   * - timing models
+     - the same ports and arcs, with every value from the new layout
+     - replace
+   * - netlists, SPEF, SDC
+     - new, the SDC with reference pins chosen on the slot's layout
+     - replace
+   * - spare cell list
+     - new, 56 clusters, with no spare used
+     - replace
+
 Pins
 ----
 

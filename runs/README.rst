@@ -423,3 +423,27 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,076
+   * - r43
+     - the narrow slot's first sign-off: port skew of the header registers
+     - whole sign-off with the record, own checks 8 of 8
+     - +8.7 / 0 (sign-off)
+     - +5.3 (sign-off); port skew 39.4 ps against 31.25, the only failure
+     - 0
+     - 0
+     - 16,076
+   * - r44
+     - header registers fenced beside their pins
+     - routing and ECO rounds, timing classes
+     - +9.3 / 0 (flow)
+     - +7.7 (flow)
+     - 0
+     - 0
+     - 16,068
+   * - r45
+     - the narrow slot's second sign-off: a clock column with no loads
+     - whole sign-off with the record, release run, own checks 7 of 8
+     - +8.0 / 0 (sign-off)
+     - +3.3 (sign-off, both modes); the trunk rule's only miss, an unrouted column buffer
+     - 0
+     - 0
+     - 16,068
