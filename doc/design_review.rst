@@ -20,7 +20,7 @@ and from findings of release 1.3 and 1.4 that it fixes at their cause. Rows NS-1
 come from the review of release 3.0, the grade in the next chip's narrower slot
 (Floorplan and clocking chapter, section Narrow slot), which worked the column widths, the
 pin rule, the targets, the record of the 1.45 GHz bin and the build of both products
-through it. Rows N-1 and N-2 come from the slot's first sign-offs (runs r43 and r45).
+through it. Rows N-1 to N-3 come from the slot's sign-offs (runs r43, r45 and r46).
 
 .. list-table::
    :header-rows: 1
@@ -508,3 +508,13 @@ through it. Rows N-1 and N-2 come from the slot's first sign-offs (runs r43 and 
        out there gave another tree, whose ECO rounds ended 6 ps poorer in setup
      - ``make check-manufacturability`` on the slot's layout (run r46), and release 2.0's
        layout, which has no such buffer, rebuilt byte for byte (run r47)
+   * - N-3
+     - Taking the west column's buffer out in the first ECO round routed the band trunk again
+       outside the clock stage's trunk routing, and the latest ``core_clk`` sink at SS came
+       12.7 ps later, so the skew rose from 53.4 to 64.4 ps against the limit of 60 (run
+       r46).
+     - medium
+     - none yet: listed in ``signoff/pending``. The band trunk is to be routed again with the
+       clock stage's own trunk routing, or the buffer left out before the tree is balanced,
+       with the setup path that this moved repaired
+     - the project's clock report on the slot's layout, which misses at SS (run r46)

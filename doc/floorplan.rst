@@ -1090,6 +1090,11 @@ length.
      - +6.6 / 0, hold +8.7
      - +5.4 / 0, hold +3.7
 
+The band trunk, routed again in the first ECO round once the west column's buffer was
+taken out, brought the latest ``core_clk`` sink 12.7 ps later at SS, so the final layout's
+skew there is 64.4 ps against the limit of 60 (run r46), while run r44's layout, which kept
+that buffer, had 53.4 ps.
+
 The classes of path (Timing at 625 ps) all pass on the slot's final layout with the
 flow's extraction (``make timing-classes``). The table gives the worst slack in ps of each
 class in both slots.

@@ -760,7 +760,8 @@ of the block 27.54 um less width at the same height. The RTL, the function, the 
 budgets in ps, the six-cycle decision latency, the clock limits, the software settings of
 section Release 2.0 and the boot step of release 1.2 are release 2.0's. The slot, the pin
 places and every mask are new. Release 2.0 stays the block of the current chip. The
-figures below are from the release run of the slot (run r46).
+figures below are from the release run of the slot (run r46), which is not signed off,
+since its ``core_clk`` skew at SS is 64.4 ps against 60 ps.
 
 Slot and area
 ~~~~~~~~~~~~~
@@ -836,7 +837,9 @@ Clocks, budgets and power
 
 The clocks and the outside delays are release 2.0's (section Release 2.0). The chip must
 balance release 3.0's instances against its own insertion delays, measured as in section
-Release 2.0 on the slot's routed layout.
+Release 2.0 on the slot's routed layout. The skew of ``core_clk`` at SS, 64.4 ps, is over
+the specification's 60 ps (README, section Closed and open); the insertion delays are
+within their limits.
 
 .. list-table::
    :header-rows: 1
@@ -850,40 +853,40 @@ Release 2.0 on the slot's routed layout.
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 306.8
-     - 334.2
-     - 360.9
-     - 54.1
+     - 306.7
+     - 335.6
+     - 371.1
+     - 64.4
    * - ``core_clk``
      - TT
-     - 223.9
-     - 245.2
-     - 274.1
-     - 50.2
+     - 219.9
+     - 247.8
+     - 273.4
+     - 53.5
    * - ``core_clk``
      - FF
-     - 174.2
-     - 196.0
-     - 229.8
-     - 55.6
+     - 171.6
+     - 199.0
+     - 221.9
+     - 50.3
    * - ``cfg_clk``
      - SS
-     - 335.6
-     - 358.2
-     - 373.6
-     - 38.0
+     - 335.9
+     - 350.7
+     - 371.5
+     - 35.6
    * - ``cfg_clk``
      - TT
-     - 244.0
-     - 258.5
-     - 268.4
-     - 24.4
+     - 244.3
+     - 253.9
+     - 266.9
+     - 22.6
    * - ``cfg_clk``
      - FF
-     - 191.8
-     - 201.7
-     - 208.6
-     - 16.8
+     - 192.1
+     - 198.8
+     - 207.5
+     - 15.4
 
 The macros' powers, the workload and the assumed bumps are those of release 2.0 (section
 Release 2.0), with the bumps at the same pitch over the narrower die
@@ -900,7 +903,7 @@ figures rest on the macros' typical-only views and are estimates (section Estima
      - Release 3.0 (run r46)
    * - power at the workload
      - 161.6 mW
-     - 161.2 mW
+     - 161.3 mW
    * - of which in the macros
      - 128.5 mW
      - 128.5 mW
@@ -925,32 +928,32 @@ sign-off's own extraction, in a timing session a corner (``make timing-classes``
      - Hold at FF (ps)
    * - ``hdr_data``, ``hdr_valid``
      - 275 ps
-     - +19.0
-     - +8.4
+     - +16.4
+     - +8.0
    * - ``hdr_ready``
      - 275 ps
-     - +120.9
-     - +91.8
+     - +119.0
+     - +93.6
    * - ``cpl_data``, ``cpl_valid``
      - 380 ps
-     - +18.7
-     - +6.4
+     - +13.7
+     - +6.0
    * - ``dec_data``, ``dec_valid``
      - 310 ps
-     - +91.9
-     - +53.7
+     - +91.2
+     - +55.0
    * - ``s_axi_*`` inputs
      - 690 ps on ``cfg_clk``
-     - +305.9
+     - +306.0
      - +21.2
    * - ``s_axi_*`` outputs
      - 690 ps on ``cfg_clk``
-     - +288.9
-     - +49.0
+     - +271.8
+     - +76.5
    * - ``cfg_phase``, ``scan_*``
      - 345 ps
-     - +11.2
-     - +21.6
+     - +12.4
+     - +19.0
 
 Spare cells and masks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -978,7 +981,7 @@ list is written from the slot's final routed DEF with no spare used.
      - 53, all of ``core_clk``; the three of ``cfg_clk`` stay off, wholly tied
    * - largest distance from a logic cell to the nearest spare of each type
      - 23.7 to 25.8 um by type
-     - 23.8 to 25.5 um by type
+     - 23.9 to 25.5 um by type
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -988,8 +991,8 @@ Hand-off views
 310 pins kept their names, directions, layers, edges and order, every signal pin stood at
 its place in the slot's pin table, and all 556 arcs of each timing model were kept, none
 added. Every obstruction layer changed with the outline. Read at the first point of each
-table, ``hdr_ready``'s clock-to-output at SS falls from 505.6 to 467.7 ps and
-``dec_data[26]``'s from 479.5 to 406.5 ps. The comparison's own table reads each new table
+table, ``hdr_ready``'s clock-to-output at SS falls from 505.6 to 478.8 ps and
+``dec_data[26]``'s from 479.5 to 416.8 ps. The comparison's own table reads each new table
 at the old table's index points and extrapolates beyond its ends, which overstates the
 change of arcs whose indices moved (up to +1,549.7 ps on ``dec_data[26]`` at SS).
 

@@ -447,3 +447,22 @@ out the macros (24,496 um2).
      - 0
      - 0
      - 16,068
+   * - r46
+     - release 3.0, the narrow slot: third sign-off
+     - whole sign-off with the record, release run, own checks 7 of 8, hand-off, comparison
+       with release 2.0's set as a derivative, abstract trial, hand-off SDC reading, timing
+       classes; ``core_clk`` skew at SS 64.4 ps against 60, listed as pending
+     - +10.4 / 0 (sign-off)
+     - +3.0 (sign-off, shift mode), +6.8 (functional mode)
+     - 0
+     - 0
+     - 16,071
+   * - r47
+     - CI on a clean clone of commit 90937b9
+     - both slots routed, 13 of 13 steps in 2,298 s; release 2.0's routed DEF byte for byte
+       (``f548b27b...``) and release 3.0's as in run r46
+     - as r40 and r46
+     - as r40 and r46
+     - 0
+     - 0
+     -

@@ -45,4 +45,4 @@ Leaving the column out changed the band's load and so the whole tree, and the EC
 then ended on a different layout. Taking the buffer out in the first ECO round keeps the
 tree that the sign-off had passed and changes only the band trunk's route. Release 2.0's
 layout has no clock buffer without a load, so it is unchanged (run r47). The slot's
-layout with this fix was signed off in run r46.
+layout with this fix ran through the sign-off in run r46, whose own clock report then missed the skew at SS (row N-3 of the Design review chapter).

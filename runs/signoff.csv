@@ -49,17 +49,17 @@ lemur_rpd_eco,timed_endpoints,109160
 lemur_rpd_eco,wire_length_um,990141
 lemur_rpd_narrow,bench_cycles,16925
 lemur_rpd_narrow,bench_header_rate,1
-lemur_rpd_narrow,cell_area_um2,16067.8
+lemur_rpd_narrow,cell_area_um2,16070.8
 lemur_rpd_narrow,core_area_um2,55091.4
 lemur_rpd_narrow,die_area_um2,57174.1
 lemur_rpd_narrow,excepted_endpoints,34
 lemur_rpd_narrow,exceptions,10
-lemur_rpd_narrow,hold_slack_ns,0.003296
+lemur_rpd_narrow,hold_slack_ns,0.002963
 lemur_rpd_narrow,max_delays_ns,0.625
 lemur_rpd_narrow,multicycles,3
 lemur_rpd_narrow,period_ns,0.625
-lemur_rpd_narrow,power_mw,161.246
-lemur_rpd_narrow,setup_slack_ns,0.008048
+lemur_rpd_narrow,power_mw,161.252
+lemur_rpd_narrow,setup_slack_ns,0.010415
 lemur_rpd_narrow,synth_cells,73184
 lemur_rpd_narrow,timed_endpoints,109306
-lemur_rpd_narrow,wire_length_um,960886
+lemur_rpd_narrow,wire_length_um,960975
