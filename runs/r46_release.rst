@@ -155,5 +155,5 @@ slacks lay within 1.2 ps of the block's own constraints.
 Not run
 -------
 
-No fourth layout of the slot, no second DRC draw (the deck ran on 128 of the 640 windows),
+No fourth layout of the slot, no second DRC draw (the deck ran on 116 of the 580 windows),
 no ECO flow or ECO configuration for release 3.0, and no flat timing at the chip.

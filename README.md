@@ -80,8 +80,10 @@ figure is the grade's, the build and its constraints being the same, the column 
 
 The design is flat, so flat timing across a hierarchy has nothing to join. The figures rest on
 the typical-only views of the SRAM macros, and so are estimates where those views carry them.
-The sign-off's DRC deck ran on 128 of each die's 640 windows, and no second draw was run.
-Release 3.0's routed DEF has SHA-256 `NARROW_SHA`, and release 2.0's
+The sign-off's DRC deck ran on a fifth of each die's windows (116 of 580 on release 3.0's,
+128 of 640 on release 2.0's), and no second draw was run.
+Release 3.0's routed DEF has SHA-256
+`b7317ec7a0722996e056bbc612df4f873f53815754e3e38fc88c7884a7f9bd1d`, and release 2.0's
 `f548b27bc55b7898e5b735d91e3ae34edd485f53aed47456fd0e5c11ed958682`, which the ECO rules check
 of their start. The classes of path of the Floorplan and clocking chapter all pass on both
 layouts (`make timing-classes`; section Narrow slot gives them side by side).
