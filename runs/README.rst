@@ -466,3 +466,11 @@ out the macros (24,496 um2).
      - 0
      - 0
      -
+   * - r48
+     - CI on a clean clone of commit 948965f
+     - both slots routed, 13 of 13 steps in 2,011 s, both routed DEFs as in runs r40 and r46
+     - as r40 and r46
+     - as r40 and r46
+     - 0
+     - 0
+     -

@@ -195,7 +195,9 @@ Left as they are, and written down:
   which overstates the change of transition tables and of arcs whose indices moved (up to
   +1,549.7 ps on a decision output's arc at SS, whose first table point moved by -62.7 ps)
 - CI routes both slots in turn: 13 of 13 steps passed in 38 minutes on a clean clone of
-  commit 90937b9 beside a sign-off run (run r47), over the 30 minutes it aims at
+  commit 90937b9 beside a sign-off run (run r47), and in 34 minutes alone on a clean clone of
+  commit 948965f (run r48), with both routed DEFs as in runs r40 and r46; that is over the 30
+  minutes it aims at. Later commits change documents only
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
