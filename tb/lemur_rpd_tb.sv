@@ -2526,6 +2526,7 @@ module lemur_rpd_tb;
       trials = 96;
       setup_map(20, 4);
       set_enable(1);
+      aging_off_keeps_young();
       sweep_race(bound);
       queued_release_sweep();
       set_aging(tick, limit);
@@ -2592,6 +2593,42 @@ module lemur_rpd_tb;
       for (int g = 20; g < 24; g++)
         count_read(6'(g), 1);
       set_aging(0, 0);
+    endtask
+
+    // AGE_LIMIT 0 turns aging off: a young entry in every set, the sweep running under a limit that
+    // none of them reaches, then the limit set to 0 by a write or by a cfg reset alone, at a spread
+    // of edges against the sweep's read. Nothing may be invalidated, and every entry must still hit.
+    task automatic aging_off_keeps_young();
+      logic [95:0] keys [$];
+      logic [31:0] aged_before;
+      logic [31:0] aged_after;
+      for (int s = 0; s < sets; s++) begin
+        keys.push_back(key_in_set(s));
+        send(keys[s], 1, 0, 6'(20 + s % 4));
+      end
+      quiesce();
+      for (int round = 0; round < 16; round++) begin
+        set_aging(1, 1000000);
+        wait_edges(64 + round);
+        register_read(STATISTICS + 12'(4 * AGED), aged_before);
+        if (round % 2 == 0) begin
+          register_write(AGE_LIMIT, 0);
+          scoreboard.set_aging(1, 0);
+        end else begin
+          pulse_resets(0, 1, RESET_CYCLES, 0, 1, 0.3);
+          set_enable(1);
+        end
+        wait_edges(32);
+        register_read(STATISTICS + 12'(4 * AGED), aged_after);
+        if (aged_after != aged_before)
+          fail($sformatf("aging off: AGED went from %0d to %0d as AGE_LIMIT went from 1000000 to 0 by %s (round %0d)",
+                         aged_before, aged_after, round % 2 == 0 ? "a write" : "a cfg reset", round));
+      end
+      set_aging(0, 0);
+      foreach (keys[i])
+        send(keys[i], 0, 1, 6'(20 + i % 4));
+      quiesce();
+      check_statistics();
     endtask
 
     // Writes to the set that the sweep is on. Lookups of bank 0 at every edge hold the sweep at the
