@@ -195,7 +195,9 @@ the lookup leaves its bank free and no engine read is waiting. Each way register
 the allocation time of its entry with ``TIME`` as it was at the read, compares the
 age with ``AGE_LIMIT`` itself and sends one bit to the sweep. For every valid entry
 whose age is greater than ``AGE_LIMIT`` the unit then picks an invalidation for
-that way's queue, one a cycle, and it enters the queue at the next edge.
+that way's queue, one a cycle, and it enters the queue at the next edge. The compare
+marks nothing old while the limit is 0, so a set that the sweep read before the limit
+went to 0, by a write or by a cfg reset, is finished with nothing invalidated.
 
 The sweep and the ways read ``AGE_LIMIT`` through a copy in ``core_clk`` registers,
 so a new limit takes effect one core cycle after the register write. The register

@@ -215,7 +215,8 @@ module rpd_way
     time_read <= time_now;
   end
 
-  assign aging_old = aging_valid && time_older(time_read, aging_time, age_limit);
+  // an AGE_LIMIT of 0 turns aging off, so it marks nothing old
+  assign aging_old = aging_valid && age_limit != '0 && time_older(time_read, aging_time, age_limit);
 
   initialization_data: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(init_active && swept && !clear_data) && !(clear_data && drain_bank != '0));
