@@ -351,9 +351,16 @@ changes at another edge. The control reset is the synchronous reset of every
 ``cfg_clk`` register.
 
 ``rpd_clock_divider`` feeds ``core_rst_n`` OR ``cfg_rst_n`` into a two-stage
-``core_clk`` synchronizer. While that is asserted, the divider register and
-``cfg_phase`` are cleared asynchronously, so ``cfg_clk`` is low. After release the
-divider toggles at every ``core_clk`` edge. ``cfg_phase`` is high in each
+``core_clk`` synchronizer. While that is asserted, its run register and ``cfg_phase``
+are cleared asynchronously. The divider register has no clear: with run low it is
+loaded with 0, so a high phase of ``cfg_clk`` under way lasts its full ``core_clk``
+cycle and ``cfg_clk`` stops low on the next edge. Run is cleared from power-up, so the
+divider is known from the first edge. The RTL assertion ``source_moves_on_core_edge``
+checks in every simulation that the divider changes only at rising edges of
+``core_clk``. Run falls at any time in a cycle, so a joint reset that asserts within
+the divider's setup window ahead of an edge at which ``cfg_clk`` would rise can leave
+that edge late, as at any synchronizer. After release the divider toggles at every
+``core_clk`` edge. ``cfg_phase`` is high in each
 ``core_clk`` cycle that ends with a rising edge of ``cfg_clk``, and the first rising
 edge after a joint reset must be announced in the same way as every other.
 ``cfg_clk`` is created on a kit buffer instance after the divider register, and

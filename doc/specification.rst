@@ -315,8 +315,10 @@ is still masked.
 
 The clock divider runs while either reset pin is released. While both are
 asserted, a two-stage ``core_clk`` synchronizer fed by both pins holds the divider
-and ``cfg_phase`` at 0. ``cfg_clk`` is then low and known from power-up, including
-in a four-state simulation, and it restarts on a known ``core_clk`` edge with no
+and ``cfg_phase`` at 0. The divider stops on a ``core_clk`` edge: a high phase of
+``cfg_clk`` under way when the second pin falls lasts its full ``core_clk`` cycle.
+``cfg_clk`` is then low and known from power-up, including in a four-state
+simulation from the first edge, and it restarts on a known ``core_clk`` edge with no
 period shorter than two ``core_clk`` cycles. ``cfg_phase`` shows its phase to the
 chip.
 

@@ -13,6 +13,7 @@ module rpd_clock_divider (
   logic hold_second;
   logic run;
   logic divider;
+  logic divider_next;
 
   // held only while both resets are asserted
   assign joint_rst_n = core_rst_n | cfg_rst_n;
@@ -31,13 +32,26 @@ module rpd_clock_divider (
   always_ff @(posedge clk or negedge hold_second) begin
     if (!hold_second) begin
       run <= 1'b0;
-      divider <= 1'b0;
       cfg_phase <= 1'b0;
     end else begin
       run <= 1'b1;
-      divider <= run & ~divider;
       cfg_phase <= divider | ~run;
     end
+  end
+
+  // The divider has no clear of its own: with run low it stays low, or falls at the next edge, so
+  // every high phase of cfg_clk lasts a full core_clk cycle, and it stops low on a core_clk edge.
+  // run is cleared from power-up, so the divider is known from the first edge.
+  always_ff @(posedge clk) begin
+    divider <= divider_next;
+  end
+
+  assign divider_next = run & ~divider;
+
+  // The source of cfg_clk moves only at rising edges of core_clk: whenever it changes, clk is high
+  // and was low at the start of that time step. A clear or a change between the edges trips it.
+  always @(divider) begin
+    source_moves_on_core_edge: assert ($time == 0 || clk === 1'b1 && $sampled(clk) === 1'b0);
   end
 
   // cfg_clk is defined on this buffer output
