@@ -6,8 +6,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift mode: the test clock mux clocks the cfg registers from core_clk, so cfg_clk is not created and chain 7 shifts on core_clk
 set_case_analysis 1 [get_ports scan_mode]
-# shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# shift mode: every scan flop takes its scan input. The constant stands on the scan flops' own SE pins,
+# not on scan_en, which also drives the test enable of every clock gate: the timer passes no clock edge
+# through a gate whose test enable is held at 1, so holding scan_en would leave the registers behind the
+# gates with no clock. scan_en stays free, as an input on core_clk, and every register is clocked
+set scan_select_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* && name !~ spare_*"] -filter "direction == input && lib_pin_name == SE"]
+set_case_analysis 1 $scan_select_pins
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
