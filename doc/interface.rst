@@ -15,7 +15,16 @@ value "at edge n" is the value that a receiver samples at that edge. ``cfg_clk``
 rises at every other edge, so every ``cfg_clk`` edge is also an edge.
 
 A header is accepted at edge n when ``hdr_valid`` and ``hdr_ready`` are both high
-at edge n. A completion is sampled at edge m when ``cpl_valid`` is high at edge m.
+at edge n. Once ``hdr_valid`` is high it stays high, with the same ``hdr_data``, until
+the header is accepted. A completion is sampled at edge m when ``cpl_valid`` is high
+at edge m.
+
+These are the timings of the built block, in which a ``cfg_clk`` register takes a
+``core_clk`` register's value from before an edge that the two clocks share. In a
+zero-delay simulation of the RTL, ``cfg_clk`` rises after the ``core_clk`` registers
+have taken the same edge, so the control domain sees such a change one ``cfg_clk``
+cycle sooner; after a control reset, for example, the AXI readies rise at the releasing
+edge there.
 
 Ports
 -----
@@ -258,7 +267,9 @@ Entry format
    * - [106]
      - valid
    * - [127:107]
-     - allocation time (``TIME`` when the entry was written)
+     - allocation time (``TIME`` when the allocating header's write is formed, five
+       edges after the header is accepted, however long the write then waits in its
+       queue)
 
 Decisions
 ---------
@@ -313,8 +324,8 @@ this is the group of the pinned worker, which can differ from the header's group
 A least-loaded choice takes the worker of G with the lowest count in the count
 vector defined below, the lowest worker number among equal counts. Among the free
 ways of a set, an allocation takes the first at or after a rotating pointer that
-advances by one after every allocation. Which way is taken is seen only through
-indirect reads.
+advances by one after every allocation. One pointer serves the whole table, and a core
+reset sets it to way 0. Which way is taken is seen only through indirect reads.
 
 Counts
 ------
@@ -340,7 +351,8 @@ reset or initializing are discarded. Those sampled during the initialization are
 counted in ``DISCARDED``, since the statistics themselves are held in reset before
 it. The core opens when the initialization ends, at the first edge at which
 ``hdr_ready`` could be high after a core reset with ``CONTROL.enable`` set and the
-queues empty, and a completion sampled at that edge or later is accepted. With
+queues empty, and a completion sampled at that edge or later is accepted. When
+``core_rst_n`` rises between edges q and q + 1, the core opens at edge q + 262. With
 ``enable`` at 0 the core opens at the same edge, and ``STATUS[1]`` shows it.
 
 Aging
@@ -355,7 +367,9 @@ was queued, in flight or written between the sweep's read and the invalidation
 entering the queue, so an entry allocated after the read is never removed by it.
 A lookup sees an entry either before or after its invalidation, never in between,
 and an invalidated entry stays invalid. Each invalidation adds 1 to ``AGED``. Aging
-never changes a count.
+never changes a count. With no lookups and no table read waiting, the sweep takes four
+cycles a set, and n + 2 more for a set in which it invalidates n entries, so a pass over
+the 512 sets takes 2,048 cycles when nothing is old.
 
 Flow control
 ------------
@@ -368,6 +382,9 @@ Flow control
   (changed in release 1.2, see Resets),
 - when a write queue or the completion queue could overflow with the headers
   already in flight,
+- while the completion queue holds 14 or more of its 16 entries, whatever the
+  headers, so completions at every edge hold every header back for as long as they
+  last, and none is lost,
 - for one acceptance slot for each indirect map read or write, which uses that
   slot.
 
@@ -471,7 +488,8 @@ takes one read and one write at a time, and the write address and data may come
 in either order. A write to an unmapped or read-only address, or an access to a
 core resource while the core is in reset or initializing, returns SLVERR (2) and
 has no effect. A read of an unmapped address returns SLVERR and 0. An address that
-is not a multiple of 4 is unmapped.
+is not a multiple of 4 is unmapped. Bits outside the listed fields read 0, and writes
+to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +529,8 @@ is not a multiple of 4 is unmapped.
      - CMD
      - RW, core
      - 0
-     - [1:0] operation, [27:16] index; a write starts the command
+     - [1:0] operation, [27:16] index; a write starts the command, whatever its byte
+       strobes
    * - 0x024
      - CMD_STATUS
      - RO
@@ -598,17 +617,27 @@ A write to CMD sets CMD_STATUS to busy and clears done and error. When the core
 has finished, busy falls and done rises, and for a read the result is in STAGE.
 While busy, the response to a write of CMD or of a STAGE register is withheld until
 busy falls, so a command is never lost and STAGE never changes under a pending
-command. A core reset ends a pending command with error set. A table read reflects
+command. A core reset ends a pending command with error set. A write of CMD whose
+response has not been offered when the control domain's reset asserts either starts
+its command, which then writes the staged row, or is dropped. A table read reflects
 every write from headers accepted before the command reached the core, a count
 read waits for the end of initialization, and a map access takes one header slot.
+A table read waits until its way's write queue is empty and the lookup leaves its bank
+free, and a count read waits for a free count slot, so traffic that keeps writing to
+that way, or that takes every count slot, holds the read back for as long as it lasts,
+with no time bound. A write of CMD or STAGE made meanwhile is held, and so is every AXI
+write behind it.
 
 Resets
 ------
 
 Each reset pin enters a synchronizer that asserts at once and releases on a clock
 edge, followed by two plain registers. The domain's logic is reset synchronously by
-the last of them, so every register and output changes only on an edge. The ready
-and valid outputs of the domain's ports are gated by a copy of that last register.
+the last of them, so every register and output changes only on an edge. ``hdr_ready``
+and the AXI masks are gated by a copy of that last register. ``dec_valid`` comes from
+the decision register, which the core reset clears rather than gates: the decision
+loaded at the edge at which the core domain's reset asserts (the second edge after
+``core_rst_n`` falls) still leaves at the next edge, and no decision follows it.
 The control domain's reset is a ``core_clk`` register that changes only at edges at
 which ``cfg_clk`` rises or while ``cfg_clk`` is held, so every AXI output, the
 gated ones included, changes only after a rising edge of ``cfg_clk``.
@@ -632,14 +661,15 @@ gated ones included, changes only after a rising edge of ``cfg_clk``.
        This clears ``CONTROL.enable`` and so stops header acceptance, as set out
        below. Nothing in the core domain is aborted, and ``STATUS[2]`` is kept. A pending indirect command and
        its STAGE contents are kept until the core has finished with it, and then
-       cleared; no new command is accepted before that.
+       cleared; no new command is accepted before that. ``CMD_STATUS`` reads busy
+       until the core has answered that command, and 0 after it.
    * - both
      - 8 ``core_clk`` cycles
      - both of the above. ``cfg_clk`` is held low while both are asserted and
        restarts on a known edge, with no period shorter than two ``core_clk`` cycles.
 
-While a domain is in reset, every ready and valid output of its ports is low, so no
-port accepts a transfer while the logic behind it is in reset. ``s_axi_awready``,
+While a domain is in reset, ``hdr_ready`` and every AXI ready and valid output are
+low, so no port accepts a transfer while the logic behind it is in reset. ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` stay low for one more ``cfg_clk`` cycle after
 the control domain leaves reset, because their registers are cleared by the reset
 and rise only in the first cycle out of it. No transfer is therefore taken in a

@@ -138,9 +138,9 @@ Where this is unknown the offer widens the range of ``STALLS`` and may set
 ``STATUS[2]``. The third to the sixth edge after ``core_rst_n`` rises stay a range, as in
 release 1.3, except where the block is known to be disabled. ``STATUS[2]`` is cleared from the third edge after ``core_rst_n`` falls
 to the fourth after it rises. ``hdr_ready`` high where ``enable`` was 0 after the edge
-before is an error. The control registers load on the divided clock, which rises after
-the core registers have taken the same edge, so a read shows the core's values after the
-edge at which the slave loads it. The bench compares ``STATUS[2]`` in every ``STATUS``
+before is an error. In the simulation of the RTL the control registers load on the
+divided clock, which rises there after the core registers have taken the same edge, so a
+read shows the core's values after the edge at which the slave loads it. The bench compares ``STATUS[2]`` in every ``STATUS``
 read wherever the scoreboard knows it, and every check of ``STALLS`` expects the release
 1.4 count.
 
