@@ -147,7 +147,8 @@ eco: $(LAST_ECO)
 routed: $(LAST_ECO)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp FORCE
-	@scripts/content_stamp $@ "$(REPAIR_CORNERS) $(ECO_ROUNDS)" -- $< flow/eco.tcl flow/remove_hold_cells.tcl flow/rules.tcl $(STAGE_COMMON)
+	@scripts/content_stamp $@ "$(REPAIR_CORNERS) $(ECO_ROUNDS)" -- $< flow/eco.tcl flow/remove_hold_cells.tcl flow/rules.tcl \
+	  constraints/lemur_rpd_shift.sdc $(STAGE_COMMON)
 
 # eco_round N,INPUT: one round, logged as eco_N.log; the last one also removes the delay cells that the
 # final layout does not need

@@ -153,6 +153,31 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
+# sign-off read a weak delay cell 1 ps over its slew limit at SS, on a wire that the routing above made
+# slower than the estimate on which this round's slew repair had judged it (run r49), so the last round
+# repairs slews once more on the extracted wires, to a margin of 5%, and routes what that changes
+if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) eq "1"} {
+  extract_parasitics -ext_model_file $platform_rules
+  write_spef $report_dir/eco_routed.spef
+  read_spef $report_dir/eco_routed.spef
+  set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R HB*xp67_ASAP7_75t_*}]
+  unset_dont_use [get_lib_cells {BUFx*_ASAP7_75t_L}]
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports scan_mode]
+  pad_dense_cells
+  detailed_placement -max_displacement 10
+  check_placement
+  global_route -end_incremental
+  route_trunks_first $report_dir/eco_drc.rpt
+  check_antennas -report_file $report_dir/eco_antenna.rpt
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement
+}
+
 save_stage
 file mkdir $final_dir
 write_def $final_dir/lemur_rpd.def
