@@ -152,12 +152,12 @@ The distances are given in the SDC and below (ps, pin less mean), from
      - +0.25 of 241.53
      - +0.31 of 193.06
 
-In the shift mode ``scan_en`` holds the test enable of every clock gate at 1, and
-OpenSTA then passes no rising edge through the gate, so 20,160 of the 25,854 registers
-have no clock in a timer that reads the file as it is. They count into the mean but
-cannot be the reference pin. Chain 0 begins and ends on such registers, so
-``scan_in[0]`` and ``scan_out[0]`` are timed only with ``scan_en`` let free, which the
-clock path does not depend on.
+In the shift mode the scan select constant stands on the SE pin of every scan flop, the
+spares aside (whose SE is tied to 0), and not on ``scan_en``, which is also the test
+enable of every clock gate: OpenSTA passes no rising edge through a gate whose test
+enable is held at 1. ``scan_en`` is an input on ``core_clk`` there, the gates pass the
+clock, and every register is clocked and timed in the shift mode, the ends of every
+chain included.
 
 ``make handoff-sdc`` is a trial reading of the hand-off set outside CI. OpenSTA reads
 the hand-off netlist, the SPEF and each mode's SDC with only the kit's and the macros'
@@ -171,10 +171,8 @@ both files without a warning, and the port slacks differ from the block's by 0.4
 most in the functional mode and 2.3 ps in the shift mode (1.4 and 2.8 ps on the layout
 of commit 910485e). A port delay counts from the reference pin's late arrival for setup
 and its early arrival for hold, and two pins with the same midpoint differ in the spread
-between the two. In the shift mode
-``sdc.tcl`` in OpenSTA also takes its mean over the clocked registers only, 1.7 ps
-later at SS than the mean over all of them. The sign-off extracts its own parasitics,
-so its means can differ from those above.
+between the two. The sign-off extracts its own parasitics, so its means can differ from
+those above.
 
 Comparing two hand-off sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
