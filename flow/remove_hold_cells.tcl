@@ -309,6 +309,142 @@ while {[llength $pending] > 0} {
 }
 set completion_setup_after [lindex [completion_slacks] 1]
 
+# The completion inputs' capture registers sit early at SS and late at FF against the mean arrival that
+# their port delays count from, so their paths' hold delay costs setup at SS over and over, and most of
+# all in the hold repair's delay cells: an HB2xp67 there gave about 3.4 ps at SS for each ps at FF,
+# against about 2.3 for an LVT BUFx2. On the narrow slot's layout of run r49 the removal left the
+# completion inputs at -26.7 ps of setup at SS and +17.5 ps of hold at FF, on paths that each held one
+# to three delay cells, where release 2.0's paths held LVT buffers and kept +14.4 ps of setup. A delay
+# cell on a completion path that misses setup at SS is therefore swapped for an LVT BUFx2, followed
+# where that leaves too little hold by up to as many LVT buffers as the cell's size less one, the last
+# of them as fast as hold allows (BUFx2, BUFx3 or BUFx4), wherever every path through it keeps a hold
+# margin of 4 ps in the functional and the shift mode
+proc completion_delay_cells {} {
+  set found {}
+  set seen {}
+  set nets {}
+  foreach port [get_ports cpl_*] {
+    lappend nets [[sta::sta_to_db_port $port] getNet]
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      if {[string match HB*xp67_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        dict set found [$inst getName] 1
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  dict keys $found
+}
+proc completion_setup {} {
+  set setup inf
+  foreach path [find_timing_paths -from [get_ports cpl_*] -path_delay max -scenes slow] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  return $setup
+}
+# at most as many buffers in a row as the delay cell's size: HB1xp67 gives way to one, HB3xp67 to three
+proc faster_chain_limit {master} {
+  regexp {^HB([1-4])xp67_} $master -> size
+  expr {$size - 1}
+}
+proc faster_delay_cell {master} {
+  if {![string match HB*xp67_* $master]} { return "" }
+  return BUFx2_ASAP7_75t_L
+}
+# the sign-off read the completion inputs' hold 1.9 ps below the flow on release 2.0's layout of the
+# same RTL (run r50: +5.1 ps in the flow, +3.3 ps at sign-off), so a margin of 4 ps leaves about 2 ps
+set trim_hold_margin 4
+set trimmed {}
+set trim_start [completion_setup]
+if {$trim_start < 0} {
+  set progress 1
+  while {$progress} {
+    set progress 0
+    set ranked {}
+    foreach name [completion_delay_cells] {
+      set setup [get_property [get_pins $name/Y] slack_max]
+      if {$setup < 0} { lappend ranked [list $name $setup] }
+    }
+    puts "completion trim: [llength $ranked] delay cells on completion paths that miss setup at SS"
+    foreach entry [lsort -real -index 1 $ranked] {
+      set name [lindex $entry 0]
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set next [faster_delay_cell $master]
+      if {$next eq "" || [get_property [get_pins $name/Y] slack_max] >= 0} continue
+      $inst swapMaster [$db findMaster $next]
+      set hold [min_slack [load_pins $name] slack_min]
+      set added {}
+      set box [$inst getBBox]
+      while {1} {
+        if {$hold >= $trim_hold_margin} {
+          shift_mode
+          set hold [expr {min($hold, [min_slack [load_pins $name] slack_min])}]
+          functional_mode
+        }
+        if {$hold >= $trim_hold_margin || [llength $added] >= [faster_chain_limit $master]} break
+        set last [expr {[llength $added] ? [lindex $added end] : $name}]
+        lappend added [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [load_pins $last] \
+          -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+          -buffer_name hold_trim -net_name hold_trim]]
+        set hold [min_slack [load_pins $name] slack_min]
+        # where the added BUFx2 leaves hold to spare, a faster LVT buffer takes its place if hold allows
+        if {$hold >= $trim_hold_margin} {
+          set added_inst [$block findInst [lindex $added end]]
+          foreach quicker {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+            set kept [[$added_inst getMaster] getName]
+            $added_inst swapMaster [$db findMaster $quicker]
+            set quick_hold [min_slack [load_pins $name] slack_min]
+            if {$quick_hold >= $trim_hold_margin} {
+              shift_mode
+              set quick_hold [expr {min($quick_hold, [min_slack [load_pins $name] slack_min])}]
+              functional_mode
+            }
+            if {$quick_hold < $trim_hold_margin} {
+              $added_inst swapMaster [$db findMaster $kept]
+              break
+            }
+          }
+          set hold [min_slack [load_pins $name] slack_min]
+        }
+      }
+      set setup [get_property [get_pins $name/Y] slack_max]
+      puts [format "completion trim: %s %s to %s%s, setup %.2f, hold %.2f" $name $master $next \
+        [expr {[llength $added] ? " and [join $added {, }]" : ""}] $setup $hold]
+      if {$hold < $trim_hold_margin || $setup <= [lindex $entry 1]} {
+        foreach cell [lreverse $added] { remove_delay_cell $cell }
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        lappend trimmed [list $name $master $added]
+        set progress 1
+      }
+    }
+  }
+  if {[llength $trimmed] > 0} {
+    foreach entry $trimmed {
+      lassign $entry name master added
+      if {[$block findInst $name] eq "NULL"} continue
+      lappend rewired [[input_net $name] getName] [[output_net $name] getName]
+      foreach cell $added {
+        if {[$block findInst $cell] ne "NULL"} { lappend rewired [[output_net $cell] getName] }
+      }
+    }
+    puts "completion trim: [llength $trimmed] delay cells swapped for LVT BUFx2"
+  }
+}
+puts [format "completion trim: completion setup at SS %.2f to %.2f ps, cpl_valid hold at FF %.2f ps" \
+  $trim_start [completion_setup] [lindex [completion_slacks] 0]]
+
 # the router takes up every net whose pins changed
 foreach name [lsort -unique $rewired] {
   set net [$block findNet $name]
