@@ -72,8 +72,8 @@ eco-bench-fail: $(ECO_RELEASE_RUNS)
 	@grep -q "fail: first error before '$(ECO_FAIL_MARK)'" $(ECO_FAIL_DIR)/case.log \
 	  || { cat $(ECO_FAIL_DIR)/case.log; echo "bench_sim refused $(ECO_FAIL_CASE) for another reason than its early error"; exit 1; }
 
-# the start is release 2.0's final routed database, whose DEF has this SHA-256 (run r40)
-ECO_START_DEF_SHA256 = f548b27bc55b7898e5b735d91e3ae34edd485f53aed47456fd0e5c11ed958682
+# the start is release 2.1's final routed database, whose DEF has this SHA-256 (run r50)
+ECO_START_DEF_SHA256 = 3b98fcc22e56f39028f707a6f857ce73e0c94a37f7304a622227ff2a0fe2fbd7
 ECO_START_DB = $(FLOW_DIR)/8_eco$(ECO_ROUNDS).odb
 ECO_START_DEF = $(BUILD)/final/lemur_rpd.def
 ECO_SYNTH_DIR = $(ECO_DIR)/synth

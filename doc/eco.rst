@@ -7,16 +7,17 @@ new implementation. The frozen release's RTL and scripts stay as they are, so
 in ``eco/``, applied to a copy of ``rtl/`` in ``build/eco/rtl``, and the ECO's own
 sign-off configuration signs off the changed layout with the same limits, a ``[frozen]``
 table and the change's own bench runs. Releases 1.2 and 1.4 were made so, and releases
-1.3 and 2.0 are new implementations that took the change before them into ``rtl/``.
+1.3, 2.0 and 2.1 are new implementations that took the change before them into ``rtl/``.
 
-Next change on release 2.0
+Next change on release 2.1
 --------------------------
 
-Release 2.0, the 1.6 GHz speed grade, is a new implementation from ``rtl/`` with release
-1.4's change folded in, so ``eco/`` holds no change. Every ECO target then stops at its
-first check, which for the bench and layout targets prints ``eco: eco/ holds no patch,
-so there is no change to build``, and CI runs no ECO step. The next change on release
-2.0 runs as release 1.2's or release 1.4's did, by the rules of ``eco.mk``:
+Release 2.1, the 1.6 GHz speed grade in the current chip's slot, is a new implementation from
+``rtl/`` with release 1.4's change and the three mends of release 2.1 folded in, so ``eco/``
+holds no change. Every ECO target then stops at its first check, which for the bench and
+layout targets prints ``eco: eco/ holds no patch, so there is no change to build``, and CI
+runs no ECO step. The next change on release 2.1 runs as release 1.2's or release 1.4's did,
+by the rules of ``eco.mk``:
 
 - a functional change brings its RTL patch and the registers whose next state it alters
   (``ECO_REGISTERS``). ``scripts/eco_patch`` works out the new cells, and
@@ -29,9 +30,9 @@ so there is no change to build``, and CI runs no ECO step. The next change on re
   Release 1.4's rule is the bench's own from release 2.0, since the block's design
   description gives ``+release=1.4`` to every run
 
-The ECO starts from release 2.0's final routed database. Its DEF must be the one that was
+The ECO starts from release 2.1's final routed database. Its DEF must be the one that was
 signed off, so the start checksum (``ECO_START_DEF_SHA256``) follows the grade's DEF,
-SHA-256 ``f548b27bc55b7898e5b735d91e3ae34edd485f53aed47456fd0e5c11ed958682`` from run r40.
+SHA-256 ``3b98fcc22e56f39028f707a6f857ce73e0c94a37f7304a622227ff2a0fe2fbd7`` from run r50.
 The layout rules stop on any other start.
 
 The ECO's sign-off configuration is ``signoff/lemur_rpd_1g6_eco.toml``. It includes the
