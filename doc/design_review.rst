@@ -514,7 +514,10 @@ through it. Rows N-1 to N-3 come from the slot's sign-offs (runs r43, r45 and r4
        12.7 ps later, so the skew rose from 53.4 to 64.4 ps against the limit of 60 (run
        r46).
      - medium
-     - none yet: listed in ``signoff/pending``. The band trunk is to be routed again with the
-       clock stage's own trunk routing, or the buffer left out before the tree is balanced,
-       with the setup path that this moved repaired
-     - the project's clock report on the slot's layout, which misses at SS (run r46)
+     - none: the cause stands, since the ECO round still routes the band trunk again outside
+       the clock stage's trunk routing. Release 3.1's layout of the same flow meets the skew
+       (57.2 ps at SS, run r52), so the row left ``signoff/pending``; routing the band trunk
+       with the clock stage's own trunk routing, or leaving the buffer out before the tree is
+       balanced, remain the remedies
+     - the project's clock report on the slot's layout, which missed at SS on release 3.0's
+       (run r46) and meets on release 3.1's (run r52)

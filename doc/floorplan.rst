@@ -768,7 +768,16 @@ both corners. A cell goes if every hold path through it keeps 10 ps, the repair'
 batches that reach no endpoint in common, each batch timed with every cell taken so far. The
 cells are then removed, and one is put back where its driver's setup slack at SS falls below
 15 ps (or drops where it was already below) or a slew, capacitance or fanout limit breaks.
-The round then repairs slews once more, legalizes and routes the changed nets.
+Where a completion path still misses setup at SS after that, each delay cell on it is
+swapped for an LVT BUFx2, followed where hold needs it by up to as many more LVT buffers as
+the cell's size less one (the last as fast as hold allows), and a swap stands only where
+every hold path through the cell keeps 4 ps in the functional and the shift mode, each
+mode timed with its own constraints as the swap is tried. The 4 ps rest on release 2.1's
+layout, where the sign-off read the completion hold 1.9 ps below the flow (run r50). The
+round then repairs slews once more, legalizes and routes the changed nets. Since a round's
+own routing can make a wire slower than the estimate on which that repair judged it (run
+r49, a delay cell 1 ps over its slew limit at the sign-off), the last round extracts its
+routed wires, repairs slews once more to a margin of 5%, and routes what that changes.
 
 .. list-table::
    :header-rows: 1
@@ -936,7 +945,12 @@ The completion path is the narrowest of the block. Its capture registers sit on 
 ungated branch of the tree, which at SS is earlier than the mean arrival that the port
 budgets count from and at FF later, so setup at SS and hold at FF bind the same path.
 Each ps of delay that hold needs at FF costs about 2.8 ps at SS there, and the path has
-about 20 ps between its two limits. The RTL moves that the plan allows (loading
+about 20 ps between its two limits. The hold repair's delay cells cost the most (an
+HB2xp67 about 3.4 ps at SS for each ps at FF, an LVT BUFx2 about 2.3), so the removal step
+swaps those left on a completion path that misses setup for LVT buffers, where hold keeps 4
+ps in both modes (Hold repair). On the narrow slot's layout of release 3.1 that took the
+completion inputs from -27.0 to +2.0 ps of setup in the flow's reading (runs r49 and r52);
+release 2.1's paths hold LVT buffers already. The RTL moves that the plan allows (loading
 ``arrival_data`` at every edge, a register copy of ``init_active`` per way, a per-way copy
 of ``age_limit_core``) were not needed for 625 ps and are not made.
 
@@ -1093,7 +1107,9 @@ length.
 The band trunk, routed again in the first ECO round once the west column's buffer was
 taken out, brought the latest ``core_clk`` sink 12.7 ps later at SS, so the final layout's
 skew there is 64.4 ps against the limit of 60 (run r46), while run r44's layout, which kept
-that buffer, had 53.4 ps.
+that buffer, had 53.4 ps. Release 3.1's layout of the mended RTL, with the same flow, has
+57.2 ps (run r52). The figures of this section are release 3.0's unless a run of release 3.1
+is named.
 
 The classes of path (Timing at 625 ps) all pass on the slot's final layout with the
 flow's extraction (``make timing-classes``). The table gives the worst slack in ps of each

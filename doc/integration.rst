@@ -757,9 +757,10 @@ Release 3.0 is release 2.0's 1.6 GHz grade in the next chip's slot, which gives 
 of the block 27.54 um less width at the same height. The RTL, the function, the port
 budgets in ps, the six-cycle decision latency, the clock limits, the software settings of
 section Release 2.0 and the boot step of release 1.2 are release 2.0's. The slot, the pin
-places and every mask are new. Release 2.0 stays the block of the current chip. The
-figures below are from the release run of the slot (run r46), which is not signed off,
-since its ``core_clk`` skew at SS is 64.4 ps against 60 ps.
+places and every mask are new. The figures below are from the release run of the slot
+(run r46), which is not signed off, since its ``core_clk`` skew at SS is 64.4 ps against
+60 ps. Release 3.1 replaces it, and release 2.1 replaces release 2.0 (section Releases 2.1
+and 3.1).
 
 Slot and area
 ~~~~~~~~~~~~~
@@ -1016,6 +1017,68 @@ change of arcs whose indices moved (up to +1,549.7 ps on ``dec_data[26]`` at SS)
    * - spare cell list
      - new, 56 clusters, with no spare used
      - replace
+
+Releases 2.1 and 3.1
+--------------------
+
+Release 2.1 replaces release 2.0 in the current chip's slot, and release 3.1 replaces release
+3.0 in the next chip's. Each is its predecessor's outline, pins and places, port budgets,
+clock limits, software settings and boot sequence, with three mends, laid out again (README;
+runs r50 to r52), so the chip takes the whole hand-off set and every mask anew.
+
+- Aging: a write of 0 to ``AGE_LIMIT``, or a cfg reset alone, invalidates nothing, also in
+  the set that the sweep had just read.
+- Resets: when the second reset pin falls, a high phase of ``cfg_clk`` under way lasts its
+  full ``core_clk`` cycle, and ``cfg_clk`` stops low on the next edge, so a master that
+  samples the AXI outputs on a divided clock of its own sees no pulse cut short.
+- Test: in the shift mode the hand-off SDC holds the scan flops' SE pins at 1 and leaves
+  ``scan_en`` free as an input on ``core_clk``, so the block's clock gates pass the clock and
+  every register is timed. A chip constraint that holds the block's ``scan_en`` pin at 1 by
+  case analysis leaves the registers behind the gates without a clock in OpenSTA (20,160 of
+  25,854 on release 2.0's layout), and must be replaced by the hand-off SDC's form.
+
+The chip balances each instance against the mean arrivals below, measured as in section
+Constraints on each layout, one corner a session; the reference pins are in each hand-off
+SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Release
+     - Clock
+     - Mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - 2.1 (run r50)
+     - ``core_clk``
+     - func
+     - 335.68
+     - 245.40
+     - 195.45
+   * - 2.1 (run r50)
+     - ``cfg_clk``
+     - func
+     - 335.15
+     - 244.30
+     - 192.29
+   * - 3.1 (run r54)
+     - ``core_clk``
+     - func
+     - 336.03
+     - 247.27
+     - 198.08
+   * - 3.1 (run r54)
+     - ``cfg_clk``
+     - func
+     - 361.29
+     - 260.47
+     - 203.15
+
+Power at the workload is 161.9 mW for release 2.1 and 161.3 mW for release 3.1 at 1.6 GHz
+(158.5 mW for release 2.1 at the 1.45 GHz bin), and the static drop 1.93% and 2.14% of VDD.
+The spare clusters keep their plans (70 and 56), with no spare used.
 
 Pins
 ----

@@ -665,8 +665,10 @@ gated ones included, changes only after a rising edge of ``cfg_clk``.
        until the core has answered that command, and 0 after it.
    * - both
      - 8 ``core_clk`` cycles
-     - both of the above. ``cfg_clk`` is held low while both are asserted and
-       restarts on a known edge, with no period shorter than two ``core_clk`` cycles.
+     - both of the above. ``cfg_clk`` is held low while both are asserted: a high
+       phase under way when the second pin falls lasts its full ``core_clk`` cycle, and
+       ``cfg_clk`` stops low on the next edge. It restarts on a known edge, with no
+       period shorter than two ``core_clk`` cycles.
 
 While a domain is in reset, ``hdr_ready`` and every AXI ready and valid output are
 low, so no port accepts a transfer while the logic behind it is in reset. ``s_axi_awready``,

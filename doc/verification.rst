@@ -91,9 +91,13 @@ simulation together (run r23).
        write of 0 to ``CONTROL`` until that of a write of 1
      - pass
    * - ``aging``
-     - entries aged out under traffic while old entries are released and their ways
-       allocated anew around the sweep, no entry left after the bound, a release queued
-       at the sweep's read, and the trace of M-1 (R2-6, M-1)
+     - first, a young entry in every set and the sweep under an ``AGE_LIMIT`` that none
+       reaches, then the limit set to 0 by a write or by a cfg reset alone at 64 to 79
+       edges into the sweep, sixteen rounds, with no invalidation and every last packet a
+       hit (``aging_off_keeps_young``); then entries aged out under traffic while old
+       entries are released and their ways allocated anew around the sweep, no entry left
+       after the bound, a release queued at the sweep's read, and the trace of M-1 (R2-6,
+       M-1)
      - pass
    * - ``vectors``
      - the cycle model's port vectors replayed edge by edge
@@ -234,7 +238,11 @@ are compared with ``===``. All twelve runs pass, in 0.3 to 1.7 s each, and the f
 run keeps its assertions on (run r23). Two faults put into a copy of the RTL were caught
 after the reset: ready copies of the ingress that disagree at one edge fired
 ``ready_copies_agree`` at edge 270, and a write queue reserve of 1 fired ``no_overflow``
-at edge 5743. A reset pin that is unknown at time 0 is not covered. The synchronizer
+at edge 5743. The two tests of release 2.1's mends fail on the RTL before them: the
+aging run's ``aging_off_keeps_young`` saw ``AGED`` rise in 8 of its 16 rounds, four writes
+of 0 and four cfg resets, and the resets run tripped ``source_moves_on_core_edge`` in the
+simulator and in Verilator, first at 2,667 ns, on a joint reset that drops both pins part
+of the way through a cycle. A reset pin that is unknown at time 0 is not covered. The synchronizer
 passes such a pin as released, so the domain reset reads 0 for an edge before the pins
 are known and the assertions fire there. The testbench and the four-state run drive both
 pins low from time 0.
@@ -270,6 +278,10 @@ Checks in every run
        rising edges
      - DR-7
      - testbench
+   * - the divider, the source of ``cfg_clk``, changes only at rising edges of ``core_clk``, so
+       no reset cuts a high phase short (``source_moves_on_core_edge``)
+     - Specification, Resets
+     - RTL assertion
    * - the AXI outputs change only after rising edges of ``cfg_clk``
      - Interface, Resets
      - testbench

@@ -474,3 +474,45 @@ out the macros (24,496 um2).
      - 0
      - 0
      -
+   * - r49
+     - the mended RTL laid out in both slots
+     - both slots routed; release 2.0's slot through the whole sign-off, which failed on two
+       pins 1 ps over the slew limit; the narrow slot missed setup on the completion inputs
+     - +12.4 / 0 (sign-off, release 2.0's slot); -27.0 / -405.7 (flow, narrow slot)
+     - +3.6 (sign-off); +7.9 (flow)
+     - 0
+     - 0
+     - 16,178
+   * - r50
+     - release 2.1 at the 1.6 GHz grade (in the record of run r49)
+     - whole sign-off with the record, hand-off, hand-off SDC reading
+     - +12.4 / 0 (sign-off)
+     - +3.3 (sign-off, shift mode), +4.8 (functional mode)
+     - 0
+     - 0
+     - 16,178
+   * - r51
+     - the 1.45 GHz bin on release 2.1's build
+     - whole sign-off with the record
+     - +12.4 / 0 at 625 ps (sign-off)
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 16,178
+   * - r52
+     - release 3.1, the narrow slot with the mended RTL
+     - four trials of the completion step, whole sign-off with the record, own checks 8 of 8
+     - +6.8 / 0 (sign-off)
+     - +3.3 (sign-off, shift mode), +3.8 (functional mode)
+     - 0
+     - 0
+     - 16,104
+   * - r53
+     - CI on a clean clone of commit 85ad766, and the own checks of release 2.1 on its build
+     - both slots routed, 13 of 13 steps in 1,970 s, both routed DEFs as in runs r50 and r52
+       (``3b98fcc2...``, ``df049544...``); own checks 8 of 8 on release 2.1
+     - as r50 and r52
+     - as r50 and r52
+     - 0
+     - 0
+     -
