@@ -516,3 +516,20 @@ out the macros (24,496 um2).
      - 0
      - 0
      -
+   * - r54
+     - release runs of releases 2.1 and 3.1, and release 3.1's hand-off set
+     - two release runs, 29 passed each; release 3.1's hand-off, its comparison with release
+       2.1's set as a derivative, abstract trial (316 of 316 nets), hand-off SDC reading
+     - as r50 and r52
+     - as r50 and r52
+     - 0
+     - 0
+     -
+   * - r55
+     - CI on a clean clone of commit 245b414
+     - both slots routed, 13 of 13 steps in 1,932 s, both routed DEFs as in runs r50 and r52
+     - as r50 and r52
+     - as r50 and r52
+     - 0
+     - 0
+     -

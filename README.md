@@ -18,13 +18,15 @@ entries, a joint reset no longer cuts a high phase of `cfg_clk` short, and the s
 clocks and times every register. Release 2.1 is the current chip's block: `make signoff` built
 it and gave `SIGNOFF PASS lemur_rpd_1g6` (28 checks, the rest not applicable, run r50), the same
 build gave `SIGNOFF PASS lemur_rpd` against the block's own 1.45 GHz limits (run r51), and the
-project's own checks pass on a clean clone's build of it (run r53). Release 3.1 is the same RTL
+project's own checks pass on a clean clone's build of it (run r53); its release run, in a run
+of its own, gave `SIGNOFF PASS` with 29 checks (run r54). Release 3.1 is the same RTL
 in the next chip's slot, 27.54 um narrower at the same height (die 287.712 x 198.720 um, 8.7%
 less area a copy): `make signoff SLOT=narrow SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS
-lemur_rpd_narrow` (28 checks) and all eight own checks pass (run r52); its `core_clk` skew at
-SS, 64.4 ps on release 3.0's layout, is 57.2 ps. CI on a clean clone of commit 85ad766 built
-both slots and passed 13 of 13 steps, with both routed DEFs byte for byte the development
-tree's (run r53).
+lemur_rpd_narrow` (28 checks) and all eight own checks pass (run r52), and its release run
+gave `SIGNOFF PASS` with 29 checks (run r54); its `core_clk` skew at SS, 64.4 ps on release
+3.0's layout, is 57.2 ps. CI on clean clones of commits 85ad766 and 245b414 built both slots
+and passed 13 of 13 steps, with both routed DEFs byte for byte the development tree's (runs
+r53 and r55); later commits change documents only.
 
 `make signoff` builds release 2.1 in `build/`, and `make SLOT=narrow signoff` release 3.1 in
 `build/narrow`. Releases 2.0 and 3.0, as first laid out, are built from commit 20f9114 (routed
@@ -111,7 +113,8 @@ the boot step of release 1.2 stays (doc/integration.rst, section Releases 2.1 an
 
 ## Closed and open
 
-Closed on release 2.1 at both bins (runs r50, r51 and r53) and on release 3.1 (run r52):
+Closed on release 2.1 at both bins (runs r50, r51 and r53) and on release 3.1 (run r52), each
+release run passing (run r54):
 function (bench, mutants, coverage, gate simulation, every bench run in the simulator, the
 locked testbench unchanged), the RTL comparison and the equivalence proofs, crossings, setup
 and hold in both modes at SS, TT and FF with every register clocked in the shift mode, clock
@@ -206,9 +209,9 @@ Left as they are, and written down:
   netlist for timing, not the DEF, SPEF, SDC or GDS. For a new implementation or a derivative
   it reads each new table at the old table's index points and extrapolates beyond its ends,
   which overstates the change of transition tables and of arcs whose indices moved
-- CI routes both slots in turn: 13 of 13 steps passed in 33 minutes on a clean clone of commit
-  85ad766 (run r53), with both routed DEFs as in runs r50 and r52; that is over the 30 minutes
-  it aims at
+- CI routes both slots in turn: 13 of 13 steps passed in 33 and 32 minutes on clean clones of
+  commits 85ad766 and 245b414 (runs r53 and r55), with both routed DEFs as in runs r50 and r52;
+  that is over the 30 minutes it aims at
 
 The power grid deviates from the plan in one point: narrow M7 straps over the macros take the
 macro pins up to M8, because one column of cuts under each M9 strap reached too few pins of a count
